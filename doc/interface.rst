@@ -1,0 +1,141 @@
+====================================
+Nooksack-PSD interface specification
+====================================
+
+1 Ports
+=======
+
+The macro ``psd_top`` has the ports in the table. Inputs are sampled and
+outputs change on the rising edge of the clock named.
+
+.. table:: Ports of psd_top
+
+   ===================  ====  ===  ======  ======  ===============================================
+   Port                 Bits  Dir  Edge    Clock   Function
+   ===================  ====  ===  ======  ======  ===============================================
+   ``clk``              1     in   west    --      core clock, 1.25 GHz
+   ``rst_n``            1     in   west    --      core reset, active low, asynchronous at the pin
+   ``adc_sample0``      6     in   west    clk     first sample of the pair, two's complement
+   ``adc_sample1``      6     in   west    clk     second sample of the pair
+   ``det_bits``         2     out  east    clk     decided bits, bit 0 first
+   ``det_sample0``      8     out  east    clk     corrected sample of bit 0
+   ``det_sample1``      8     out  east    clk     corrected sample of bit 1
+   ``det_valid``        1     out  east    clk     word is valid
+   ``pclk``             1     in   south   --      APB clock, 100 MHz, asynchronous to ``clk``
+   ``presetn``          1     in   south   --      APB reset, active low, asynchronous at the pin
+   ``apb_sel``          1     in   south   pclk    APB select
+   ``apb_enable``       1     in   south   pclk    APB enable (access phase)
+   ``apb_write``        1     in   south   pclk    APB write
+   ``apb_addr``         12    in   south   pclk    APB byte address, bits 1:0 ignored
+   ``apb_wdata``        32    in   south   pclk    APB write data
+   ``apb_rdata``        32    out  south   pclk    APB read data
+   ``apb_ready``        1     out  south   pclk    APB ready
+   ``apb_slverr``       1     out  south   pclk    APB error, valid with ``apb_ready``
+   ``sector_gate``      1     in   south   pclk    sector gate
+   ``scan_en``          1     in   south   --      scan shift enable
+   ``scan_in``          17    in   south   --      scan chain inputs
+   ``scan_out``         17    out  south   --      scan chain outputs
+   ===================  ====  ===  ======  ======  ===============================================
+
+2 Detector output
+=================
+
+``det_bits``, ``det_sample0``, ``det_sample1`` and ``det_valid`` change
+together, once a cycle. While ``det_valid`` is high they carry one word of a
+sector (specification, section 4.9). While it is low they are zero. The words
+of a sector come in order of their pairs, in consecutive cycles, with none
+lost or repeated.
+
+3 APB
+=====
+
+The APB port is an APB3 slave with wait states and error response. A transfer
+is a setup cycle (``apb_sel`` high, ``apb_enable`` low) followed by access
+cycles (``apb_enable`` high) until ``apb_ready`` is high. ``apb_rdata`` and
+``apb_slverr`` are valid in the cycle in which ``apb_ready`` is high. Outside
+an access phase, ``apb_ready`` is low, ``apb_slverr`` is low and
+``apb_rdata`` is zero.
+
+Reads never wait. A write to a configuration register waits while a
+configuration copy holds the registers (specification, section 9.4). Other
+writes never wait. A read or write of an offset that the map does not list, and
+a write to a read-only register, completes with ``apb_slverr`` high and changes
+nothing. Such a read returns zero.
+
+4 Register map
+==============
+
+The registers are listed in the table. All are 32 bits wide. Unlisted bits
+read as zero and ignore writes.
+
+.. table:: Register map
+
+   ======  ===============  ======  ===========  =================================================
+   Offset  Name             Access  Reset        Fields
+   ======  ===============  ======  ===========  =================================================
+   0x000   ``ID``           RO      0x50534401   identification
+   0x004   ``STATUS``       RO      --           [0] ``active``: detector not idle;
+                                                 [1] ``pending``: a write is not yet copied
+   0x010   ``LOOP``         RW      0x00000403   [3:0] ``ka``, [7:4] ``kb``, [11:8] ``kg``
+   0x014   ``START_PHASE``  RW      0x00000000   [12:0] ``tau0``
+   0x018   ``START_FREQ``   RW      0x00000000   [11:0] ``theta0``
+   0x01C   ``START_GAIN``   RW      0x00000080   [8:0] ``g0``
+   0x020   ``EQ0``          RW      0x00000010   [7:0] ``c[0]``, [15:8] ``c[1]``, [23:16] ``c[2]``,
+                                                 [31:24] ``c[3]``
+   0x024   ``EQ1``          RW      0x00000000   ``c[4]`` to ``c[7]``, as ``EQ0``
+   0x028   ``EQ2``          RW      0x00000000   [7:0] ``c[8]``, [15:8] ``c[9]``
+   0x030   ``TARGET0``      RW      0x00000020   [7:0] ``h[0]``, [15:8] ``h[1]``, [23:16] ``h[2]``,
+                                                 [31:24] ``h[3]``
+   0x034   ``TARGET1``      RW      0x00000000   [7:0] ``h[4]``
+   ======  ===============  ======  ===========  =================================================
+
+``LOOP`` to ``TARGET1`` are the configuration registers. ``STATUS.active`` and
+``STATUS.pending`` are synchronized from the ``clk`` domain and the write path,
+and lag them by up to three ``pclk`` cycles. ``pending`` is set by the
+completion of any configuration write and cleared when a copy takes the
+registers.
+
+5 Resets
+========
+
+The ``pclk`` domain is in reset from the second ``pclk`` edge after ``presetn``
+falls to the second edge after it rises. During that time the APB port accepts
+no transfer. ``apb_ready`` stays low, so an access that is started then waits
+and completes once the reset has ended. The same holds for an access in the
+first cycle after ``presetn`` rises. The ``sector_gate`` register reads low
+during the reset.
+
+The ``clk`` domain is in reset from the second ``clk`` edge after ``rst_n``
+falls to the second edge after it rises. From the third edge after the fall
+until the reset ends, the detector outputs are zero, and samples on the pins
+during the reset are ignored. A sector gate that is
+high when the ``clk`` reset ends starts a sector once the configuration copy
+that follows the reset is done.
+
+6 Requests that meet
+====================
+
+The table gives the outcome wherever two requests meet on one register or
+resource.
+
+.. table:: Meeting requests
+
+   ===============================================  ====================================================
+   Case                                             Outcome
+   ===============================================  ====================================================
+   configuration write while a sector runs          completes at once; applies at the next sector
+   configuration write during a copy                waits until the copy ends, then completes; a
+                                                    second copy follows at the next idle time
+   write and sector gate rise in one ``pclk`` edge  the write applies to that sector, because the
+                                                    copy is granted before the start
+   gate rise while draining or copying              the start waits until idle; ``det_valid`` marks
+                                                    the words from the actual start
+   gate low for less than the drain                 the next sector starts when the drain ends; no
+                                                    word of either sector is lost or repeated
+   read of ``STATUS`` during a copy                 completes at once with the current flags
+   ``clk`` reset during a copy                      the copy is abandoned; a new copy follows the reset
+   ``pclk`` reset during a copy                     the copy completes or is abandoned; a copy of the
+                                                    reset values follows before the next sector
+   ``clk`` reset during a sector                    the sector ends at once, without drain
+   ``pclk`` reset during a sector                   the gate falls; the sector drains normally
+   ===============================================  ====================================================

@@ -1,0 +1,485 @@
+===========================================
+Nooksack-PSD detector specification
+===========================================
+
+1 Design
+========
+
+Nooksack-PSD is a 16-state per-survivor processing (PSP) Viterbi detector for a
+disk read channel. It recovers timing and gain on every survivor path, after the
+method of *A New Timing Recovery Architecture for Fast Convergence*
+(Kovintavewat, Barry, Erden and Kurtas), Sections 2 and 3, at the symbol rate.
+The detector takes two 6-bit ADC samples per cycle of ``clk`` (1.25 GHz) and
+delivers two decided bits per cycle (2.5 Gb/s), with the two corrected 8-bit
+samples of the survivor that decided them.
+
+A shared 10-tap equalizer at the top feeds 16 state tiles. Each tile holds one
+state of a trellis on a programmable 5-tap target, run radix-4, so that every
+cycle is two trellis steps. A tile interpolates the equalized samples at its
+own survivor's phase, applies its own survivor's gain, and forms the branch
+metric, timing error and gain error of its four outgoing branches. The top
+carries these values to the successor tiles, where a four-way compare-select
+picks the survivor and the phase, frequency and gain loops update it. The top
+also picks the best state and outputs its decisions.
+
+The sizing parameter ``STEPS_PER_CYCLE`` is 2. This specification describes
+that value only.
+
+2 Numbers and notation
+======================
+
+Every value is a two's complement integer unless it is called unsigned. A
+width is written as in the table below. Arithmetic is exact on integers of
+unlimited width, and the following operations alone reduce a result.
+
+* ``a >>> k`` is an arithmetic shift right, which truncates towards minus
+  infinity (floor).
+* ``sat_n(a)`` clamps ``a`` to the range of an n-bit signed value,
+  ``[-2^(n-1), 2^(n-1)-1]``.
+* ``usat_n(a)`` clamps ``a`` to ``[0, 2^n-1]``.
+* ``mod_n(a)`` keeps the low n bits of ``a`` as an unsigned value.
+* ``signed_n(a)`` reads the low n bits of ``a`` as an n-bit signed value.
+
+A bit ``b`` maps to the symbol ``A(b) = 2b - 1``, so a 1 is +1 and a 0 is -1.
+
+Samples are numbered by ``n``. The two samples presented in one cycle form a
+pair, numbered ``j``, with samples ``n = 2j`` (``adc_sample0``) and ``n = 2j+1``
+(``adc_sample1``). The decided bits ``b(2j)`` and ``b(2j+1)`` of pair ``j``
+form word ``j``.
+
+3 Configuration values
+======================
+
+The detector uses the configuration values below. Their registers, offsets and
+reset values are given in the interface specification (section 5). The values
+seen by the datapath are copies in the ``clk`` domain, which change only while
+the detector is idle (section 9).
+
+.. table:: Configuration values
+
+   ============  ======  ========  ==================================================
+   Value         Bits    Format    Use
+   ============  ======  ========  ==================================================
+   ``c[i]``      8 x 10  signed    equalizer taps, ``i = 0..9``
+   ``h[i]``      8 x 5   signed    target taps, ``i = 0..4``
+   ``tau0``      13      signed    start phase, LSB ``2^-12`` of a sample
+   ``theta0``    12      signed    start frequency, LSB ``2^-16`` of a sample a cycle
+   ``g0``        9       unsigned  start gain, LSB ``2^-7``
+   ``ka``        4       unsigned  phase loop shift
+   ``kb``        4       unsigned  frequency loop shift
+   ``kg``        4       unsigned  gain loop shift
+   ============  ======  ========  ==================================================
+
+4 Datapath
+==========
+
+4.1 Equalizer
+-------------
+
+The ADC samples ``r(n)`` are 6-bit signed. The equalizer output is
+
+``x(n) = sat_8( (sum over i = 0..9 of c[i] * r(n - i)) >>> 4 )``
+
+so a tap value of 16 is a gain of one. The equalizer runs in every cycle that
+``clk`` is out of reset, whether or not a sector is active. Samples taken while
+the ``clk`` domain is in reset count as zero.
+
+4.2 Expected values
+-------------------
+
+A state ``s`` (0 to 15) names the last four decided bits. It is written as two
+base-4 digits ``s = 4*u + v``, where ``v`` is the newer digit. A digit ``w`` of
+pair ``j`` holds ``b(2j)`` in bit 0 and ``b(2j+1)`` in bit 1. For state ``s``
+before pair ``j`` the bits are therefore
+
+``b(2j-4) = u[0], b(2j-3) = u[1], b(2j-2) = v[0], b(2j-1) = v[1]``
+
+and the branch of digit ``c`` (0 to 3) adds ``b(2j) = c[0]`` and
+``b(2j+1) = c[1]``. It leads to the successor state ``4*v + c``. The
+predecessors of state ``q`` are ``4*a + (q >> 2)`` for ``a = 0..3``, and ``a``
+is called the predecessor slot.
+
+The expected values of the branch from state ``s`` with digit ``c`` are
+
+| ``d0(s, c) = sat_8( sum over i = 0..4 of h[i] * A(b(2j - i)) )``
+| ``d1(s, c) = sat_8( sum over i = 0..4 of h[i] * A(b(2j + 1 - i)) )``
+
+They depend only on ``s``, ``c`` and the target, and are computed at the top
+from the configuration copy.
+
+4.3 Interpolation
+-----------------
+
+The phase ``tau`` of a survivor is 13-bit signed and spans ``[-1, 1)``
+sample. Its integer part is ``i = tau >>> 12`` (-1 or 0) and its fraction
+index is ``u = (tau >> 7) & 31`` (the five bits below the integer part). The
+interpolant of sample ``n`` is taken at position ``n + i + u/32``. With
+``m = n + i`` and the four equalized samples ``p(-1) = x(m-1)``,
+``p(0) = x(m)``, ``p(1) = x(m+1)`` and ``p(2) = x(m+2)``, the tile evaluates a
+cubic Farrow structure on the Keys (Catmull-Rom) kernel:
+
+| ``k1 = p(1) - p(-1)``
+| ``k2 = 2*p(-1) - 5*p(0) + 4*p(1) - p(2)``
+| ``k3 = 3*p(0) - 3*p(1) + p(2) - p(-1)``
+| ``v2 = k2 + ((k3 * u) >>> 5)``
+| ``v1 = k1 + ((v2 * u) >>> 5)``
+| ``v0 = (v1 * u) >>> 5``
+| ``y(n) = sat_8( (2*p(0) + v0 + 1) >>> 1 )``
+
+The last step rounds half up and saturates. It is the only rounding in the
+design. With ``u = 0`` the interpolant is ``p(0)``. Both samples of a pair are
+interpolated with the same phase, so pair ``j`` reads ``x(2j-2)`` to
+``x(2j+3)``.
+
+4.4 Gain
+--------
+
+The gain ``g`` is 9-bit unsigned with 7 fraction bits (128 is a gain of one).
+The corrected sample is
+
+``z(n) = sat_8( (y(n) * g) >>> 7 )``
+
+4.5 Branch values
+-----------------
+
+For the branch from state ``s`` with digit ``c`` on pair ``j``, with
+``z0 = z(2j)``, ``z1 = z(2j+1)``, ``d0 = d0(s, c)`` and ``d1 = d1(s, c)``:
+
+| ``e0 = z0 - d0``, ``e1 = z1 - d1``
+| ``bm = min(127, (e0*e0 + e1*e1) >>> 4)`` (branch metric, 7-bit unsigned)
+| ``et = sat_10( (z1*d0 - z0*d1) >>> 2 )`` (timing error, 10-bit signed)
+| ``eg = sat_8( (e0*d0 + e1*d1) >>> 6 )`` (gain error, 8-bit signed)
+
+The timing error is the Mueller and Muller detector of the reference's
+equation (2), formed inside the pair, so that it needs only the source state
+and the branch digit. A detector across pairs would need the fifth-oldest bit
+of the path, which the tile does not yet hold when the error is formed.
+
+4.6 Compare-select
+------------------
+
+Path metrics are 10-bit unsigned and wrap. For state ``q`` on pair ``j``, the
+candidate of slot ``a`` is
+
+``cand(a) = pm(p_a) + bm(p_a, q & 3)``, with ``p_a = 4*a + (q >> 2)``
+
+where ``pm(p_a)`` is the path metric of the predecessor after pair ``j-1``.
+For slots ``a < b``, slot ``b`` is better than slot ``a`` exactly when
+``signed_10(cand(b) - cand(a)) < 0``. The winner is the slot that is better
+than every lower slot and not worse than any higher slot, so a tie goes to the
+lowest slot.
+
+Every state is reached from every other in two pairs, and ``bm`` is at most
+127, so path metrics lie within 254 of each other and two candidates within
+381. Both are below 512, so the modulo compare is exact. An assertion in the
+RTL and a check in the reference model hold every candidate difference below
+512.
+
+4.7 Survivor update
+-------------------
+
+The survivor of state ``q`` holds the path metric ``pm`` (10 bits), the phase
+``tau`` (13 bits), the frequency ``theta`` (12 bits), the gain ``g`` (9 bits)
+and the history ``hist`` (32 bits). With winner slot ``a``, predecessor
+``p = p_a`` and the branch values ``et``, ``eg`` of the branch from ``p``
+with digit ``q & 3``, the update is
+
+| ``pm'    = mod_10(pm(p) + bm)``
+| ``theta' = sat_12(theta(p) + (et >>> kb))``
+| ``tau'   = sat_13(tau(p) + (theta(p) >>> 4) + (et >>> ka))``
+| ``g'     = usat_9(g(p) - (eg >>> kg))``
+| ``hist'  = mod_32(hist(p) * 4 + (q & 3))``
+
+The frequency is added to the phase with its own old value, which keeps the
+phase update to one three-input sum. Word ``k`` of a history (``k = 0`` the
+newest) is the digit ``(hist >> 2k) & 3``.
+
+4.8 Read points
+---------------
+
+A tile reads its own survivor at three points of its pipeline, and each read
+sees the survivor as it stands after some earlier pair. For pair ``j`` the
+reads are the ones in the table below. The model names each read point as a
+parameter, and a model with one read point moved by a cycle does not match
+the RTL.
+
+.. table:: Survivor read points
+
+   =========  ============  ==================================
+   Value      Read at       Survivor after pair
+   =========  ============  ==================================
+   ``tau``    F1            ``j - 7``
+   ``g``      G             ``j - 4``
+   ``theta``  A             ``j - 1`` (through the update only)
+   =========  ============  ==================================
+
+Path metric, phase, frequency and gain in the update of section 4.7 are those
+of the predecessor after pair ``j - 1``. Where the pair named in the table lies
+before the first pair of the sector, the start values are read.
+
+4.9 Best state and output word
+------------------------------
+
+After the update for pair ``j``, the best state is the one with the lowest
+path metric under the modulo order of section 4.6, and a tie goes to the
+lowest state number. The output word of that cycle is word 13 of the best
+state's history, which is the digit of pair ``j - 13``. Its branch left the
+state formed by words 15 and 14 of the same history,
+``s = 4*word15 + word14``, and the output samples are ``z(2(j-13))`` and
+``z(2(j-13)+1)`` as tile ``s`` interpolated and corrected them.
+
+The output therefore pairs the decided bits of one path with the samples that
+the same path's own survivor produced. Word 13 is the oldest word whose source
+state lies inside the 32-bit history.
+
+5 Sector operation
+==================
+
+5.1 Start
+---------
+
+The detector starts a sector whenever it is idle, no configuration copy is
+pending and the synchronized ``sector_gate`` (section 9) is high. The start
+is decided one cycle after the synchronized gate is first seen high, so that
+a configuration write that completed in the same ``pclk`` edge as the gate
+rise is copied first. The first pair of the sector is the pair at the
+west pins in a fixed cycle after that rise, and is called ``j0``. In the pipeline
+the survivor registers of every tile are loaded with ``pm = 0``, ``hist = 0``,
+``tau = tau0``, ``theta = theta0`` and ``g = g0`` before pair ``j0`` reaches
+F1. Updates are held until pair ``j0`` reaches A, and every pair from ``j0``
+on updates the survivors.
+
+The equalized samples of pair ``j0 - 1`` are in the tile's window, so the
+interpolation of pair ``j0`` reads real samples. Every equalized sample that a
+sector reads was formed with that sector's configuration.
+
+5.2 Valid words
+---------------
+
+Pairs that enter while the synchronized gate is high and the detector is
+running are sector pairs. ``det_valid`` is high exactly for the words of sector
+pairs, and every sector pair gives one word. While ``det_valid`` is low,
+``det_bits``, ``det_sample0`` and ``det_sample1`` are zero.
+
+5.3 End and drain
+-----------------
+
+After the synchronized gate falls, no further pair is a sector pair. The tiles
+keep running on the following pairs, whose words are not valid, until the last
+sector pair's word has left the east pins. The detector is then idle and the
+tile clocks stop. The drain lasts ``DRAIN_CYCLES`` cycles (section 10).
+
+A word depends only on the pairs up to 13 after its own, so the words of the
+sector do not depend on when the drain ends.
+
+6 Pipeline
+==========
+
+The table gives the registers that pair ``j`` passes, counted from the cycle in
+which it is at the west pins (cycle 0). The interpolation of pair ``j`` needs
+pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
+
+.. table:: Pipeline of pair j
+
+   =====  =======  =====================================================
+   Cycle  Stage    Register contents
+   =====  =======  =====================================================
+   1      I        ADC samples, at the west edge
+   2      E1       equalizer products, partly summed
+   3      E2       equalized samples, saturated
+   4      D        tile sample register, after the distribution wire
+   6      F1       window selected by ``i``, Farrow terms ``k1 k2 k3``
+   7      F2       ``v2``, ``v1``
+   8      F3       interpolants ``y``, rounded and saturated
+   9      G        corrected samples ``z``
+   10     B1       differences, squares and error products per branch
+   11     B2       in the successor: ``bm``, ``et``, ``eg`` of each slot and
+                   the six pairwise branch-metric differences
+   12     A        survivor registers after the update for pair ``j``
+   25     --       pair ``j`` is word 13 of every history
+   26     P1       best of each column of tiles, at the south of the array
+   27     P2       best state, its word 13 and its source state
+   28     O        output registers at the east edge
+   =====  =======  =====================================================
+
+Between B1 and B2 the source tile sums and saturates the branch values and the
+top carries them to the successor in the same cycle. The survivor's phase and
+gain correction for pair ``j`` is in the survivor registers in cycle 12, which
+is 12 cycles after its samples were at the pins and meets the limit of 12
+cycles. The word of pair ``j`` is at the east pins in cycle 28, within the
+limit of 40 cycles. Each tile delays its corrected samples by 18 cycles after
+G, so that the output stage reads them in cycle 27.
+
+7 Trellis wiring and tile map
+=============================
+
+Tile ``s`` sends its survivor to the four successors ``4*(s & 3) + c`` and its
+branch values of digit ``c`` to successor ``4*(s & 3) + c``. Slot ``a`` of tile
+``q`` receives tile ``4*a + (q >> 2)``. The buses are listed in the table.
+
+.. table:: Shuffle buses
+
+   ===========  ====  =========================================================
+   Bus          Nets  Contents
+   ===========  ====  =========================================================
+   survivor     74    ``pm[9:0]``, ``tau[12:0]``, ``theta[11:0]``, ``g[8:0]``,
+                      ``hist[29:0]``
+   branch       25    ``bm[6:0]``, ``et[9:0]``, ``eg[7:0]``
+   ===========  ====  =========================================================
+
+The tiles stand in a 4 by 4 array. The table lists rows from north to south and
+columns from west to east. No branch spans more than two columns.
+
+.. table:: Tile map
+
+   =========  ========  ========  ========  ========
+   Row        Column 0  Column 1  Column 2  Column 3
+   =========  ========  ========  ========  ========
+   3 (north)  15        13        7         5
+   2          14        9         3         4
+   1          11        12        6         1
+   0 (south)  10        8         2         0
+   =========  ========  ========  ========  ========
+
+8 Tile interface
+================
+
+The tile ``psd_tile`` has the ports below. Its clock is ``clk`` and its
+registers are reset synchronously by ``rst``. A cycle number in the table is
+that of section 6 for the pair that the port carries.
+
+.. table:: Tile ports
+
+   ==========================  =====  ===  ===================================================
+   Port                        Bits   Dir  Function
+   ==========================  =====  ===  ===================================================
+   ``clk``                     1      in   core clock
+   ``state_digit``             2      in   ``q & 3`` of the tile's state, tied at the top
+   ``rst``                     1      in   synchronous reset, active high, registered in the tile
+   ``run``                     1      in   tile clock enable, registered in the tile
+   ``scan_en``                 1      in   scan enable, and test enable of the clock gates
+   ``scan_in``                 2      in   scan chain inputs
+   ``scan_out``                2      out  scan chain outputs
+   ``sample0``, ``sample1``    8, 8   in   equalized pair, cycle 3
+   ``sample_live``             1      in   pair is one that updates the survivors, cycle 3
+   ``sample_first``            1      in   pair is the first of the sector, cycle 3
+   ``expected``                64     in   ``d0``, ``d1`` of the four branches, static
+   ``start_phase``             13     in   ``tau0``, static
+   ``start_freq``              12     in   ``theta0``, static
+   ``start_gain``              9      in   ``g0``, static
+   ``loop_shift``              12     in   ``ka[3:0]``, ``kb[7:4]``, ``kg[11:8]``, static
+   ``pred_survivor_0`` to _3   74 x4  in   survivor bus of slots 0 to 3, read in cycle 11
+   ``pred_branch_0`` to _3     25 x4  in   branch bus of slots 0 to 3, cycle 10
+   ``survivor``                74     out  own survivor bus, from the survivor registers
+   ``branch_0`` to ``_3``      25 x4  out  branch bus of digit 0 to 3, cycle 10
+   ``history_tail``            2      out  ``hist[31:30]``, from the survivor registers
+   ``corrected0``, ``_1``      8, 8   out  delayed corrected pair, cycle 27
+   ==========================  =====  ===================================================
+
+The survivor bus holds ``pm`` in bits [9:0], ``tau`` in [22:10], ``theta`` in
+[34:23], ``g`` in [43:35] and ``hist[29:0]`` in [73:44]. The branch bus holds
+``bm`` in bits [6:0], ``et`` in [16:7] and ``eg`` in [24:17].
+
+The tile registers ``rst`` and ``run`` on the free clock. When ``run`` is high
+at the port in cycle ``t``, the tile's other registers take new values at the
+end of cycle ``t + 1``, and otherwise they hold. ``rst`` acts the same way and
+also opens the clock gate. While ``rst`` is high, every register of the tile is
+cleared. The survivor registers are loaded with the start values at the end of
+cycle 4 of the pair that carries ``sample_first``, and take the update of a pair
+at the end of its cycle 11 when the pair carries ``sample_live``.
+
+The field ``expected`` holds ``d0(s, c)`` in bits ``[16c+7:16c]`` and
+``d1(s, c)`` in bits ``[16c+15:16c+8]``. Static inputs change only while
+``run`` is low.
+
+9 Clocks, resets and configuration copy
+=======================================
+
+9.1 Clocks
+----------
+
+``clk`` (0.8 ns) clocks the datapath, the tiles and the core-side control.
+``pclk`` (10 ns) clocks the APB registers and the ``sector_gate`` input
+register. The two are asynchronous. Every crossing passes a two-stage
+synchronizer (``psd_sync``) or is data held stable under a synchronized
+handshake.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
+synchronized into its own domain by two flip-flops and applied synchronously,
+so the domain is in reset from the second rising edge after the pin falls to
+the second rising edge after it rises. Every clock gate is open during its
+domain's reset, so that the reset reaches every register.
+
+A reset of the ``clk`` domain alone stops any sector at once. The outputs go
+to zero and ``det_valid`` low, the tiles and the pipeline clear, and the
+configuration copies take their reset values. After the reset the ``clk``
+domain requests a configuration copy before it accepts a sector, so the copies
+again equal the APB registers. A sector gate that is high when this copy ends
+starts a sector.
+
+A reset of the ``pclk`` domain alone returns the APB registers to their reset
+values, lowers the registered ``sector_gate``, and marks the configuration as
+changed. A running sector therefore ends and drains as after a gate fall, and
+the reset values are copied at the next idle time.
+
+9.3 Sector gate
+---------------
+
+``sector_gate`` is registered on ``pclk`` at the pin and passes a two-stage
+synchronizer into ``clk``. From the pin to the synchronized gate takes one
+``pclk`` edge and two to three ``clk`` edges, and the first sector pair follows
+a fixed number of cycles later (section 10). The sector starts only from idle,
+and only when no configuration copy is pending.
+
+9.4 Configuration copy
+----------------------
+
+Configuration values are written on APB into ``pclk`` registers and copied
+into ``clk`` shadows only while the detector is idle. A write to any
+configuration register sets a pending flag in ``pclk``. The flag is
+synchronized into ``clk``. When the ``clk`` control is idle and sees the flag,
+it grants a copy, before any waiting sector start. The copy is a four-phase
+handshake:
+
+#. ``clk`` raises the copy request, which is synchronized into ``pclk``.
+#. ``pclk`` clears the pending flag, holds further configuration writes
+   (``apb_ready`` low) and raises the hold acknowledge, which is synchronized
+   into ``clk``.
+#. ``clk`` captures every configuration register into the shadows in one
+   cycle and drops the request.
+#. ``pclk`` sees the request drop, releases the held writes and drops the
+   acknowledge. ``clk`` sees the acknowledge drop and is idle again.
+
+A configuration write therefore waits only between steps 2 and 4. A write
+while a sector runs completes at once and takes effect at the next sector. A
+request is never granted while a sector runs or drains.
+
+10 Timing of the control
+========================
+
+The figures below follow from the RTL, and the testbench checks the ones that
+are seen at the ports. A cycle ``t`` is the first cycle in which the
+synchronized gate is high while the detector is idle with no copy pending.
+
+.. table:: Control timing
+
+   ==========================================================  =====================================
+   Quantity                                                    Value
+   ==========================================================  =====================================
+   pins to word latency of a pair                              28 cycles
+   pins to survivor update of a pair                           12 cycles
+   start decision                                              cycle ``t + 1``
+   first sector pair ``j0`` on the pins                        cycle ``t + 2``
+   ``sector_gate`` pin edge to ``j0``, from idle               9 to 17 cycles
+   last sector pair on the pins to idle (``DRAIN_CYCLES``)     29 cycles
+   configuration copy, grant to idle                           55 to 108 cycles
+   APB write wait during a copy                                at most 4 ``pclk`` cycles
+   shortest gate-low time without a delayed start              3 ``pclk`` cycles
+   ==========================================================  =====================================
+
+A gate that is low for a shorter time delays the next start until the drain
+has ended, by up to 3 cycles for a gap of two ``pclk`` cycles. A configuration
+write during a sector adds the copy to the next start.
