@@ -404,21 +404,24 @@ def gate_gap():
     edge = case.start(setting)
     events = case.events
 
-    # gate low for one pclk cycle, start after the drain
+    # gate low for one pclk cycle, start after the drain; a loop setting
+    # written during the first sector must be copied before the second starts
     rise = events.pin("gate", edge, 1)
     first_fall = events.pin("gate", edge + 8, 0)
     case.sector(setting, rise, first_fall)
+    setting = dataclasses.replace(setting, phase_shift=5, frequency_shift=8, gain_shift=5)
+    events.write(events.pclk_rise(edge + 3), 0x010, setting.registers()[0x010])
     rise = events.pin("gate", edge + 9, 1)
-    fall = events.pin("gate", edge + 17, 0)
-    case.sector(setting, rise, fall, first=(first_fall + 30, first_fall + 100))
+    fall = events.pin("gate", edge + 25, 0)
+    case.sector(setting, rise, fall, first=(first_fall + 30, first_fall + 180))
 
     # gate low for the shortest time that is expected to avoid the wait
-    rise = events.pin("gate", edge + 21, 1)
+    rise = events.pin("gate", edge + 29, 1)
     second_fall = fall
-    fall = events.pin("gate", edge + 29, 0)
+    fall = events.pin("gate", edge + 37, 0)
     case.sector(setting, rise, fall,
                 first=(rise + START_DELAY[0], max(rise + START_DELAY[1], second_fall + 100)))
-    events.end(events.pclk_fall(edge + 29) + 150)
+    events.end(events.pclk_fall(edge + 37) + 150)
     return case
 
 
