@@ -127,7 +127,9 @@ cubic Farrow structure on the Keys (Catmull-Rom) kernel:
 | ``y(n) = sat_8( (2*p(0) + v0 + 1) >>> 1 )``
 
 The last step rounds half up and saturates. It is the only rounding in the
-design. With ``u = 0`` the interpolant is ``p(0)``. Both samples of a pair are
+design. The phase saturates at the ends of its range and never slips a sample,
+because the read channel's own timing loop outside the detector keeps the
+residual offset well inside one sample. With ``u = 0`` the interpolant is ``p(0)``. Both samples of a pair are
 interpolated with the same phase, so pair ``j`` reads ``x(2j-2)`` to
 ``x(2j+3)``.
 
@@ -191,7 +193,9 @@ with digit ``q & 3``, the update is
 | ``hist'  = mod_32(hist(p) * 4 + (q & 3))``
 
 The frequency is added to the phase with its own old value, which keeps the
-phase update to one three-input sum. Word ``k`` of a history (``k = 0`` the
+phase update to one three-input sum. The shifts truncate, so each loop settles
+with a small bias (in the workload run the gain settles some 15% above its
+ideal value); the decisions are not affected, and the loop gains allow for it. Word ``k`` of a history (``k = 0`` the
 newest) is the digit ``(hist >> 2k) & 3``.
 
 4.8 Read points
@@ -386,7 +390,9 @@ end of cycle ``t + 1``, and otherwise they hold. ``rst`` acts the same way and
 also opens the clock gate. While ``rst`` is high, every register of the tile is
 cleared. The survivor registers are loaded with the start values at the end of
 cycle 4 of the pair that carries ``sample_first``, and take the update of a pair
-at the end of its cycle 11 when the pair carries ``sample_live``.
+at the end of its cycle 11 when the pair carries ``sample_live``. Where both
+fall in one cycle, the start load is taken. After a reset every output of the
+tile is zero until the first pair reaches it.
 
 The field ``expected`` holds ``d0(s, c)`` in bits ``[16c+7:16c]`` and
 ``d1(s, c)`` in bits ``[16c+15:16c+8]``. Static inputs change only while
