@@ -194,7 +194,7 @@ with digit ``q & 3``, the update is
 
 The frequency is added to the phase with its own old value, which keeps the
 phase update to one three-input sum. The shifts truncate, so each loop settles
-with a small bias (in the workload run the gain settles some 15% above its
+with a small bias (in noiseless model runs the gain settled about 18% above its
 ideal value); the decisions are not affected, and the loop gains allow for it. Word ``k`` of a history (``k = 0`` the
 newest) is the digit ``(hist >> 2k) & 3``.
 
