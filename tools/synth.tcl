@@ -1,0 +1,69 @@
+# =============================================================================
+# synth.tcl
+# Synthesis of a hardened block with gatesyn
+# =============================================================================
+
+set top    $::env(SYNTH_TOP)
+set out    $::env(SYNTH_OUT)
+
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Libraries and wires
+# -----------------------------------------------------------------------------
+
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
+read_lef {*}$::env(SYNTH_LEFS)
+flow_source $::env(SYNTH_RC)
+set_tie_cells -low $::env(SYNTH_TIE_LOW) -high $::env(SYNTH_TIE_HIGH)
+set_layout_estimate -figures $::env(SYNTH_FIGURES)
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+set sources {}
+set list [open $::env(SYNTH_FILE_LIST)]
+foreach line [split [read $list] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend sources $line
+}
+close $list
+
+read_rtl -top $top -ignore_assertions {*}$sources
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+# Registers keep the names, count and polarity of the RTL, so that the
+# equivalence check and the sign-off structure check pair them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# -----------------------------------------------------------------------------
+# Constraints and build
+# -----------------------------------------------------------------------------
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Port budgets count from the clock at the registers, as after the tree, so
+# the estimate is told of no latency ahead of them.
+set_clock_latency 0 [all_clocks]
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+write_netlist $out/$top.v
+report_results        > $out/results.rpt
+report_cell_usage     > $out/cells.rpt
+report_design_area    > $out/area.rpt
+report_estimate       > $out/estimate.rpt
+report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
+report_wns            > $out/wns.rpt
+report_tns            > $out/tns.rpt

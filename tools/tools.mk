@@ -1,0 +1,51 @@
+# =============================================================================
+# tools.mk
+# Commands and options of the flow's tools
+# =============================================================================
+
+THREADS ?= 8
+
+# -----------------------------------------------------------------------------
+# Synthesis: gatesyn
+# -----------------------------------------------------------------------------
+
+SYNTH          := gatesyn
+SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+SYNTH_SCRIPT   := $(TOOLS_DIR)/synth.tcl
+SYNTH_EFFORT   ?= medium
+
+# SLVT counts as this share larger than its LVT twin, so that it goes only
+# where a path needs it
+SYNTH_FIGURES  ?= leak_price 1.0
+
+# synth_run TOP,FILE_LIST,SDC,OUT_DIR,LIBS,LEFS,RC,DONT_USE,TIE_LOW,TIE_HIGH
+synth_run = env SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_RC='$(7)' SYNTH_DONT_USE='$(8)' \
+	SYNTH_TIE_LOW='$(9)' SYNTH_TIE_HIGH='$(10)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' THREADS='$(THREADS)' \
+	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 && \
+	{ grep -h 'FLOW-040' $(4)/synth.log || true; }
+
+# -----------------------------------------------------------------------------
+# Layout: laypnr under the stock flow
+# -----------------------------------------------------------------------------
+
+PNR            := laypnr
+PNR_EXE        := $(shell command -v $(PNR))
+PNR_VERSION    := $(shell $(PNR) -version 2>/dev/null | head -1)
+PNR_FLOW_VARS   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# -----------------------------------------------------------------------------
+# Simulation: Poppy
+# -----------------------------------------------------------------------------
+
+SIM            := poppy
+SIM_VERSION    := $(shell $(SIM) --version 2>/dev/null | head -1)
+SIM_RUN         = $(SIM) sim
+
+# -----------------------------------------------------------------------------
+# Equivalence: eqcheck
+# -----------------------------------------------------------------------------
+
+EQUIV          := eqcheck
+EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null | head -1)
+EQUIV_RUN       = $(EQUIV) --config
