@@ -1,0 +1,174 @@
+# =============================================================================
+# Makefile
+# Implementation flow of Nooksack-PSD
+# =============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS   += --no-builtin-rules
+
+ROOT      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BUILD     ?= $(ROOT)/build
+TOOLS_DIR := $(ROOT)/tools
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(TOOLS_DIR)/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS    := $(foreach flavor,LVT SLVT RVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TIE_LOW      := TIELOx1_ASAP7_75t_L L
+TIE_HIGH     := TIEHIx1_ASAP7_75t_L H
+
+.PHONY: all
+all: tile check-tile
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes. Each stage
+# has a sum of its input files and settings, which is rewritten only when it
+# differs, and a done stamp that depends on that sum by date.
+# $(call content_sum,FILES,SETTINGS)
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# State tile
+# =============================================================================
+
+TILE         := psd_tile
+TILE_BUILD   ?= $(BUILD)/tile
+TILE_RTL     ?= rtl/psd_tile.sv rtl/psd_window.sv rtl/psd_farrow.sv rtl/psd_gain.sv \
+                rtl/psd_branch.sv rtl/psd_acs.sv rtl/psd_compare_sign.sv rtl/psd_clock_gate.sv
+TILE_SDC     := constraints/psd_tile_func.sdc
+TILE_FLOW    := flow/tile
+
+# Scan flip-flops come in after the floorplan, and DFFHQx4 has no scan twin
+TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+TILE_SYNTH   := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/$(TILE).v
+TILE_WORK    := $(TILE_BUILD)/layout
+TILE_RESULTS := $(TILE_WORK)/results/asap7/$(TILE)/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/$(TILE)/base
+TILE_LOGS    := $(TILE_WORK)/logs/asap7/$(TILE)/base
+
+TILE_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(ROOT)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base \
+               TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(ROOT)/$(TILE_SDC) $(PNR_FLOW_VARS)
+
+TILE_GDS     := $(TILE_RESULTS)/6_final.gds
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile tile check-tile
+synth-tile:     $(TILE_BUILD)/synth.done
+floorplan-tile: $(TILE_BUILD)/floorplan.done
+place-tile:     $(TILE_BUILD)/place.done
+cts-tile:       $(TILE_BUILD)/cts.done
+route-tile:     $(TILE_BUILD)/route.done
+tile:           $(TILE_BUILD)/final.done
+check-tile:     $(TILE_BUILD)/check.done
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(TILE_BUILD)/synth.sum: FORCE
+	$(call content_sum,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(TILE_SYNTH_DONT_USE) $(notdir $(SLOW_LIBS)))
+
+$(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sum
+	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
+	printf '%s\n' $(abspath $(TILE_RTL)) > $(TILE_SYNTH)/files.f
+	$(call synth_run,$(TILE),$(TILE_SYNTH)/files.f,$(ROOT)/$(TILE_SDC),$(TILE_SYNTH),$(SLOW_LIBS),$(CELL_LEFS),$(PLATFORM_DIR)/setRC.tcl,$(TILE_SYNTH_DONT_USE),$(TIE_LOW),$(TIE_HIGH))
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# -----------------------------------------------------------------------------
+
+$(TILE_BUILD)/floorplan.sum: $(TILE_BUILD)/synth.done FORCE
+	$(call content_sum,$(TILE_NETLIST) $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk floorplan.tcl scan_swap.tcl pdn.tcl),$(PNR_VERSION))
+
+$(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_LAYOUT) do-1_synth do-floorplan
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Placement, scan chains and pins
+# -----------------------------------------------------------------------------
+
+$(TILE_BUILD)/place.sum: $(TILE_BUILD)/floorplan.done FORCE
+	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl resize.tcl place_repair.tcl report_timing.tcl),)
+
+$(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sum
+	$(TILE_LAYOUT) do-place
+	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=3_timing TIMING_STAGE=3_place
+	cp $< $@
+
+$(TILE_BUILD)/check.done: $(TILE_BUILD)/place.done scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py tile --def $(TILE_RESULTS)/3_place.def \
+	    --lef $(CELL_LEFS) --config $(TILE_FLOW)/config.mk
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+
+$(TILE_BUILD)/cts.sum: $(TILE_BUILD)/place.done FORCE
+	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk post_cts.tcl report_timing.tcl),)
+
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/cts.sum
+	$(TILE_LAYOUT) do-cts
+	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts
+	cp $< $@
+
+$(TILE_BUILD)/route.sum: $(TILE_BUILD)/cts.done FORCE
+	$(call content_sum,$< $(TILE_FLOW)/config.mk,)
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sum
+	$(TILE_LAYOUT) do-route
+	cp $< $@
+
+$(TILE_BUILD)/final.sum: $(TILE_BUILD)/route.done FORCE
+	$(call content_sum,$< $(TILE_FLOW)/config.mk $(TILE_FLOW)/report_timing.tcl,)
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/final.sum
+	$(TILE_LAYOUT) do-finish do-gds
+	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final
+	cp $< $@
+
+# Results by name, for rules that read them
+$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.def: $(TILE_BUILD)/place.done
+$(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/cts.done
+$(TILE_RESULTS)/5_route.odb: $(TILE_BUILD)/route.done
+$(TILE_RESULTS)/6_final.odb $(TILE_GDS): $(TILE_BUILD)/final.done
+
+# =============================================================================
+# Top level
+# =============================================================================
+
+# The top's fragment adds its own stages. It may use ROOT, BUILD, TOOLS_DIR,
+# THREADS, content_sum, the tools' variables and the tile's results above, and
+# appends its final goals to TOP_GOALS, which 'all' builds.
+TOP_GOALS :=
+
+-include flow/top/top.mk
+
+all: $(TOP_GOALS)
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_BUILD)

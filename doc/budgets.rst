@@ -1,0 +1,95 @@
+================================
+State tile port budgets
+================================
+
+1 Timing model
+==============
+
+The state tile ``psd_tile`` is hardened once and placed 16 times, so every
+path that leaves or enters a tile is shared between the tile and the top. Each
+such path fits in one period of ``clk`` (800 ps). The launching side, the top's
+wire and the capturing side add up to 775 ps, and the setup uncertainty of
+25 ps is charged once, at the capturing register.
+
+A port delay of the tile counts from the mean clock arrival at the tile's
+registers, at the slow corner (SS, 0.63 V, 100 C) with 5% derates on cells and
+nets. An input delay is the launching side plus the wire. An output delay is
+the wire plus the capturing side. The tile then meets its share whenever its
+own timing closes with the uncertainty of the constraints. Skew between the
+clock trees of two tiles is taken from the wire's share.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+The minimum delay of every port is 0 ps, so that the tile alone meets hold
+with the hold uncertainty of 8 ps against any neighbour.
+
+2 Port budgets
+==============
+
+The table lists the maximum port delays of the function mode and the share of
+the period that each leaves inside the tile.
+
+.. table:: Port budgets in function mode
+
+   ============================================  ===  =========  ==========
+   Ports                                         Dir  Delay, ps  Tile, ps
+   ============================================  ===  =========  ==========
+   ``pred_survivor_0`` to ``_3``                 in   300        475
+   ``survivor``                                  out  675        100
+   ``pred_branch_0`` to ``_3``                   in   525        250
+   ``branch_0`` to ``_3``                        out  450        325
+   ``sample0``, ``sample1``, ``sample_live``,    in   650        125
+   ``sample_first``, ``rst``, ``run``
+   ``state_digit``, ``expected``,                in   200        575
+   ``start_phase``, ``start_freq``,
+   ``start_gain``, ``loop_shift``,
+   ``scan_en``, ``scan_in``
+   ``corrected0``, ``corrected1``,               out  675        100
+   ``history_tail``, ``scan_out``
+   ============================================  ===  =========  ==========
+
+In the shift mode ``clk`` has a period of 10 ns and every port has 4.5 ns
+each way. ``scan_en`` is held at 0 in the function mode and at 1 in the shift
+mode.
+
+3 Derivation
+============
+
+The shares follow from the paths at the top, which the table below adds up.
+For an input the tile's share is the capture column, and for an output the
+launch column. Each row sums to 775 ps.
+
+.. table:: Paths at the top
+
+   ================================  ==========  ==========  ===========
+   Path                              Launch, ps  Wire, ps    Capture, ps
+   ================================  ==========  ==========  ===========
+   Metric recursion                  100         200         475
+   Branch values                     325         200         250
+   Samples, flags, reset and run     50          600         125
+   Static configuration              50          150         575
+   Corrected pair and history tail   100         675 with the top's logic
+   ================================  ==========  ==========  ===========
+
+The metric recursion keeps 200 ps of top wire for three tile pitches. Its
+100 ps at the source hold the clock to output of a scan flip-flop and the
+output buffer. The 475 ps at the destination hold the input buffer, the six
+candidate differences and their signs, the tie decode, the select of the 74
+survivor bits, the setup of the survivor register and the derate.
+
+The branch values are combinational from the B1 registers of the source. The
+source needs the larger part, a 17-bit difference or sum of two products
+before a shift and a saturation, while the destination forms a 7-bit
+difference and registers it.
+
+The samples, flags, reset and run leave a top register and cross the array
+in a full cycle of repeated wire, so the tile registers them at once. Its
+125 ps hold the input buffer, the synchronous reset gate and the setup of a
+scan flip-flop.
+
+The static configuration is quasi-static but timed as any other input. Its
+150 ps of wire reach the farthest tile from the south strip. Inside the tile
+it feeds the branch products (``expected``) and the loop shifts
+(``loop_shift``), which need most of the cycle.
+
+The corrected pair and the history tail leave tile registers, and the top has
+the rest of the cycle for its wire and for the output and pick stages.

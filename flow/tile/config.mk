@@ -1,0 +1,90 @@
+# =============================================================================
+# config.mk
+# Layout settings of the state tile
+# =============================================================================
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = psd_tile
+export DESIGN_NICKNAME = psd_tile
+export PLATFORM        = asap7
+
+# Netlist and constraints come from the project's own synthesis
+export VERILOG_FILES   = $(TILE_NETLIST)
+export SDC_FILE        = $(TILE_SDC)
+export TILE_SDC
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# LVT is the main threshold. SLVT goes to the paths that need it, and RVT
+# serves paths with time to spare and the port drivers of the constraints.
+export ASAP7_USE_VT    = LVT SLVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# The platform's own list is replaced, since it bars every scan flip-flop.
+# DFFHQx4 has no scan twin, and negative-edge cells have no use here.
+TILE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL* DHL* DLL*
+override export DONT_USE_CELLS = $(TILE_DONT_USE)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export CORE_UTILIZATION   = 68
+export CORE_ASPECT_RATIO  = 0.62
+export CORE_MARGIN        = 0.54
+export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+
+export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Pins and routing layers
+# -----------------------------------------------------------------------------
+
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PRE_IO_PLACEMENT_TCL  = $(TILE_FLOW_DIR)/pins.tcl
+
+# Signals route on M2 to M6. M1 holds the cell pins and rails.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.74
+
+# Timing-driven placement keeps none of its trial resizes, which otherwise
+# turn a sixth of the cells to SLVT
+export GPL_KEEP_OVERFLOW             = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL                = $(TILE_FLOW_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL         = $(TILE_FLOW_DIR)/place_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Port budgets follow the tree, so the constraints are read again after it
+# and the flow's own repair after the tree is replaced by that hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# The stages' own metrics reports are left out. report_timing.tcl reads the
+# placed, clocked and final stages at the slow corner instead.
+export SKIP_REPORT_METRICS = 1
