@@ -23,7 +23,10 @@ picks the survivor and the phase, frequency and gain loops update it. The top
 also picks the best state and outputs its decisions.
 
 The sizing parameter ``STEPS_PER_CYCLE`` is 2. This specification describes
-that value only.
+that value only. The planned size is the first synthesis at full size: about
+11,900 cells a tile and 7,200 of the top's own, about 197,000 in all. The
+first estimate was 17,000, 22,000 and 294,000, and no level came near 1.5
+times it, so the radix-2 variant is not built.
 
 2 Numbers and notation
 ======================
