@@ -49,3 +49,7 @@ SIM_RUN         = $(SIM) sim
 EQUIV          := eqcheck
 EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 EQUIV_RUN       = $(EQUIV) --config
+
+# Four-state run of a bench, with the kit's clock gate by its own model
+SIM_FOUR_STATE  = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS) --seed 1
+SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
