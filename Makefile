@@ -166,6 +166,7 @@ $(TILE_RESULTS)/6_final.odb $(TILE_GDS): $(TILE_BUILD)/final.done
 TOP_GOALS :=
 
 -include flow/top/top.mk
+include tests/tests.mk
 
 all: $(TOP_GOALS)
 
