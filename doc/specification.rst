@@ -304,18 +304,23 @@ pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
                    the six pairwise branch-metric differences
    12     A        survivor registers after the update for pair ``j``
    25     --       pair ``j`` is word 13 of every history
-   26     P1       best of each column of tiles, at the south of the array
-   27     P2       best state, its word 13 and its source state
-   28     O        output registers at the east edge
+   26     P0       each tile's path metric and words 15 to 13, beside the tile
+   27     P1       best of each column of tiles, at the south of the array
+   28     P2       best state, its word 13 and its source state; the 16
+                   tiles' corrected pairs, at the east strip (S)
+   29     O        output registers at the east edge
    =====  =======  =====================================================
 
 Between B1 and B2 the source tile sums and saturates the branch values and the
 top carries them to the successor in the same cycle. The survivor's phase and
 gain correction for pair ``j`` is in the survivor registers in cycle 12, which
 is 12 cycles after its samples were at the pins and meets the limit of 12
-cycles. The word of pair ``j`` is at the east pins in cycle 28, within the
+cycles. The word of pair ``j`` is at the east pins in cycle 29, within the
 limit of 40 cycles. Each tile delays its corrected samples by 18 cycles after
-G, so that the output stage reads them in cycle 27.
+G, so that the top registers them at the east strip at the end of cycle 27.
+The stages P0 and S carry the tiles' values across the array in a cycle of
+their own, so that no pick or output path includes a wire of more than one
+column's height or the array's width.
 
 7 Trellis wiring and tile map
 =============================
@@ -478,7 +483,7 @@ synchronized gate is high while the detector is idle with no copy pending.
    ==========================================================  =====================================
    Quantity                                                    Value
    ==========================================================  =====================================
-   pins to word latency of a pair                              28 cycles
+   pins to word latency of a pair                              29 cycles
    pins to survivor update of a pair                           12 cycles
    start decision                                              cycle ``t + 1``
    first sector pair ``j0`` on the pins                        cycle ``t + 2``

@@ -19,16 +19,33 @@ module psd_output (
 );
 
   // --------------------------------------------------------------------------
-  // Valid tags, cycle 3 to cycle 27
+  // Valid tags, cycle 3 to cycle 28
   // --------------------------------------------------------------------------
 
-  logic [23:0] valid_stage;
+  logic [24:0] valid_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[22:0], pair_valid};
+      valid_stage <= {valid_stage[23:0], pair_valid};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Corrected pairs of the 16 tiles, registered at the east strip (S)
+  // --------------------------------------------------------------------------
+
+  logic [15:0][7:0] corrected0_stage;
+  logic [15:0][7:0] corrected1_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected0_stage <= '0;
+      corrected1_stage <= '0;
+    end else begin
+      corrected0_stage <= corrected0;
+      corrected1_stage <= corrected1;
     end
   end
 
@@ -67,15 +84,15 @@ module psd_output (
   assign decided_bits = best_words[1:0];
 
   always_ff @(posedge clk) begin
-    if (rst || !valid_stage[23]) begin
+    if (rst || !valid_stage[24]) begin
       det_bits    <= '0;
       det_sample0 <= '0;
       det_sample1 <= '0;
       det_valid   <= 1'b0;
     end else begin
       det_bits    <= decided_bits;
-      det_sample0 <= corrected0[source_state];
-      det_sample1 <= corrected1[source_state];
+      det_sample0 <= corrected0_stage[source_state];
+      det_sample1 <= corrected1_stage[source_state];
       det_valid   <= 1'b1;
     end
   end

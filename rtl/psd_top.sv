@@ -754,10 +754,18 @@ module psd_top (
     logic [3:0][9:0] metric;
     logic [3:0][5:0] words;
 
-    // Words 15, 14 and 13 of each history
+    // Words 15, 14 and 13 of each history, registered beside each tile (P0)
+    // because a column's tiles lie up to four rows from its pick stage
     for (genvar r = 0; r < 4; r++) begin : g_row
-      assign metric[r] = survivor[COLUMN_STATES[k][r]][9:0];
-      assign words[r]  = {history_tail[COLUMN_STATES[k][r]], survivor[COLUMN_STATES[k][r]][73:70]};
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          metric[r] <= '0;
+          words[r]  <= '0;
+        end else begin
+          metric[r] <= survivor[COLUMN_STATES[k][r]][9:0];
+          words[r]  <= {history_tail[COLUMN_STATES[k][r]], survivor[COLUMN_STATES[k][r]][73:70]};
+        end
+      end
     end
 
     psd_pick #(

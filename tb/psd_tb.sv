@@ -15,7 +15,7 @@ module psd_tb;
 
   localparam int    SAMPLE_DEPTH   = 1 << 20;
   localparam int    STALL_LIMIT    = 8;
-  localparam int    WORD_LATENCY   = 28;
+  localparam int    WORD_LATENCY   = 29;
   localparam int    MESSAGE_LIMIT  = 20;
   localparam real   PCLK_PERIOD    = 10.0;
   localparam real   WATCHDOG_NS    = 2000.0;
