@@ -223,4 +223,28 @@ module psd_control (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Settling time of the tiles' static inputs
+  // --------------------------------------------------------------------------
+
+  // The constraints give the shadows and expected values two cycles to reach
+  // the tiles. That holds because no copy is made while the tiles run, and
+  // the tiles start at least four cycles after the last capture.
+  logic [2:0] since_capture;
+
+  always_ff @(posedge clk) begin
+    if (rst || capture) begin
+      since_capture <= '0;
+    end else if (since_capture != 3'd7) begin
+      since_capture <= since_capture + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(capture && tile_run));
+      assert (!((state_next == RUN) && !tile_run) || (since_capture >= 3'd4));
+    end
+  end
+
 endmodule
