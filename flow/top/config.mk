@@ -1,0 +1,91 @@
+# =============================================================================
+# config.mk
+# Layout settings of the detector top level
+# =============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = psd_top
+export DESIGN_NICKNAME = psd_top
+export PLATFORM        = asap7
+
+# Netlist and constraints come from the project's own synthesis
+export VERILOG_FILES   = $(TOP_NETLIST)
+export SDC_FILE        = $(TOP_SDC)
+export TOP_SDC
+export PSD_FLOW_DIR    = $(TOP_FLOW_DIR)
+
+# The flow leaves scan_en free, so that repair also sees the shift paths
+export PSD_SCAN_ENABLE_FREE = 1
+
+# -----------------------------------------------------------------------------
+# Libraries, corners and the tile
+# -----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = LVT SLVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(TOP_TILE_LEF)
+export ADDITIONAL_LIBS = $(TOP_TILE_LIB_SLOW)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FAST)
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL* DHL* DLL*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Die and core follow from the tile's size, the channels and the strips
+export PSD_CHANNEL         = 12.0
+export PSD_ASPECT          = 1.5
+export PSD_CORE_MARGIN     = 1.08
+export PSD_WEST_STRIP      = 22.0
+export PSD_EAST_STRIP      = 13.0
+export PSD_SOUTH_STRIP     = 14.0
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# Cells of each strip, by name
+export PSD_WEST_CELLS      = u_equalizer.*
+export PSD_EAST_CELLS      = u_output.*
+export PSD_SOUTH_CELLS     = u_apb.* u_control.* u_target.* u_reset_sync.*
+export PSD_PICK_CELLS      = g_column*u_pick.*
+
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Pins and routing layers
+# -----------------------------------------------------------------------------
+
+export IO_CONSTRAINTS        = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# M8 and M9 carry the supply mesh alone
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PSD_SYNC_FIRST                = *stage_first*
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
