@@ -399,8 +399,10 @@ also opens the clock gate. While ``rst`` is high, every register of the tile is
 cleared. The survivor registers are loaded with the start values at the end of
 cycle 4 of the pair that carries ``sample_first``, and take the update of a pair
 at the end of its cycle 11 when the pair carries ``sample_live``. Where both
-fall in one cycle, the start load is taken. After a reset every output of the
-tile is zero until the first pair reaches it.
+fall in one cycle, the start load is taken. A reset clears every register, so
+after it the pipeline holds pairs of zero samples: the branch buses are zero in
+the cycle after the reset and then carry the branch values of a pair of zero
+samples, and every other output is zero, until the first pair reaches it.
 
 The field ``expected`` holds ``d0(s, c)`` in bits ``[16c+7:16c]`` and
 ``d1(s, c)`` in bits ``[16c+15:16c+8]``. Static inputs change only while
