@@ -37,7 +37,9 @@
   "plusargs": [
    "+test=basic",
    "+test=reset",
-   "+test=ties"
+   "+test=ties",
+   "+test=loops",
+   "+test=cleared"
   ],
   "timescale": "1ns/1ps"
  },

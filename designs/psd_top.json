@@ -64,7 +64,8 @@
    "+test=defect",
    "+test=noisy",
    "+test=config_mid",
-   "+test=phases"
+   "+test=phases",
+   "+test=loops"
   ],
   "timescale": "1ns/1ps"
  },

@@ -157,13 +157,15 @@ class SectorPlan:
 
 
 class Case:
-    def __init__(self, name, pclk_phase, seed, channel=BASE_CHANNEL, cycles=5000):
+    def __init__(self, name, pclk_phase, seed, channel=BASE_CHANNEL, cycles=5000, pattern=None):
         self.name = name
         self.events = Events(pclk_phase)
         self.cycles = cycles
         self.channel = channel
         self.rng = np.random.default_rng(seed)
         bits = self.rng.integers(0, 2, 2 * cycles + 2 * waveform.BIT_WINDOW + 2)
+        if pattern is not None:
+            bits = np.resize(np.asarray(pattern), len(bits))
         self.bits = bits
         self.samples = waveform.adc_samples(bits, channel, self.rng, 2 * cycles)
         self.zero_pairs = []
@@ -376,20 +378,34 @@ def reset_pclk():
                      fall + START_DELAY[1] + 13))
     case.registers = model.RESET_CONFIG.registers()
 
-    # access in the first pclk cycle after the reset, then a copy
+    # reset values read back from the first pclk cycle after the reset; the
+    # sector still drains, so the reset values wait for their copy
+    time = events.pclk_rise(edge + 19) - 0.5
+    events.read(time, 0x004, 3)
+    events.read(time, 0x000, ID_VALUE)
+    case.read_registers(time)
+
+    # new configuration, then a copy
     second_setting = config(start_gain=120, phase_shift=5, gain_shift=5)
-    case.write_config(events.pclk_rise(edge + 19) - 0.5, second_setting)
+    case.write_config(events.apb_free, second_setting)
     copy_write = events.rise_at(events.apb_free + 300.0)
     events.write(events.pclk_rise(copy_write) - 0.5, 0x010, 0x00000474)
 
-    # pclk reset in the middle of that copy, and the access after it
+    # pclk reset in the middle of that copy
     events.pin("presetn", copy_write + 4, 0)
     events.pin("presetn", copy_write + 6, 1)
     case.registers = model.RESET_CONFIG.registers()
     third_setting = config(start_phase=300, start_frequency=-20, phase_shift=5,
                            frequency_shift=8, gain_shift=3)
     events.apb_free = 0.0
-    case.write_config(events.pclk_rise(copy_write + 7) - 0.5, third_setting)
+
+    # reset values read back first, while the copy that the reset cut short
+    # makes way for the copy of the reset values
+    time = events.pclk_rise(copy_write + 7) - 0.5
+    events.read(time, 0x004, 3)
+    events.read(time, 0x000, ID_VALUE)
+    case.read_registers(time)
+    case.write_config(events.apb_free, third_setting)
     case.read_registers(events.apb_free)
 
     second = events.fall_after(events.apb_free + SETTLE_TIME)
@@ -497,7 +513,16 @@ def ties():
     rise = cycle_of(events.pclk_fall(edge + 20))
     case.force_samples(rise - 20, rise + 45, [31, -32])
     case.gate_sector(setting, edge + 20, 12)
-    events.end(events.pclk_fall(edge + 32) + 150)
+
+    # target 1 + D^2 on zero samples: states 3, 6, 9 and 12 share the least
+    # metric in every pair, so the pick meets a tie across two columns
+    null_setting = dataclasses.replace(setting, target=(32, 0, 32, 0, 0))
+    case.write_config(events.pclk_rise(edge + 34), null_setting)
+    third = events.fall_after(events.apb_free + SETTLE_TIME)
+    rise = cycle_of(events.pclk_fall(third))
+    case.force_samples(rise - 20, rise + 60, [0])
+    case.gate_sector(null_setting, third, 8)
+    events.end(events.pclk_fall(third + 8) + 150)
     return case
 
 
@@ -562,8 +587,34 @@ def phases():
     return case
 
 
+def loops():
+    # The written bits repeat 0000 10 0000 10 11, so that the decided path
+    # often enters state 1 from state 0 while the frequency is at its top.
+    case = Case("loops", 5.1, seed=121, pattern=[0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 1, 0, 1, 1])
+    events = case.events
+
+    # small loop shifts from the ends of the phase, frequency and gain
+    # ranges, so that every loop saturates at both ends
+    settings = [
+        config(start_phase=-4096, start_frequency=2047, phase_shift=2, frequency_shift=2,
+               gain_shift=0),
+        config(start_frequency=2047, phase_shift=1, frequency_shift=0, gain_shift=0),
+        config(start_phase=4095, start_frequency=-2048, start_gain=511, phase_shift=0,
+               frequency_shift=1, gain_shift=1),
+    ]
+    edge = case.start(settings[0])
+    for index, setting in enumerate(settings):
+        if index > 0:
+            case.write_config(events.pclk_rise(edge + 2), setting)
+            edge = events.fall_after(events.apb_free + SETTLE_TIME)
+        case.gate_sector(setting, edge, 20)
+        edge += 20
+    events.end(events.pclk_fall(edge) + 150)
+    return case
+
+
 TOP_RUNS = [workload, reset_clk, reset_pclk, gate_gap, gate_short, apb, ties, defect,
-            noisy, config_mid, phases]
+            noisy, config_mid, phases, loops]
 
 
 # ==============================================================================
@@ -643,25 +694,37 @@ def tile_vectors(schedule, state):
             equalized[setting] = model.equalize(schedule.samples, setting.equalizer)
         port_samples[cycle] = equalized[setting][2 * cycle: 2 * cycle + 2]
 
-    reset_before = np.cumsum(resets)
+    # latest reset capture at or before each capture, -1 before the first
+    last_reset = []
+    latest = -1
+    for reset in resets:
+        latest = len(last_reset) if reset else latest
+        last_reset.append(latest)
 
-    def clean(low, high):
-        """No reset from capture low to high, and one before low."""
-        if low < 0 or high >= count or reset_before[low] == 0:
+    def reaches(slot, index):
+        """The pair of a capture is still in the pipeline at a later capture."""
+        if slot < 0 or index >= count or slot > index:
             return False
-        return reset_before[high] - (reset_before[low - 1] if low > 0 else 0) == 0
+        return 0 <= last_reset[index] < slot
+
+    def window_pair(slot, index):
+        """A pair as the window holds it after a capture; a reset clears it."""
+        if slot < 0 or slot <= last_reset[index]:
+            return np.zeros(2, dtype=np.int64)
+        return port_samples[captures[slot]]
 
     # sectors in capture order, cut where a reset clears the pipeline
     slot_of = {cycle: index for index, cycle in enumerate(captures)}
-    captured = np.array([port_samples[c] for c in captures]).ravel()
     sectors = []
     for cycle in np.flatnonzero(schedule.first):
         first_slot = slot_of[int(cycle)]
         live = 0
         while (first_slot + live < count and schedule.live[captures[first_slot + live]]
-               and clean(first_slot + live, first_slot + live + 8)):
+               and reaches(first_slot + live, first_slot + live + 8)):
             live += 1
         setting = schedule.setting[int(cycle)]
+        captured = np.array([window_pair(s, first_slot) if s <= first_slot
+                             else port_samples[captures[s]] for s in range(count)]).ravel()
         trace = model.run_sector(captured, first_slot, setting, live)
         sectors.append((first_slot, live, setting, trace))
 
@@ -675,13 +738,16 @@ def tile_vectors(schedule, state):
             changes[captures[index] + 1] = [0] * model.SLOTS
     for first_slot, live, setting, trace in sectors:
         predecessors = [model.predecessor(state, slot) for slot in range(model.SLOTS)]
-        changes[captures[first_slot + 1] + 1] = [survivor_bus(start_survivor(setting))] * 4
         for pair in range(live):
             slot = first_slot + pair
             changes[captures[slot + 8] + 1] = [
                 survivor_bus(trace.survivor(trace.first_pair + pair, p)) for p in predecessors]
             pred_branch[captures[slot + 7]] = [
                 branch_bus(trace.branches[pair, p, digit]) for p in predecessors]
+
+    # start values last, because a start overrules an update in its cycle
+    for first_slot, live, setting, trace in sectors:
+        changes[captures[first_slot + 1] + 1] = [survivor_bus(start_survivor(setting))] * 4
     for cycle in range(schedule.cycles):
         held = changes.get(cycle, held)
         pred_survivor[cycle] = held
@@ -699,42 +765,43 @@ def tile_vectors(schedule, state):
     corrected = {}
     branches = {}
     outputs_corrected = {}
+    overruled = set()
     for index, cycle in enumerate(captures):
         setting = schedule.setting[cycle]
         before = survivor
 
         # interpolation, gain and branch values of the slots in flight
         slot = index - 2
-        if before is not None and clean(slot - 1, index) and slot + 1 < count:
-            window = np.array([port_samples[captures[s]] for s in (slot - 1, slot, slot + 1)])
+        if reaches(slot, index) and slot + 1 < count:
+            window = np.array([window_pair(s, index - 1) for s in (slot - 1, slot, slot + 1)])
             corrected[slot] = [model.interpolate(window.ravel(), 2 + n, before.phase)
                                for n in range(2)]
         slot = index - 5
-        if before is not None and slot in corrected and clean(slot - 1, index):
+        if slot in corrected and reaches(slot, index):
             corrected[slot] = [model.apply_gain(y, before.gain) for y in corrected[slot]]
         else:
             corrected.pop(slot, None)
         slot = index - 6
-        if slot in corrected and clean(slot - 1, index):
+        if slot in corrected and reaches(slot, index):
             first_exp, second_exp = model.expected_values(setting.target)
             branches[slot] = (setting.target, [
                 model.branch_values(corrected[slot][0], corrected[slot][1],
                                     int(first_exp[state, c]), int(second_exp[state, c]))
                 for c in range(model.DIGITS)])
         slot = index - 23
-        if slot in corrected and clean(slot - 1, index):
+        if slot in corrected and reaches(slot, index):
             outputs_corrected[index] = corrected[slot]
 
-        # survivor load and update
+        # survivor load and update, the load first
         load = index - 1
         update = index - 8
-        loading = load in first_slots and clean(load, index)
+        loading = load in first_slots and reaches(load, index)
         updating = update in live_slot
-        if loading and updating:
-            raise RuntimeError("survivor load and update in one cycle")
         if loading:
             survivor = start_survivor(setting)
-        if updating:
+            if updating:
+                overruled.add(update)
+        elif updating:
             metrics = []
             for slot_index in range(model.SLOTS):
                 bus = pred_branch[captures[index - 1]][slot_index]
@@ -758,11 +825,13 @@ def tile_vectors(schedule, state):
     for first_slot, live, setting, trace in sectors:
         for pair in range(live):
             slot = first_slot + pair
+            values = [tuple(int(v) for v in trace.branches[pair, state, c]) for c in range(4)]
+            assert [tuple(v) for v in branches[slot][1]] == values, slot
+            if slot in overruled:
+                continue
             expected = trace.survivor(trace.first_pair + pair, state)
             actual = after[slot + 8]
             assert dataclasses.astuple(actual) == dataclasses.astuple(expected), (slot, actual, expected)
-            values = [tuple(int(v) for v in trace.branches[pair, state, c]) for c in range(4)]
-            assert [tuple(v) for v in branches[slot][1]] == values, slot
 
     # port lines
     inputs = []
@@ -787,7 +856,35 @@ def tile_vectors(schedule, state):
 
         while last + 1 < count and captures[last + 1] <= cycle - 1:
             last += 1
-        outputs.append(output_line(last, after, branches, outputs_corrected, setting, state))
+        if last < 0 or last_reset[last] < 0:
+            outputs.append("x")
+            continue
+
+        # A reset clears every register, so the branch bus is zero in the
+        # cycle after the reset and then carries the values of a pair of
+        # zero samples until the first pair reaches B1. The corrected pair is
+        # zero until the first pair leaves the delay.
+        slot = last - 6
+        if reaches(slot, last):
+            if slot not in branches or branches[slot][0] != setting.target:
+                outputs.append("x")
+                continue
+            branch = branches[slot][1]
+        elif last_reset[last] == last:
+            branch = [(0, 0, 0)] * model.DIGITS
+        else:
+            first_exp, second_exp = model.expected_values(setting.target)
+            branch = [model.branch_values(0, 0, int(first_exp[state, c]), int(second_exp[state, c]))
+                      for c in range(model.DIGITS)]
+        slot = last - 23
+        if reaches(slot, last):
+            if last not in outputs_corrected:
+                outputs.append("x")
+                continue
+            pair = outputs_corrected[last]
+        else:
+            pair = (0, 0)
+        outputs.append(output_line(after[last], branch, pair))
     return inputs, outputs
 
 
@@ -797,19 +894,11 @@ def unpack_survivor(bus):
                           values[3], values[4])
 
 
-def output_line(last, after, branches, outputs_corrected, setting, state):
-    if last < 0 or after[last] is None:
-        return "x"
-    slot = last - 6
-    if slot not in branches or branches[slot][0] != setting.target:
-        return "x"
-    if last not in outputs_corrected:
-        return "x"
-    survivor = after[last]
+def output_line(survivor, branch, pair):
     fields = [(survivor_bus(survivor), 74)]
-    fields += [(branch_bus(branches[slot][1][digit]), 25) for digit in (3, 2, 1, 0)]
+    fields += [(branch_bus(branch[digit]), 25) for digit in (3, 2, 1, 0)]
     fields += [((survivor.history >> 30) & 3, 2)]
-    fields += [(model.mod(int(value), 8), 8) for value in outputs_corrected[last]]
+    fields += [(model.mod(int(value), 8), 8) for value in pair]
     return hex_word(fields)
 
 
@@ -843,18 +932,55 @@ def tile_basic():
 def tile_reset():
     first_setting = config(start_phase=800, start_gain=110, phase_shift=5, frequency_shift=8)
     second_setting = config(tie_target(), phase_shift=5, frequency_shift=9, gain_shift=6)
-    schedule = tile_schedule(330, [first_setting], seed=211)
+    schedule = tile_schedule(420, [first_setting], seed=211)
     schedule.rst[0:4] = True
-    schedule.run[6:119] = True
+    schedule.run[6:205] = True
+
+    # two-cycle reset in live traffic, run held high
     schedule.first[12] = True
-    schedule.live[12:200] = True
-    schedule.rst[120:123] = True
-    schedule.live[119:] = False
-    schedule.setting[130:] = [second_setting] * (schedule.cycles - 130)
-    schedule.run[140:300] = True
-    schedule.first[150] = True
-    schedule.live[150:270] = True
+    schedule.live[12:120] = True
+    schedule.rst[120:122] = True
+    schedule.first[160] = True
+    schedule.live[160:200] = True
+
+    # reset while run is low, new static inputs, and a sector from the first
+    # pair after the reset
+    schedule.rst[207:210] = True
+    schedule.setting[211:] = [second_setting] * (schedule.cycles - 211)
+    schedule.run[214:410] = True
+    schedule.first[215] = True
+    schedule.live[215:390] = True
     return "tile_reset", 13, schedule
+
+
+def tile_loops():
+    first_setting = config(start_phase=-4096, start_frequency=2047, start_gain=0,
+                           phase_shift=0, frequency_shift=0, gain_shift=0)
+    second_setting = config(start_phase=4095, start_frequency=-2048, start_gain=511,
+                            phase_shift=1, frequency_shift=1, gain_shift=1)
+    schedule = tile_schedule(330, [first_setting], seed=231)
+    schedule.rst[0:3] = True
+    schedule.run[5:140] = True
+
+    # The second start meets the update of the first sector's last live pair.
+    schedule.first[10] = True
+    schedule.live[10:100] = True
+    schedule.first[106] = True
+    schedule.live[106:130] = True
+
+    schedule.setting[150:] = [second_setting] * (schedule.cycles - 150)
+    schedule.run[160:320] = True
+    schedule.first[170] = True
+    schedule.live[170:290] = True
+    return "tile_loops", 9, schedule
+
+
+def tile_cleared():
+    schedule = tile_schedule(90, [config()], seed=241)
+    schedule.rst[0:3] = True
+    schedule.run[5:85] = True
+    schedule.rst[40:42] = True
+    return "tile_cleared", 10, schedule
 
 
 def tile_ties():
@@ -873,7 +999,7 @@ def tile_ties():
     return "tile_ties", 0, schedule
 
 
-TILE_RUNS = [tile_basic, tile_reset, tile_ties]
+TILE_RUNS = [tile_basic, tile_reset, tile_ties, tile_loops, tile_cleared]
 
 
 def write_tile_case(name, state, schedule):
@@ -924,19 +1050,23 @@ The runs are listed in the table below.
    ``workload``    one sector of 2048 pairs, phase and frequency offset
    ``reset_clk``   ``rst_n`` pulse in a sector, read in the first ``pclk``
                    cycle after it, restart from the gate held high
-   ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, write in the
-                   first ``pclk`` cycle after each
+   ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, ``STATUS``
+                   and every register read back from the first ``pclk``
+                   cycle after each
    ``gate_gap``    gate low for one ``pclk`` cycle, then for four
    ``gate_short``  gates of one, two and eight ``pclk`` cycles
    ``apb``         every register, unmapped and read-only offsets, writes
                    across the end of a sector and during copies
    ``ties``        zero start on zero samples, saturated samples from the
-                   start, target with ``h[4] = 0``
+                   start, target with ``h[4] = 0``, and target ``1 + D^2`` on
+                   zero samples, whose best state ties across two columns
    ``defect``      burst of 81 saturated pairs inside a sector
    ``noisy``       SNR of 13 dB, figure ``offpath_pairs``
    ``config_mid``  configuration written in a sector, and a write completing
                    in the ``pclk`` edge that registers the gate rise
    ``phases``      sectors started and ended at both ``pclk`` phases
+   ``loops``       loop shifts of 0 to 2 from start values at the ends of
+                   their ranges, on a repeated bit pattern
    ==============  ===========================================================
 
 The figure ``offpath_pairs`` is the smallest count, over the candidates, of
@@ -949,20 +1079,28 @@ of the decided path.
 A tile run (``tile_*``) holds ``inputs.hex`` and ``outputs.hex``. The vectors
 come from the pair model of all 16 states, mapped onto the cycles of the
 tile's port. An output line is ``x`` until the first reset has cleared the
-tile and the pipeline holds pairs captured after it, and while a changed
-``expected`` input meets branch values formed with the old one.
+tile, and while a changed ``expected`` input meets branch values formed with
+the old one. After every reset the pipeline holds pairs of zero samples, so
+the branch buses carry the branch values of zero samples and the other outputs
+are zero until the first pair reaches them.
 
 .. table:: Tile runs
 
-   ==============  =====  ====================================================
-   Run             State  Content
-   ==============  =====  ====================================================
-   ``tile_basic``  6      two sectors, ``run`` low and new static inputs
-                          between them
-   ``tile_reset``  13     ``rst`` in a sector, new sector after it
-   ``tile_ties``   0      zero and saturated samples, ``run`` low for three
-                          idle cycles
-   ==============  =====  ====================================================
+   ================  =====  ==================================================
+   Run               State  Content
+   ================  =====  ==================================================
+   ``tile_basic``    6      two sectors, ``run`` low and new static inputs
+                            between them
+   ``tile_reset``    13     ``rst`` in live traffic with ``run`` high, ``rst``
+                            with ``run`` low, and a sector from the first pair
+                            after it
+   ``tile_ties``     0      zero and saturated samples, ``run`` low for three
+                            idle cycles
+   ``tile_loops``    9      loop shifts of 0 and 1 from start values at the
+                            ends of their ranges, and a start in the cycle of
+                            the last update of the sector before
+   ``tile_cleared``  10     resets without a sector, every cycle checked
+   ================  =====  ==================================================
 """
 
 

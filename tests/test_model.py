@@ -316,7 +316,7 @@ def test_tile_vectors_match_the_pair_model():
     inputs, outputs = gen_cases.tile_vectors(schedule, state)
     assert len(inputs) == len(outputs) == schedule.cycles
     assert outputs[0] == "x"
-    assert outputs[121] != "x" and outputs[122] == "x"
+    assert outputs[121] != "x" and outputs[122] == "0" * 48
     assert all(len(line) == 133 for line in inputs)
     assert all(len(line) == 48 for line in outputs if line != "x")
 
