@@ -223,6 +223,19 @@ def test_ideal_target_samples_decode_exactly():
     assert np.max(np.abs(best[:, 3] - 128)) <= 12
 
 
+def test_timing_error_is_zero_on_the_true_branch_at_the_ideal_phase():
+    # The detector is formed inside the pair, from the source state and the
+    # branch digit alone, so with the target's own samples the true branch
+    # has no timing error whatever bit came five places earlier.
+    target = (26, 37, 29, 12, 3)
+    first_exp, second_exp = model.expected_values(target)
+    for state in range(model.STATES):
+        for digit in range(model.DIGITS):
+            first, second = int(first_exp[state, digit]), int(second_exp[state, digit])
+            metric, timing, gain_error = model.branch_values(first, second, first, second)
+            assert (metric, timing, gain_error) == (0, 0, 0)
+
+
 def acquire(design, phase, frequency, amplitude):
     """Noiseless sector from a start phase 0.35 sample off, over 1200 pairs."""
     _, taps, delay = design
