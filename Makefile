@@ -70,12 +70,13 @@ TILE_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TILE_GDS     := $(TILE_RESULTS)/6_final.gds
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile tile check-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile tile check-tile
 synth-tile:     $(TILE_BUILD)/synth.done
 floorplan-tile: $(TILE_BUILD)/floorplan.done
 place-tile:     $(TILE_BUILD)/place.done
 cts-tile:       $(TILE_BUILD)/cts.done
 route-tile:     $(TILE_BUILD)/route.done
+eco-tile:       $(TILE_BUILD)/eco.done
 tile:           $(TILE_BUILD)/final.done
 check-tile:     $(TILE_BUILD)/check.done
 
@@ -142,18 +143,40 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sum
 	$(TILE_LAYOUT) do-route
 	cp $< $@
 
-$(TILE_BUILD)/final.sum: $(TILE_BUILD)/route.done FORCE
+# Threshold swaps on the routed database, which need no new wiring
+$(TILE_BUILD)/eco.sum: $(TILE_BUILD)/route.done FORCE
+	$(call content_sum,$< $(TILE_FLOW)/config.mk $(TILE_FLOW)/eco.tcl,)
+
+$(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.sum
+	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+# The platform has no metal fill, so the swapped database stands in for the
+# fill step's copy of the routed one
+$(TILE_BUILD)/final.sum: $(TILE_BUILD)/eco.done FORCE
 	$(call content_sum,$< $(TILE_FLOW)/config.mk $(TILE_FLOW)/report_timing.tcl,)
 
 $(TILE_BUILD)/final.done: $(TILE_BUILD)/final.sum
-	$(TILE_LAYOUT) do-finish do-gds
+	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/6_1_fill.odb
+	$(TILE_LAYOUT) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final
 	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# -----------------------------------------------------------------------------
+
+# Scan shift is held off, and the scan outputs, which the RTL ties low, are
+# left out of both sides
+.PHONY: eqcheck-tile
+eqcheck-tile: $(TILE_BUILD)/final.done
+	$(call equiv_run,$(TILE),$(TILE_RESULTS)/6_final.v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equiv,$(SLOW_LIBS),clk,scan_out,scan_en=0)
 
 # Results by name, for rules that read them
 $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.def: $(TILE_BUILD)/place.done
 $(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/cts.done
 $(TILE_RESULTS)/5_route.odb: $(TILE_BUILD)/route.done
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_BUILD)/eco.done
 $(TILE_RESULTS)/6_final.odb $(TILE_GDS): $(TILE_BUILD)/final.done
 
 # =============================================================================
@@ -169,6 +192,17 @@ TOP_GOALS :=
 include tests/tests.mk
 
 all: $(TOP_GOALS)
+
+# -----------------------------------------------------------------------------
+# Threshold share of both levels
+# -----------------------------------------------------------------------------
+
+VT_SHARE_TILE ?= $(TILE_RESULTS)/6_final.def
+VT_SHARE_TOP  ?= $(BUILD)/top/layout/results/asap7/psd_top/base/6_final.def
+
+.PHONY: vt-share
+vt-share:
+	python3 scripts/vt_share.py --tile $(VT_SHARE_TILE) --top $(VT_SHARE_TOP) --tile-module $(TILE) --copies 16 --limit 25
 
 .PHONY: clean-tile
 clean-tile:

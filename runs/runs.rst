@@ -17,4 +17,5 @@ a short record in this folder.
    2     7bfef55     psd_top (own)     synthesis     -33       -465       --           --        --     923        ``01_first_synthesis``
    3     0d40c41     psd_tile          placement     -22.8     -2,142     +10.3 (SS)   --        --     1,684      ``02_tile_first_pass``
    4     0d40c41     psd_tile          detail route  -5.1      -70        -4.9 (SS)    4         0      1,702      ``02_tile_first_pass``
+   5     see below   psd_tile          threshold ECO +0.4      0          +3.2 (FF)    --        0      1,689      ``03_tile_threshold_eco``
    ====  ==========  ================  ============  ========  =========  ===========  ========  =====  ==========  ==========================

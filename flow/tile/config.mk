@@ -82,6 +82,16 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # -----------------------------------------------------------------------------
+# Threshold swaps on the routed tile (eco.tcl), in ps
+# -----------------------------------------------------------------------------
+
+# Setup and hold are aimed a little past zero. A cell leaves SLVT only where
+# the worst path through it keeps the guard on top of the setup margin.
+export ECO_SETUP_MARGIN  = 1
+export ECO_HOLD_MARGIN   = 4
+export ECO_RECOVER_GUARD = 2
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 

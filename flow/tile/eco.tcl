@@ -1,0 +1,272 @@
+# =============================================================================
+# eco.tcl
+# Threshold swaps on the routed tile
+# =============================================================================
+
+# Every move swaps a cell for its twin of another threshold, which has the
+# same outline and pins, so no wire is touched and the routing stays as it is.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) 1]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# -----------------------------------------------------------------------------
+# Port delays as sign-off reads them
+# -----------------------------------------------------------------------------
+
+# Sign-off times a port against the late clock arrival at the reference
+# register for setup and the early one for hold, with no reconvergence
+# credit, one corner at a time. This tool takes the early arrival for the
+# capture of an output, which reads the port paths some 12 ps worse. The port
+# delays are therefore set here as fixed offsets from the reference arrival,
+# the slow corner's for late delays and the fast corner's for early ones, so
+# that each swap is judged as sign-off will judge it. The constraint file
+# itself is not changed.
+proc clock_arrival {pin clock corner side} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { error "no arrival of $clock at $pin" }
+    expr {$side eq "max" ? $late : $early}
+}
+
+proc port_delay {command sign args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} { return [$command {*}$args] }
+    set pin   [lindex $args $at+1]
+    set args  [lreplace $args $at $at+1]
+    set clock [get_name [get_clocks [lindex $args [lsearch -exact $args -clock]+1]]]
+    foreach side {max min} {
+        set index [lsearch -exact $args -$side]
+        if {$index < 0} continue
+        set corner [expr {$side eq "max" ? $::slow : $::fast}]
+        set value  [lindex $args $index+1]
+        lset args $index+1 [expr {$value + $sign * [clock_arrival $pin $clock $corner $side]}]
+    }
+    $command {*}$args
+}
+
+rename set_input_delay  sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay  {args} { port_delay sdc_set_input_delay  +1 {*}$args }
+proc set_output_delay {args} { port_delay sdc_set_output_delay -1 {*}$args }
+
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+
+rename set_input_delay  {}
+rename set_output_delay {}
+rename sdc_set_input_delay  set_input_delay
+rename sdc_set_output_delay set_output_delay
+
+# The loads of the constraints are timed only once extracted again
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# -----------------------------------------------------------------------------
+# Cells and thresholds
+# -----------------------------------------------------------------------------
+
+set faster [dict create R L L SL]
+set slower [dict create SL L L R]
+
+proc flavor {inst} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $inst ref_name] -> flavor]} { return $flavor }
+    return ""
+}
+
+proc swap {inst to} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [get_property $inst ref_name] _ASAP7_75t_$to master
+    if {[get_lib_cells -quiet */$master] eq ""} { return 0 }
+    replace_cell $inst $master
+}
+
+# The clock tree and the clock gate keep their thresholds, so that skew and
+# the port budgets' mean arrival stay as the tree builder left them.
+set clock_cells {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $inst ref_name]]} { dict set clock_cells [get_full_name $inst] 1 }
+}
+foreach net [get_nets clknet_*] {
+    foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+proc movable {inst} {
+    expr {![dict exists $::clock_cells [get_full_name $inst]] && [flavor $inst] ne ""}
+}
+
+proc share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [get_cells *] {
+        set name [get_property $inst ref_name]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        incr cells
+        if {[string match *_SL $name]} { incr slvt }
+    }
+    format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]
+}
+
+proc summary {label} {
+    puts [format "ECO %-10s setup %s %.1f ps, hold %s %.1f ps, %s" $label \
+        $::slow [worst_slack -max -corner $::slow] $::fast [worst_slack -min -corner $::fast] [share]]
+}
+
+# Data-path instances of the failing paths, worst first
+proc failing_paths {side corner limit} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -corner $corner -group_path_count 400 \
+            -endpoint_path_count 1 -slack_max $limit -format json
+    }
+    set paths {}
+    foreach check [lrange [split [string map {{"type":} \x01} $text] \x01] 1 end] {
+        regexp {"endpoint": "([^"]*)"} $check -> end
+        set data [string range $check [string first {"source_path"} $check] [string first {"target_clock"} $check]]
+        set insts {}
+        foreach {-> name} [regexp -all -inline {"instance": "([^"]+)"} $data] {
+            if {$name ni $insts} { lappend insts $name }
+        }
+        # The capturing register's setup and hold times move with its threshold too
+        if {[regexp {^(.*)/[^/]+$} $end -> register]} { lappend insts $register }
+        lappend paths [list $end $insts]
+    }
+    return $paths
+}
+
+proc end_slack {end side corner} {
+    set object [get_pins -quiet $end]
+    if {$object eq ""} { set object [get_ports $end] }
+    with_output_to_variable text { report_checks -path_delay $side -corner $corner -to $object -format slack_only -digits 4 }
+    if {[regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} { return $slack }
+    return 1e9
+}
+
+# -----------------------------------------------------------------------------
+# Setup: faster thresholds along the failing paths
+# -----------------------------------------------------------------------------
+
+proc repair_setup {} {
+    set swaps 0
+    for {set round 0} {$round < 6} {incr round} {
+        set gained 0
+        foreach path [failing_paths max $::slow $::setup_margin] {
+            lassign $path end insts
+            foreach name $insts {
+                set inst [get_cells $name]
+                if {![movable $inst] || ![dict exists $::faster [flavor $inst]]} continue
+                set before  [end_slack $end max $::slow]
+                if {$before >= $::setup_margin} break
+                set hold    [worst_slack -min -corner $::fast]
+                set from    [flavor $inst]
+                if {![swap $inst [dict get $::faster $from]]} continue
+                set after   [end_slack $end max $::slow]
+                set hold_ok [expr {[worst_slack -min -corner $::fast] >= min($hold, $::hold_margin)}]
+                if {$after > $before + 0.05 && $hold_ok} {
+                    incr swaps
+                    incr gained
+                } else {
+                    swap $inst $from
+                }
+            }
+        }
+        if {!$gained} break
+    }
+    puts "ECO setup: $swaps cells to a faster threshold"
+}
+
+# -----------------------------------------------------------------------------
+# Hold: slower thresholds along the paths short of the margin
+# -----------------------------------------------------------------------------
+
+proc repair_hold {} {
+    set swaps 0
+    for {set round 0} {$round < 6} {incr round} {
+        set gained 0
+        foreach path [failing_paths min $::fast $::hold_margin] {
+            lassign $path end insts
+            foreach name $insts {
+                set inst [get_cells $name]
+                if {![movable $inst] || ![dict exists $::slower [flavor $inst]]} continue
+                set before [end_slack $end min $::fast]
+                if {$before >= $::hold_margin} break
+                set setup  [worst_slack -max -corner $::slow]
+                set from   [flavor $inst]
+                if {![swap $inst [dict get $::slower $from]]} continue
+                set after  [end_slack $end min $::fast]
+                set setup_ok [expr {[worst_slack -max -corner $::slow] >= min($setup, $::setup_margin)}]
+                if {$after > $before + 0.05 && $setup_ok} {
+                    incr swaps
+                    incr gained
+                } else {
+                    swap $inst $from
+                }
+            }
+        }
+        if {!$gained} break
+    }
+    puts "ECO hold: $swaps cells to a slower threshold"
+}
+
+# -----------------------------------------------------------------------------
+# Recovery: SLVT back to LVT wherever setup keeps its margin
+# -----------------------------------------------------------------------------
+
+# A cell goes back only if the worst path through it keeps the margin and
+# the worst slack of the block does not fall, since the twin loads its
+# drivers a little differently.
+proc recover {} {
+    set ranked {}
+    foreach inst [get_cells *] {
+        if {![movable $inst] || [flavor $inst] ne "SL"} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+        if {$worst > $::setup_margin + $::recover_guard} { lappend ranked [list $inst $worst] }
+    }
+    set swaps 0
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        set inst  [lindex $entry 0]
+        set setup [worst_slack -max -corner $::slow]
+        if {![swap $inst L]} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+        if {$worst >= $::setup_margin + $::recover_guard && [worst_slack -max -corner $::slow] >= min($setup, $::setup_margin)} {
+            incr swaps
+        } else {
+            swap $inst SL
+        }
+    }
+    puts "ECO recovery: $swaps cells from SLVT to LVT"
+}
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+
+set recover_guard $::env(ECO_RECOVER_GUARD)
+
+summary routed
+repair_setup
+summary setup
+recover
+summary recovery
+repair_hold
+summary hold
+repair_setup
+summary final
+
+report_checks -path_delay max -corner $slow -group_path_count 10 -format end
+report_checks -path_delay min -corner $fast -group_path_count 10 -format end
+report_checks -path_delay max -corner $slow -digits 1
+report_checks -path_delay min -corner $fast -digits 1
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
