@@ -190,6 +190,7 @@ TOP_GOALS :=
 
 -include flow/top/top.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 all: $(TOP_GOALS)
 
