@@ -67,7 +67,7 @@ launch column. Each row sums to 775 ps.
    Branch values                     325         200         250
    Samples, flags, reset and run     50          600         125
    Static configuration              50          150         575
-   Corrected pair and history tail   100         675 with the top's logic
+   Corrected pair and history tail   100         675         --
    ================================  ==========  ==========  ===========
 
 The metric recursion keeps 200 ps of top wire for three tile pitches. Its

@@ -362,9 +362,9 @@ that of section 6 for the pair that the port carries.
 
 .. table:: Tile ports
 
-   ==========================  =====  ===  ===================================================
+   ==========================  =====  ===  ==========================================================
    Port                        Bits   Dir  Function
-   ==========================  =====  ===  ===================================================
+   ==========================  =====  ===  ==========================================================
    ``clk``                     1      in   core clock
    ``state_digit``             2      in   ``q & 3`` of the tile's state, tied at the top
    ``rst``                     1      in   synchronous reset, active high, registered in the tile
@@ -386,7 +386,7 @@ that of section 6 for the pair that the port carries.
    ``branch_0`` to ``_3``      25 x4  out  branch bus of digit 0 to 3, cycle 10
    ``history_tail``            2      out  ``hist[31:30]``, from the survivor registers
    ``corrected0``, ``_1``      8, 8   out  delayed corrected pair, cycle 27
-   ==========================  =====  ===================================================
+   ==========================  =====  ===  ==========================================================
 
 The survivor bus holds ``pm`` in bits [9:0], ``tau`` in [22:10], ``theta`` in
 [34:23], ``g`` in [43:35] and ``hist[29:0]`` in [73:44]. The branch bus holds
