@@ -34,6 +34,9 @@ PNR_EXE        := $(shell command -v $(PNR))
 PNR_VERSION    := $(shell $(PNR) -version 2>/dev/null | head -1)
 PNR_FLOW_VARS   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# Settings of the top level in laypnr's own commands, before global placement
+PNR_TOP_PLACE_TCL := $(TOOLS_DIR)/pnr_top_place.tcl
+
 # -----------------------------------------------------------------------------
 # Simulation: Poppy
 # -----------------------------------------------------------------------------
