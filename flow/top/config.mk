@@ -30,7 +30,10 @@ export ADDITIONAL_LIBS = $(TOP_TILE_LIB_SLOW)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FAST)
 
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL* DHL* DLL*
+# The smallest inverters and buffers are barred too: repair had put them at
+# the head of 100 um shuffle wires, with edges of 150 to 230 ps.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL* DHL* DLL* \
+                                 INVx1_* INVx2_* BUFx2_*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -44,6 +47,10 @@ export PSD_WEST_STRIP      = 22.0
 export PSD_EAST_STRIP      = 13.0
 export PSD_SOUTH_STRIP     = 14.0
 
+# Column 1 is mirrored, so that its slot pins lie away from the middle of the
+# array, where every shuffle wire between the two halves passes.
+export PSD_MIRRORED_COLUMNS = 1
+
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -52,10 +59,15 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 
 # Cells of each strip, by name
-export PSD_WEST_CELLS      = u_equalizer.*
+export PSD_WEST_CELLS      = u_equalizer.* u_control.equalizer_taps*
 export PSD_EAST_CELLS      = u_output.*
 export PSD_SOUTH_CELLS     = u_apb.* u_control.* u_target.* u_reset_sync.*
 export PSD_PICK_CELLS      = g_column*u_pick.*
+
+# Strips whose registers take the gates between them along. The equalizer's
+# gates stay free: held in the 24.5 um west strip, its tap and sample nets ran
+# along the strip and its first stage missed by 190 ps.
+export PSD_GATE_STRIPS     = south_strip east_strip
 
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -77,6 +89,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PSD_SYNC_FIRST                = *stage_first*
 

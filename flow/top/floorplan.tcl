@@ -29,7 +29,8 @@ for {set state 0} {$state < 16} {incr state} {
 # Orientation
 # -----------------------------------------------------------------------------
 # The shuffle pins face the channels. Pins on the north or south edge face a
-# channel in R0 in every row. Pins on the east or west edge are turned toward
+# channel in R0 in every row, and columns named in PSD_MIRRORED_COLUMNS are
+# mirrored east to west (MY). Pins on the east or west edge are turned toward
 # the gaps between columns 0 and 1 and between columns 2 and 3.
 set master [[dict get $tiles 0] getMaster]
 set side_count [dict create north 0 south 0 east 0 west 0]
@@ -47,7 +48,7 @@ puts "floorplan: shuffle pins on the $pin_side edge ($side_count)"
 
 proc tile_orientation {pin_side column} {
     switch $pin_side {
-        north - south { return R0 }
+        north - south { return [expr {$column in $::env(PSD_MIRRORED_COLUMNS) ? "MY" : "R0"}] }
         east { return [expr {$column % 2 ? "MY" : "R0"}] }
         west { return [expr {$column % 2 ? "R0" : "MY"}] }
     }
@@ -146,13 +147,6 @@ proc make_region {name rect} {
     return $region
 }
 
-proc is_register {inst} {
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] eq "CLOCK" || [string match -nocase CLK [$mterm getName]]} { return 1 }
-    }
-    return 0
-}
-
 set core_llx [$core_box xMin]
 set core_lly [$core_box yMin]
 set core_urx [$core_box xMax]
@@ -163,42 +157,20 @@ set east_left [um [expr {[lindex $core 2] - $east}]]
 
 set assigned [dict create]
 
-# First pick stage: the cone of each column's survivor buses up to the
-# registers, among the cells of the pick module, in the south channel below
-# that column.
+# First pick stage: the pick cells of each column in the south channel below
+# that column. The P0 registers beside the tiles stay free.
+set pick_members [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst [$block getInsts] {
+    if {![string match $::env(PSD_PICK_CELLS) [$inst getName]]} continue
+    if {![regexp {^g_column\\?\[([0-3])\\?\]} [$inst getName] -> column]} continue
+    dict lappend pick_members $column $inst
+}
 for {set column 0} {$column < 4} {incr column} {
-    set front {}
-    for {set row 0} {$row < 4} {incr row} {
-        set inst [dict get $tiles [lindex $tile_map $row $column]]
-        foreach iterm [$inst getITerms] {
-            if {[regexp {^(survivor|history_tail)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                lappend front [$iterm getNet]
-            }
-        }
-    }
-    set members {}
-    set seen [dict create]
-    while {[llength $front]} {
-        set net [lindex $front end]
-        set front [lrange $front 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
-            dict set seen [$inst getName] 1
-            set picked [expr {[string match $::env(PSD_PICK_CELLS) [$inst getName]]}]
-            if {$picked} { lappend members $inst }
-            if {[is_register $inst]} continue
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend front [$out getNet] }
-            }
-        }
-    }
     set box [[dict get $tiles [lindex $tile_map 0 $column]] getBBox]
     set region [make_region pick_column_$column \
         [list [$box xMin] [expr {$south_top + [um 1.0]}] [$box xMax] [expr {[$box yMin] - [um 1.0]}]]]
+    set members [dict get $pick_members $column]
     foreach inst $members {
-        if {[dict exists $assigned [$inst getName]]} continue
         $region addInst $inst
         dict set assigned [$inst getName] pick_column_$column
     }
@@ -244,3 +216,83 @@ dict for {name rect} $strips {
     }
     puts "floorplan: $name holds $count cells"
 }
+
+# Logic between the registers of one strip joins that strip. Synthesis keeps
+# the names of registers only, so the gates are placed by the registers that
+# their cones start and end at: a gate whose cones reach the registers of one
+# strip alone, and no port, tile or free register, goes to that strip. The
+# others stay free, and with the repeaters only they use the channels.
+proc is_register {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+set gates {}
+set reach [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [is_register $inst]} continue
+    if {[dict exists $assigned [$inst getName]]} continue
+    lappend gates $inst
+    dict set reach [$inst getName] [dict create forward {} backward {}]
+}
+
+proc end_label {inst} {
+    upvar assigned assigned
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} { return free }
+    if {[dict exists $assigned $name]} { return [dict get $assigned $name] }
+    return free
+}
+
+for {set pass 0} {$pass < 64} {incr pass} {
+    set changed 0
+    foreach inst $gates {
+        set name [$inst getName]
+        set forward [dict get $reach $name forward]
+        set backward [dict get $reach $name backward]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getBTerms]]} {
+                if {[$iterm isOutputSignal]} { lappend forward free } else { lappend backward free }
+            }
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set peer [$other getInst]
+                set type [[$peer getMaster] getType]
+                if {![[$peer getMaster] isBlock] && $type ne "CORE"} continue
+                if {[$iterm isOutputSignal] && [$other isInputSignal]} { set side forward } \
+                elseif {[$iterm isInputSignal] && [$other isOutputSignal]} { set side backward } \
+                else continue
+                if {[dict exists $reach [$peer getName]]} {
+                    set labels [dict get $reach [$peer getName] $side]
+                } else {
+                    set labels [list [end_label $peer]]
+                }
+                if {$side eq "forward"} { lappend forward {*}$labels } else { lappend backward {*}$labels }
+            }
+        }
+        set forward [lsort -unique $forward]
+        set backward [lsort -unique $backward]
+        if {$forward ne [dict get $reach $name forward] || $backward ne [dict get $reach $name backward]} {
+            dict set reach $name forward $forward
+            dict set reach $name backward $backward
+            set changed 1
+        }
+    }
+    if {!$changed} break
+}
+
+set joined [dict create]
+foreach inst $gates {
+    set labels [lsort -unique [concat [dict get $reach [$inst getName] forward] [dict get $reach [$inst getName] backward]]]
+    if {[llength $labels] != 1 || $labels ni $::env(PSD_GATE_STRIPS)} continue
+    set region [$block findRegion $labels]
+    $region addInst $inst
+    dict set assigned [$inst getName] $labels
+    dict incr joined $labels
+}
+puts "floorplan: gates joined to their registers' region after $pass passes: $joined"

@@ -12,11 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid: rails, M5 straps in the strips and channels, M8 and M9 mesh
 # -----------------------------------------------------------------------------
+# Each M5 strap takes a via stack down to every rail, and these stacks cut the
+# horizontal capacity of the channels by up to a third where the shuffle needs
+# nine tenths of it. The straps therefore stand 5.4 um apart, VDD and VSS in
+# turn, so that no routing cell holds two of them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28  -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 16.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 16.0 -offset 4.0
 

@@ -63,7 +63,7 @@ TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
               TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(ROOT)/$(TOP_SDC) TOP_TILE_LEF=$(TOP_TILE_LEF) \
               TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
-              $(PNR_FLOW_VARS)
+              PSD_TOOL_PLACE_TCL=$(PNR_TOP_PLACE_TCL) $(PNR_FLOW_VARS)
 
 .PHONY: synth-top floorplan-top place-top check-top
 synth-top:     $(TOP_BUILD)/synth.done
@@ -105,18 +105,22 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
 # Placement, scan chains and pins
 # -----------------------------------------------------------------------------
 
-# Pictures come from OpenROAD itself, which reads the DEF
+# The placement picture comes from OpenROAD itself, which reads the DEF, and
+# the overflow map from the global router's report
 TOP_PICTURE = env QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS) $(TOP_TILE_LEF)' \
-              IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=$(abspath $(TOP_REPORTS))/3_congestion.png \
+              IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=$(abspath $(TOP_REPORTS))/3_place.png \
               openroad -no_splash -threads $(THREADS) $(TOP_FLOW)/congestion_image.tcl
+TOP_CONGESTION_MAP = python3 $(TOP_FLOW)/congestion_map.py --def $(TOP_RESULTS)/3_place.def \
+              --report $(TOP_REPORTS)/3_congestion.rpt --lef $(TOP_TILE_LEF) --png $(TOP_REPORTS)/3_congestion.png
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.done FORCE
-	$(call content_sum,$< $(addprefix $(TOP_FLOW)/,config.mk scan_stitch.tcl report_place.tcl congestion_image.tcl),)
+	$(call content_sum,$< $(PNR_TOP_PLACE_TCL) $(addprefix $(TOP_FLOW)/,config.mk place_setup.tcl scan_stitch.tcl report_place.tcl congestion_image.tcl congestion_map.py),)
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 	$(TOP_LAYOUT) do-place
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	$(TOP_PICTURE) > $(TOP_WORK)/picture.log 2>&1
+	$(TOP_CONGESTION_MAP)
 	cp $< $@
 
 $(TOP_BUILD)/check.done: $(TOP_BUILD)/place.done scripts/check_top_floorplan.py

@@ -1,0 +1,9 @@
+# =============================================================================
+# place_setup.tcl
+# Settings of the top level before global placement
+# =============================================================================
+
+# Settings in the layout tool's own commands
+if {[info exists ::env(PSD_TOOL_PLACE_TCL)]} {
+    source $::env(PSD_TOOL_PLACE_TCL)
+}
