@@ -6,17 +6,30 @@ Every run that decided something is listed below, newest last. Times are at
 SS, 0.63 V, 100 C with 5% derates and 25 ps setup uncertainty unless a row
 says otherwise. Hold is the flow's own figure at the corner named. Overflow is
 the global router's, and DRC the detailed router's marker count. Each run has
-a short record in this folder.
+a short record in this folder. A commit of ``--`` marks a trial whose settings
+were taken back, and whose record gives them.
 
 .. table:: Runs
 
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  =========================
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
    Run  Commit   Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  =========================
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
    1    7bfef55  psd_tile       synthesis     -83.7     -3,137    --          --        --   1,503       ``01_first_synthesis``
    2    7bfef55  psd_top (own)  synthesis     -33       -465      --          --        --   923         ``01_first_synthesis``
    3    0d40c41  psd_tile       placement     -22.8     -2,142    +10.3 (SS)  --        --   1,684       ``02_tile_first_pass``
    4    0d40c41  psd_tile       detail route  -5.1      -70       -4.9 (SS)   4         0    1,702       ``02_tile_first_pass``
    5    fda3907  psd_tile       swap ECO      +0.4      0         +3.2 (FF)   --        0    1,689       ``03_tile_threshold_eco``
    6    c64fb9c  psd_tile       sign-off      +0.4      0         +3.2 (FF)   --        0    1,689       ``04_tile_signoff``
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  =========================
+   7    --       psd_top        placement     -220.8    -3,967    +8.3 (SS)   14,620    --   3,645       ``05_top_crosstalk_buffers``
+   8    --       psd_top        placement     0.0       0         +6.4 (SS)   9,221     --   2,161       ``05_top_crosstalk_buffers``
+   9    --       psd_top        placement     -187.8    -8,322    +8.8 (SS)   4,950     --   2,175       ``06_top_channels``
+   10   --       psd_top        placement     0.0       0         +8.4 (SS)   5,068     --   2,177       ``06_top_channels``
+   11   --       psd_top        placement     -12.5     -13       +7.7 (SS)   4,973     --   2,141       ``07_top_repeaters``
+   12   --       psd_top        placement     0.0       0         +8.4 (SS)   5,271     --   2,230       ``07_top_repeaters``
+   13   --       psd_top        placement     -31.6     -58       +8.3 (SS)   6,680     --   2,248       ``08_top_channel_tracks``
+   14   --       psd_top        placement     0.0       0         +8.3 (SS)   4,872     --   2,229       ``08_top_channel_tracks``
+   15   --       psd_top        placement     0.0       0         +8.6 (SS)   3,921     --   2,229       ``08_top_channel_tracks``
+   16   070232f  psd_top        placement     -43.6     -113      +6.7 (SS)   929       --   2,219       ``08_top_channel_tracks``
+   16   070232f  psd_top        global route  0.0       0         --          929       --   2,219       ``08_top_channel_tracks``
+   17   --       psd_top        placement     -25.5     -163      +9.0 (SS)   2,498     --   2,265       ``08_top_channel_tracks``
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
