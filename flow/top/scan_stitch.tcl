@@ -178,6 +178,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     foreach bterm [$out_net getBTerms] { $bterm disconnect }
 
+    # Once the port has left it, the net must not keep the port's name, or a
+    # netlist would join it with the port's own net
+    if {[$out_net getName] eq "scan_out\[$chain\]"} { $out_net rename [format tile_scan_out_%02d $chain] }
+
     set members {}
     if {[dict exists $share $chain]} {
         foreach inst [dict get $share $chain] { lappend members [list $inst [dict get $first_of $inst]] }
