@@ -71,7 +71,9 @@
  },
  "spec": "doc/specification.rst",
  "model": "model/psd_model.py",
- "macros": [],
+ "macros": [
+  "psd_tile"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "flow/top/config.mk",
