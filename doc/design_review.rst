@@ -41,7 +41,7 @@ The table lists every finding.
    R7    medium    A copy decided in ``clk`` could tear a 32-bit APB       Pending flag, request and hold acknowledge; writes wait     ``apb``, ``reset_pclk``
                    write; a stall for a whole sector would hang the bus    only during the copy (specification, 9.4)
    R8    medium    The pin-to-start delay moves with the clock phase,      Valid is defined against the synchronized gate, and the     ``phases``; every run matches each sector
-                   so "valid for samples taken while the gate was high"    range is stated (specification, section 10)                 to one start candidate
+                   so "valid for samples taken while the gate was high"    range is stated (specification, section 11)                 to one start candidate
                    cannot hold at the pin
    R9    high      The delay was counted from the most advanced phase,     Equalizer in two stages; branch sums, shuffle wire and      model check of the pins-to-update delay;
                    which hid a cycle, and a one-cycle equalizer missed     pairwise differences share one cycle (specification, 6)     placed timing of the cross-tile path

@@ -274,7 +274,7 @@ pairs, and every sector pair gives one word. While ``det_valid`` is low,
 After the synchronized gate falls, no further pair is a sector pair. The tiles
 keep running on the following pairs, whose words are not valid, until the last
 sector pair's word has left the east pins. The detector is then idle and the
-tile clocks stop. The drain lasts ``DRAIN_CYCLES`` cycles (section 10).
+tile clocks stop. The drain lasts ``DRAIN_CYCLES`` cycles (section 11).
 
 A word depends only on the pairs up to 13 after its own, so the words of the
 sector do not depend on when the drain ends.
@@ -447,7 +447,7 @@ the reset values are copied at the next idle time.
 ``sector_gate`` is registered on ``pclk`` at the pin and passes a two-stage
 synchronizer into ``clk``. From the pin to the synchronized gate takes one
 ``pclk`` edge and two to three ``clk`` edges, and the first sector pair follows
-a fixed number of cycles later (section 10). The sector starts only from idle,
+a fixed number of cycles later (section 11). The sector starts only from idle,
 and only when no configuration copy is pending.
 
 9.4 Configuration copy
@@ -473,7 +473,72 @@ A configuration write therefore waits only between steps 2 and 4. A write
 while a sector runs completes at once and takes effect at the next sector. A
 request is never granted while a sector runs or drains.
 
-10 Timing of the control
+10 Floorplan, power and clocking
+================================
+
+10.1 Outline
+------------
+
+The outline below was fixed at RTL freeze from the tile's first layout at
+68% utilization (counting each flip-flop at its scan twin's area). The die is
+1.5 times as wide as it is high.
+
+.. table:: Outline and array
+
+   ============================  =================================
+   Item                          Size
+   ============================  =================================
+   tile ``psd_tile``             61.884 x 39.420 um (2,439 um2)
+   tile pitch                    73.344 x 50.736 um
+   channels between tiles        11.41 to 11.46 um
+   north and south channels      11.33 and 11.42 um
+   west, east and south strips   about 24.5, 14.5 and 14.0 um
+   die ``psd_top``               345.870 x 230.580 um (79,751 um2)
+   ============================  =================================
+
+The tiles stand by the map of section 7. Every tile is placed R0 except those
+of column 1, which are mirrored east to west, so that their shuffle pins face
+the middle of the array where their successors lie. The west strip holds the
+input register and the equalizer, the east strip the final pick and the
+output registers, and the south strip the APB registers, the synchronizers,
+the configuration shadows and the expected values. The first pick stage of
+each column sits in the channel at its south end, and the P0 registers beside
+their tiles. The channels hold repeaters and these stages only.
+
+10.2 Pins and layers
+--------------------
+
+The tile's survivor output and predecessor survivor inputs are on its north
+edge, its branch outputs and predecessor branch inputs on its south edge (all
+on M5), its samples, flags and static inputs on the west edge, and its
+corrected pair, history tail and scan on the east edge (on M4). Tiles route on
+M1 to M6 and carry their supply pins on M6. The top routes signals on M2 to
+M7, and only on M7 over the tiles.
+
+10.3 Power
+----------
+
+The tile's grid runs on M1 to M6 with its supply pins on M6. The top's mesh
+runs on M8 and M9 (1.6 um straps on a 16 um pitch) and reaches the tiles' M6
+straps through via stacks from M9 on small M7 and M8 landing pads, because the
+M8 straps and the tiles' M6 straps both run east-west. The top's M5 straps in
+the channels alternate VDD and VSS on a 10.8 um pitch, so that their via
+stacks leave horizontal tracks for the shuffle. The static drop limit of 3%
+per rail is shared as 2% for the tile and 1% for the top.
+
+10.4 Clocking
+-------------
+
+``clk`` enters on the west edge and ``pclk`` on the south edge. Each tile
+builds its own tree (about 122 ps of insertion at SS). The top's tree for
+``clk`` drives the 16 tile clock pins and the top's own registers, balanced so
+that the tiles' recursion registers stay within 120 ps of each other and the
+port registers near the mean arrival, from which the port budgets count.
+``pclk`` has a tree of its own. Clock gates are ICG cells behind
+``psd_clock_gate``: one for each tile's datapath and one for each group of
+configuration shadows and expected values.
+
+11 Timing of the control
 ========================
 
 The figures below follow from the RTL, and the testbench checks the ones that
