@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--clock", nargs="+", default=["clk"])
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--const", nargs="*", default=[], help="NAME=0|1")
+    parser.add_argument("--setting", nargs="*", default=[], help="KEY=VALUE lines added to the job")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -86,6 +87,7 @@ def main():
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
     ]
+    lines += [f"{key}: {value}" for key, value in (item.split("=", 1) for item in args.setting)]
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
     print(os.path.join(work, "job.yaml"))

@@ -54,14 +54,18 @@ EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 EQUIV_RUN       = $(EQUIV) --config
 EQUIV_WALL     ?= 1800
 
-# equiv_run TOP,NETLIST,FILE_LIST,STAGES,WORK,LIBS,CLOCKS,REMOVED_OUTPUTS,CONSTANTS
+# equiv_run TOP,NETLIST,FILE_LIST,STAGES,WORK,LIBS,CLOCKS,REMOVED_OUTPUTS,CONSTANTS[,SETTINGS]
 # The work folder is resolved to a real path, because the checker refuses a
 # path through a symbolic link. Only its exit code 0 counts as a pass.
 equiv_run = python3 $(TOOLS_DIR)/eqcheck_job.py --top '$(1)' --netlist '$(2)' --file-list '$(3)' --stages '$(4)' \
-	--work '$(5)' --lib $(6) --clock $(7) --remove-port $(8) --const $(9) --wall $(EQUIV_WALL) --threads $(THREADS) && \
+	--work '$(5)' --lib $(6) --clock $(7) --remove-port $(8) --const $(9) $(if $(10),--setting $(10)) --wall $(EQUIV_WALL) --threads $(THREADS) && \
 	cd $$(realpath '$(5)') && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; \
 	tail -5 $$(realpath '$(5)')/run.log; exit $$status
 
 # Four-state run of a bench, with the kit's clock gate by its own model
 SIM_FOUR_STATE  = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS) --seed 1
 SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
+
+# With two clocks the checker's clock-control rule is off: glitches and
+# crossings are then left to the crossing check of sign-off
+EQUIV_TWO_CLOCKS := control_rule=off
