@@ -208,3 +208,11 @@ vt-share:
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# -----------------------------------------------------------------------------
+# Equivalence of the top's final netlist with its RTL, the tiles as cells
+# -----------------------------------------------------------------------------
+
+.PHONY: eqcheck-top
+eqcheck-top:
+	$(call equiv_run,$(TOP),$(TOP_RESULTS)/6_final.v,$(TOP_SYNTH)/files.f,$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),clk pclk,scan_out,scan_en=0,$(EQUIV_TWO_CLOCKS))
