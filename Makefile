@@ -216,3 +216,17 @@ clean-tile:
 .PHONY: eqcheck-top
 eqcheck-top:
 	$(call equiv_run,$(TOP),$(TOP_RESULTS)/6_final.v,$(TOP_SYNTH)/files.f,$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),clk pclk,scan_out,scan_en=0,$(EQUIV_TWO_CLOCKS))
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels, from the committed files
+# -----------------------------------------------------------------------------
+
+# The tile's whole run must pass before the top's, whose check of levels reads
+# it. The project's own checks follow.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile eqcheck-tile
+	signoff run signoff/psd_tile.toml
+	$(MAKE) final-top handoff-top eqcheck-top
+	signoff run signoff/psd_top.toml
+	$(MAKE) checks vt-share fourstate

@@ -46,10 +46,12 @@ check tile-early      signoff run signoff/psd_tile.toml --early "${TILE_PLACED}"
 check tile-layout     signoff run signoff/psd_tile.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/tile_layout"
 check tile-equivalent make eqcheck-tile THREADS="${THREADS}"
 
-# Top at full size, as far as its flow goes
-check top-flow        make place-top THREADS="${THREADS}"
+# Top at full size through detailed routing
+check top-flow        make final-top THREADS="${THREADS}"
 check top-floorplan   make check-top
 check top-early       signoff run signoff/psd_top.toml --early "${TOP_PLACED}" --out "${OUT}/top_early"
+check top-layout      signoff run signoff/psd_top.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/top_layout"
+check top-equivalent  make eqcheck-top THREADS="${THREADS}"
 
 if [ "${failed}" -gt 0 ]; then
   echo "failed: ${failures[*]}"
