@@ -37,6 +37,10 @@ PNR_FLOW_VARS   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 # Settings of the top level in laypnr's own commands, before global placement
 PNR_TOP_PLACE_TCL := $(TOOLS_DIR)/pnr_top_place.tcl
 
+# Clock tree of the top level. Without a skew limit laypnr's tree builder
+# spends skew on timing.
+PNR_TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -max_skew 20
+
 # -----------------------------------------------------------------------------
 # Simulation: Poppy
 # -----------------------------------------------------------------------------
