@@ -97,8 +97,33 @@ export PSD_SYNC_FIRST                = *stage_first*
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
+# The tree of clk reaches the 16 tile pins and the top's registers, and is
+# balanced against the tiles' own insertion delay from their timing views.
+# The tree builder's own options come from the tool layer (CTS_ARGS).
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 
+# Hold repair takes BUFx3 and larger, since the smaller buffers and the delay
+# cells are barred
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Overflow is judged at global routing, before the detailed router starts
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+
+# -----------------------------------------------------------------------------
+# Final views and GDS
+# -----------------------------------------------------------------------------
+
+# The supply mesh on M8 and M9 needs resistance for the final report's
+# drop analysis, and the tile's GDS is merged into the top's
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_setup.tcl
+export ADDITIONAL_GDS       = $(TOP_TILE_GDS)
+
+export SKIP_REPORT_METRICS = 1

@@ -44,7 +44,10 @@ TOP_VIEW_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(TOP_TILE_DB) VIEW_SDC=
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/views.done
 
-$(TOP_VIEWS)/views.done: $(if $(TOP_TILE_DB),$(TOP_TILE_DB) $(TILE_SDC) $(TOP_FLOW)/tile_views.tcl $(TOP_FLOW)/top.mk)
+$(TOP_VIEWS)/views.sum: $(if $(TOP_TILE_DB),$(TOP_TILE_DB)) FORCE
+	$(call content_sum,$(TOP_TILE_DB) $(TILE_SDC) $(TOP_FLOW)/tile_views.tcl,$(PNR_VERSION) $(CELL_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+
+$(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.sum
 	mkdir -p $(TOP_VIEWS)
 	grep -v -e set_driving_cell -e set_case_analysis $(TILE_SDC) > $(TOP_VIEWS)/$(TILE)_views.sdc
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' VIEW_LEF=1 \
@@ -53,7 +56,7 @@ $(TOP_VIEWS)/views.done: $(if $(TOP_TILE_DB),$(TOP_TILE_DB) $(TILE_SDC) $(TOP_FL
 	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/tile_views.tcl > $(TOP_VIEWS)/typ.log 2>&1
 	$(TOP_VIEW_RUN) VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS)' \
 	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/tile_views.tcl > $(TOP_VIEWS)/fast.log 2>&1
-	touch $@
+	cp $< $@
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -63,7 +66,8 @@ TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
               TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(ROOT)/$(TOP_SDC) TOP_TILE_LEF=$(TOP_TILE_LEF) \
               TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
-              PSD_TOOL_PLACE_TCL=$(PNR_TOP_PLACE_TCL) $(PNR_FLOW_VARS)
+              TOP_TILE_GDS=$(TILE_GDS) PSD_TOOL_PLACE_TCL=$(PNR_TOP_PLACE_TCL) CTS_ARGS='$(PNR_TOP_CTS_ARGS)' \
+              $(PNR_FLOW_VARS)
 
 .PHONY: synth-top floorplan-top place-top check-top
 synth-top:     $(TOP_BUILD)/synth.done
@@ -127,6 +131,133 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/place.done scripts/check_top_floorplan.py
 	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/3_place.def \
 	    --lef $(CELL_LEFS) $(TOP_TILE_LEF) --config $(TOP_FLOW)/config.mk
 	touch $@
+
+# -----------------------------------------------------------------------------
+# Stage reports, one mode and corner a session
+# -----------------------------------------------------------------------------
+
+# Timing as sign-off reads it: scan_en held in the function mode, and timed
+# in the shift mode alone
+TOP_REPORT_RUN = env RESULTS_DIR=$(TOP_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+                 $(PNR_EXE) -exit -threads $(THREADS) $(ROOT)/$(TOP_FLOW)/report_stage.tcl
+
+# $(call top_report,STAGE,MODE,CORNER,LIBS)
+top_report = mkdir -p $(TOP_REPORTS)/$(1) && \
+	REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_CORNER=$(3) REPORT_LIBS='$(4)' \
+	REPORT_SDC=$(ROOT)/constraints/$(TOP)_$(2).sdc REPORT_OUT=$(TOP_REPORTS)/$(1)/$(2)_$(3) \
+	$(TOP_REPORT_RUN) > $(TOP_REPORTS)/$(1)/$(2)_$(3).log 2>&1 && \
+	grep -h '^$(1) $(2) $(3):' $(TOP_REPORTS)/$(1)/$(2)_$(3).log
+
+top_reports = $(call top_report,$(1),func,slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)) && \
+	$(call top_report,$(1),func,fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST)) && \
+	$(call top_report,$(1),shift,slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)) && \
+	$(call top_report,$(1),shift,fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST))
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+.PHONY: cts-top
+cts-top: $(TOP_BUILD)/cts.done
+
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.done FORCE
+	$(call content_sum,$< $(TOP_TILE_LIB_FAST) $(addprefix $(TOP_FLOW)/,config.mk pre_cts.tcl post_cts.tcl flow_constraints.tcl),$(PNR_TOP_CTS_ARGS))
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
+	$(TOP_LAYOUT) do-cts
+	mkdir -p $(TOP_REPORTS)/4_cts
+	{ $(call top_reports,4_cts); } | tee $(TOP_REPORTS)/4_cts/summary.txt
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+
+.PHONY: grt-top route-top
+grt-top:   $(TOP_BUILD)/grt.done
+route-top: $(TOP_BUILD)/route.done
+
+$(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.done FORCE
+	$(call content_sum,$< $(addprefix $(TOP_FLOW)/,config.mk post_grt.tcl),)
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.sum
+	$(TOP_LAYOUT) do-5_1_grt
+	grep -h -e 'GRT-9038' -e '^wns' -e '^tns' -e '^worst slack' $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -6
+	cp $< $@
+
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.done FORCE
+	$(call content_sum,$< $(TOP_FLOW)/config.mk,)
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.sum
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Hold repair on the extracted routes
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/eco.done
+
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.done FORCE
+	$(call content_sum,$< $(addprefix $(TOP_FLOW)/,config.mk eco.tcl flow_constraints.tcl),)
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
+	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Final database, parasitics and GDS with the tiles merged
+# -----------------------------------------------------------------------------
+
+# The platform has no metal fill, so the repaired database stands in for the
+# fill step's copy
+.PHONY: final-top
+final-top: $(TOP_BUILD)/final.done
+
+TOP_GOALS += final-top
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.done FORCE
+	$(call content_sum,$< $(TILE_GDS) $(addprefix $(TOP_FLOW)/,config.mk final_setup.tcl),)
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.sum
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_LAYOUT) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(TOP_REPORTS)/6_final
+	{ $(call top_reports,6_final); } | tee $(TOP_REPORTS)/6_final/summary.txt
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# As for the tile, each corner's timing view comes from a session of its own
+# and from constraints without the driving cell
+TOP_HANDOFF ?= $(TOP_BUILD)/handoff
+
+TOP_HANDOFF_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_NAME=$(TOP) \
+                  VIEW_SDC=$(TOP_HANDOFF)/$(TOP)_views.sdc VIEW_TECH_LEFS='$(CELL_LEFS)' VIEW_OUT=$(TOP_HANDOFF)/$(TOP)
+
+.PHONY: handoff-top
+handoff-top: $(TOP_BUILD)/handoff.done
+
+$(TOP_BUILD)/handoff.sum: $(TOP_BUILD)/final.done FORCE
+	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/handoff.done: $(TOP_BUILD)/handoff.sum
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_HANDOFF)/$(TOP)_views.sdc
+	$(TOP_HANDOFF_RUN) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)' VIEW_LEF=1 \
+	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/slow.log 2>&1
+	$(TOP_HANDOFF_RUN) VIEW_CORNER=typ VIEW_LIBS='$(TYP_LIBS) $(TOP_TILE_LIB_TYP)' \
+	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/typ.log 2>&1
+	$(TOP_HANDOFF_RUN) VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS) $(TOP_TILE_LIB_FAST)' \
+	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/fast.log 2>&1
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/$(TOP).spef
+	cp $(TOP_RESULTS)/6_final.def $(TOP_HANDOFF)/$(TOP).def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/$(TOP).gds
+	cp $(TILE_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TILE).v
+	cp $(TILE_RESULTS)/6_final.spef $(TOP_HANDOFF)/$(TILE).spef
+	cp $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_HANDOFF)/
+	cp $< $@
 
 .PHONY: clean-top
 clean-top:
