@@ -32,4 +32,12 @@ were taken back, and whose record gives them.
    16   070232f  psd_top        placement     -43.6     -113      +6.7 (SS)   929       --   2,219       ``08_top_channel_tracks``
    16   070232f  psd_top        global route  0.0       0         --          929       --   2,219       ``08_top_channel_tracks``
    17   --       psd_top        placement     -25.5     -163      +9.0 (SS)   2,498     --   2,265       ``08_top_channel_tracks``
+   18   --       psd_top        placement     -44.2     -94       +8.9 (SS)   1,341     --   2,269       ``09_top_final_tile_views``
+   18   --       psd_top        global route  -41.0     -121      --          1,341     --   2,269       ``09_top_final_tile_views``
+   19   --       psd_top        clock tree    +23.3     0         -6.5 (FF)   --        --   --          ``10_top_clock_tree``
+   20   5978abb  psd_top        clock tree    +19.3     0         +5.5 (FF)   --        --   2,297       ``10_top_clock_tree``
+   21   5978abb  psd_top        global route  -20.4     -20       +5.1 (FF)   1,332     --   --          ``11_top_route``
+   21   5978abb  psd_top        detail route  +8.2      0         +3.6 (FF)   --        0    2,333       ``11_top_route``
+   22   5978abb  psd_top        hold ECO      +8.3      0         +6.2 (FF)   --        0    2,336       ``11_top_route``
+   23   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,336       ``11_top_route``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
