@@ -117,5 +117,5 @@ set_input_delay  {*}$outside 0 $clk_scan_inputs
 set_output_delay {*}$outside 0 $clk_scan_outputs
 
 set outside [at_mean_arrival pclk]
-set_input_delay  {*}$outside 0 [get_ports {scan_in\[16\]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out\[16\]}]
+set_input_delay  {*}$outside 0 [get_ports "scan_in\[16\]"]
+set_output_delay {*}$outside 0 [get_ports "scan_out\[16\]"]

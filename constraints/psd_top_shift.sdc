@@ -52,8 +52,8 @@ set_output_delay {*}$outside -max 4500 $clk_outputs
 # -----------------------------------------------------------------------------
 # Ports of the pclk domain and chain 16
 # -----------------------------------------------------------------------------
-set pclk_inputs  [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* sector_gate presetn scan_in\[16\]}]
-set pclk_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out\[16\]}]
+set pclk_inputs  [concat [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* sector_gate presetn}] [get_ports "scan_in\[16\]"]]
+set pclk_outputs [concat [get_ports {apb_rdata* apb_ready apb_slverr}] [get_ports "scan_out\[16\]"]]
 
 set outside [at_mean_arrival pclk]
 set_input_delay  {*}$outside -min 0    $pclk_inputs

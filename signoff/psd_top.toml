@@ -71,3 +71,10 @@ reason = "configuration registers, held by the copy's hold acknowledge while the
 what   = "unread_input"
 names  = ["apb_addr[0]", "apb_addr[1]"]
 reason = "the register map is word-addressed, and the byte address bits are ignored"
+
+# Scan ports are static in function mode, where scan_en holds every chain off
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
