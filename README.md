@@ -1,0 +1,103 @@
+# Nooksack-PSD
+
+Nooksack-PSD is the per-survivor timing and gain recovery detector of a disk
+read channel, built as an ASAP7 hard macro for a 1.25 GHz clock. It takes two
+6-bit ADC samples a cycle, equalizes them in a shared 10-tap filter, and runs
+a 16-state trellis on a programmable 5-tap target, two steps a cycle. Each
+state is a hardened tile (`psd_tile`, placed 16 times in `psd_top`) that
+interpolates the samples at its own survivor's phase, applies its own gain and
+forms its branch metrics and loop errors. The top carries them between tiles,
+picks the best state and outputs two decided bits a cycle with the decided
+path's two corrected samples.
+
+![Placed top level: the 16 tiles in their 4 by 4 map](doc/images/top_placed.png)
+
+## Status
+
+The figures below come from commit `5978abb` (layouts) and the sign-off
+runs recorded in `runs/`. The RTL is frozen at commit `19b2870`, and the
+outline with it (345.870 x 230.580 um).
+
+- **`psd_tile` is signed off**: `signoff run signoff/psd_tile.toml` gives
+  SIGNOFF PASS (27 checks, runs/04_tile_signoff.rst), with thin margins
+  (setup +0.4 ps at SS, hold +3.2 ps at FF).
+- **`psd_top` is routed but not signed off.** Its whole sign-off passes the
+  function, logic, timing, placement, routing, grid, macro, power and LVS
+  checks, and fails `drc`, `ir` (VDD 2.59%, VSS 5.54% against the top's 1%), and
+  `sdc` and `constrained` on the names of chain 16's scan ports (mended in the
+  constraints since, not yet rerun). DRC finds 536 markers of two rules in the power grid's via stacks (run 25).
+- **Own checks**: scan shift through all 2 + 17 chains, flat timing (+27.7 ps
+  at SS), skew across tiles (11.1 ps), SLVT share (16.1%) and the four-state
+  runs pass. Two fail and are listed in `signoff/pending`: the shuffle report
+  (228 of 1,184 survivor nets over their 200 ps budget, worst 330 ps, though
+  flat timing meets) and the loop delay counted from the oldest sample that
+  an interpolation reads (13 cycles; 12 from the pair's own samples).
+- The mutation checks pass at both levels with survivors: at the top a tile
+  clock gate held open and stray updates after a reset (no port can show
+  either, since outputs are zero while `det_valid` is low and the next start
+  reloads every survivor), a gain saturation bound that cannot change an
+  output, and a copy grant that ignores the hold acknowledge, which no run
+  reaches yet (it needs a `clk` reset that cuts a held configuration write);
+  in the tile one low bit of a square that cannot reach the metric.
+
+Open work, in order: the top's power grid (a VDD and a VSS strap in every
+vertical channel), the shuffle wires (repeaters along each wire's own path,
+bounded from placement on), more margin in the tile's output and hold paths,
+and then a whole sign-off of both levels from a clean checkout.
+
+## Targets
+
+The table compares each target with its latest measured figure.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +16.3 ps, flat +27.7 ps | sign-off runs 6, 23; `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +5.4 ps | sign-off runs 6, 23 |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.45 ns setup | sign-off runs 6, 23 |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload |
+| Latency, west pins to east pins | <= 40 cycles | 29 | bench, every run |
+| Correction delay after its samples | <= 12 cycles | 12 from the pair's samples, 13 from the oldest read | `make loop-delay` (open) |
+| Skew across tiles at the recursion registers | <= 120 ps | 11.1 ps (SS), 11.2 ps (FF) | `make tile-skew` |
+| Tile utilization at start | 68% | 68% at floorplan, 73.0% routed | run 6 |
+| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` |
+| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 16 |
+| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, both levels |
+| SLVT share | <= 25% of cells | 16.1% | `make vt-share` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%; top 2.59% VDD, 5.54% VSS | sign-off (open at the top) |
+| Shuffle wires against own budgets | all met | 228 of 1,184 over, worst 330 ps | `make shuffle-report` (open) |
+| Size | about 300,000 cells | 224,897 placed (16 x 13,069 + 15,793) | `make vt-share` |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (the plan, with floorplan and clocking), interface, port budgets, design review, integration notes |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model and read-back waveform model |
+| `tb/`, `tests/` | testbenches, model tests, generated cases (`tests/cases/`, with their generator) |
+| `constraints/` | SDC of both levels by mode |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock and ECO scripts of each level |
+| `scripts/` | the project's own checks and the CI script |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `signoff/` | sign-off configurations, the specification's locked limits, and the open items (`pending`) |
+| `runs/` | table of runs, a record of each run that decided something, and the recorded sign-off figures |
+
+## Building and testing
+
+The project needs the installed `signoff` command (the sign-off of both
+levels), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
+Verilator, KLayout, OpenROAD, Python 3 with NumPy and pytest, and the four
+tools that `tools/README.rst` lists.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, the tile through routing with its early, layout and equivalence checks, and the top through placement |
+| `make tile` | the tile from RTL to GDS |
+| `make place-top` | the top through placement, with the tile's views |
+| `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
+| `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
+| `make vt-share` | the SLVT share of both levels |
+| `signoff run signoff/psd_tile.toml` | the tile's sign-off; likewise `psd_top` |
+
+`build/` may be a link to a folder elsewhere; every result is rebuilt from the
+committed files.
