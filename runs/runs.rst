@@ -41,5 +41,5 @@ were taken back, and whose record gives them.
    22   5978abb  psd_top        hold ECO      +8.3      0         +6.2 (FF)   --        0    2,336       ``11_top_route``
    23   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,336       ``11_top_route``
    24   --       psd_top        clock tree    -96.7     -4,814    +2.5 (FF)   --        --   --          ``12_top_shuffle_budgets``
-   25   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        536  2,088       ``13_top_first_signoff``
+   25   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,088       ``13_top_first_signoff``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
