@@ -103,8 +103,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# The scan ports carry no data in this mode; they only keep the chain ends
-# timed against the clock of their chain.
+# The scan ports carry no data in this mode. They keep the chain ends timed
+# against the clock of their chain, with the budgets of that clock's data
+# ports: those of the samples and detector outputs for clk, the APB's for pclk.
 set clk_scan_inputs  {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -113,9 +114,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside 0 $clk_scan_inputs
-set_output_delay {*}$outside 0 $clk_scan_outputs
+set_input_delay  {*}$outside -min 0    $clk_scan_inputs
+set_input_delay  {*}$outside -max 320  $clk_scan_inputs
+set_output_delay {*}$outside -min 0    $clk_scan_outputs
+set_output_delay {*}$outside -max 400  $clk_scan_outputs
 
 set outside [at_mean_arrival pclk]
-set_input_delay  {*}$outside 0 [get_ports "scan_in\[16\]"]
-set_output_delay {*}$outside 0 [get_ports "scan_out\[16\]"]
+set_input_delay  {*}$outside -min 0    [get_ports "scan_in\[16\]"]
+set_input_delay  {*}$outside -max 4500 [get_ports "scan_in\[16\]"]
+set_output_delay {*}$outside -min 0    [get_ports "scan_out\[16\]"]
+set_output_delay {*}$outside -max 4500 [get_ports "scan_out\[16\]"]

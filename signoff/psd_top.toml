@@ -72,9 +72,14 @@ what   = "unread_input"
 names  = ["apb_addr[0]", "apb_addr[1]"]
 reason = "the register map is word-addressed, and the byte address bits are ignored"
 
-# Scan ports are static in function mode, where scan_en holds every chain off
+# Scan ports in function mode, with the budgets of the west and east data
+# ports (chain 16 keeps the APB's, which are wider)
 [[timing.port]]
-name      = ["scan_*"]
+name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.32]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.40]
