@@ -519,12 +519,16 @@ M7, and only on M7 over the tiles.
 ----------
 
 The tile's grid runs on M1 to M6 with its supply pins on M6. The top's mesh
-runs on M8 and M9 (1.6 um straps on a 16 um pitch) and reaches the tiles' M6
-straps through via stacks from M9 on small M7 and M8 landing pads, because the
-M8 straps and the tiles' M6 straps both run east-west. The top's M5 straps in
-the channels alternate VDD and VSS on a 10.8 um pitch, so that their via
-stacks leave horizontal tracks for the shuffle. The static drop limit of 3%
-per rail is shared as 2% for the tile and 1% for the top.
+runs on M8 and M9 (1.6 um straps in VDD and VSS pairs) and reaches the tiles'
+M6 straps through via stacks from M9 on small M7 and M8 landing pads, because
+the M8 straps and the tiles' M6 straps both run east-west. Every pitch of the
+top's grid divides the tile pitch, so each channel holds the same grid: one
+M5 strap of each net near the middle of every vertical channel (0.216 um
+straps, 2.7 um apart, on a 9.168 um pitch), an M8 pair in the middle of every
+horizontal channel (16.912 um pitch), and an M9 pair in the middle of every
+vertical channel and over the middle of every tile (18.336 um pitch). The
+static drop limit of 3% per rail is shared as 2% for the tile and 1% for the
+top.
 
 10.4 Clocking
 -------------
