@@ -42,4 +42,6 @@ were taken back, and whose record gives them.
    23   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,336       ``11_top_route``
    24   --       psd_top        clock tree    -96.7     -4,814    +2.5 (FF)   --        --   --          ``12_top_shuffle_budgets``
    25   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,088       ``13_top_first_signoff``
+   26   --       psd_top        detail route  +17.4     0         +7.9 (FF)   1,243     0    --          ``14_top_power_grid``
+   27   1f55727  psd_top        detail route  +2.3      0         +7.4 (FF)   1,407     0    --          ``14_top_power_grid``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
