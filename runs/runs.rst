@@ -44,4 +44,5 @@ were taken back, and whose record gives them.
    25   5978abb  psd_top        sign-off      +16.3     0         +5.4 (FF)   --        0    2,088       ``13_top_first_signoff``
    26   --       psd_top        detail route  +17.4     0         +7.9 (FF)   1,243     0    --          ``14_top_power_grid``
    27   1f55727  psd_top        detail route  +2.3      0         +7.4 (FF)   1,407     0    --          ``14_top_power_grid``
+   28   1f55727  psd_top        sign-off      +10.8     0         +7.1 (FF)   --        0    2,088       ``15_top_signoff_new_grid``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
