@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 28: whole top sign-off on the new grid
-=========================================
+==========================================
 
 The top was rebuilt from the committed files with the power grid of run 27 and
 the scan ports' function-mode budgets, and its whole sign-off ran on it. The
