@@ -14,24 +14,27 @@ path's two corrected samples.
 
 ## Status
 
-The figures below come from commit `5978abb` (layouts) and the sign-off
-runs recorded in `runs/`. The RTL is frozen at commit `19b2870`, and the
-outline with it (345.870 x 230.580 um).
+The figures below come from the layouts of commit `1f55727` and the sign-off
+runs recorded in `runs/` (the tile's run 6, the top's run 28). The RTL is
+frozen at commit `19b2870`, and the outline with it (345.870 x 230.580 um).
 
 - **`psd_tile` is signed off**: `signoff run signoff/psd_tile.toml` gives
-  SIGNOFF PASS (27 checks, runs/04_tile_signoff.rst), with thin margins
-  (setup +0.4 ps at SS, hold +3.2 ps at FF).
-- **`psd_top` is routed but not signed off.** Its whole sign-off passes the
-  function, logic, timing, placement, routing, grid, macro, power and LVS
-  checks, and fails `drc`, `ir` (VDD 2.59%, VSS 5.54% against the top's 1%), and
-  `sdc` and `constrained` on the names of chain 16's scan ports (mended in the
-  constraints since, not yet rerun). DRC finds 536 markers of two rules in the power grid's via stacks (run 25).
-- **Own checks**: scan shift through all 2 + 17 chains, flat timing (+27.7 ps
-  at SS), skew across tiles (11.1 ps), SLVT share (16.1%) and the four-state
-  runs pass. Two fail and are listed in `signoff/pending`: the shuffle report
-  (228 of 1,184 survivor nets over their 200 ps budget, worst 330 ps, though
-  flat timing meets) and the loop delay counted from the oldest sample that
-  an interpolation reads (13 cycles; 12 from the pair's own samples).
+  SIGNOFF PASS with all 27 checks (runs/04_tile_signoff.rst). Its margins are
+  thin: setup +0.4 ps at SS, hold +3.2 ps at FF.
+- **`psd_top` is routed but not signed off.** Its whole sign-off (run 28)
+  passes 27 checks: function, logic, timing in both modes at every corner
+  (setup +10.8 ps at SS, hold +7.1 ps at FF), placement, routing, grid,
+  macros, power, static drop (0.90%), LVS and the levels check against the
+  tile's passing run. DRC stays open with 1,071 markers, all in the power
+  grid's via stacks (V6 spacing and the widest M6 and M7 pads), and the
+  record of its figures follows a passing run.
+- **Own checks**: scan shift through all 2 + 17 chains, flat timing (+23.9 ps
+  at SS), skew across tiles at the recursion registers (17.3 ps), SLVT share
+  (16.3%) and the four-state runs pass. Two fail and are listed in
+  `signoff/pending`: the shuffle report (255 of 1,184 survivor nets over their
+  200 ps budget, worst 300.8 ps, though flat timing meets) and the loop delay
+  counted from the oldest sample that an interpolation reads (13 cycles; 12
+  from the pair's own samples, as the specification counts).
 - The mutation checks pass at both levels with survivors: at the top a tile
   clock gate held open and stray updates after a reset (no port can show
   either, since outputs are zero while `det_valid` is low and the next start
@@ -40,10 +43,11 @@ outline with it (345.870 x 230.580 um).
   reaches yet (it needs a `clk` reset that cuts a held configuration write);
   in the tile one low bit of a square that cannot reach the metric.
 
-Open work, in order: the top's power grid (a VDD and a VSS strap in every
-vertical channel), the shuffle wires (repeaters along each wire's own path,
-bounded from placement on), more margin in the tile's output and hold paths,
-and then a whole sign-off of both levels from a clean checkout.
+Open work, in order: the top's power-grid via stacks (rows of cuts and cut
+pitch) for DRC, the shuffle wires (repeaters along each wire's own path,
+bounded from placement on; a first trial, run 24, was taken back), more
+margin in the tile's output and hold paths, and then a whole sign-off of both
+levels from a clean checkout with `make signoff`.
 
 ## Targets
 
@@ -51,21 +55,22 @@ The table compares each target with its latest measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +16.3 ps, flat +27.7 ps | sign-off runs 6, 23; `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +5.4 ps | sign-off runs 6, 23 |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.45 ns setup | sign-off runs 6, 23 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +10.8 ps, flat +23.9 ps | sign-off runs 6, 28; `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +7.1 ps | sign-off runs 6, 28 |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.39 ns setup | sign-off runs 6, 28 |
 | Throughput | 2 bits a cycle | 2.00 | bench, workload |
 | Latency, west pins to east pins | <= 40 cycles | 29 | bench, every run |
 | Correction delay after its samples | <= 12 cycles | 12 from the pair's samples, 13 from the oldest read | `make loop-delay` (open) |
-| Skew across tiles at the recursion registers | <= 120 ps | 11.1 ps (SS), 11.2 ps (FF) | `make tile-skew` |
+| Skew across tiles at the recursion registers | <= 120 ps | 17.3 ps (SS), 16.3 ps (FF) | `make tile-skew` |
 | Tile utilization at start | 68% | 68% at floorplan, 73.0% routed | run 6 |
 | Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` |
-| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 16 |
+| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 28 |
 | Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, both levels |
-| SLVT share | <= 25% of cells | 16.1% | `make vt-share` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%; top 2.59% VDD, 5.54% VSS | sign-off (open at the top) |
-| Shuffle wires against own budgets | all met | 228 of 1,184 over, worst 330 ps | `make shuffle-report` (open) |
-| Size | about 300,000 cells | 224,897 placed (16 x 13,069 + 15,793) | `make vt-share` |
+| SLVT share | <= 25% of cells | 16.3% | `make vt-share` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%, top 0.90% | sign-off runs 6, 28 |
+| DRC | no marker beyond a stock block's | tile 0; top 1,071 in the grid's via stacks | sign-off runs 6, 28 (open) |
+| Shuffle wires against own budgets | all met | 255 of 1,184 over, worst 300.8 ps | `make shuffle-report` (open) |
+| Size | about 300,000 cells | 225,210 placed (16 x 13,069 + 16,106) | run 28 |
 
 ## Layout of the repository
 
