@@ -168,8 +168,8 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/final.sum
 
 # Scan shift is held off, and the scan outputs, which the RTL ties low, are
 # left out of both sides
-.PHONY: eqcheck-tile
-eqcheck-tile: $(TILE_BUILD)/final.done
+.PHONY: equiv-tile
+equiv-tile: $(TILE_BUILD)/final.done
 	$(call equiv_run,$(TILE),$(TILE_RESULTS)/6_final.v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equiv,$(SLOW_LIBS),clk,scan_out,scan_en=0)
 
 # Results by name, for rules that read them
@@ -213,8 +213,8 @@ clean-tile:
 # Equivalence of the top's final netlist with its RTL, the tiles as cells
 # -----------------------------------------------------------------------------
 
-.PHONY: eqcheck-top
-eqcheck-top:
+.PHONY: equiv-top
+equiv-top:
 	$(call equiv_run,$(TOP),$(TOP_RESULTS)/6_final.v,$(TOP_SYNTH)/files.f,$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),clk pclk,scan_out,scan_en=0,$(EQUIV_TWO_CLOCKS))
 
 # -----------------------------------------------------------------------------
@@ -225,8 +225,8 @@ eqcheck-top:
 # it. The project's own checks follow.
 .PHONY: signoff
 signoff:
-	$(MAKE) tile eqcheck-tile
+	$(MAKE) tile equiv-tile
 	signoff run signoff/psd_tile.toml
-	$(MAKE) final-top handoff-top eqcheck-top
+	$(MAKE) final-top handoff-top equiv-top
 	signoff run signoff/psd_top.toml
 	$(MAKE) checks vt-share fourstate

@@ -44,14 +44,14 @@ check tile-flow       make tile THREADS="${THREADS}"
 check tile-floorplan  make check-tile
 check tile-early      signoff run signoff/psd_tile.toml --early "${TILE_PLACED}" --out "${OUT}/tile_early"
 check tile-layout     signoff run signoff/psd_tile.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/tile_layout"
-check tile-equivalent make eqcheck-tile THREADS="${THREADS}"
+check tile-equivalent make equiv-tile THREADS="${THREADS}"
 
 # Top at full size through detailed routing
 check top-flow        make final-top THREADS="${THREADS}"
 check top-floorplan   make check-top
 check top-early       signoff run signoff/psd_top.toml --early "${TOP_PLACED}" --out "${OUT}/top_early"
 check top-layout      signoff run signoff/psd_top.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/top_layout"
-check top-equivalent  make eqcheck-top THREADS="${THREADS}"
+check top-equivalent  make equiv-top THREADS="${THREADS}"
 
 if [ "${failed}" -gt 0 ]; then
   echo "failed: ${failures[*]}"
