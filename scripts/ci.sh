@@ -7,7 +7,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-6}
 OUT=build/ci
 TILE_PLACED=build/tile/layout/results/asap7/psd_tile/base/3_place.def
 TOP_PLACED=build/top/layout/results/asap7/psd_top/base/3_place.def
