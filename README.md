@@ -10,7 +10,7 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Placed top level: the 16 tiles in their 4 by 4 map](doc/images/top_placed.png)
+![Routed top level (run 28): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
 
 ## Status
 
