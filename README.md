@@ -96,9 +96,10 @@ tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, the tile through routing with its early, layout and equivalence checks, and the top through placement |
+| `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, and both levels at full size through detailed routing with their early, floorplan, layout and equivalence checks |
 | `make tile` | the tile from RTL to GDS |
-| `make place-top` | the top through placement, with the tile's views |
+| `make final-top`, `make handoff-top` | the top from RTL to GDS with the tile's views; the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
+| `make signoff` | both levels rebuilt, their whole sign-off, and the own checks |
 | `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
