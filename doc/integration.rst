@@ -6,9 +6,9 @@ Nooksack-PSD integration notes
 ==========
 
 The macro ``psd_top`` is delivered as the views in the table, each built by
-the Makefile from the repository and none committed. The top is not routed
-yet, so these views are not built yet; the tile's own views (LEF and Liberty
-at SS, TT and FF) are built for the top's flow.
+the Makefile from the repository (``make handoff-top``) and none committed.
+Until the top's DRC is closed, the views come from a layout that is not
+signed off.
 
 .. table:: Hand-off views
 
