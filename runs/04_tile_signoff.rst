@@ -66,3 +66,7 @@ The margins are thin. Setup ends on the register-to-output paths of the
 survivor bus, and hold at FF on ``sample_live`` into its first register.
 The top's flat timing reads the tile through its Liberty views, and the 4 to
 6 ps that a block loses inside a flat run is not covered by this margin.
+
+The routed tile of this run is pictured in ``04_tile_routed.png`` (survivor
+and branch pins on the north and south edges, samples and static inputs on
+the west edge).

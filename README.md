@@ -51,26 +51,26 @@ levels from a clean checkout with `make signoff`.
 
 ## Targets
 
-The table compares each target with its latest measured figure.
+The table compares each target with its latest measured figure, with the run and the commit of the layout or RTL that gave it. Closed: every row but the correction delay, DRC of the top and the shuffle wires, which are open and listed in `signoff/pending`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +10.8 ps, flat +23.9 ps | sign-off runs 6, 28; `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +7.1 ps | sign-off runs 6, 28 |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.39 ns setup | sign-off runs 6, 28 |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload |
-| Latency, west pins to east pins | <= 40 cycles | 29 | bench, every run |
-| Correction delay after its samples | <= 12 cycles | 12 from the pair's samples, 13 from the oldest read | `make loop-delay` (open) |
-| Skew across tiles at the recursion registers | <= 120 ps | 17.3 ps (SS), 16.3 ps (FF) | `make tile-skew` |
-| Tile utilization at start | 68% | 68% at floorplan, 73.0% routed | run 6 |
-| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` |
-| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 28 |
-| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, both levels |
-| SLVT share | <= 25% of cells | 16.3% | `make vt-share` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%, top 0.90% | sign-off runs 6, 28 |
-| DRC | no marker beyond a stock block's | tile 0; top 1,071 in the grid's via stacks | sign-off runs 6, 28 (open) |
-| Shuffle wires against own budgets | all met | 255 of 1,184 over, worst 300.8 ps | `make shuffle-report` (open) |
-| Size | about 300,000 cells | 225,210 placed (16 x 13,069 + 16,106) | run 28 |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +10.8 ps, flat +23.9 ps | sign-off runs 6, 28; `make flat-timing` | tile fda3907, top 1f55727 |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +7.1 ps | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.39 ns setup | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload | 72dcd6d (RTL 19b2870) |
+| Latency, west pins to east pins | <= 40 cycles | 29 | bench, every run | 72dcd6d (RTL 19b2870) |
+| Correction delay after its samples | <= 12 cycles | 12 from the pair's samples, 13 from the oldest read | `make loop-delay` (open) | 72dcd6d (RTL 19b2870) |
+| Skew across tiles at the recursion registers | <= 120 ps | 17.3 ps (SS), 16.3 ps (FF) | `make tile-skew` | 1f55727 |
+| Tile utilization at start | 68% | 68% at floorplan, 73.0% routed | run 6 | fda3907 |
+| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | 1f55727 |
+| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 28 | 1f55727 |
+| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, both levels | tile fda3907, top 1f55727 |
+| SLVT share | <= 25% of cells | 16.3% | `make vt-share` | 1f55727 |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%, top 0.90% | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
+| DRC | no marker beyond a stock block's | tile 0; top 1,071 in the grid's via stacks | sign-off runs 6, 28 (open) | tile fda3907, top 1f55727 |
+| Shuffle wires against own budgets | all met | 255 of 1,184 over, worst 300.8 ps | `make shuffle-report` (open) | 1f55727 |
+| Size | about 300,000 cells | 225,210 placed (16 x 13,069 + 16,106) | run 28 | 1f55727 |
 
 ## Layout of the repository
 
