@@ -65,3 +65,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 40
+
+# Outline, fixed at RTL freeze: 345.870 x 230.580 um (1.5:1), from the tiles' 68% start and the 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 79751
