@@ -41,11 +41,27 @@ set pipeline_in [get_ports {sample0[*] sample1[*] sample_live sample_first rst r
 set static_in   [get_ports {scan_en state_digit[*] expected[*] start_phase[*] start_freq[*] start_gain[*] loop_shift[*] scan_in[*]}]
 set tail_out    [get_ports {corrected0[*] corrected1[*] history_tail[*] scan_out[*]}]
 
-# Shuffle buses
-set_input_delay  {*}$outside -max 300 [get_ports pred_survivor_*]
-set_input_delay  {*}$outside -max 525 [get_ports pred_branch_*]
-set_output_delay {*}$outside -max 675 [get_ports {survivor[*]}]
-set_output_delay {*}$outside -max 450 [get_ports branch_*]
+# Shuffle buses, by bit group. Launch, top wire and capture add up to
+# 775 ps. The shuffle report reads its wire budgets from this table.
+#   group    bits     launch  wire  capture
+set shuffle_budgets {
+    metric   {0 9}    100     200   475
+    loop     {10 43}  100     300   375
+    history  {44 73}  100     425   250
+    branch   {0 24}   325     200   250
+}
+
+foreach {group bits launch wire capture} $shuffle_budgets {
+    set bus [expr {$group eq "branch" ? "branch" : "survivor"}]
+    set inputs  {}
+    set outputs {}
+    for {set bit [lindex $bits 0]} {$bit <= [lindex $bits 1]} {incr bit} {
+        lappend inputs  [get_ports "pred_${bus}_*\[$bit\]"]
+        lappend outputs [get_ports "${bus}*\[$bit\]"]
+    }
+    set_input_delay  {*}$outside -max [expr {$launch + $wire}] [concat {*}$inputs]
+    set_output_delay {*}$outside -max [expr {$wire + $capture}] [concat {*}$outputs]
+}
 
 # Samples, flags, reset and run
 set_input_delay  {*}$outside -max 650 $pipeline_in

@@ -33,7 +33,9 @@ the period that each leaves inside the tile.
    ============================================  ===  =========  ==========
    Ports                                         Dir  Delay, ps  Tile, ps
    ============================================  ===  =========  ==========
-   ``pred_survivor_0`` to ``_3``                 in   300        475
+   ``pred_survivor_0`` to ``_3``, bits [9:0]     in   300        475
+   ``pred_survivor_0`` to ``_3``, bits [43:10]   in   400        375
+   ``pred_survivor_0`` to ``_3``, bits [73:44]   in   525        250
    ``survivor``                                  out  675        100
    ``pred_branch_0`` to ``_3``                   in   525        250
    ``branch_0`` to ``_3``                        out  450        325
@@ -63,18 +65,38 @@ launch column. Each row sums to 775 ps.
    ================================  ==========  ==========  ===========
    Path                              Launch, ps  Wire, ps    Capture, ps
    ================================  ==========  ==========  ===========
-   Metric recursion                  100         200         475
+   Metric recursion, ``pm``          100         200         475
+   Loop values, ``tau theta g``      100         300         375
+   History, ``hist``                 100         425         250
    Branch values                     325         200         250
    Samples, flags, reset and run     50          600         125
    Static configuration              50          150         575
    Corrected pair and history tail   100         675         --
    ================================  ==========  ==========  ===========
 
-The metric recursion keeps 200 ps of top wire for three tile pitches. Its
-100 ps at the source hold the clock to output of a scan flip-flop and the
-output buffer. The 475 ps at the destination hold the input buffer, the six
-candidate differences and their signs, the tie decode, the select of the 74
-survivor bits, the setup of the survivor register and the derate.
+The survivor bus leaves the survivor registers of the source, whose 100 ps
+hold the clock to output of a scan flip-flop and the output buffer. Its bits
+feed three kinds of logic in the destination, so the bus is split into three
+groups with the same launch share and a capture share that each group's logic
+needs.
+
+The path metric feeds the compare. The metric recursion therefore keeps only
+200 ps of top wire for three tile pitches, and its 475 ps at the destination
+hold the input buffer, the six candidate differences and their signs, the tie
+decode, the select of the 74 survivor bits, the setup of the survivor register
+and the derate.
+
+The phase, frequency and gain feed their own slot's update, which is formed
+beside the compare and selected by its result. Their 375 ps hold the input
+buffer, the three-input phase sum with the frequency shifted into it, the
+saturation, the select and the setup. They give 100 ps to the wire, because
+the group's longest routes in the routed top (up to 260 ps, run 28) are those
+that cross two columns.
+
+The history passes only the select. Its 250 ps hold the input buffer, the
+select, which waits for the compare, and the setup, so that 425 ps remain for
+the wire. Every bit of the bus, the history among them, goes to the four
+successors of its tile, up to two columns away.
 
 The branch values are combinational from the B1 registers of the source. The
 source needs the larger part, a 17-bit difference or sum of two products
