@@ -291,36 +291,46 @@ pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
    =====  =======  =====================================================
    Cycle  Stage    Register contents
    =====  =======  =====================================================
-   1      I        ADC samples, at the west edge
-   2      E1       equalizer products, partly summed
-   3      E2       equalized samples, saturated
-   4      D        tile sample register, after the distribution wire
-   6      F1       window selected by ``i``, Farrow terms ``k1 k2 k3``
-   7      F2       ``v2``, ``v1``
-   8      F3       interpolants ``y``, rounded and saturated
-   9      G        corrected samples ``z``
-   10     B1       differences, squares and error products per branch
-   11     B2       in the successor: ``bm``, ``et``, ``eg`` of each slot and
+   1      I        ADC samples, at the west edge, and the carry-save sum
+                   of the older pairs' equalizer products
+   2      E        equalized samples, saturated
+   3      D        tile sample register, after the distribution wire
+   5      F1       window selected by ``i``, Farrow terms ``k1 k2 k3``
+   6      F2       ``v2``, ``v1``
+   7      F3       interpolants ``y``, rounded and saturated
+   8      G        corrected samples ``z``
+   9      B1       differences, squares and error products per branch
+   10     B2       in the successor: ``bm``, ``et``, ``eg`` of each slot and
                    the six pairwise branch-metric differences
-   12     A        survivor registers after the update for pair ``j``
-   25     --       pair ``j`` is word 13 of every history
-   26     P0       each tile's path metric and words 15 to 13, beside the tile
-   27     P1       best of each column of tiles, at the south of the array
-   28     P2       best state, its word 13 and its source state; the 16
+   11     A        survivor registers after the update for pair ``j``
+   24     --       pair ``j`` is word 13 of every history
+   25     P0       each tile's path metric and words 15 to 13, beside the tile
+   26     P1       best of each column of tiles, at the south of the array
+   27     P2       best state, its word 13 and its source state; the 16
                    tiles' corrected pairs, at the east strip (S)
-   29     O        output registers at the east edge
+   28     O        output registers at the east edge
    =====  =======  =====================================================
+
+The equalizer output ``x(n)`` sums ten products, of which only those of the
+newest pair's samples arrive with pair ``j``. The products of the older pairs
+are summed in carry-save form in the cycle before, while pair ``j`` is on the
+pins, so that E adds two or three products to that sum, completes it and
+saturates. The sums are exact in 17 bits, so the order of summation does not
+change ``x(n)``.
 
 Between B1 and B2 the source tile sums and saturates the branch values and the
 top carries them to the successor in the same cycle. The survivor's phase and
-gain correction for pair ``j`` is in the survivor registers in cycle 12, which
-is 12 cycles after its samples were at the pins and meets the limit of 12
-cycles. The word of pair ``j`` is at the east pins in cycle 29, within the
-limit of 40 cycles. Each tile delays its corrected samples by 18 cycles after
-G, so that the top registers them at the east strip at the end of cycle 27.
-The stages P0 and S carry the tiles' values across the array in a cycle of
-their own, so that no pick or output path includes a wire of more than one
-column's height or the array's width.
+gain correction for pair ``j`` is in the survivor registers in cycle 11. The
+oldest sample that the interpolation of pair ``j`` reads belongs to pair
+``j - 1`` at either end of the phase range (section 4.3), and pair ``j - 1``
+was at the pins in cycle -1, so the correction lands at most 12 cycles after
+every sample that it reads, which meets the limit of 12 cycles. The word of
+pair ``j`` is at the east pins in cycle 28, within the limit of 40 cycles.
+Each tile delays its corrected samples by 18 cycles after G, so that the top
+registers them at the east strip at the end of cycle 26. The stages P0 and S
+carry the tiles' values across the array in a cycle of their own, so that no
+pick or output path includes a wire of more than one column's height or the
+array's width.
 
 7 Trellis wiring and tile map
 =============================
@@ -372,20 +382,20 @@ that of section 6 for the pair that the port carries.
    ``scan_en``                 1      in   scan enable, and test enable of the clock gates
    ``scan_in``                 2      in   scan chain inputs
    ``scan_out``                2      out  scan chain outputs
-   ``sample0``, ``sample1``    8, 8   in   equalized pair, cycle 3
-   ``sample_live``             1      in   pair is one that updates the survivors, cycle 3
-   ``sample_first``            1      in   pair is the first of the sector, cycle 3
+   ``sample0``, ``sample1``    8, 8   in   equalized pair, cycle 2
+   ``sample_live``             1      in   pair is one that updates the survivors, cycle 2
+   ``sample_first``            1      in   pair is the first of the sector, cycle 2
    ``expected``                64     in   ``d0``, ``d1`` of the four branches, static
    ``start_phase``             13     in   ``tau0``, static
    ``start_freq``              12     in   ``theta0``, static
    ``start_gain``              9      in   ``g0``, static
    ``loop_shift``              12     in   ``ka[3:0]``, ``kb[7:4]``, ``kg[11:8]``, static
-   ``pred_survivor_0`` to _3   74 x4  in   survivor bus of slots 0 to 3, read in cycle 11
-   ``pred_branch_0`` to _3     25 x4  in   branch bus of slots 0 to 3, cycle 10
+   ``pred_survivor_0`` to _3   74 x4  in   survivor bus of slots 0 to 3, read in cycle 10
+   ``pred_branch_0`` to _3     25 x4  in   branch bus of slots 0 to 3, cycle 9
    ``survivor``                74     out  own survivor bus, from the survivor registers
-   ``branch_0`` to ``_3``      25 x4  out  branch bus of digit 0 to 3, cycle 10
+   ``branch_0`` to ``_3``      25 x4  out  branch bus of digit 0 to 3, cycle 9
    ``history_tail``            2      out  ``hist[31:30]``, from the survivor registers
-   ``corrected0``, ``_1``      8, 8   out  delayed corrected pair, cycle 27
+   ``corrected0``, ``_1``      8, 8   out  delayed corrected pair, cycle 26
    ==========================  =====  ===  ==========================================================
 
 The survivor bus holds ``pm`` in bits [9:0], ``tau`` in [22:10], ``theta`` in
@@ -397,8 +407,8 @@ at the port in cycle ``t``, the tile's other registers take new values at the
 end of cycle ``t + 1``, and otherwise they hold. ``rst`` acts the same way and
 also opens the clock gate. While ``rst`` is high, every register of the tile is
 cleared. The survivor registers are loaded with the start values at the end of
-cycle 4 of the pair that carries ``sample_first``, and take the update of a pair
-at the end of its cycle 11 when the pair carries ``sample_live``. Where both
+cycle 3 of the pair that carries ``sample_first``, and take the update of a pair
+at the end of its cycle 10 when the pair carries ``sample_live``. Where both
 fall in one cycle, the start load is taken. A reset clears every register, so
 after it the pipeline holds pairs of zero samples: the branch buses are zero in
 the cycle after the reset and then carry the branch values of a pair of zero
@@ -554,12 +564,12 @@ synchronized gate is high while the detector is idle with no copy pending.
    ==========================================================  =====================================
    Quantity                                                    Value
    ==========================================================  =====================================
-   pins to word latency of a pair                              29 cycles
-   pins to survivor update of a pair                           12 cycles
+   pins to word latency of a pair                              28 cycles
+   pins to survivor update of a pair                           11 cycles
    start decision                                              cycle ``t + 1``
    first sector pair ``j0`` on the pins                        cycle ``t + 2``
    ``sector_gate`` pin edge to ``j0``, from idle               9 to 17 cycles
-   last sector pair on the pins to idle (``DRAIN_CYCLES``)     29 cycles
+   last sector pair on the pins to idle (``DRAIN_CYCLES``)     28 cycles
    configuration copy, grant to idle                           55 to 108 cycles
    APB write wait during a copy                                at most 4 ``pclk`` cycles
    shortest gate-low time without a delayed start              3 ``pclk`` cycles
