@@ -65,7 +65,7 @@ module psd_control (
   // the drain length in cycles after the cycle in which the gate fell. The
   // last sector word leaves the east pins in the last drain cycle.
   localparam int LIVE_AFTER  = 12;
-  localparam int DRAIN_LAST  = 26;
+  localparam int DRAIN_LAST  = 25;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -162,12 +162,11 @@ module psd_control (
   end
 
   // --------------------------------------------------------------------------
-  // Pair tags, from the pins to cycle 3
+  // Pair tags, from the pins to cycle 2
   // --------------------------------------------------------------------------
 
   logic [2:0] tag_pins;
   logic [2:0] tag_input;
-  logic [2:0] tag_product;
   logic [2:0] tag_sample;
 
   assign tag_pins[0] = (state == RUN) & first_pair;
@@ -176,13 +175,11 @@ module psd_control (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_input   <= '0;
-      tag_product <= '0;
-      tag_sample  <= '0;
+      tag_input  <= '0;
+      tag_sample <= '0;
     end else begin
-      tag_input   <= tag_pins;
-      tag_product <= tag_input;
-      tag_sample  <= tag_product;
+      tag_input  <= tag_pins;
+      tag_sample <= tag_input;
     end
   end
 
