@@ -38,16 +38,18 @@ $(TILE_CHECK_DIR)/netlist.done: FORCE
 $(TOP_CHECK_DIR)/netlist.done: FORCE
 	@mkdir -p $(@D)
 ifeq ($(TOP_CHECK_STAGE),6_final)
-	@for file in 6_final.v 6_final.spef; do \
+	@for file in 6_final.v 6_final.spef 6_final.def; do \
 	  test -f $(TOP_RESULTS)/$$file || { echo "FAIL: missing $(TOP_RESULTS)/$$file"; exit 1; }; \
 	done
 	cp $(TOP_RESULTS)/6_final.v $(@D)/psd_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(@D)/psd_top.spef
+	cp $(TOP_RESULTS)/6_final.def $(@D)/psd_top.def
 	echo "6_final extracted $$(date -r $(TOP_RESULTS)/6_final.v '+%F %T')" > $@
 else
 	@test -f $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb || { echo "FAIL: missing $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb"; exit 1; }
 	@test -f $(TOP_TILE_LIB_SLOW) || { echo "FAIL: missing $(TOP_TILE_LIB_SLOW)"; exit 1; }
 	cp $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb $(@D)/layout.odb
+	cp $(TOP_RESULTS)/$(TOP_CHECK_STAGE).def $(@D)/psd_top.def
 	env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_LIBS='$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)' LEVEL_DB=$(@D)/layout.odb \
 	    LEVEL_OUT=$(@D)/psd_top LEVEL_ESTIMATE=1 $(CHECK_PNR) scripts/level_netlist.tcl > $(@D)/netlist.log 2>&1
 	echo "$(TOP_CHECK_STAGE) estimated $$(date -r $(@D)/layout.odb '+%F %T')" > $@
@@ -81,8 +83,8 @@ scan-top: $(TILE_CHECK_DIR)/netlist.done $(TOP_CHECK_DIR)/netlist.done
 FLAT_DIR      ?= $(CHECKS_BUILD)/flat
 FLAT_TOP_TREE ?= $(if $(filter 2_% 3_%,$(TOP_CHECK_STAGE)),0,1)
 SKEW_LIMIT    ?= 120
-SURVIVOR_WIRE ?= 200
-BRANCH_WIRE   ?= 225
+# The wire budgets of the shuffle buses stand in the tile's constraints
+SHUFFLE_BUDGETS ?= $(TILE_SDC)
 
 FLAT_RUN = env FLAT_TILE_NETLIST=$(TILE_CHECK_DIR)/psd_tile.v FLAT_TILE_SPEF=$(TILE_CHECK_DIR)/psd_tile.spef \
            FLAT_TOP_NETLIST=$(TOP_CHECK_DIR)/psd_top.v FLAT_TOP_SPEF=$(TOP_CHECK_DIR)/psd_top.spef \
@@ -97,7 +99,7 @@ tile-skew: $(FLAT_DIR)/slow.done $(FLAT_DIR)/fast.done
 
 shuffle-report: $(FLAT_DIR)/slow.done
 	python3 scripts/flat_checks.py shuffle --flat $(FLAT_DIR) --corner slow \
-	    --survivor-budget $(SURVIVOR_WIRE) --branch-budget $(BRANCH_WIRE)
+	    --budgets $(SHUFFLE_BUDGETS) --def $(TOP_CHECK_DIR)/psd_top.def
 
 $(FLAT_DIR)/map.done: $(TILE_CHECK_DIR)/netlist.done $(TOP_CHECK_DIR)/netlist.done
 	python3 scripts/flat_checks.py map --top-netlist $(TOP_CHECK_DIR)/psd_top.v \

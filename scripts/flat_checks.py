@@ -54,18 +54,19 @@ def leaf_pins(index, net, want_driver):
 
 
 def repeater_sinks(top, loads, net):
-    """Tile pins reached from a top net through repeaters, with inversion."""
-    found, seen, queue = [], set(), [(net, 0)]
+    """Tile pins reached from a top net through repeaters, with inversion and
+    the number of repeaters passed."""
+    found, seen, queue = [], set(), [(net, 0, 0)]
     while queue:
-        net, parity = queue.pop()
+        net, parity, depth = queue.pop()
         if net in seen:
             continue
         seen.add(net)
         for cell, name, pin, index, pins in loads.get(net, []):
             if pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
-                queue.append((pins["Y"][0], parity ^ (1 if INVERTER.match(cell) else 0)))
+                queue.append((pins["Y"][0], parity ^ (1 if INVERTER.match(cell) else 0), depth + 1))
             elif cell == "psd_tile":
-                found.append((name, pin, index, parity))
+                found.append((name, pin, index, parity, depth))
     return found
 
 
@@ -127,18 +128,18 @@ def command_map(args):
                     wanted = {(tile_name(q), f"pred_{bus}_{slot}")
                               for q, slot, digit in successors(state)
                               if bus == "survivor" or digit == port_index}
-                    reached = {(name, pin) for name, pin, index, parity in sinks}
-                    if reached != wanted or any(index != position for _, _, index, _ in sinks):
+                    reached = {(name, pin) for name, pin, index, parity, depth in sinks}
+                    if reached != wanted or any(index != position for _, _, index, _, _ in sinks):
                         errors.append(f"{source}/{tile_bit} reaches {sorted(reached)}, "
                                       f"the trellis wants {sorted(wanted)} at bit {position}")
                         continue
-                    for name, pin, index, parity in sinks:
+                    for name, pin, index, parity, depth in sinks:
                         load_bit = tile.port_bits(pin)[index]
                         for load in leaf_pins(tile_pins, load_bit, want_driver=False):
                             rows.append([bus, source, tile_bit, f"{source}/{escape(drivers[0])}",
-                                         name, load_bit, f"{name}/{escape(load)}", parity])
+                                         name, load_bit, f"{name}/{escape(load)}", parity, depth])
     with open(out / "shuffle_pins.tsv", "w") as handle:
-        handle.write("bus\tsource\tport\tdriver\tsink\tsink_port\tload\tinverts\n")
+        handle.write("bus\tsource\tport\tdriver\tsink\tsink_port\tload\tinverts\trepeaters\n")
         for row in rows:
             handle.write("\t".join(str(item) for item in row) + "\n")
 
@@ -239,16 +240,82 @@ def command_skew(args):
     return 0 if verdict == "PASS" else 1
 
 
+PERIOD_SHARE_PS = 775
+BUDGET_TABLE = re.compile(r"^set shuffle_budgets \{\s*$(.*?)^\}", re.M | re.S)
+
+
+def read_budgets(path):
+    """Bit groups of the shuffle buses and their wire budgets, from the table
+    in the tile's constraints."""
+    match = BUDGET_TABLE.search(Path(path).read_text())
+    if not match:
+        raise ValueError(f"{path}: no shuffle_budgets table")
+    groups = []
+    for line in match.group(1).splitlines():
+        if not line.strip():
+            continue
+        fields = re.fullmatch(r"\s*(\w+)\s+\{(\d+) (\d+)\}\s+(\d+)\s+(\d+)\s+(\d+)\s*", line)
+        if not fields:
+            raise ValueError(f"{path}: unreadable budget line: {line.strip()}")
+        name, low, high, launch, wire, capture = fields.groups()
+        if int(launch) + int(wire) + int(capture) != PERIOD_SHARE_PS:
+            raise ValueError(f"{path}: {name} adds up to {int(launch) + int(wire) + int(capture)} ps, "
+                             f"not {PERIOD_SHARE_PS}")
+        bus = "branch" if name == "branch" else "survivor"
+        groups.append((bus, name, int(low), int(high), float(wire)))
+    for bus, width in BUSES.items():
+        bits = sorted(bit for group in groups if group[0] == bus for bit in range(group[2], group[3] + 1))
+        if bits != list(range(width)):
+            raise ValueError(f"{path}: the {bus} groups do not cover bits 0 to {width - 1} once")
+    return groups
+
+
+def group_of(groups, bus, port):
+    bit = int(re.search(r"\[(\d+)\]$", port).group(1))
+    for group in groups:
+        if group[0] == bus and group[2] <= bit <= group[3]:
+            return group
+    raise ValueError(f"no budget group for {bus} {port}")
+
+
+def tile_places(def_path):
+    """Lower left corner of each tile in the top's DEF, in um."""
+    places = {}
+    units = 1000.0
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"\s*-\s+(u_tile_\d\d)\s+psd_tile\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", line)
+            if match:
+                places[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+            if line.startswith("END COMPONENTS"):
+                break
+    return places
+
+
 def command_shuffle(args):
     path = Path(args.flat) / args.corner / "shuffle.tsv"
-    if not require([path]):
+    pins_path = Path(args.flat) / "shuffle_pins.tsv"
+    if not require([path, pins_path, Path(args.budgets), Path(args.def_file)]):
         print("FAIL: shuffle wires: results missing")
         return 1
-    rows = read_tsv(path)
-    budgets = {"survivor": args.survivor_budget, "branch": args.branch_budget}
+    try:
+        groups = read_budgets(args.budgets)
+    except ValueError as error:
+        print(f"FAIL: shuffle wires: {error}")
+        return 1
+    places = tile_places(args.def_file)
+    if len(places) != TILES:
+        print(f"FAIL: shuffle wires: {len(places)} tiles placed in {args.def_file}")
+        return 1
+    repeaters = {}
+    for row in read_tsv(pins_path):
+        repeaters[(row["source"], row["port"], row["sink"])] = int(row["repeaters"])
+
     nets = {}
     unknown = 0
-    for row in rows:
+    for row in read_tsv(path):
         if row["delay"] in ("", "none"):
             unknown += 1
             continue
@@ -256,35 +323,56 @@ def command_shuffle(args):
         delay = float(row["delay"])
         if key not in nets or delay > nets[key][0]:
             nets[key] = (delay, row["sink"], row["sink_port"])
+
+    # Per-net table, worst sink of each net
+    table = []
+    for (bus, source, port), (delay, sink, sink_port) in sorted(nets.items()):
+        _, name, _, _, budget = group_of(groups, bus, port)
+        distance = sum(abs(a - b) for a, b in zip(places[source], places[sink]))
+        table.append((budget - delay, bus, name, source, port, sink, sink_port, distance,
+                      repeaters[(source, port, sink)], delay, budget))
     full = Path(args.flat) / "shuffle_nets.tsv"
     with open(full, "w") as handle:
-        handle.write("bus\tsource\tport\tworst_sink\tsink_port\tdelay_ps\tbudget_ps\tmargin_ps\n")
-        for (bus, source, port), (delay, sink, sink_port) in sorted(nets.items()):
-            handle.write(f"{bus}\t{source}\t{port}\t{sink}\t{sink_port}\t{delay:.1f}\t{budgets[bus]:.0f}\t"
-                         f"{budgets[bus] - delay:.1f}\n")
-    print(f"{'bus':9s} {'nets':>5s} {'budget, ps':>10s} {'worst, ps':>9s} {'mean, ps':>8s} {'over':>5s}  worst net")
-    over_total = 0
+        handle.write("bus\tgroup\tsource\tport\tworst_sink\tsink_port\ttile_distance_um\trepeaters\t"
+                     "delay_ps\tbudget_ps\tmargin_ps\n")
+        for margin, bus, name, source, port, sink, sink_port, distance, count, delay, budget in table:
+            handle.write(f"{bus}\t{name}\t{source}\t{port}\t{sink}\t{sink_port}\t{distance:.1f}\t{count}\t"
+                         f"{delay:.1f}\t{budget:.0f}\t{margin:.1f}\n")
+
+    # Summary by bus and bit group
+    print(f"{'bus':9s} {'group':8s} {'bits':>6s} {'nets':>5s} {'budget, ps':>10s} {'worst, ps':>9s} "
+          f"{'mean, ps':>8s} {'over':>5s}")
     summary = []
-    for bus, budget in budgets.items():
-        items = [(value[0], key) for key, value in nets.items() if key[0] == bus]
+    over_total = 0
+    for bus, name, low, high, budget in groups:
+        items = [row for row in table if row[1] == bus and row[2] == name]
         if not items:
-            print(f"FAIL: shuffle wires: no {bus} net was timed")
+            print(f"FAIL: shuffle wires: no {bus} {name} net was timed")
             return 1
-        worst = max(items)
-        over = sum(1 for delay, _ in items if delay > budget)
+        worst = max(row[9] for row in items)
+        mean = sum(row[9] for row in items) / len(items)
+        over = sum(1 for row in items if row[0] < 0)
         over_total += over
-        mean = sum(delay for delay, _ in items) / len(items)
-        print(f"{bus:9s} {len(items):5d} {budget:10.0f} {worst[0]:9.1f} {mean:8.1f} {over:5d}  "
-              f"{worst[1][1]}/{worst[1][2]} to {nets[worst[1]][1]}")
-        summary.append(f"{bus} worst {worst[0]:.1f} of {budget:.0f} ps")
+        print(f"{bus:9s} {name:8s} {f'{high}:{low}':>6s} {len(items):5d} {budget:10.0f} {worst:9.1f} "
+              f"{mean:8.1f} {over:5d}")
+        summary.append(f"{name} worst {worst:.1f} of {budget:.0f} ps")
+
+    print(f"\nworst {args.worst} nets by margin")
+    print(f"{'source':10s} {'port':14s} {'sink':10s} {'sink port':22s} {'tiles, um':>9s} {'rep':>4s} "
+          f"{'delay, ps':>9s} {'budget':>6s} {'margin':>7s}")
+    for margin, bus, name, source, port, sink, sink_port, distance, count, delay, budget in sorted(table)[:args.worst]:
+        print(f"{source:10s} {port:14s} {sink:10s} {sink_port:22s} {distance:9.1f} {count:4d} "
+              f"{delay:9.1f} {budget:6.0f} {margin:7.1f}")
+
     expected = TILES * (BUSES["survivor"] + 4 * BUSES["branch"])
+    print(f"\nbudgets: {args.budgets}")
     print(f"full table: {full}")
     print(f"stage: {Path(args.flat, 'stage.txt').read_text().strip() if Path(args.flat, 'stage.txt').is_file() else 'unknown'}")
     if unknown or len(nets) != expected:
         print(f"FAIL: shuffle wires: {len(nets)} of {expected} nets timed, {unknown} pins without arrival")
         return 1
     verdict = "PASS" if over_total == 0 else "FAIL"
-    print(f"{verdict}: shuffle wires at {args.corner}: {', '.join(summary)}, {over_total} nets over budget")
+    print(f"{verdict}: shuffle wires at {args.corner}: {', '.join(summary)}, {over_total} of {len(table)} nets over budget")
     return 0 if verdict == "PASS" else 1
 
 
@@ -309,8 +397,9 @@ def main():
     shuffle = commands.add_parser("shuffle")
     shuffle.add_argument("--flat", required=True)
     shuffle.add_argument("--corner", default="slow")
-    shuffle.add_argument("--survivor-budget", type=float, default=200.0)
-    shuffle.add_argument("--branch-budget", type=float, default=225.0)
+    shuffle.add_argument("--budgets", required=True, help="tile constraints holding the shuffle_budgets table")
+    shuffle.add_argument("--def", dest="def_file", required=True, help="the top's DEF, for the tile places")
+    shuffle.add_argument("--worst", type=int, default=20)
 
     args = parser.parse_args()
     for name in ("top_netlist", "tile_netlist"):
