@@ -18,6 +18,11 @@ the wire plus the capturing side. The tile then meets its share whenever its
 own timing closes with the uncertainty of the constraints. Skew between the
 clock trees of two tiles is taken from the wire's share.
 
+The shuffle report compares each net's wire and repeater delay with the wire
+share of its group, read from the table in the tile's constraints. The skew
+between two tiles' trees is not in that delay, and flat timing of the whole
+array, which includes it, must meet as well.
+
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 The minimum delay of every port is 0 ps, so that the tile alone meets hold
 with the hold uncertainty of 8 ps against any neighbour.
@@ -90,8 +95,9 @@ The phase, frequency and gain feed their own slot's update, which is formed
 beside the compare and selected by its result. Their 375 ps hold the input
 buffer, the three-input phase sum with the frequency shifted into it, the
 saturation, the select and the setup. They give 100 ps to the wire, because
-the group's longest routes in the routed top (up to 260 ps, run 28) are those
-that cross two columns.
+the group's longest routes in the routed top (259.2 ps in run 28) cross two
+columns. In the same run the path metric's longest route took 180.8 ps and the
+branch values' 185.6 ps.
 
 The history passes only the select. Its 250 ps hold the input buffer, the
 select, which waits for the compare, and the setup, so that 425 ps remain for

@@ -8,8 +8,10 @@ Nooksack-PSD design review
 The architecture was reviewed against the requirements before design work
 started. Each finding below gives a failing case that was worked through the
 plan, its severity, the fix or the reason for none, and the test or run that
-covers it. Findings R1 to R11 come from the first review of the plan, and S1
-to S4 from a second review of the plan and the requirements. Test names are
+covers it. Findings R1 to R11 come from the first review of the plan, S1
+to S4 from a second review of the plan and the requirements, and T1 to T6
+from a review of the change that took one cycle out of the path from the west
+pins to the survivor update (specification, 6). Test names are
 runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
 
 2 Findings
@@ -43,9 +45,9 @@ The table lists every finding.
    R8    medium    The pin-to-start delay moves with the clock phase,      Valid is defined against the synchronized gate, and the     ``phases``; every run matches each sector
                    so "valid for samples taken while the gate was high"    range is stated (specification, section 11)                 to one start candidate
                    cannot hold at the pin
-   R9    high      The delay was counted from the most advanced phase,     Equalizer in two stages; branch sums, shuffle wire and      model check of the pins-to-update delay;
-                   which hid a cycle, and a one-cycle equalizer missed     pairwise differences share one cycle (specification, 6)     placed timing of the cross-tile path
-                   the clock
+   R9    high      The delay was counted from the most advanced phase,     The older pairs' equalizer products are summed in the       ``make loop-delay`` from the oldest sample
+                   which hid a cycle, and a one-cycle equalizer missed     port cycle; branch sums, shuffle wire and pairwise          read at both phase extremes; placed timing
+                   the clock                                               differences share one cycle (specification, 6)              of the equalizer and the cross-tile path
    R10   high      The middle north-south cut carries about 1,400 nets,    Five free east-west channels, no static bus in them         top placement congestion and global-route
                    more than three channels between rows can take                                                                      overflow map
    R11   low       A cell ceiling of twice the estimate passes a level     No change: the ceiling allows for synthesis settings. The   cell counts in the runs table
@@ -64,4 +66,20 @@ The table lists every finding.
                    sent, which can belong to another survivor after the    best state's history, and its samples come from the tile
                    best state changes                                      named by words 15 and 14 of the same history
                                                                            (specification, 4.9)
+   T1    high      The path metric and branch buses keep 200 ps of wire    Not a fault: the groups' routes differ. Run 28 measured     ``make shuffle-report`` by bit group;
+                   although the loop values' routes between the same       180.8 ps for the path metric, 185.6 ps for the branch       ``make flat-timing`` and ``make tile-skew``
+                   tiles take up to 260 ps, and tile skew comes on top     values and 259.2 ps for the loop values. Skew between
+                                                                           tiles (17.3 ps) is timed in the flat run, which meets
+   T2    medium    When ``sample_live`` falls in the drain was not         ``sample_live`` is high exactly for pairs ``j0`` to         ``gate_gap`` and ``gate_short``, bit-exact
+                   stated: too early loses the last 13 words, too late     ``L + 13``, and the tile runs on until no live pair is in   to the last word of each sector
+                   leaves live pairs in the stopped tile                   its pipeline (specification, 5.3)
+   T3    low       The cycle of ``run`` at the tile at a start was not     ``run`` is high at every tile's port from cycle ``t + 2``   ``phases``, first words bit-exact at every
+                   given, and one more register stage would lose pair      (specification, section 11)                                 start phase
+                   ``j0 - 1`` from the window
+   T4    low       The F1 row named only the window and the Farrow         ``u`` and ``p(0)`` travel with the terms through F1 and     ``loops``, bit-exact with the phase moving
+                   terms, so ``u`` could be read later from the survivor   F2 (specification, 6)                                       on every pair
+   T5    low       The text said that E adds two or three products; it     Text corrected: one product for ``x(2j)``, two for          every top run bit-exact; equalizer timing
+                   adds one or two                                         ``x(2j+1)`` (specification, 6)                              in the top's sign-off
+   T6    low       A word was said to depend on pairs up to 13 after its   Text corrected to 14; the drain of 28 cycles covers it      ``gate_gap``, ``gate_short``
+                   own, but pair ``L + 13`` reads a sample of ``L + 14``   (specification, 5.3)
    ====  ========  ======================================================  ==========================================================  ==========================================

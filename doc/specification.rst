@@ -276,8 +276,15 @@ keep running on the following pairs, whose words are not valid, until the last
 sector pair's word has left the east pins. The detector is then idle and the
 tile clocks stop. The drain lasts ``DRAIN_CYCLES`` cycles (section 11).
 
-A word depends only on the pairs up to 13 after its own, so the words of the
-sector do not depend on when the drain ends.
+The word of the last sector pair ``L`` is word 13 after the update of pair
+``L + 13``, so the pairs ``j0`` to ``L + 13`` carry ``sample_live`` and update
+the survivors, and no later pair does. The last of them leaves the tile's
+pipeline well before the tile clocks stop, so no live pair is held over to the
+next sector.
+
+A word depends only on the pairs up to 14 after its own, because the
+interpolation of the pair 13 after it reads a sample of the next pair. The
+words of the sector therefore do not depend on when the drain ends.
 
 6 Pipeline
 ==========
@@ -295,8 +302,9 @@ pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
                    of the older pairs' equalizer products
    2      E        equalized samples, saturated
    3      D        tile sample register, after the distribution wire
-   5      F1       window selected by ``i``, Farrow terms ``k1 k2 k3``
-   6      F2       ``v2``, ``v1``
+   5      F1       window selected by ``i``, Farrow terms ``k1 k2 k3``,
+                   ``u`` and ``p(0)``
+   6      F2       ``v2``, ``v1``, ``u`` and ``p(0)``
    7      F3       interpolants ``y``, rounded and saturated
    8      G        corrected samples ``z``
    9      B1       differences, squares and error products per branch
@@ -314,8 +322,8 @@ pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
 The equalizer output ``x(n)`` sums ten products, of which only those of the
 newest pair's samples arrive with pair ``j``. The products of the older pairs
 are summed in carry-save form in the cycle before, while pair ``j`` is on the
-pins, so that E adds two or three products to that sum, completes it and
-saturates. The sums are exact in 17 bits, so the order of summation does not
+pins, so that E adds one product (``x(2j)``) or two (``x(2j+1)``) to
+that sum, completes it with a 17-bit carry-propagate add and saturates. The sums are exact in 17 bits, so the order of summation does not
 change ``x(n)``.
 
 Between B1 and B2 the source tile sums and saturates the branch values and the
@@ -567,6 +575,7 @@ synchronized gate is high while the detector is idle with no copy pending.
    pins to word latency of a pair                              28 cycles
    pins to survivor update of a pair                           11 cycles
    start decision                                              cycle ``t + 1``
+   ``run`` high at every tile's port                           from cycle ``t + 2``
    first sector pair ``j0`` on the pins                        cycle ``t + 2``
    ``sector_gate`` pin edge to ``j0``, from idle               9 to 17 cycles
    last sector pair on the pins to idle (``DRAIN_CYCLES``)     28 cycles
