@@ -1,11 +1,12 @@
 # =============================================================================
 # eco.tcl
-# Hold repair on the extracted top and incremental routing
+# Shuffle and hold repair on the extracted top, incremental routing
 # =============================================================================
 
 # Hold at the fast corner ends a few ps over zero on the extracted routes,
-# under the flow's margin. The repair is made again on extracted parasitics,
-# and the nets that it touches are routed again.
+# under the flow's margin, and a few shuffle nets can take more than their
+# wire budget. Both are repaired on extracted parasitics, and the nets that
+# the repairs touch are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PSD_FLOW_DIR)/shuffle_repair.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 

@@ -67,7 +67,7 @@ TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(ROOT)/$(TOP_SDC) TOP_TILE_LEF=$(TOP_TILE_LEF) \
               TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
               TOP_TILE_GDS=$(TILE_GDS) PSD_TOOL_PLACE_TCL=$(PNR_TOP_PLACE_TCL) CTS_ARGS='$(PNR_TOP_CTS_ARGS)' \
-              $(PNR_FLOW_VARS)
+              PSD_BUDGET_SDC=$(ROOT)/$(TILE_SDC) $(PNR_FLOW_VARS)
 
 .PHONY: synth-top floorplan-top place-top check-top
 synth-top:     $(TOP_BUILD)/synth.done
@@ -197,7 +197,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.sum
 eco-top: $(TOP_BUILD)/eco.done
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.done FORCE
-	$(call content_sum,$< $(addprefix $(TOP_FLOW)/,config.mk eco.tcl flow_constraints.tcl),)
+	$(call content_sum,$< $(TILE_SDC) $(addprefix $(TOP_FLOW)/,config.mk eco.tcl shuffle_repair.tcl flow_constraints.tcl),)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
