@@ -11,9 +11,9 @@ were taken back, and whose record gives them.
 
 .. table:: Runs
 
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
    Run  Commit   Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
    1    7bfef55  psd_tile       synthesis     -83.7     -3,137    --          --        --   1,503       ``01_first_synthesis``
    2    7bfef55  psd_top (own)  synthesis     -33       -465      --          --        --   923         ``01_first_synthesis``
    3    0d40c41  psd_tile       placement     -22.8     -2,142    +10.3 (SS)  --        --   1,684       ``02_tile_first_pass``
@@ -45,4 +45,9 @@ were taken back, and whose record gives them.
    26   --       psd_top        detail route  +17.4     0         +7.9 (FF)   1,243     0    --          ``14_top_power_grid``
    27   1f55727  psd_top        detail route  +2.3      0         +7.4 (FF)   1,407     0    --          ``14_top_power_grid``
    28   1f55727  psd_top        sign-off      +10.8     0         +7.1 (FF)   --        0    2,088       ``15_top_signoff_new_grid``
-   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ============================
+   29   f371f8f  psd_top        report only   --        --        --          --        --   --          ``16_shuffle_budgets_by_group``
+   30   2b119c7  psd_top        clock tree    +10.7     0         +5.3 (FF)   --        --   --          ``17_top_new_equalizer``
+   30   2b119c7  psd_top        global route  --        --        --          2,569     --   --          ``17_top_new_equalizer``
+   30   2b119c7  psd_top        detail route  +20.3     0         +7.1 (FF)   --        0    2,343       ``17_top_new_equalizer``
+   31   36ba646  psd_top        shuffle ECO   +20.3     0         +7.1 (FF)   --        0    2,343       ``17_top_new_equalizer``
+   ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
