@@ -31,12 +31,13 @@ all: tile check-tile
 # -----------------------------------------------------------------------------
 
 # A stage runs again only when the content of its inputs changes. Each stage
-# has a sum of its input files and settings, which is rewritten only when it
-# differs, and a done stamp that depends on that sum by date.
+# has a sum of its input files' contents and its settings, which is rewritten
+# only when it differs, and a done stamp that depends on that sum by date. The
+# files' names and places are not part of the sum.
 # $(call content_sum,FILES,SETTINGS)
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
