@@ -223,11 +223,12 @@ equiv-top:
 # -----------------------------------------------------------------------------
 
 # The tile's whole run must pass before the top's, whose check of levels reads
-# it. The project's own checks follow.
+# it. Each run writes its figures to the runs' record. The project's own checks
+# follow, every one of them even after a failure.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile equiv-tile
-	signoff run signoff/psd_tile.toml
+	signoff run signoff/psd_tile.toml --record
 	$(MAKE) final-top handoff-top equiv-top
-	signoff run signoff/psd_top.toml
-	$(MAKE) checks vt-share fourstate
+	signoff run signoff/psd_top.toml --record
+	$(MAKE) -k checks vt-share fourstate
