@@ -219,16 +219,39 @@ equiv-top:
 	$(call equiv_run,$(TOP),$(TOP_RESULTS)/6_final.v,$(TOP_SYNTH)/files.f,$(TOP_SYNTH)/stages,$(TOP_BUILD)/equiv,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),clk pclk,scan_out,scan_en=0,$(EQUIV_TWO_CLOCKS))
 
 # -----------------------------------------------------------------------------
+# Hand-off views of both levels and their read-back
+# -----------------------------------------------------------------------------
+
+# The shuffle report is copied as the checks left it, with the names of the
+# layouts that it timed
+SHUFFLE_FILES := slow/shuffle.tsv shuffle_nets.tsv stage.txt
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+                 $(foreach level,$(TOP) $(TILE),$(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef)) \
+                 $(TILE).gds $(TILE).lef $(TILE).v shuffle.tsv shuffle_nets.tsv shuffle_stage.txt
+
+.PHONY: handoff
+handoff: handoff-top handoff-tile
+	for file in $(SHUFFLE_FILES); do \
+	  test -s $(FLAT_DIR)/$$file || { echo "FAIL: no $(FLAT_DIR)/$$file, run make shuffle-report"; exit 1; }; \
+	done
+	cp -p $(FLAT_DIR)/slow/shuffle.tsv $(FLAT_DIR)/shuffle_nets.tsv $(HANDOFF)/
+	cp -p $(FLAT_DIR)/stage.txt $(HANDOFF)/shuffle_stage.txt
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > contents.sha256 && du -b $(HANDOFF_VIEWS)
+
+include scripts/handoff_check.mk
+
+# -----------------------------------------------------------------------------
 # Sign-off of both levels, from the committed files
 # -----------------------------------------------------------------------------
 
 # The tile's whole run must pass before the top's, whose check of levels reads
 # it. Each run writes its figures to the runs' record. The project's own checks
-# follow, every one of them even after a failure.
+# and the hand-off views with their read-back follow, every one of them even
+# after a failure.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile equiv-tile
 	signoff run signoff/psd_tile.toml --record
-	$(MAKE) final-top handoff-top equiv-top
+	$(MAKE) final-top equiv-top
 	signoff run signoff/psd_top.toml --record
-	$(MAKE) -k checks vt-share fourstate
+	$(MAKE) -k checks vt-share fourstate handoff handoff-check

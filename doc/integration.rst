@@ -2,65 +2,438 @@
 Nooksack-PSD integration notes
 ==================================
 
-1 Hand-off
-==========
+1 Design
+========
 
-The macro ``psd_top`` is delivered as the views in the table, each built by
-the Makefile from the repository (``make handoff-top``) and none committed.
-Until the top's DRC is closed, the views come from a layout that is not
-signed off.
+``psd_top`` is the hard macro of the Nooksack-PSD detector for ASAP7. It takes
+two 6-bit ADC samples a cycle of ``clk`` (1.25 GHz), recovers timing and gain
+on each of its 16 survivor paths, and delivers two decided bits a cycle with
+the decided path's two corrected 8-bit samples. Software configures it through
+an APB3 slave on ``pclk`` (100 MHz). The 16 trellis states are copies of the
+hardened tile ``psd_tile``, which is delivered with its own views for
+reference.
+
+The macro is not signed off. The tile passes its whole sign-off (run 6). The
+top passes 27 checks of its whole sign-off (run 28), but DRC stays open with
+1,071 markers in the via stacks of its power grid, so every view of this note
+comes from a layout that may still change in its grid. The release notes give
+the open items with their figures.
+
+Every figure below is from the layouts of sign-off run 28 (top, commit
+``1f55727``) and run 6 (tile), whose RTL is that of commit ``19b2870``.
+
+2 Hand-off views
+================
+
+``make handoff`` builds every view from the committed files into
+``build/handoff``, and ``make handoff-check`` reads them back (section 11).
+The table lists the views. In the file names, ``slow`` stands for the cell
+libraries' SS corner at 0.63 V and 100 C, ``typ`` for TT at 0.70 V and 25 C,
+and ``fast`` for FF at 0.77 V and 0 C.
 
 .. table:: Hand-off views
 
-   ==============  ===================================================================
-   View            Contents
-   ==============  ===================================================================
-   GDS             ``psd_top`` with the 16 tiles merged in
-   LEF             abstract of ``psd_top``: outline, pins, blockages on M1 to M7,
-                   power pins on M9
-   Liberty         timing views at SS (0.63 V, 100 C), TT and FF, one per corner
-   netlists        ``psd_top`` and ``psd_tile``, after routing
-   SPEF            extracted parasitics of both levels
-   SDC             ``psd_top`` constraints for the modes ``func`` and ``shift``
-   ==============  ===================================================================
+   ===================================  ========================  ==========  ===================================================
+   View                                 File                      Corners     Source
+   ===================================  ========================  ==========  ===================================================
+   Layout of the macro                  ``psd_top.gds``           --          routed top with the 16 tiles and the cells merged
+   Abstract of the macro                ``psd_top.lef``           --          routed top database
+   Timing view of the macro             ``psd_top_CORNER.lib``    SS, TT, FF  routed top database with its extracted parasitics
+   Netlist of the top                   ``psd_top.v``             --          routed top, tiles as cells
+   Parasitics of the top                ``psd_top_CORNER.spef``   SS, TT, FF  extracted from the routed top database
+   Constraints                          ``psd_top_func.sdc``,     --          committed constraints of the two modes
+                                        ``psd_top_shift.sdc``
+   Abstract of the tile                 ``psd_tile.lef``          --          routed tile database, as the top was built with it
+   Timing view of the tile              ``psd_tile_CORNER.lib``   SS, TT, FF  routed tile database, as the top was built with it
+   Layout of the tile                   ``psd_tile.gds``          --          routed tile with the cells merged
+   Netlist of the tile                  ``psd_tile.v``            --          routed tile
+   Parasitics of the tile               ``psd_tile_CORNER.spef``  SS, TT, FF  extracted from the routed tile database
+   Shuffle report, by pin and by net    ``shuffle.tsv``,          SS          flat timing of both levels (section 10)
+                                        ``shuffle_nets.tsv``
+   Layouts that the report timed        ``shuffle_stage.txt``     --          flat timing of both levels
+   ===================================  ========================  ==========  ===================================================
 
-2 Floorplan and pins
-====================
+Each corner's parasitics and timing view come from a router session of their
+own, which loads only that corner's cell libraries and the tile's view of the
+same corner. The parasitics are extracted there with the platform's RC rules.
+These rules hold one process corner, so the three SPEF files of a level carry
+the same resistances and capacitances.
 
-The die is 1.5 times as wide as it is high. The samples and ``clk`` enter on
-the west edge, the detector output leaves on the east edge, and the APB port,
-``sector_gate`` and scan sit on the south edge. The north edge carries no
-signal. Signals use M1 to M7, and the macro's power mesh is on M8 and M9. The
-SoC's grid connects to the M9 straps from above.
+The timing views are written from the function mode's constraints without
+``set_driving_cell``, because the writer would count the clock port's driver
+into every arc, and without the case analysis on ``scan_en``, so that one view
+serves both modes. Exceptions that end
+on internal pins are left out of the views. The bound of 800 ps from the reset
+pins to their synchronizers is therefore timed as a plain input in the views,
+and the multicycle paths into the tiles' static inputs lie inside the macro.
 
-3 Clocks and resets
+The constraints source ``/opt/signoff/sdc.tcl`` for the procedure
+``at_mean_arrival``, which counts every port budget from the mean clock
+arrival at the macro's registers. An SoC flow without that file can replace
+the reference pin by a virtual clock with the latencies of section 5.
+
+3 Outline and pins
+==================
+
+The macro measures 345.870 x 230.580 um (79,751 um2). The samples, ``clk`` and
+``rst_n`` enter on the west edge, the detector output leaves on the east edge,
+and the APB port, ``pclk``, ``presetn``, ``sector_gate`` and scan sit on the
+south edge. The north edge carries no pin. Signal pins lie on M4 on the west
+and east edges and on M5 on the south edge, each 0.024 um wide and 0.084 um
+deep.
+
+The table gives each pin or group of pins by edge, with the span of the pin
+centres along the edge, counted from the south-west corner (y on the west and
+east edges, x on the south edge). It is generated from the delivered LEF by
+``scripts/handoff_pins.py``, together with the table of power pins in section
+6, and ``make handoff-check`` fails when either table differs from the LEF.
+The LEF gives every pin's own rectangle.
+
+.. begin pin table
+
+.. table:: Signal pins
+
+   =======================================  ====  ===  =====  =====  =========  =======
+   Port                                     Bits  Dir  Edge   Layer  From (um)  To (um)
+   =======================================  ====  ===  =====  =====  =========  =======
+   ``rst_n``                                1     in   west   M4     14.796     14.796
+   ``adc_sample0[5:0]``                     6     in   west   M4     80.748     81.996
+   ``adc_sample1[5:0]``                     6     in   west   M4     89.100     90.636
+   ``clk``                                  1     in   west   M4     95.244     95.244
+   ``apb_addr[0]``                          1     in   south  M5     0.780      0.780
+   ``scan_out[16], [14], [10], [7]``        4     out  south  M5     24.492     37.164
+   ``apb_wdata[31:0]``                      32    in   south  M5     33.228     52.620
+   ``apb_rdata[31:0]``                      32    out  south  M5     34.284     52.332
+   ``pclk``                                 1     in   south  M5     41.964     41.964
+   ``apb_addr[11:2]``                       10    in   south  M5     42.348     49.164
+   ``apb_slverr``                           1     out  south  M5     48.780     48.780
+   ``apb_ready``                            1     out  south  M5     49.260     49.260
+   ``apb_sel``                              1     in   south  M5     49.356     49.356
+   ``apb_write``                            1     in   south  M5     49.452     49.452
+   ``apb_enable``                           1     in   south  M5     49.548     49.548
+   ``presetn``                              1     in   south  M5     51.756     51.756
+   ``sector_gate``                          1     in   south  M5     54.828     54.828
+   ``scan_in[16]``                          1     in   south  M5     58.572     58.572
+   ``scan_in[15:8]``                        8     in   south  M5     98.700     110.508
+   ``scan_out[11]``                         1     out  south  M5     104.268    104.268
+   ``scan_out[12]``                         1     out  south  M5     141.996    141.996
+   ``scan_en``                              1     in   south  M5     157.164    157.164
+   ``scan_out[15], [13], [9:8], [6], [3]``  6     out  south  M5     168.108    183.756
+   ``scan_in[7:6], [3:2]``                  4     in   south  M5     245.388    245.676
+   ``scan_out[2]``                          1     out  south  M5     245.772    245.772
+   ``scan_in[5:4], [1:0]``                  4     in   south  M5     318.732    319.020
+   ``scan_out[5:4], [1:0]``                 4     out  south  M5     331.596    338.028
+   ``apb_addr[1]``                          1     in   south  M5     344.940    344.940
+   ``det_bits[1:0]``                        2     out  east   M4     68.460     68.556
+   ``det_valid``                            1     out  east   M4     92.844     92.844
+   ``det_sample1[5:0]``                     6     out  east   M4     102.348    135.180
+   ``det_sample0[7:0]``                     8     out  east   M4     114.924    167.532
+   ``det_sample1[7:6]``                     2     out  east   M4     156.492    159.276
+   =======================================  ====  ===  =====  =====  =========  =======
+
+.. end pin table
+
+The two bits of ``apb_addr[1:0]`` stand at the two south corners and are not
+connected inside, since the register map is word-addressed.
+
+4 Clocks and resets
 ===================
 
+The macro has two clocks, which are asynchronous to each other. Both are
+rising-edge clocks. The table gives them with the uncertainty and derates
+that the constraints charge.
+
+.. table:: Clocks
+
+   ========  ======  ===========  ===============================  ===========================================
+   Clock     Period  Pin          Uncertainty, setup and hold      Clocks
+   ========  ======  ===========  ===============================  ===========================================
+   ``clk``   800 ps  west, M4     25 ps, 8 ps                      datapath, tiles, core-side control
+   ``pclk``  10 ns   south, M5    25 ps, 8 ps                      APB registers, ``sector_gate`` register
+   ========  ======  ===========  ===============================  ===========================================
+
 ``clk`` must be the ADC clock divided by two, with the samples launched on its
-rising edge. ``pclk`` is asynchronous to it. Both resets are asynchronous at
-the pins and are synchronized inside, so either can be asserted at any time.
-The ``clk`` domain needs at least three ``clk`` edges in reset, and the
-``pclk`` domain three ``pclk`` edges.
+rising edge. Cell and net delays carry derates of 5% early and late at every
+corner.
 
-The port budgets in the constraints count from the mean clock arrival at the
-macro's registers, so the SoC's clock tree balances to that arrival.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pin, and each passes a two-stage
+synchronizer into its own domain. A domain is in reset from the second rising
+edge of its clock after its pin falls to the second rising edge after the pin
+rises, so its clock must run during reset. The resets are applied in this
+order:
 
-4 Start-up
-==========
+#. Start ``clk`` and ``pclk``.
+#. Pull ``rst_n`` and ``presetn`` low, in either order, and hold each for at
+   least three rising edges of its own clock.
+#. Release both, in either order. An APB access that starts before the
+   ``pclk`` domain leaves reset waits with ``apb_ready`` low and completes
+   afterwards.
+#. Write the configuration over APB, then raise ``sector_gate`` (section 9).
 
-After both resets, software writes the configuration (equalizer taps, target,
-start values and loop shifts, in any order), then raises ``sector_gate`` for
-each sector. A write while a sector runs takes effect at the next sector, and
-``STATUS.pending`` shows that a copy is still due. ``STATUS.active`` shows
-when the detector has drained. The first word of a sector reaches the east pins
-29 cycles after its first pair was on the west pins, and ``det_valid`` marks
-every word of a sector.
+Either reset can be asserted alone at any time. A ``clk`` reset stops a
+running sector at once and clears the outputs, and the ``clk`` domain then
+copies the configuration again before it accepts a sector. A ``pclk`` reset
+returns the APB registers to their reset values and lowers the registered gate,
+so a running sector drains.
 
-5 Test
+5 Port timing
+=============
+
+Every port budget counts from the mean arrival of its clock at the macro's
+registers. The SoC must clock the registers that drive or capture a port at
+that arrival, so it balances its clock tree to the macro's clock pin plus the
+mean insertion delay of the table below. An input budget is the SoC's share of
+the cycle, from that clock edge to the pin, and an output budget is the SoC's
+share from the pin to the capturing register's setup. The macro meets hold
+with a minimum delay of 0 ps at every port.
+
+.. table:: Port budgets in the function mode
+
+   ====================================================  ====  =====  =======  =======
+   Ports                                                 Dir   Clock  Max, ps  Min, ps
+   ====================================================  ====  =====  =======  =======
+   ``adc_sample0``, ``adc_sample1``, ``scan_in[15:0]``   in    clk    320      0
+   ``det_bits``, ``det_sample0``, ``det_sample1``,       out   clk    400      0
+   ``det_valid``, ``scan_out[15:0]``
+   ``apb_sel``, ``apb_enable``, ``apb_write``,           in    pclk   4,500    0
+   ``apb_addr``, ``apb_wdata``, ``sector_gate``,
+   ``scan_in[16]``
+   ``apb_rdata``, ``apb_ready``, ``apb_slverr``,         out   pclk   4,500    0
+   ``scan_out[16]``
+   ====================================================  ====  =====  =======  =======
+
+The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and that
+every output drives 10 fF. ``rst_n`` and ``presetn`` are bounded to 800 ps
+from the pin to the first stage of their synchronizers, and are not timed for
+hold. ``scan_en`` is held low in this mode. In the shift mode both clocks run
+at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
+and ``apb_slverr`` also depend combinationally on the APB inputs in the access
+phase, and the views carry these arcs.
+
+The insertion delays in the table are those of run 28. The mean arrival is
+measured with the driver above at the clock pin, as the budgets count it. The
+earliest and latest insertion are the timing views' clock tree paths for a
+rising edge with no slew at the pin.
+
+.. table:: Clock insertion delay
+
+   ======  =====================  ============================  =====================  ============================
+   Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
+   ======  =====================  ============================  =====================  ============================
+   SS      425.5                  362.2 to 411.9                86.9                   66.1 to 74.0
+   TT      311.0                  267.6 to 310.3                61.0                   47.5 to 53.8
+   FF      244.6                  212.3 to 249.8                46.8                   37.0 to 42.4
+   ======  =====================  ============================  =====================  ============================
+
+The read-back of section 11 times every port through the timing views of each
+corner, with the SoC's registers clocked at the mean arrival and given the
+constraints' derates of 5%, and with the budgets above. The table sets a few
+of these arcs beside the slack that sign-off gives the same port in run 28.
+The arc is the setup or hold time at an input and the delay from the clock to
+the pin at an output.
+
+.. table:: Port arcs against sign-off
+
+   ==================  =====  ======  =======  ================  ===================
+   Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
+   ==================  =====  ======  =======  ================  ===================
+   ``adc_sample1[3]``  setup  SS      2.7      22.5              22.7
+   ``adc_sample1[3]``  setup  TT      34.8     170.2             172.7
+   ``adc_sample1[3]``  setup  FF      47.9     250.8             253.7
+   ``apb_wdata[17]``   hold   SS      35.0     34.6              31.4
+   ``apb_wdata[17]``   hold   TT      28.6     18.4              16.4
+   ``apb_wdata[17]``   hold   FF      25.4     8.7               7.1
+   ``det_bits[0]``     setup  SS      575.4    182.6             202.7
+   ``det_bits[0]``     setup  TT      407.2    249.8             263.7
+   ``det_bits[0]``     setup  FF      311.6    286.5             297.7
+   ``det_bits[0]``     hold   SS      544.4    110.6             135.3
+   ``det_bits[0]``     hold   TT      388.5    67.1              84.8
+   ``det_bits[0]``     hold   FF      298.6    42.9              57.3
+   ==================  =====  ======  =======  ================  ===================
+
+Through the views, the worst port slack is 22.5 ps for setup at SS
+(``adc_sample1[3]``) and 8.7 ps for hold at FF (``apb_wdata[17]``), against
+22.7 ps and 7.1 ps in sign-off. Over all ports the views read between 49 ps
+less and 23 ps more slack than sign-off. Most of the difference comes from
+the clock of the SoC's side, which sign-off takes from the early or late
+arrival of one register of the macro and the read-back from the mean arrival
+with the derates. Where the views read less, sign-off's figure is also that of
+the worst path into an endpoint, which need not be the port's own worst path.
+The views read more hold slack than sign-off at the sample and scan
+inputs of ``clk``, by up to 13.5 ps at FF. An SoC whose own hold margin at
+these pins is smaller than that should check them against sign-off's figures.
+
+6 Power
+=======
+
+The supply pins are the M8 and M9 straps of the macro's grid, in VDD and VSS
+pairs. The table gives them as the LEF does, with the centres of the first and
+last strap counted from the west edge for M9 and from the south edge for M8.
+It is generated with the pin table of section 3.
+
+.. begin strap table
+
+.. table:: Power pins
+
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
+   Net      Layer  Run          Width (um)  Count  Pitch (um)  First (um)  Last (um)
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
+   ``VDD``  M8     east-west    1.600       14     16.912      5.226       225.082
+   ``VDD``  M9     north-south  1.600       19     18.336      14.248      344.296
+   ``VSS``  M8     east-west    1.600       14     16.912      2.626       222.482
+   ``VSS``  M9     north-south  1.600       19     18.336      11.648      341.696
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
+
+.. end strap table
+
+The SoC's grid connects to every M9 strap from above. The static drop of the
+top was analysed in run 28 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net drops 0.90%
+(6.3 mV), within the top's share of 1% of the 3% allowed to a rail, and the
+tile's own drop of 0.39% (run 6) adds inside each tile. A grid that feeds the
+straps at fewer points gives a larger drop.
+
+The power in the table is that of the bench's sustained workload at TT
+(2,706.3 ns, 381.3 nJ), from run 28. The 16 tiles count at 16 times the figure
+of the tile's own run 6, 7.98 mW each.
+
+.. table:: Power at TT
+
+   ==========================  =============  ==============  ============  ==========
+   Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
+   ==========================  =============  ==============  ============  ==========
+   top's own cells             4.95           8.13            0.06          13.14
+   16 tiles                    74.85          52.40           0.49          127.73
+   whole macro                 79.80          60.53           0.55          140.88
+   ==========================  =============  ==============  ============  ==========
+
+Of the 225,210 cells, 16.26% are SLVT (15.27% in each tile and 29.01% among
+the top's own cells), within the limit of 25%. The timing views carry no power
+data.
+
+7 Routing over the macro
+========================
+
+The LEF obstructs M1 to M9 over the whole outline, so the SoC routes no signal
+over the macro and reaches every signal pin from outside its edge. Inside, the
+tiles route on M1 to M6, and the top routes its signals on M2 to M7, over the
+tiles on M7 only. The top's grid uses M5 in the channels and M8 and M9 over the
+whole macro.
+
+8 Test
 ======
 
-``scan_en`` selects shift for every scan flip-flop and opens every clock gate.
-Chain ``i`` (0 to 15) runs from ``scan_in[i]`` through tile ``i`` and a share of
-the top's ``clk`` flip-flops to ``scan_out[i]``. Chain 16 holds the ``pclk``
-flip-flops. Both clocks shift at 10 ns, and every scan port has 4.5 ns in the
-``shift`` mode.
+``scan_en`` selects shift in every scan flip-flop and opens every clock gate,
+and it must be held low in operation. The table lists the chains. Each chain
+inverts, so a bit shifted in leaves the chain inverted. Both clocks shift at 10 ns, and every port has
+4.5 ns each way in the ``shift`` mode.
+
+.. table:: Scan chains
+
+   =======  =====  ================  ================  ========================================================
+   Chain    Clock  Input             Output            Flip-flops
+   =======  =====  ================  ================  ========================================================
+   0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,207 each: both chains of tile ``i`` and a share of the
+                                                       top's ``clk`` flip-flops near it
+   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,199: as chain 0, with tile 7
+   8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,207 each, as chain 0
+   16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
+   =======  =====  ================  ================  ========================================================
+
+The lengths and the inversion were traced in the routed netlists of run 28, and
+a gate-level run shifted 64 bits through each chain without error
+(``make scan-top``). No chain ends on the first stage of a synchronizer.
+
+9 Start-up and operation
+========================
+
+After both resets, software writes the configuration (equalizer taps, target,
+start values and loop shifts, in any order) and then raises ``sector_gate`` for
+each sector. A write while a sector runs takes effect at the next sector, and
+``STATUS.pending`` shows that a copy is still due. ``STATUS.active`` shows when
+the detector has drained. The first word of a sector reaches the east pins 28
+cycles after its first pair was on the west pins (detector specification,
+section 11), and ``det_valid`` marks every word of a sector. The layouts of
+run 28 carry RTL ``19b2870``, whose latency is still 29 cycles.
+
+10 Shuffle wires
+================
+
+The shuffle report times every wire between the tiles in the flat netlist of
+both routed levels at SS, and takes each net's worst sink. The table gives
+its result on the layouts of run 28, against the single budget of each bus
+with which it ran and against the budgets by bit group that the tile's
+constraints now hold (State tile port budgets, section 3).
+
+.. table:: Shuffle wires at SS
+
+   ===============================  =====  ============  ==========  =============
+   Nets                             Count  Budget, ps    Worst, ps   Over budget
+   ===============================  =====  ============  ==========  =============
+   survivor bus, as run             1,184  200           300.8       255
+   branch bus, as run               1,600  225           185.6       0
+   survivor ``pm``, bits [9:0]      160    200           180.8       0
+   survivor ``tau theta g``         544    300           259.2       0
+   survivor ``hist``                480    425           300.8       0
+   branch bus, by bit group         1,600  200           185.6       0
+   ===============================  =====  ============  ==========  =============
+
+As run, the report fails, with 255 survivor nets over 200 ps. Against the
+budgets by bit group every net meets, with 19.2 ps to spare on the path
+metric. Flat timing of both levels meets with 23.9 ps at SS, since the tiles
+take less than their shares.
+
+11 Read-back of the views
+=========================
+
+``make handoff-check`` reads each view once in the tool that consumes it and
+stops at the first step that finds a fault. The table lists what is read and what is checked.
+
+.. table:: Read-back
+
+   ============================  ==========  =============================================================
+   Views                         Tool        Checked
+   ============================  ==========  =============================================================
+   ``psd_top.gds``,              KLayout     one top cell, no empty cell, geometry in every referenced
+   ``psd_tile.gds``                          cell, 16 placed tiles, extent within the outline
+   ``psd_top.lef`` and           router      linked in a netlist that places the macro once, with the
+   ``psd_top_CORNER.lib``                    outline, every port as a LEF pin with shapes and a Liberty
+                                             pin of the same direction, VDD and VSS on M8 and M9,
+                                             obstructions on M1 to M9, and every port timed against the
+                                             budgets of section 5 beside sign-off's slack
+   ``psd_tile.lef`` and          router      linked with ``psd_top.v``, with 16 copies, the outline, the
+   ``psd_tile_CORNER.lib``                   pins as above, VDD and VSS on M6 and obstructions on M1 to M6
+   ``psd_top.v``,                router      linked with the tile's views, every loaded driver annotated,
+   ``psd_top_CORNER.spef``,                  the function mode timed at each corner and the shift mode at
+   ``psd_top_func.sdc``,                     SS, each with a finite worst slack
+   ``psd_top_shift.sdc``
+   ``psd_tile.v``,               router      linked with the cells, every loaded driver annotated
+   ``psd_tile_CORNER.spef``
+   pin and strap tables          --          equal to those generated from ``psd_top.lef``
+   ============================  ==========  =============================================================
+
+Through the views and the extracted parasitics, the top reads a worst setup
+slack of 2.3 ps at SS and a worst hold slack of 7.4 ps at FF in the function
+mode, against 10.8 ps and 7.1 ps in sign-off. The cause of the 8.5 ps in
+setup was not traced. A few drivers have neither load nor parasitics (6 in the
+top, 12 in the tile), such as unused adder outputs.
+
+``make handoff-check-bad`` makes two bad inputs and passes only when the
+read-back refuses each: a copy of the top's GDS with an empty cell placed in
+it, and a copy of its LEF without the pin ``det_valid``. The first fails the
+cell tree check. The second fails the pin table and the router's read-back,
+which names the missing pin.
+
+The read-back does not compare the LEF's pin shapes with the GDS, does not run
+DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
+The timing views were not tried in an SoC flow of their own.
+
+12 Status
+=========
+
+The views were built by ``make handoff`` from the layouts of run 28 and run 6
+and read back by ``make handoff-check``, which passes. The layouts themselves
+were not rebuilt, and no sign-off was run again for this note. The top is not
+signed off while its DRC is open, and the views will be built again from the
+release run.

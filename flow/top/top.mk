@@ -228,35 +228,55 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.sum
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# As for the tile, each corner's timing view comes from a session of its own
-# and from constraints without the driving cell
-TOP_HANDOFF ?= $(TOP_BUILD)/handoff
+# Every view of both levels goes into one folder, and the stamps, logs and
+# the views' SDC into another
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 
-TOP_HANDOFF_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_NAME=$(TOP) \
-                  VIEW_SDC=$(TOP_HANDOFF)/$(TOP)_views.sdc VIEW_TECH_LEFS='$(CELL_LEFS)' VIEW_OUT=$(TOP_HANDOFF)/$(TOP)
+# $(call handoff_view,LEVEL,DB,CORNER,LIBS,SETTINGS)
+handoff_view = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(2) VIEW_NAME=$(1) VIEW_CORNER=$(3) VIEW_LIBS='$(4)' \
+	VIEW_TECH_LEFS='$(CELL_LEFS)' VIEW_OUT=$(HANDOFF)/$(1) $(5) \
+	$(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(HANDOFF_WORK)/$(1)_$(3).log 2>&1 \
+	|| { echo "FAIL: $(1) views at the $(3) corner, see $(HANDOFF_WORK)/$(1)_$(3).log"; exit 1; }
 
-.PHONY: handoff-top
-handoff-top: $(TOP_BUILD)/handoff.done
+.PHONY: handoff-top handoff-tile
+handoff-top:  $(HANDOFF_WORK)/$(TOP).done
+handoff-tile: $(HANDOFF_WORK)/$(TILE).done
 
-$(TOP_BUILD)/handoff.sum: $(TOP_BUILD)/final.done FORCE
-	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION))
+# Top: each corner's parasitics and timing view from a session of its own,
+# from constraints without the driving cell
+TOP_HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP)_views.sdc
+TOP_FINAL_DB    := $(TOP_RESULTS)/6_final.odb
 
-$(TOP_BUILD)/handoff.done: $(TOP_BUILD)/handoff.sum
-	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_HANDOFF)/$(TOP)_views.sdc
-	$(TOP_HANDOFF_RUN) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)' VIEW_LEF=1 \
-	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/slow.log 2>&1
-	$(TOP_HANDOFF_RUN) VIEW_CORNER=typ VIEW_LIBS='$(TYP_LIBS) $(TOP_TILE_LIB_TYP)' \
-	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/typ.log 2>&1
-	$(TOP_HANDOFF_RUN) VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS) $(TOP_TILE_LIB_FAST)' \
-	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(TOP_HANDOFF)/fast.log 2>&1
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TOP).v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/$(TOP).spef
-	cp $(TOP_RESULTS)/6_final.def $(TOP_HANDOFF)/$(TOP).def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/$(TOP).gds
-	cp $(TILE_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TILE).v
-	cp $(TILE_RESULTS)/6_final.spef $(TOP_HANDOFF)/$(TILE).spef
-	cp $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_HANDOFF)/
+$(HANDOFF_WORK)/$(TOP).sum: $(TOP_BUILD)/final.done FORCE
+	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
+
+$(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
+	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_HANDOFF_SDC)
+	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),VIEW_SDC=$(TOP_HANDOFF_SDC) VIEW_LEF=1)
+	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),typ,$(TYP_LIBS) $(TOP_TILE_LIB_TYP),VIEW_SDC=$(TOP_HANDOFF_SDC))
+	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST),VIEW_SDC=$(TOP_HANDOFF_SDC))
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(TOP_SDC) constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	cp $< $@
+
+# Tile: the abstract and timing views that the top was built with, the
+# layout, and each corner's parasitics
+$(HANDOFF_WORK)/$(TILE).sum: $(TOP_VIEWS)/views.done $(TILE_BUILD)/final.done FORCE
+	$(call content_sum,$(TOP_VIEWS)/views.done $(TILE_BUILD)/final.done $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS))
+
+$(HANDOFF_WORK)/$(TILE).done: $(HANDOFF_WORK)/$(TILE).sum
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/$(TILE).* $(HANDOFF)/$(TILE)_*
+	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,slow,$(SLOW_LIBS),)
+	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,typ,$(TYP_LIBS),)
+	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,fast,$(FAST_LIBS),)
+	cp $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(HANDOFF)/
+	cp $(TILE_GDS) $(HANDOFF)/$(TILE).gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/$(TILE).v
 	cp $< $@
 
 .PHONY: clean-top

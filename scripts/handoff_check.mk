@@ -1,0 +1,112 @@
+# =============================================================================
+# handoff_check.mk
+# Read-back of the hand-off views in their tools
+# =============================================================================
+
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_PINS  := python3 scripts/handoff_pins.py
+HANDOFF_GDS   := $(or $(PYTHON_EXE),python3) scripts/handoff_check.py gds
+TECH_LEF      := $(firstword $(CELL_LEFS))
+
+# Sign-off's timing of the same layouts, beside which the port slacks are set
+HANDOFF_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing/func
+
+# The macro's outline and the layers of its pins and obstructions
+TOP_SIZE      := 345.870 230.580
+TILE_SIZE     := 61.884 39.420
+TOP_SUPPLY    := VDD M8,M9 VSS M8,M9
+TILE_SUPPLY   := VDD M6 VSS M6
+TOP_BLOCKED   := M1,M2,M3,M4,M5,M6,M7,M8,M9
+TILE_BLOCKED  := M1,M2,M3,M4,M5,M6
+
+# Ports left out of the timing read-back: the clocks, scan_en under case
+# analysis, apb_addr[1:0], which the design ignores, and the resets, whose
+# bound to the synchronizer is an exception that the timing view drops
+TOP_UNTIMED   := clk pclk scan_en apb_addr[0] apb_addr[1]
+TOP_EXCEPTED  := rst_n presetn
+
+# Ports whose arcs are printed
+TOP_ARCS      := adc_sample1[3] scan_in[0] det_bits[0] scan_out[0] apb_wdata[17] apb_rdata[0] sector_gate
+
+# $(call handoff_readback,LEVEL,CORNER,SETTINGS)
+handoff_readback = status=0; \
+	env READ_CORNER=$(2) $(3) $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl \
+	    > $(HANDOFF_CHECK)/$(1)_$(2).log 2>&1 || status=$$?; \
+	grep -h -e '^PASS' -e '^FAIL' -e ' at $(2): ' $(HANDOFF_CHECK)/$(1)_$(2).log || true; \
+	test $$status -eq 0 || { echo "FAIL: read-back of $(1) at the $(2) corner, see $(HANDOFF_CHECK)/$(1)_$(2).log"; exit 1; }
+
+# The top's views are read with a netlist that places the macro once, with
+# the port budgets. The tile's views are read with the top's netlist, its
+# parasitics and constraints, and the tile's own netlist with its parasitics.
+top_readback = $(call handoff_readback,$(TOP),$(1),READ_LEFS='$(TECH_LEF) $(HANDOFF)/$(TOP).lef' \
+	READ_LIBS='$(2) $(HANDOFF)/$(TOP)_$(1).lib' READ_NETLIST=$(HANDOFF_CHECK)/wrapper.v READ_DESIGN=$(TOP)_soc \
+	READ_WRAPPED=1 READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' \
+	READ_OBS=$(TOP_BLOCKED) READ_SDC=$(HANDOFF_CHECK)/budgets_$(1).sdc READ_SLACKS=$(HANDOFF_CHECK)/slack_$(1).tsv \
+	READ_UNTIMED='$(TOP_UNTIMED)' READ_ARCS='$(TOP_ARCS)')
+
+level_readback = $(call handoff_readback,$(TILE)_in_$(TOP)_$(3),$(1),READ_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' \
+	READ_LIBS='$(2) $(HANDOFF)/$(TILE)_$(1).lib' READ_NETLIST=$(HANDOFF)/$(TOP).v READ_DESIGN=$(TOP) \
+	READ_MACRO=$(TILE) READ_COPIES=16 READ_SIZE='$(TILE_SIZE)' READ_SUPPLY='$(TILE_SUPPLY)' READ_OBS=$(TILE_BLOCKED) \
+	READ_SPEF=$(HANDOFF)/$(TOP)_$(1).spef READ_LEVEL_SDC=$(HANDOFF)/$(TOP)_$(3).sdc)
+
+tile_readback = $(call handoff_readback,$(TILE),$(1),READ_LEFS='$(CELL_LEFS)' READ_LIBS='$(2)' \
+	READ_NETLIST=$(HANDOFF)/$(TILE).v READ_DESIGN=$(TILE) READ_SPEF=$(HANDOFF)/$(TILE)_$(1).spef)
+
+.PHONY: handoff-check
+handoff-check: handoff
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	for view in $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)); do \
+	  test -s $$view || { echo "FAIL: missing view $$view"; exit 1; }; \
+	done
+
+	$(HANDOFF_GDS) $(HANDOFF)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE)
+	$(HANDOFF_GDS) $(HANDOFF)/$(TILE).gds --top $(TILE) --size $(TILE_SIZE)
+
+	$(HANDOFF_PINS) $(HANDOFF)/$(TOP).lef --check doc/integration.rst
+
+	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
+	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_CHECK)
+	$(call top_readback,slow,$(SLOW_LIBS))
+	$(call top_readback,typ,$(TYP_LIBS))
+	$(call top_readback,fast,$(FAST_LIBS))
+	$(call level_readback,slow,$(SLOW_LIBS),func)
+	$(call level_readback,typ,$(TYP_LIBS),func)
+	$(call level_readback,fast,$(FAST_LIBS),func)
+	$(call level_readback,slow,$(SLOW_LIBS),shift)
+	$(call tile_readback,slow,$(SLOW_LIBS))
+	$(call tile_readback,typ,$(TYP_LIBS))
+	$(call tile_readback,fast,$(FAST_LIBS))
+	python3 scripts/handoff_check.py compare --work $(HANDOFF_CHECK) \
+	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --except $(TOP_EXCEPTED)
+
+# -----------------------------------------------------------------------------
+# Bad inputs, each of which the read-back must refuse
+# -----------------------------------------------------------------------------
+
+# A copy of the top's GDS with an empty cell placed in it, and a copy of its
+# LEF without the pin det_valid
+HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
+
+# $(call expect_fail,NAME,COMMAND)
+expect_fail = if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  echo "FAIL: the read-back passed $(1)"; exit 1; \
+	else grep -h '^FAIL' $(HANDOFF_BAD)/$(1).log | head -3; echo "refused: $(1)"; fi
+
+.PHONY: handoff-check-bad
+handoff-check-bad: handoff
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	$(or $(PYTHON_EXE),python3) -c "import klayout.db as k; l = k.Layout(); l.read('$(HANDOFF)/$(TOP).gds'); \
+	    top = l.cell('$(TOP)'); top.insert(k.CellInstArray(l.create_cell('spare_empty').cell_index(), k.Trans())); \
+	    l.write('$(HANDOFF_BAD)/$(TOP).gds')"
+	awk '/^  PIN det_valid$$/ { skip = 1 } !skip { print } /^  END det_valid$$/ { skip = 0 }' \
+	    $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP).lef
+	! grep -q 'PIN det_valid' $(HANDOFF_BAD)/$(TOP).lef
+	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
+	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_BAD) > /dev/null
+
+	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
+	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
+	$(call expect_fail,lef,env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF_BAD)/$(TOP).lef' \
+	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
+	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \
+	    $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl)

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_pins.py
+# Pin and strap tables of a macro, from its LEF
+# =============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+EDGES = ("west", "south", "east", "north")
+BEGIN = ".. begin {} table"
+END = ".. end {} table"
+
+
+def read_lef(path):
+    macro = {"pins": {}}
+    pin = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "SIZE" and pin is None:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif key == "PIN":
+                pin = {"name": words[1], "direction": "", "use": "SIGNAL", "shapes": []}
+            elif key == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif key == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT" and pin is not None:
+                pin["shapes"].append((layer, *map(float, words[1:5])))
+            elif key == "END" and len(words) > 1 and pin is not None and words[1] == pin["name"]:
+                macro["pins"][pin["name"]] = pin
+                pin = None
+    return macro
+
+
+def edge_of(shape, size, grain=1e-3):
+    _, x0, y0, x1, y1 = shape
+    width, height = size
+    if x0 <= grain:
+        return "west", (y0 + y1) / 2
+    if x1 >= width - grain:
+        return "east", (y0 + y1) / 2
+    if y0 <= grain:
+        return "south", (x0 + x1) / 2
+    if y1 >= height - grain:
+        return "north", (x0 + x1) / 2
+    return None, None
+
+
+def bit_list(bits):
+    runs = []
+    for bit in sorted(bits):
+        if runs and bit == runs[-1][1] + 1:
+            runs[-1][1] = bit
+        else:
+            runs.append([bit, bit])
+    return ", ".join(f"[{high}:{low}]" if high > low else f"[{low}]" for low, high in reversed(runs))
+
+
+def port_rows(macro, gap=20.0):
+    groups = defaultdict(list)
+    for pin in macro["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        match = re.fullmatch(r"(.*)\[(\d+)\]", pin["name"])
+        base, bit = (match.group(1), int(match.group(2))) if match else (pin["name"], None)
+        direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}.get(pin["direction"], pin["direction"].lower())
+        for shape in pin["shapes"]:
+            edge, place = edge_of(shape, macro["size"])
+            groups[(base, edge or "inside")].append((place or 0.0, bit, direction, shape[0]))
+
+    # A bus whose bits lie more than the gap apart on their edge gets a row
+    # for each group
+    rows = []
+    for (base, edge), pins in groups.items():
+        pins.sort()
+        clusters = [[pins[0]]]
+        for pin in pins[1:]:
+            if pin[0] - clusters[-1][-1][0] > gap:
+                clusters.append([])
+            clusters[-1].append(pin)
+        for cluster in clusters:
+            bits = {bit for _, bit, _, _ in cluster if bit is not None}
+            name = f"``{base}{bit_list(bits)}``" if bits else f"``{base}``"
+            rows.append((name, len({bit for _, bit, _, _ in cluster}), cluster[0][2], edge,
+                         " ".join(sorted({layer for *_, layer in cluster})), cluster[0][0], cluster[-1][0]))
+    rows.sort(key=lambda row: (EDGES.index(row[3]) if row[3] in EDGES else 9, row[5]))
+    return rows
+
+
+def strap_rows(macro):
+    rows = []
+    for name in ("VDD", "VSS"):
+        pin = macro["pins"].get(name)
+        if pin is None:
+            continue
+        by_layer = defaultdict(list)
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            by_layer[layer].append((x0, y0, x1, y1))
+        for layer, boxes in sorted(by_layer.items()):
+            upright = Counter((x1 - x0) < (y1 - y0) for x0, y0, x1, y1 in boxes).most_common(1)[0][0]
+            if upright:
+                widths = [x1 - x0 for x0, _, x1, _ in boxes]
+                centres = sorted({round((x0 + x1) / 2, 3) for x0, _, x1, _ in boxes})
+            else:
+                widths = [y1 - y0 for _, y0, _, y1 in boxes]
+                centres = sorted({round((y0 + y1) / 2, 3) for _, y0, _, y1 in boxes})
+            steps = Counter(round(b - a, 3) for a, b in zip(centres, centres[1:]))
+            pitch = steps.most_common(1)[0][0] if steps else 0.0
+            rows.append((name, layer, "north-south" if upright else "east-west",
+                         Counter(round(w, 3) for w in widths).most_common(1)[0][0],
+                         len(centres), pitch, centres[0], centres[-1]))
+    return rows
+
+
+def rst_table(intro, header, rows):
+    cells = [header] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    line = lambda row: ("   " + "  ".join(value.ljust(width) for value, width in zip(row, widths))).rstrip()
+    text = [f".. table:: {intro}", "", rule, line(cells[0]), rule]
+    text += [line(row) for row in cells[1:]]
+    text += [rule]
+    return "\n".join(text)
+
+
+def tables(macro):
+    ports = [(name, bits, direction, edge, layers, f"{low:.3f}", f"{high:.3f}")
+             for name, bits, direction, edge, layers, low, high in port_rows(macro)]
+    straps = [(f"``{name}``", layer, run, f"{width:.3f}", count, f"{pitch:.3f}", f"{first:.3f}", f"{last:.3f}")
+              for name, layer, run, width, count, pitch, first, last in strap_rows(macro)]
+    return {
+        "pin": rst_table("Signal pins", ["Port", "Bits", "Dir", "Edge", "Layer", "From (um)", "To (um)"], ports),
+        "strap": rst_table("Power pins", ["Net", "Layer", "Run", "Width (um)", "Count", "Pitch (um)",
+                                          "First (um)", "Last (um)"], straps),
+    }
+
+
+def committed(doc, name):
+    text = open(doc).read()
+    begin, end = BEGIN.format(name), END.format(name)
+    if begin not in text or end not in text:
+        return None
+    return text.split(begin, 1)[1].split(end, 1)[0].strip("\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lef")
+    parser.add_argument("--check", metavar="DOC", help="compare with the tables committed in DOC")
+    args = parser.parse_args()
+
+    macro = read_lef(args.lef)
+    if "size" not in macro or not macro["pins"]:
+        print(f"FAIL: {args.lef} holds no macro with pins")
+        return 1
+    generated = tables(macro)
+
+    if not args.check:
+        for name, table in generated.items():
+            print(BEGIN.format(name), "", table, "", END.format(name), "", sep="\n")
+        return 0
+
+    status = 0
+    for name, table in generated.items():
+        found = committed(args.check, name)
+        if found is None:
+            print(f"FAIL: {args.check} has no {name} table between '{BEGIN.format(name)}' and '{END.format(name)}'")
+            status = 1
+        elif found.strip() != table.strip():
+            print(f"FAIL: the {name} table in {args.check} differs from {args.lef}")
+            status = 1
+        else:
+            print(f"PASS: the {name} table in {args.check} matches {args.lef}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
