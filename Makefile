@@ -211,6 +211,24 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 # -----------------------------------------------------------------------------
+# Pictures of both routed levels and of the top's placement congestion
+# -----------------------------------------------------------------------------
+
+# The README's and the runs' pictures are copies of these
+PICTURES := $(BUILD)/pictures
+PICTURE  = env QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(1)' IMAGE_DEF=$(2) IMAGE_PNG=$(PICTURES)/$(3) \
+           IMAGE_RESOLUTION=$(4) openroad -no_splash -threads $(THREADS) scripts/layout_image.tcl \
+           > $(PICTURES)/$(3:.png=.log) 2>&1 || { echo "FAIL: picture $(3)"; exit 1; }
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(PICTURES)
+	$(call PICTURE,$(CELL_LEFS),$(TILE_RESULTS)/6_final.def,tile_routed.png,0.15)
+	$(call PICTURE,$(CELL_LEFS) $(TOP_TILE_LEF),$(TOP_RESULTS)/6_final.def,top_routed.png,0.5)
+	cp $(TOP_REPORTS)/3_congestion.png $(PICTURES)/top_congestion.png
+	ls -l $(PICTURES)/*.png
+
+# -----------------------------------------------------------------------------
 # Equivalence of the top's final netlist with its RTL, the tiles as cells
 # -----------------------------------------------------------------------------
 
