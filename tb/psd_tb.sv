@@ -14,8 +14,9 @@ module psd_tb;
   // ==========================================================================
 
   localparam int    SAMPLE_DEPTH   = 1 << 20;
-  localparam int    STALL_LIMIT    = 8;
-  localparam int    WORD_LATENCY   = 29;
+  localparam int    STALL_LIMIT    = 4;
+  localparam int    RELEASE_LIMIT  = 4;
+  localparam int    WORD_LATENCY   = 28;
   localparam int    MESSAGE_LIMIT  = 20;
   localparam real   PCLK_PERIOD    = 10.0;
   localparam real   WATCHDOG_NS    = 2000.0;
@@ -128,6 +129,7 @@ module psd_tb;
   logic [31:0] access_data   [$];
   bit          access_check  [$];
   bit          access_error  [$];
+  bit          access_held   [$];
 
   // Expected sectors and their candidates
   int          sector_min_words       [$];
@@ -151,6 +153,14 @@ module psd_tb;
       if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") return 0;
     end
     return 1;
+  endfunction
+
+  // A write that the case times into a copy's hold ends in the word held
+  function automatic bit held_write(input string line);
+    for (int i = 0; i + 4 <= line.len(); i++) begin
+      if (line.substr(i, i + 3) == "held") return 1;
+    end
+    return 0;
   endfunction
 
   task automatic read_samples();
@@ -226,6 +236,7 @@ module psd_tb;
         access_data.push_back(data);
         access_check.push_back(1);
         access_error.push_back(!config_offset(addr));
+        access_held.push_back(held_write(line));
       end else if (kind == "read") begin
         count = $sscanf(line, "%f %s %h %s %d", time_ns, kind, addr, data_text, error_flag);
         if (count != 5) report_error($sformatf("events.txt: cannot read '%s'", line));
@@ -241,6 +252,7 @@ module psd_tb;
           access_check.push_back(1);
         end
         access_error.push_back(error_flag[0]);
+        access_held.push_back(0);
       end else if (kind == "end") begin
         end_time = time_ns;
         end_seen = 1;
@@ -593,12 +605,17 @@ module psd_tb;
   // Pin events
   // ==========================================================================
 
+  real rst_fall_time = -1.0;
+
   initial begin
     wait (parsed);
     foreach (pin_time[i]) begin
       if (pin_time[i] > $realtime) #(pin_time[i] - $realtime);
       case (pin_kind[i])
-        PIN_RST_N:   rst_n       = pin_value[i];
+        PIN_RST_N: begin
+          if (pin_value[i] === 1'b0 && rst_n === 1'b1) rst_fall_time = $realtime;
+          rst_n = pin_value[i];
+        end
         PIN_PRESETN: presetn     = pin_value[i];
         default: begin
           if (pin_value[i] === 1'b1 && sector_gate !== 1'b1) gate_rise_cycle = cycle;
@@ -627,6 +644,9 @@ module psd_tb;
   int          apb_waits;
   int          apb_waits_max;
   int          apb_quiet_at_setup;
+  int          apb_access_cycle;
+  int          rst_fall_pclk_cycle = -1;
+  real         pclk_edge_time = 0.0;
   logic        sampled_ready;
   logic        sampled_slverr;
   logic [31:0] sampled_rdata;
@@ -686,6 +706,10 @@ module psd_tb;
       end
     end
 
+    // pclk cycle of the latest rst_n fall
+    if (rst_fall_time >= pclk_edge_time) rst_fall_pclk_cycle = pclk_cycle - 1;
+    pclk_edge_time = $realtime;
+
     // The domain leaves reset at the second rising edge after the pin rises.
     counted = !pclk_in_reset;
     if (presetn !== 1'b1) begin
@@ -704,8 +728,9 @@ module psd_tb;
 
     case (apb_state)
       APB_SETUP: begin
-        apb_state = APB_ACCESS;
-        apb_waits = 0;
+        apb_state        = APB_ACCESS;
+        apb_waits        = 0;
+        apb_access_cycle = pclk_cycle;
       end
 
       APB_ACCESS: begin
@@ -718,6 +743,16 @@ module psd_tb;
           if (sampled_slverr !== access_error[apb_current]) begin
             report_error($sformatf("pclk cycle %0d: %s ends with slverr %b, expected %b",
                                    pclk_cycle - 1, access_text, sampled_slverr, access_error[apb_current]));
+          end
+          if (access_held[apb_current] && apb_waits == 0) begin
+            report_error($sformatf("pclk cycle %0d: %s completes at once, expected to wait for a copy",
+                                   pclk_cycle - 1, access_text));
+          end
+          if (access_held[apb_current] && rst_fall_pclk_cycle >= apb_access_cycle &&
+              pclk_cycle - 1 - rst_fall_pclk_cycle > RELEASE_LIMIT) begin
+            report_error($sformatf("pclk cycle %0d: %s ends %0d cycles after the rst_n fall, expected at most %0d",
+                                   pclk_cycle - 1, access_text, pclk_cycle - 1 - rst_fall_pclk_cycle,
+                                   RELEASE_LIMIT));
           end
           if (!access_write[apb_current] && access_check[apb_current] &&
               sampled_rdata !== access_data[apb_current]) begin

@@ -111,6 +111,7 @@ module psd_tile_tb;
   real   clk_period;
   int    error_count = 0;
   int    checked_count;
+  int    cycle_count;
   bit    started = 0;
   bit    four_state;
   logic  state_probe;
@@ -150,7 +151,6 @@ module psd_tile_tb;
   logic [INPUT_BITS-1:0]  input_memory  [0:CYCLE_DEPTH-1];
   logic [OUTPUT_BITS-1:0] output_memory [0:CYCLE_DEPTH-1];
   bit                     output_check  [0:CYCLE_DEPTH-1];
-  int                     cycle_count;
 
   task automatic read_case();
     int    file;
