@@ -112,6 +112,20 @@ during the reset are ignored. A sector gate that is
 high when the ``clk`` reset ends starts a sector once the configuration copy
 that follows the reset is done.
 
+A configuration write that a copy holds with ``apb_ready`` low when
+``rst_n`` falls is not lost. The reset clears the copy request within three
+``clk`` cycles of the fall. The ``pclk`` domain sees the request low after its
+two synchronizer stages and drops the hold acknowledge on the next edge, so
+``apb_ready`` is high again and the write completes at the latest in the
+fourth ``pclk`` cycle after the one in which ``rst_n`` falls. The wait stays
+within the 4 ``pclk`` cycles of any write during a copy (specification,
+section 11). The write sets ``STATUS.pending`` as usual. The copy that follows
+the reset is granted only once the ``clk`` domain has seen the hold
+acknowledge drop, and its own hold starts two ``pclk`` edges after the held
+write has completed at the earliest. That copy therefore takes the written
+value, and the next sector uses it. ``STATUS.pending`` reads zero once the
+copy has taken the registers.
+
 6 Requests that meet
 ====================
 
@@ -134,6 +148,9 @@ resource.
                                                     word of either sector is lost or repeated
    read of ``STATUS`` during a copy                 completes at once with the current flags
    ``clk`` reset during a copy                      the copy is abandoned; a new copy follows the reset
+   ``clk`` reset while a copy holds a write         the write completes by the fourth ``pclk`` cycle
+                                                    after the ``rst_n`` fall, and the copy after the
+                                                    reset takes its value for the next sector
    ``pclk`` reset during a copy                     the copy completes or is abandoned; a copy of the
                                                     reset values follows before the next sector
    ``clk`` reset during a sector                    the sector ends at once, without drain
