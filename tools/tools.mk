@@ -12,7 +12,7 @@ THREADS ?= 8
 SYNTH          := gatesyn
 SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 SYNTH_SCRIPT   := $(TOOLS_DIR)/synth.tcl
-SYNTH_EFFORT   ?= medium
+SYNTH_EFFORT   ?= high
 
 # SLVT counts as this share larger than its LVT twin, so that it goes only
 # where a path needs it
