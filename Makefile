@@ -113,7 +113,7 @@ $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/floorplan.done FORCE
-	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl resize.tcl place_repair.tcl report_timing.tcl),)
+	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl port_cells.tcl resize.tcl place_repair.tcl report_timing.tcl),)
 
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sum
 	$(TILE_LAYOUT) do-place
@@ -130,7 +130,7 @@ $(TILE_BUILD)/check.done: $(TILE_BUILD)/place.done scripts/check_floorplan.py
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/cts.sum: $(TILE_BUILD)/place.done FORCE
-	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk post_cts.tcl report_timing.tcl),)
+	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk post_cts.tcl port_delays.tcl report_timing.tcl),)
 
 $(TILE_BUILD)/cts.done: $(TILE_BUILD)/cts.sum
 	$(TILE_LAYOUT) do-cts
@@ -146,7 +146,7 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sum
 
 # Threshold swaps on the routed database, which need no new wiring
 $(TILE_BUILD)/eco.sum: $(TILE_BUILD)/route.done FORCE
-	$(call content_sum,$< $(TILE_FLOW)/config.mk $(TILE_FLOW)/eco.tcl,)
+	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk eco.tcl port_delays.tcl),)
 
 $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.sum
 	$(TILE_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

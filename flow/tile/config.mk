@@ -35,8 +35,9 @@ override export DONT_USE_CELLS = $(TILE_DONT_USE)
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# Outline of the specification, in um
+export TILE_OUTLINE       = 61.884 39.420
 export CORE_UTILIZATION   = 68
-export CORE_ASPECT_RATIO  = 0.62
 export CORE_MARGIN        = 0.54
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
@@ -66,6 +67,7 @@ export PLACE_DENSITY                 = 0.74
 # turn a sixth of the cells to SLVT
 export GPL_KEEP_OVERFLOW             = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TILE_FLOW_DIR)/port_cells.tcl
 export PRE_RESIZE_TCL                = $(TILE_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(TILE_FLOW_DIR)/place_repair.tcl
 
@@ -78,17 +80,19 @@ export POST_DETAIL_PLACE_TCL         = $(TILE_FLOW_DIR)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 5
+# The flat run at the top reads the tile some 4 to 6 ps worse than it times
+# alone, so both repairs aim past that
+export SETUP_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN  = 10
 
 # -----------------------------------------------------------------------------
 # Threshold swaps on the routed tile (eco.tcl), in ps
 # -----------------------------------------------------------------------------
 
-# Setup and hold are aimed a little past zero. A cell leaves SLVT only where
-# the worst path through it keeps the guard on top of the setup margin.
-export ECO_SETUP_MARGIN  = 1
-export ECO_HOLD_MARGIN   = 4
+# Setup and hold are aimed past the flat run's loss. A cell leaves SLVT only
+# where the worst path through it keeps the guard on top of the setup margin.
+export ECO_SETUP_MARGIN  = 7
+export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2
 
 # -----------------------------------------------------------------------------

@@ -13,52 +13,9 @@ set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) 1]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# -----------------------------------------------------------------------------
 # Port delays as sign-off reads them
-# -----------------------------------------------------------------------------
-
-# Sign-off times a port against the late clock arrival at the reference
-# register for setup and the early one for hold, with no reconvergence
-# credit, one corner at a time. This tool takes the early arrival for the
-# capture of an output, which reads the port paths some 12 ps worse. The port
-# delays are therefore set here as fixed offsets from the reference arrival,
-# the slow corner's for late delays and the fast corner's for early ones, so
-# that each swap is judged as sign-off will judge it. The constraint file
-# itself is not changed.
-proc clock_arrival {pin clock corner side} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { error "no arrival of $clock at $pin" }
-    expr {$side eq "max" ? $late : $early}
-}
-
-proc port_delay {command sign args} {
-    set at [lsearch -exact $args -reference_pin]
-    if {$at < 0} { return [$command {*}$args] }
-    set pin   [lindex $args $at+1]
-    set args  [lreplace $args $at $at+1]
-    set clock [get_name [get_clocks [lindex $args [lsearch -exact $args -clock]+1]]]
-    foreach side {max min} {
-        set index [lsearch -exact $args -$side]
-        if {$index < 0} continue
-        set corner [expr {$side eq "max" ? $::slow : $::fast}]
-        set value  [lindex $args $index+1]
-        lset args $index+1 [expr {$value + $sign * [clock_arrival $pin $clock $corner $side]}]
-    }
-    $command {*}$args
-}
-
-rename set_input_delay  sdc_set_input_delay
-rename set_output_delay sdc_set_output_delay
-proc set_input_delay  {args} { port_delay sdc_set_input_delay  +1 {*}$args }
-proc set_output_delay {args} { port_delay sdc_set_output_delay -1 {*}$args }
-
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-
-rename set_input_delay  {}
-rename set_output_delay {}
-rename sdc_set_input_delay  set_input_delay
-rename sdc_set_output_delay set_output_delay
+source [file join [file dirname [info script]] port_delays.tcl]
+read_port_budgets $::env(TILE_SDC)
 
 # The loads of the constraints are timed only once extracted again
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
@@ -97,8 +54,10 @@ foreach net [get_nets clknet_*] {
     }
 }
 
+# Cells that the layout holds fixed keep their threshold too
 proc movable {inst} {
-    expr {![dict exists $::clock_cells [get_full_name $inst]] && [flavor $inst] ne ""}
+    expr {![dict exists $::clock_cells [get_full_name $inst]] && [flavor $inst] ne ""
+          && ![[sta::sta_to_db_inst $inst] isDoNotTouch]}
 }
 
 proc share {} {
@@ -249,6 +208,53 @@ proc recover {} {
 }
 
 # -----------------------------------------------------------------------------
+# Sample inputs: thresholds for both margins
+# -----------------------------------------------------------------------------
+
+# The cells from each sample, flag, reset and run input to its first register
+# were sized before routing and held since. On the routed wires their
+# thresholds are now chosen together, every combination tried, for the most
+# slack past both margins among those that keep the setup margin. The
+# flip-flop stays off RVT for its setup time.
+proc pin_slack {pin side corner} {
+    get_property [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0] slack
+}
+
+proc balance_inputs {} {
+    foreach port [get_ports {sample0[*] sample1[*] sample_live sample_first rst run}] {
+        lassign [input_chain [get_name $port]] cells nets end
+        lappend cells [get_cells -of_objects $end]
+        set choices {{}}
+        foreach inst $cells {
+            [sta::sta_to_db_inst $inst] setDoNotTouch 0
+            set flavors [expr {[string match SDFH* [get_property $inst ref_name]] ? {L SL} : {R L SL}}]
+            set grown {}
+            foreach choice $choices {
+                foreach flavor $flavors { lappend grown [concat $choice $flavor] }
+            }
+            set choices $grown
+        }
+        set best {}
+        set best_score -1e9
+        foreach choice $choices {
+            foreach inst $cells flavor $choice { swap $inst $flavor }
+            set setup [expr {[pin_slack $end max $::slow] - $::setup_margin}]
+            set hold  [expr {[pin_slack $end min $::fast] - $::hold_margin}]
+            set score [expr {$setup < 0 ? $setup - 1000.0 : min($setup, $hold)}]
+            if {$score > $best_score + 0.05} {
+                set best_score $score
+                set best $choice
+            }
+        }
+        foreach inst $cells flavor $best {
+            swap $inst $flavor
+            [sta::sta_to_db_inst $inst] setDoNotTouch 1
+        }
+        puts [format "ECO input %-14s setup %5.1f ps, hold %5.1f ps" [get_name $port] [pin_slack $end max $::slow] [pin_slack $end min $::fast]]
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
 
@@ -259,6 +265,8 @@ repair_setup
 summary setup
 recover
 summary recovery
+balance_inputs
+summary inputs
 repair_hold
 summary hold
 repair_setup

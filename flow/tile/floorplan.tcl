@@ -1,6 +1,6 @@
 # =============================================================================
 # floorplan.tcl
-# Die of the state tile from the synthesized area
+# Die and core of the state tile
 # =============================================================================
 
 # The floorplan step repairs timing before any other step bars cells
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Core of the target utilization and aspect ratio, on the row and site grid
+# Core on the row and site grid
 foreach lib [$db getLibs] {
     foreach candidate [$lib getSites] {
         if {[$candidate getName] eq $::env(PLACE_SITE)} { set site $candidate }
@@ -30,19 +30,24 @@ foreach lib [$db getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set rows        [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
+set margin      $::env(CORE_MARGIN)
+
+# The outline was fixed at RTL freeze and the top's array is built on it. A
+# netlist that lands more than a point off the target utilization inside it
+# stops the flow.
+lassign $::env(TILE_OUTLINE) die_width die_height
+set rows        [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+set sites       [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 
-set margin      $::env(CORE_MARGIN)
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+    error [format "utilization %.1f%% in the fixed outline is off the target of %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
 
 puts [format "Tile floorplan: cells %.2f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $core_width $core_height $rows $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+    $cell_area $core_width $core_height $rows $die_width $die_height $utilization]
 
 # The flow takes the die and core from these in place of its utilization
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
