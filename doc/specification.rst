@@ -540,19 +540,25 @@ The tile's grid runs on M1 to M6 with its supply pins on M6. The top's mesh
 runs on M8 and M9 (1.6 um straps in VDD and VSS pairs) and reaches the tiles'
 M6 straps through via stacks from M9 on small M7 and M8 landing pads, because
 the M8 straps and the tiles' M6 straps both run east-west. Every pitch of the
-top's grid divides the tile pitch, so each channel holds the same grid: one
-M5 strap of each net near the middle of every vertical channel (0.216 um
-straps, 2.7 um apart, on a 9.168 um pitch), an M8 pair in the middle of every
+top's grid divides the tile pitch, so each channel holds the same grid: two
+M5 straps of each net in every vertical channel (0.216 um straps in pairs
+2.7 um apart, a pair every 4.584 um), an M8 pair in the middle of every
 horizontal channel (16.912 um pitch), and an M9 pair in the middle of every
 vertical channel and over the middle of every tile (18.336 um pitch). The
-static drop limit of 3% per rail is shared as 2% for the tile and 1% for the
-top.
+second M5 strap of each net keeps every rail in a channel within about
+3.5 um of a strap of its net, since a large clock buffer 5 um from a single
+strap took the top's drop past its share. The static drop limit of 3% per
+rail is shared as 2% for the tile and 1% for the top.
+
+The M6 and M7 landing pads of every via stack are at most 640 nm wide across
+their layer's direction, the kit's limit for these layers, and the cuts of a
+stack are at least 45 nm apart on V6 and V7.
 
 10.4 Clocking
 -------------
 
 ``clk`` enters on the west edge and ``pclk`` on the south edge. Each tile
-builds its own tree (about 122 ps of insertion at SS). The top's tree for
+builds its own tree (about 125 ps of insertion at SS). The top's tree for
 ``clk`` drives the 16 tile clock pins and the top's own registers, balanced so
 that the tiles' recursion registers stay within 120 ps of each other and the
 port registers near the mean arrival, from which the port budgets count.
