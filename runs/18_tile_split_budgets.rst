@@ -1,6 +1,6 @@
-===================================================
-Runs 32 to 34: tile closure under the split budgets
-===================================================
+====================================================
+Runs 32 and 33: tile closure under the split budgets
+====================================================
 
 The tile had signed off with +0.4 ps of setup at SS and +3.2 ps of hold at FF
 (run 6). The split survivor budgets (run 29) raised the input delay of the
@@ -23,17 +23,17 @@ Causes and fixes, in the order the runs found them:
   flow now moves each registered output's driver and each input's buffer,
   reset gate and first register next to its pin, with output registers of
   SDFHx4 in SLVT, BUFx12f port buffers and a separate INVx4 for each output
-  whose first inverter also feeds internal logic (run 33).
+  whose first inverter also feeds internal logic.
 - The repair after the clock tree timed ports 12 ps worse than sign-off and
   kept working on a miss it could not fix. It now times them as sign-off does.
   The sample inputs trade setup against hold at about 2.4 ps at SS for each
   ps at FF, so their buffer, gate and first register are sized together and
-  then held (run 34).
+  then held.
 - The die sized itself from the smaller netlist's area and came out 54 nm
   wider. The outline is now fixed at the specification's 61.884 x 39.420 um,
   and the flow stops if utilization lands more than a point from 68% (67.5%).
 
-Run 34's whole sign-off (before its figures were recorded):
+Run 33, with all of these, and its whole sign-off (before its figures were recorded):
 
 ::
 
@@ -59,7 +59,7 @@ window registers:
 .. table:: Worst setup at SS by port group, sign-off's timer (ps)
 
    ===========================  ==============================  ========
-   Group                        Run 6 layout, split budgets     Run 34
+   Group                        Run 6 layout, split budgets     Run 33
    ===========================  ==============================  ========
    metric in                    +5.8                            +11.6
    loop values in               -76.9                           +11.5

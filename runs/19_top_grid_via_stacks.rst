@@ -1,5 +1,5 @@
 ==========================================
-Runs 35 to 37: via stacks of the top grid
+Runs 34 to 36: via stacks of the top grid
 ==========================================
 
 Run 28's sign-off left 1,071 DRC markers, all in the power grid's via stacks.
@@ -22,18 +22,18 @@ All 1,924 upper stacks were measured in the database at the floorplan before
 the layout runs.
 
 With the stacks mended and one M5 strap of each net in a vertical channel, the
-top's static drop failed its 1% share in two runs (35 and 36). The worst spots
+top's static drop failed its 1% share in two runs (34 and 35). The worst spots
 were BUFx24 clock buffers of about 33 uW at a channel's edge, about 5 um from
 their strap, where 7.9 of 9.6 mV were lost along the M1 and M2 rails; the
 number of cuts in the stacks made little difference. A second M5 strap of each
 net, 4.584 um from the first (a pitch that still divides the tile pitch),
 brings every rail in a channel within about 3.5 um of a strap of its net
-(run 37).
+(run 36).
 
 .. table:: Top grid runs
 
    ======================  ==========  ==========  ==========  ==========
-   Figure                  Run 28      Run 35      Run 36      Run 37
+   Figure                  Run 28      Run 34      Run 35      Run 36
    ======================  ==========  ==========  ==========  ==========
    M5 straps a channel     1 a net     1 a net     1 a net     2 a net
    cut columns to tiles    4 (bars)    2           3           6
@@ -47,7 +47,7 @@ brings every rail in a channel within about 3.5 um of a strap of its net
    hold at FF, flow (ps)   +7.1        --          --          +7.7
    ======================  ==========  ==========  ==========  ==========
 
-Sign-off's DRC on run 37, with the default draw of windows and with
+Sign-off's DRC on run 36, with the default draw of windows and with
 ``--seed 2``, failed only on the pending row that no marker was left under:
 
 ::

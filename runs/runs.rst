@@ -51,8 +51,8 @@ were taken back, and whose record gives them.
    30   2b119c7  psd_top        detail route  +20.3     0         +7.1 (FF)   --        0    2,343       ``17_top_new_equalizer``
    31   36ba646  psd_top        shuffle ECO   +20.3     0         +7.1 (FF)   --        0    2,343       ``17_top_new_equalizer``
    32   --       psd_tile       clock tree    -12       --        --          --        --   --          ``18_tile_split_budgets``
-   34   c906bae  psd_tile       sign-off      +8.8      0         +5.3 (FF)   --        0    1,746       ``18_tile_split_budgets``
-   35   --       psd_top        sign-off ir   --        --        --          992       0    --          ``19_top_grid_via_stacks``
-   36   --       psd_top        sign-off ir   --        --        --          --        --   --          ``19_top_grid_via_stacks``
-   37   728150f  psd_top        sign-off drc  +33.1     0         +7.7 (FF)   1,853     0    --          ``19_top_grid_via_stacks``
+   33   c906bae  psd_tile       sign-off      +8.8      0         +5.3 (FF)   --        0    1,746       ``18_tile_split_budgets``
+   34   --       psd_top        sign-off ir   --        --        --          992       0    --          ``19_top_grid_via_stacks``
+   35   --       psd_top        sign-off ir   --        --        --          --        --   --          ``19_top_grid_via_stacks``
+   36   728150f  psd_top        sign-off drc  +33.1     0         +7.7 (FF)   1,853     0    --          ``19_top_grid_via_stacks``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
