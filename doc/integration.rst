@@ -96,39 +96,37 @@ The LEF gives every pin's own rectangle.
    =======================================  ====  ===  =====  =====  =========  =======
    Port                                     Bits  Dir  Edge   Layer  From (um)  To (um)
    =======================================  ====  ===  =====  =====  =========  =======
-   ``rst_n``                                1     in   west   M4     14.796     14.796
-   ``adc_sample0[5:0]``                     6     in   west   M4     80.748     81.996
-   ``adc_sample1[5:0]``                     6     in   west   M4     89.100     90.636
-   ``clk``                                  1     in   west   M4     95.244     95.244
+   ``rst_n``                                1     in   west   M4     14.604     14.604
+   ``adc_sample0[5:0]``                     6     in   west   M4     74.316     76.332
+   ``clk``                                  1     in   west   M4     76.812     76.812
+   ``adc_sample1[5:0]``                     6     in   west   M4     77.484     78.828
    ``apb_addr[0]``                          1     in   south  M5     0.780      0.780
-   ``scan_out[16], [14], [10], [7]``        4     out  south  M5     24.492     37.164
-   ``apb_wdata[31:0]``                      32    in   south  M5     33.228     52.620
-   ``apb_rdata[31:0]``                      32    out  south  M5     34.284     52.332
-   ``pclk``                                 1     in   south  M5     41.964     41.964
-   ``apb_addr[11:2]``                       10    in   south  M5     42.348     49.164
-   ``apb_slverr``                           1     out  south  M5     48.780     48.780
-   ``apb_ready``                            1     out  south  M5     49.260     49.260
-   ``apb_sel``                              1     in   south  M5     49.356     49.356
-   ``apb_write``                            1     in   south  M5     49.452     49.452
-   ``apb_enable``                           1     in   south  M5     49.548     49.548
-   ``presetn``                              1     in   south  M5     51.756     51.756
-   ``sector_gate``                          1     in   south  M5     54.828     54.828
-   ``scan_in[16]``                          1     in   south  M5     58.572     58.572
+   ``scan_out[16], [10], [7]``              3     out  south  M5     25.644     45.516
+   ``apb_wdata[31:0]``                      32    in   south  M5     38.508     49.452
+   ``apb_rdata[31:0]``                      32    out  south  M5     38.700     51.372
+   ``pclk``                                 1     in   south  M5     44.652     44.652
+   ``apb_addr[11:2]``                       10    in   south  M5     46.092     48.972
+   ``apb_slverr``                           1     out  south  M5     47.724     47.724
+   ``apb_sel``                              1     in   south  M5     48.204     48.204
+   ``apb_enable``                           1     in   south  M5     48.396     48.396
+   ``apb_write``                            1     in   south  M5     48.492     48.492
+   ``apb_ready``                            1     out  south  M5     48.588     48.588
+   ``presetn``                              1     in   south  M5     50.700     50.700
+   ``sector_gate``                          1     in   south  M5     55.020     55.020
+   ``scan_in[16]``                          1     in   south  M5     55.884     55.884
    ``scan_in[15:8]``                        8     in   south  M5     98.700     110.508
-   ``scan_out[11]``                         1     out  south  M5     104.268    104.268
-   ``scan_out[12]``                         1     out  south  M5     141.996    141.996
-   ``scan_en``                              1     in   south  M5     157.164    157.164
-   ``scan_out[15], [13], [9:8], [6], [3]``  6     out  south  M5     168.108    183.756
+   ``scan_out[14], [12:11]``                3     out  south  M5     100.620    101.004
+   ``scan_en``                              1     in   south  M5     159.852    159.852
+   ``scan_out[15], [13], [9:8], [6], [3]``  6     out  south  M5     169.644    187.596
    ``scan_in[7:6], [3:2]``                  4     in   south  M5     245.388    245.676
-   ``scan_out[2]``                          1     out  south  M5     245.772    245.772
+   ``scan_out[2]``                          1     out  south  M5     246.732    246.732
    ``scan_in[5:4], [1:0]``                  4     in   south  M5     318.732    319.020
-   ``scan_out[5:4], [1:0]``                 4     out  south  M5     331.596    338.028
+   ``scan_out[5:4], [1:0]``                 4     out  south  M5     331.308    332.364
    ``apb_addr[1]``                          1     in   south  M5     344.940    344.940
-   ``det_bits[1:0]``                        2     out  east   M4     68.460     68.556
-   ``det_valid``                            1     out  east   M4     92.844     92.844
-   ``det_sample1[5:0]``                     6     out  east   M4     102.348    135.180
-   ``det_sample0[7:0]``                     8     out  east   M4     114.924    167.532
-   ``det_sample1[7:6]``                     2     out  east   M4     156.492    159.276
+   ``det_bits[1:0]``                        2     out  east   M4     36.204     36.300
+   ``det_valid``                            1     out  east   M4     51.564     51.564
+   ``det_sample0[7:0]``                     8     out  east   M4     57.708     79.308
+   ``det_sample1[7:0]``                     8     out  east   M4     58.956     84.780
    =======================================  ====  ===  =====  =====  =========  =======
 
 .. end pin table
