@@ -55,4 +55,6 @@ were taken back, and whose record gives them.
    34   --       psd_top        sign-off ir   --        --        --          992       0    --          ``19_top_grid_via_stacks``
    35   --       psd_top        sign-off ir   --        --        --          --        --   --          ``19_top_grid_via_stacks``
    36   728150f  psd_top        sign-off drc  +33.1     0         +7.7 (FF)   1,853     0    --          ``19_top_grid_via_stacks``
+   37   f114e1c  psd_tile       sign-off      +8.8      0         +5.3 (FF)   --        0    1,746       ``20_release_signoff``
+   38   f114e1c  psd_top        sign-off      +26.6     0         +8.4 (FF)   10,607    0    2,128       ``20_release_signoff``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
