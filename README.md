@@ -10,73 +10,69 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Routed top level (run 28): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
-
-## Status
-
-The figures below come from the layouts of commit `1f55727` and the sign-off
-runs recorded in `runs/` (the tile's run 6, the top's run 28). The RTL is
-frozen at commit `19b2870`, and the outline with it (345.870 x 230.580 um).
-
-- **`psd_tile` is signed off**: `signoff run signoff/psd_tile.toml` gives
-  SIGNOFF PASS with all 27 checks (runs/04_tile_signoff.rst). Its margins are
-  thin: setup +0.4 ps at SS, hold +3.2 ps at FF.
-- **`psd_top` is routed but not signed off.** Its whole sign-off (run 28)
-  passes 27 checks: function, logic, timing in both modes at every corner
-  (setup +10.8 ps at SS, hold +7.1 ps at FF), placement, routing, grid,
-  macros, power, static drop (0.90%), LVS and the levels check against the
-  tile's passing run. DRC stays open with 1,071 markers, all in the power
-  grid's via stacks (V6 spacing and the widest M6 and M7 pads), and the
-  record of its figures follows a passing run.
-- **Own checks**: scan shift through all 2 + 17 chains, flat timing (+23.9 ps
-  at SS), skew across tiles at the recursion registers (17.3 ps), SLVT share
-  (16.3%) and the four-state runs pass. Two fail and are listed in
-  `signoff/pending`: the shuffle report (255 of 1,184 survivor nets over their
-  200 ps budget, worst 300.8 ps, though flat timing meets) and the loop delay
-  counted from the oldest sample that an interpolation reads (13 cycles; 12
-  from the pair's own samples, as the specification counts).
-- The mutation checks pass at both levels with survivors: at the top a tile
-  clock gate held open and stray updates after a reset (no port can show
-  either, since outputs are zero while `det_valid` is low and the next start
-  reloads every survivor), a gain saturation bound that cannot change an
-  output, and a copy grant that ignores the hold acknowledge, which no run
-  reaches yet (it needs a `clk` reset that cuts a held configuration write);
-  in the tile one low bit of a square that cannot reach the metric.
-
-Open work, in order: the top's power-grid via stacks (rows of cuts and cut
-pitch) for DRC, the shuffle wires (repeaters along each wire's own path,
-bounded from placement on; a first trial, run 24, was taken back), more
-margin in the tile's output and hold paths, and then a whole sign-off of both
-levels from a clean checkout with `make signoff`.
+![Routed top level (release run 38): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
 
 ## Targets
 
-The table compares each target with its latest measured figure, with the run and the commit of the layout or RTL that gave it. Closed: every row but the correction delay, DRC of the top and the shuffle wires, which are open and listed in `signoff/pending`.
+The table compares each target with its measured figure in the release run
+(commit `f114e1c`, runs 37 and 38) unless the row says otherwise. Every target
+is met.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +0.4 ps, top +10.8 ps, flat +23.9 ps | sign-off runs 6, 28; `make flat-timing` | tile fda3907, top 1f55727 |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +3.2 ps, top +7.1 ps | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.9 ns, top +0.39 ns setup | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload | 72dcd6d (RTL 19b2870) |
-| Latency, west pins to east pins | <= 40 cycles | 29 | bench, every run | 72dcd6d (RTL 19b2870) |
-| Correction delay after its samples | <= 12 cycles | 12 from the pair's samples, 13 from the oldest read | `make loop-delay` (open) | 72dcd6d (RTL 19b2870) |
-| Skew across tiles at the recursion registers | <= 120 ps | 17.3 ps (SS), 16.3 ps (FF) | `make tile-skew` | 1f55727 |
-| Tile utilization at start | 68% | 68% at floorplan, 73.0% routed | run 6 | fda3907 |
-| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | 1f55727 |
-| Outline | 1.5:1 | 345.870 x 230.580 um (1.500) | run 28 | 1f55727 |
-| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, both levels | tile fda3907, top 1f55727 |
-| SLVT share | <= 25% of cells | 16.3% | `make vt-share` | 1f55727 |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.39%, top 0.90% | sign-off runs 6, 28 | tile fda3907, top 1f55727 |
-| DRC | no marker beyond a stock block's | tile 0; top 1,071 in the grid's via stacks | sign-off runs 6, 28 (open) | tile fda3907, top 1f55727 |
-| Shuffle wires against own budgets | all met | 255 of 1,184 over, worst 300.8 ps | `make shuffle-report` (open) | 1f55727 |
-| Size | about 300,000 cells | 225,210 placed (16 x 13,069 + 16,106) | run 28 | 1f55727 |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +8.8 ps, top +26.6 ps, flat +63.9 ps | sign-off runs 37, 38; `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.3 ps, top +8.4 ps, flat +34.4 ps | sign-off runs 37, 38; `make flat-timing` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.45 ns setup | sign-off runs 37, 38 |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 38) |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 38) |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` |
+| Skew across tiles at the recursion registers | <= 120 ps | 18.5 ps (SS), 11.5 ps (FF) | `make tile-skew` |
+| Tile utilization at start | 68% | 67.5% at floorplan, 75.4% routed | run 37 |
+| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` |
+| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 38 |
+| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 37, 38 |
+| SLVT share | <= 25% of cells | 13.42% | `make vt-share` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.37%, top 0.68% | sign-off runs 37, 38 |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 37, 38 |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 14.8 ps | `make shuffle-report` |
+| Size | about 300,000 cells | 230,472 placed (16 x 13,400 + 16,072) | runs 37, 38 |
+
+## Status
+
+Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from one
+`make signoff` run from a clean checkout of commit `f114e1c` with an empty
+build folder (runs 37 and 38, `runs/20_release_signoff.rst`); the commits
+after it change only documents, records and pictures. The RTL changed once
+after its freeze, in commit `2b119c7`, because the loop-delay check failed.
+
+- **`psd_tile` is signed off**: SIGNOFF PASS, 26 checks passed (run 37),
+  setup +8.8 ps at SS and hold +5.3 ps at FF.
+- **`psd_top` is signed off**: SIGNOFF PASS, 29 checks passed (run 38),
+  setup +26.6 ps at SS, hold +8.4 ps at FF, static drop 0.68%, no judged DRC
+  marker, LVS and the levels check against the tile's run. Both runs wrote
+  their figures to `runs/signoff.csv`.
+- **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
+  runs, flat timing across the tiles (worst +34.4 ps, hold at FF), skew across
+  tiles (18.5 ps), SLVT share (13.42%), the shuffle report (all 2,784 nets
+  within their budgets) and the loop delay (12 cycles from the oldest sample
+  read). `signoff/pending` lists nothing.
+- **Hand-off views** (`make handoff`) are read back in their tools by
+  `make handoff-check`. In the release run it failed once on the pin table of
+  the integration notes, which still held the old pins; the table was
+  generated again from the release LEF and the read-back passes.
+
+Known weaknesses: the tile's hold margin at FF (+5.3 ps, on the sample inputs)
+is under the 6 ps that the flat run may take from it, though flat timing of
+both levels meets; sign-off's DRC ran on its draw of 168 of the 840 windows of
+a grid that repeats in every channel; the top's global routing overflows
+(10,607) before detailed routing clears it; surviving mutants are listed with
+their reasons in `doc/verification.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (the plan, with floorplan and clocking), interface, port budgets, design review, integration notes |
+| `doc/` | specification (the plan, with floorplan and clocking), interface, port budgets, design review, verification, integration notes, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and read-back waveform model |
 | `tb/`, `tests/` | testbenches, model tests, generated cases (`tests/cases/`, with their generator) |
@@ -98,8 +94,10 @@ tools that `tools/README.rst` lists.
 |---|---|
 | `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, and both levels at full size through detailed routing with their early, floorplan, layout and equivalence checks |
 | `make tile` | the tile from RTL to GDS |
-| `make final-top`, `make handoff-top` | the top from RTL to GDS with the tile's views; the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
-| `make signoff` | both levels rebuilt, their whole sign-off, and the own checks |
+| `make final-top` | the top from RTL to GDS with the tile's views |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, tile abstracts, shuffle report) and their read-back |
+| `make pictures` | pictures of both routed levels and the top's congestion map |
+| `make signoff` | both levels rebuilt, their whole sign-off with recorded figures, the own checks and the hand-off views |
 | `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
