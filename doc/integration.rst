@@ -13,14 +13,12 @@ an APB3 slave on ``pclk`` (100 MHz). The 16 trellis states are copies of the
 hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
-The macro is not signed off. The tile passes its whole sign-off (run 6). The
-top passes 27 checks of its whole sign-off (run 28), but DRC stays open with
-1,071 markers in the via stacks of its power grid, so every view of this note
-comes from a layout that may still change in its grid. The release notes give
-the open items with their figures.
-
-Every figure below is from the layouts of sign-off run 28 (top, commit
-``1f55727``) and run 6 (tile), whose RTL is that of commit ``19b2870``.
+The macro is signed off. The tile passes its whole sign-off in run 37 with 26
+checks, and the top passes its whole sign-off in run 38 with 29 checks. Both
+runs come from one build of commit ``f114e1c`` from a clean checkout, and the
+RTL of that commit is the RTL of commit ``2b119c7``. Every view and figure of
+this note is from the layouts of these two runs, which are the layouts of
+release 1.0. The release notes give each check with its result.
 
 2 Hand-off views
 ================
@@ -209,7 +207,7 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The insertion delays in the table are those of run 28. The mean arrival is
+The insertion delays in the table are those of run 38. The mean arrival is
 measured with the driver above at the clock pin, as the budgets count it. The
 earliest and latest insertion are the timing views' clock tree paths for a
 rising edge with no slew at the pin.
@@ -219,15 +217,15 @@ rising edge with no slew at the pin.
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      425.5                  362.2 to 411.9                86.9                   66.1 to 74.0
-   TT      311.0                  267.6 to 310.3                61.0                   47.5 to 53.8
-   FF      244.6                  212.3 to 249.8                46.8                   37.0 to 42.4
+   SS      315.8                  278.4 to 310.6                64.6                   48.7 to 55.0
+   TT      246.4                  216.4 to 247.6                48.4                   37.7 to 42.8
+   FF      209.7                  181.8 to 214.3                39.9                   31.8 to 36.3
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
 corner, with the SoC's registers clocked at the mean arrival and given the
 constraints' derates of 5%, and with the budgets above. The table sets a few
-of these arcs beside the slack that sign-off gives the same port in run 28.
+of these arcs beside the slack that sign-off gives the same port in run 38.
 The arc is the setup or hold time at an input and the delay from the clock to
 the pin at an output.
 
@@ -236,31 +234,34 @@ the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      2.7      22.5              22.7
-   ``adc_sample1[3]``  setup  TT      34.8     170.2             172.7
-   ``adc_sample1[3]``  setup  FF      47.9     250.8             253.7
-   ``apb_wdata[17]``   hold   SS      35.0     34.6              31.4
-   ``apb_wdata[17]``   hold   TT      28.6     18.4              16.4
-   ``apb_wdata[17]``   hold   FF      25.4     8.7               7.1
-   ``det_bits[0]``     setup  SS      575.4    182.6             202.7
-   ``det_bits[0]``     setup  TT      407.2    249.8             263.7
-   ``det_bits[0]``     setup  FF      311.6    286.5             297.7
-   ``det_bits[0]``     hold   SS      544.4    110.6             135.3
-   ``det_bits[0]``     hold   TT      388.5    67.1              84.8
-   ``det_bits[0]``     hold   FF      298.6    42.9              57.3
+   ``adc_sample1[3]``  setup  SS      59.0     181.3             233.4
+   ``adc_sample1[3]``  setup  TT      66.9     262.3             304.9
+   ``adc_sample1[3]``  setup  FF      71.2     305.8             341.9
+   ``apb_wdata[17]``   hold   SS      8.7      43.4              54.1
+   ``apb_wdata[17]``   hold   TT      13.7     23.8              31.4
+   ``apb_wdata[17]``   hold   FF      16.7     12.6              18.1
+   ``det_bits[0]``     setup  SS      493.9    170.6             179.4
+   ``det_bits[0]``     setup  TT      364.9    237.5             243.6
+   ``det_bits[0]``     setup  FF      294.6    274.6             279.0
+   ``det_bits[0]``     hold   SS      467.3    137.2             153.7
+   ``det_bits[0]``     hold   TT      348.7    88.1              102.9
+   ``det_bits[0]``     hold   FF      283.3    59.8              74.2
+   ``sector_gate``     hold   FF      16.8     12.4              10.4
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack is 22.5 ps for setup at SS
-(``adc_sample1[3]``) and 8.7 ps for hold at FF (``apb_wdata[17]``), against
-22.7 ps and 7.1 ps in sign-off. Over all ports the views read between 49 ps
-less and 23 ps more slack than sign-off. Most of the difference comes from
-the clock of the SoC's side, which sign-off takes from the early or late
-arrival of one register of the macro and the read-back from the mean arrival
-with the derates. Where the views read less, sign-off's figure is also that of
-the worst path into an endpoint, which need not be the port's own worst path.
-The views read more hold slack than sign-off at the sample and scan
-inputs of ``clk``, by up to 13.5 ps at FF. An SoC whose own hold margin at
-these pins is smaller than that should check them against sign-off's figures.
+Through the views, the worst port slack is 26.2 ps for setup at SS
+(``adc_sample1[1]``) and 9.9 ps for hold at FF (``apb_wdata[18]``), where
+sign-off gives these ports 35.9 ps and 12.0 ps. The worst hold port at FF in
+sign-off is ``sector_gate`` with 10.4 ps. Over all ports the views read
+between 52.1 ps less and 17.8 ps more slack than sign-off. Most of the
+difference comes from the clock of the SoC's side, which sign-off takes from
+the early or late arrival of one register of the macro and the read-back from
+the mean arrival with the derates. Where the views read less, sign-off's
+figure is also that of the worst path into an endpoint, which need not be the
+port's own worst path. The views read more hold slack than sign-off at the
+sample and scan inputs of ``clk``, by up to 17.8 ps at SS and 12.0 ps at FF.
+An SoC whose own hold margin at these pins is smaller than that should check
+them against sign-off's figures.
 
 6 Power
 =======
@@ -285,30 +286,32 @@ It is generated with the pin table of section 3.
 
 .. end strap table
 
-The SoC's grid connects to every M9 strap from above. The static drop of the
-top was analysed in run 28 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net drops 0.90%
-(6.3 mV), within the top's share of 1% of the 3% allowed to a rail, and the
-tile's own drop of 0.39% (run 6) adds inside each tile. A grid that feeds the
-straps at fewer points gives a larger drop.
+The SoC's grid connects to every M9 strap from above. Inside, the grid has two
+M5 straps of each net in every vertical channel and via stacks down to the
+tiles' M6 (detector specification, section 10.3). The static drop of the top
+was analysed in run 38 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net (VDD) drops
+0.68% (4.8 mV), within the top's share of 1% of the 3% allowed to a rail, and
+the tile's own drop of 0.37% (2.6 mV, run 37) adds inside each tile. A grid
+that feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 381.3 nJ), from run 28. The 16 tiles count at 16 times the figure
-of the tile's own run 6, 7.98 mW each.
+(2,706.3 ns, 391.3 nJ), from run 38. The 16 tiles count at 16 times the figure
+of the tile's own run 37, 8.22 mW each.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.95           8.13            0.06          13.14
-   16 tiles                    74.85          52.40           0.49          127.73
-   whole macro                 79.80          60.53           0.55          140.88
+   top's own cells             4.88           8.09            0.06          13.02
+   16 tiles                    78.30          52.76           0.50          131.56
+   whole macro                 83.17          60.85           0.56          144.58
    ==========================  =============  ==============  ============  ==========
 
-Of the 225,210 cells, 16.26% are SLVT (15.27% in each tile and 29.01% among
-the top's own cells), within the limit of 25%. The timing views carry no power
-data.
+Of the 230,472 placed cells (16 tiles of 13,400 and 16,072 of the top),
+13.42% are SLVT (12.47% in each tile and 26.14% among the top's own cells),
+within the limit of 25%. The timing views carry no power data.
 
 7 Routing over the macro
 ========================
@@ -323,24 +326,26 @@ whole macro.
 ======
 
 ``scan_en`` selects shift in every scan flip-flop and opens every clock gate,
-and it must be held low in operation. The table lists the chains. Each chain
-inverts, so a bit shifted in leaves the chain inverted. Both clocks shift at 10 ns, and every port has
-4.5 ns each way in the ``shift`` mode.
+and it must be held low in operation. Both clocks shift at 10 ns, and every
+port has 4.5 ns each way in the ``shift`` mode. The table lists the chains.
+Chains 7 and 16 invert, so a bit shifted into them leaves inverted, and the
+other chains do not invert.
 
 .. table:: Scan chains
 
    =======  =====  ================  ================  ========================================================
    Chain    Clock  Input             Output            Flip-flops
    =======  =====  ================  ================  ========================================================
-   0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,207 each: both chains of tile ``i`` and a share of the
-                                                       top's ``clk`` flip-flops near it
-   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,199: as chain 0, with tile 7
-   8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,207 each, as chain 0
+   0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,206 each: both chains of tile ``i`` (1,119) and 87 of
+                                                       the top's ``clk`` flip-flops near it
+   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,193: both chains of tile 7 and 74 of the top's
+                                                       ``clk`` flip-flops near it
+   8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,206 each, as chain 0
    16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 28, and
-a gate-level run shifted 64 bits through each chain without error
+The lengths and the inversion were traced in the routed netlists of run 38,
+and a gate-level run shifted 64 bits through each chain without error
 (``make scan-top``). No chain ends on the first stage of a synchronizer.
 
 9 Start-up and operation
@@ -352,35 +357,36 @@ each sector. A write while a sector runs takes effect at the next sector, and
 ``STATUS.pending`` shows that a copy is still due. ``STATUS.active`` shows when
 the detector has drained. The first word of a sector reaches the east pins 28
 cycles after its first pair was on the west pins (detector specification,
-section 11), and ``det_valid`` marks every word of a sector. The layouts of
-run 28 carry RTL ``19b2870``, whose latency is still 29 cycles.
+section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
+runs measured this latency of 28 cycles in run 38.
 
 10 Shuffle wires
 ================
 
 The shuffle report times every wire between the tiles in the flat netlist of
-both routed levels at SS, and takes each net's worst sink. The table gives
-its result on the layouts of run 28, against the single budget of each bus
-with which it ran and against the budgets by bit group that the tile's
-constraints now hold (State tile port budgets, section 3).
+both routed levels at SS, and takes each net's worst sink. Its budgets are
+those of the tile's constraints, by bus and bit group (State tile port
+budgets, section 3). The table gives its result on the layouts of runs 37
+and 38.
 
 .. table:: Shuffle wires at SS
 
-   ===============================  =====  ============  ==========  =============
-   Nets                             Count  Budget, ps    Worst, ps   Over budget
-   ===============================  =====  ============  ==========  =============
-   survivor bus, as run             1,184  200           300.8       255
-   branch bus, as run               1,600  225           185.6       0
-   survivor ``pm``, bits [9:0]      160    200           180.8       0
-   survivor ``tau theta g``         544    300           259.2       0
-   survivor ``hist``                480    425           300.8       0
-   branch bus, by bit group         1,600  200           185.6       0
-   ===============================  =====  ============  ==========  =============
+   ============================================  =====  ==========  =========  =========  ===========
+   Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
+   ============================================  =====  ==========  =========  =========  ===========
+   survivor, path metric ``pm``, bits [9:0]      160    200         185.2      105.3      0
+   survivor, loop values, bits [43:10]           544    300         235.0      142.0      0
+   survivor, history ``hist``, bits [73:44]      480    425         325.0      168.4      0
+   branch values, bits [24:0]                    1,600  200         181.6      83.7       0
+   ============================================  =====  ==========  =========  =========  ===========
 
-As run, the report fails, with 255 survivor nets over 200 ps. Against the
-budgets by bit group every net meets, with 19.2 ps to spare on the path
-metric. Flat timing of both levels meets with 23.9 ps at SS, since the tiles
-take less than their shares.
+Every one of the 2,784 nets meets its budget. The smallest margin is 14.8 ps,
+on bit 9 of the path metric from tile 12 to tile 1. The top's ECO stage
+times the same connections on the extracted routes and sizes up the
+repeaters of any net over its budget. In run 38 it found one connection over
+and sized up three repeaters, after which none was over. Flat timing of both
+levels meets at SS with 63.9 ps on the survivor paths and 78.9 ps on the
+branch paths, since the tiles take less than their shares.
 
 11 Read-back of the views
 =========================
@@ -412,16 +418,20 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ============================  ==========  =============================================================
 
 Through the views and the extracted parasitics, the top reads a worst setup
-slack of 2.3 ps at SS and a worst hold slack of 7.4 ps at FF in the function
-mode, against 10.8 ps and 7.1 ps in sign-off. The cause of the 8.5 ps in
-setup was not traced. A few drivers have neither load nor parasitics (6 in the
-top, 12 in the tile), such as unused adder outputs.
+slack of 19.9 ps at SS and a worst hold slack of 8.5 ps at FF in the function
+mode, against 26.6 ps and 8.4 ps in sign-off. The layout flow's final report
+gives the same 19.9 ps and 8.5 ps as the read-back. The cause of the 6.7 ps
+by which sign-off reads more setup slack was not traced. In the shift mode the
+top reads 433.9 ps of setup and 23.7 ps of hold at SS. A few drivers have
+neither load nor parasitics (12 in the top, 9 in the tile), such as unused
+adder outputs.
 
 ``make handoff-check-bad`` makes two bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
 it, and a copy of its LEF without the pin ``det_valid``. The first fails the
 cell tree check. The second fails the pin table and the router's read-back,
-which names the missing pin.
+which names the missing pin. This pair was not run again on the release
+build.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -430,8 +440,35 @@ The timing views were not tried in an SoC flow of their own.
 12 Status
 =========
 
-The views were built by ``make handoff`` from the layouts of run 28 and run 6
-and read back by ``make handoff-check``, which passes. The layouts themselves
-were not rebuilt, and no sign-off was run again for this note. The top is not
-signed off while its DRC is open, and the views will be built again from the
-release run.
+``make signoff THREADS=8`` ran once from a clean checkout of commit
+``f114e1c`` with an empty build folder. It rebuilt the tile to GDS and signed
+it off (run 37), rebuilt the top with the tile's views and signed it off (run
+38), ran the own checks and the four-state runs, built the views with ``make
+handoff`` and read them back with ``make handoff-check``. The table gives the
+results.
+
+.. table:: Release run
+
+   ============================  ===========  ====================================================
+   Step                          Result       Figures
+   ============================  ===========  ====================================================
+   sign-off of ``psd_tile``      PASS         26 checks, setup +8.8 ps (SS), hold +5.3 ps (FF)
+   sign-off of ``psd_top``       PASS         29 checks, setup +26.6 ps (SS), hold +8.4 ps (FF),
+                                              0 judged DRC markers
+   own checks                    PASS         every check (release notes, section 5)
+   ``make handoff``              built        every view of section 2
+   ``make handoff-check``        FAIL, then   first on the pin table of section 3, then every step
+                                 PASS
+   ============================  ===========  ====================================================
+
+The first read-back stopped at the pin table of section 3, which still held
+the pins of run 28, because the top's placement had moved them. The table
+was generated again from the release LEF, and the read-back then ran again on
+the release build and passes. Because of that first failure the sign-off
+target ended with an error after every other step had passed.
+
+The tile's hold slack at FF is +5.3 ps, on its sample inputs, which is less
+than the 6 ps aimed at. Flat timing of both levels nevertheless meets hold
+with 34.4 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the
+840 windows of a grid that repeats in every channel. The views were not tried
+in an SoC flow of their own.
