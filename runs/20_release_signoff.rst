@@ -73,7 +73,16 @@ and 17 four-state runs (12 of the top, 5 of the tile), each a pass. Flat
 setup at SS across the tile boundary is +63.9 ps on the survivor paths, +78.9
 ps on the branch paths and +146.4 ps on the others.
 
-The shuffle report's worst nets by margin:
+The shuffle report's summary by bus and bit group, and its 20 worst nets by
+margin:
+
+::
+
+   bus       group      bits  nets budget, ps worst, ps mean, ps  over
+   survivor  metric      9:0   160        200     185.2    105.3     0
+   survivor  loop      43:10   544        300     235.0    142.0     0
+   survivor  history   73:44   480        425     325.0    168.4     0
+   branch    branch     24:0  1600        200     181.6     83.7     0
 
 ::
 
@@ -83,6 +92,21 @@ The shuffle report's worst nets by margin:
    u_tile_06  branch_2[24]   u_tile_10  pred_branch_1[24]          197.4    2     179.0    200    21.0
    u_tile_13  branch_2[24]   u_tile_06  pred_branch_3[24]          174.9    2     177.3    200    22.7
    u_tile_06  branch_3[22]   u_tile_11  pred_branch_1[22]          146.7    1     175.1    200    24.9
+   u_tile_09  branch_0[17]   u_tile_04  pred_branch_2[17]          146.6    2     172.4    200    27.6
+   u_tile_02  branch_2[19]   u_tile_10  pred_branch_0[19]          146.7    1     168.3    200    31.7
+   u_tile_07  branch_2[17]   u_tile_14  pred_branch_1[17]          197.4    2     167.7    200    32.3
+   u_tile_00  branch_3[16]   u_tile_03  pred_branch_0[16]          174.8    2     167.4    200    32.6
+   u_tile_12  branch_0[17]   u_tile_00  pred_branch_3[17]          197.4    3     164.8    200    35.2
+   u_tile_09  survivor[9]    u_tile_04  pred_survivor_2[9]         146.6    2     164.6    200    35.4
+   u_tile_06  branch_3[21]   u_tile_11  pred_branch_1[21]          146.7    2     161.7    200    38.3
+   u_tile_03  branch_2[19]   u_tile_14  pred_branch_0[19]          146.7    1     161.7    200    38.3
+   u_tile_07  branch_3[11]   u_tile_15  pred_branch_1[11]          146.7    1     161.3    200    38.7
+   u_tile_06  branch_2[21]   u_tile_10  pred_branch_1[21]          197.4    2     161.1    200    38.9
+   u_tile_03  branch_0[18]   u_tile_12  pred_branch_0[18]          124.1    1     158.5    200    41.5
+   u_tile_06  branch_3[19]   u_tile_11  pred_branch_1[19]          146.7    1     158.3    200    41.7
+   u_tile_12  branch_0[8]    u_tile_00  pred_branch_3[8]           197.4    2     158.2    200    41.8
+   u_tile_07  branch_2[24]   u_tile_14  pred_branch_1[24]          197.4    2     158.1    200    41.9
+   u_tile_02  branch_2[13]   u_tile_10  pred_branch_0[13]          146.7    1     158.0    200    42.0
 
 In the ECO stage the shuffle repair found one connection over its bound and
 sized up three repeaters. The top's global routing ended with an overflow of
