@@ -14,28 +14,30 @@ path's two corrected samples.
 
 ## Targets
 
-The table compares each target with its measured figure in the release run
-(commit `f114e1c`, runs 37 and 38) unless the row says otherwise. Every target
-is met.
+The table compares each target with its measured figure, with the run or
+check and the commit of the layout that gave it. The figures come from the
+release run (runs 37 and 38, `runs/20_release_signoff.rst`). Closed: every
+target below is met, and `signoff/pending` lists nothing. Open: no target;
+the known weaknesses are listed under Status.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +8.8 ps, top +26.6 ps, flat +63.9 ps | sign-off runs 37, 38; `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.3 ps, top +8.4 ps, flat +34.4 ps | sign-off runs 37, 38; `make flat-timing` |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.45 ns setup | sign-off runs 37, 38 |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 38) |
-| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 38) |
-| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` |
-| Skew across tiles at the recursion registers | <= 120 ps | 18.5 ps (SS), 11.5 ps (FF) | `make tile-skew` |
-| Tile utilization at start | 68% | 67.5% at floorplan, 75.4% routed | run 37 |
-| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` |
-| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 38 |
-| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 37, 38 |
-| SLVT share | <= 25% of cells | 13.42% | `make vt-share` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.37%, top 0.68% | sign-off runs 37, 38 |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 37, 38 |
-| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 14.8 ps | `make shuffle-report` |
-| Size | about 300,000 cells | 230,472 placed (16 x 13,400 + 16,072) | runs 37, 38 |
+| Target | Limit | Measured | Source | Commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +8.8 ps, top +26.6 ps, flat +63.9 ps | sign-off runs 37, 38; `make flat-timing` | `f114e1c` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.3 ps, top +8.4 ps, flat +34.4 ps | sign-off runs 37, 38; `make flat-timing` | `f114e1c` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.45 ns setup | sign-off runs 37, 38 | `f114e1c` |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 38) | `f114e1c` |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 38) | `f114e1c` |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `f114e1c` (RTL `2b119c7`) |
+| Skew across tiles at the recursion registers | <= 120 ps | 18.5 ps (SS), 11.5 ps (FF) | `make tile-skew` | `f114e1c` |
+| Tile utilization at start | 68% | 67.5% at floorplan, 75.4% routed | run 37 | `f114e1c` |
+| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | `f114e1c` |
+| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 38 | `f114e1c` |
+| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 37, 38 | `f114e1c` |
+| SLVT share | <= 25% of cells | 13.42% | `make vt-share` | `f114e1c` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.37%, top 0.68% | sign-off runs 37, 38 | `f114e1c` |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 37, 38 | `f114e1c` |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 14.8 ps | `make shuffle-report` | `f114e1c` |
+| Size | about 300,000 cells | 230,472 placed (16 x 13,400 + 16,072) | runs 37, 38 | `f114e1c` |
 
 ## Status
 
