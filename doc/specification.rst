@@ -517,9 +517,10 @@ The outline below was fixed at RTL freeze from the tile's first layout at
 The tiles stand by the map of section 7. Every tile is placed R0 except those
 of column 1, which are mirrored east to west, so that their shuffle pins face
 the middle of the array where their successors lie. The west strip holds the
-input register and the equalizer, the east strip the final pick and the
-output registers, and the south strip the APB registers, the synchronizers,
-the configuration shadows and the expected values. The first pick stage of
+input register, the equalizer and the reset synchronizer of ``clk``, the
+east strip the final pick and the output registers, and the south strip the
+APB registers, the synchronizers of ``pclk``, the configuration shadows and
+the expected values. The first pick stage of
 each column sits in the channel at its south end, and the P0 registers beside
 their tiles. The channels hold repeaters and these stages only.
 
@@ -532,6 +533,56 @@ on M5), its samples, flags and static inputs on the west edge, and its
 corrected pair, history tail and scan on the east edge (on M4). Tiles route on
 M1 to M6 and carry their supply pins on M6. The top routes signals on M2 to
 M7, and only on M7 over the tiles.
+
+Every pin of the top has a fixed place from the floorplan on, so that no
+later stage moves it and the macro's LEF stays the same from one layout to
+the next. The pins are 0.024 um wide and 0.084 um deep, on M4 on the west and
+east edges and on M5 on the south edge, on the layer's tracks and four
+tracks (0.192 um) apart, which leaves room for a shield wire between any two
+pins. Each group is centred on a point of the floorplan, as the table below
+gives, with its buses in bit order from the lowest bit, counted from the
+south on the west and east edges and from the west on the south edge.
+
+.. table:: Pin groups of the top
+
+   ======  =====================================  ==========================================
+   Edge    Group, in order                        Centre
+   ======  =====================================  ==========================================
+   west    ``adc_sample0``, ``rst_n``, ``clk``,   channel between tile rows 0 and 1
+           ``adc_sample1``                        (y = 71.6 um)
+   east    ``det_valid``, ``det_bits``,           channel between tile rows 0 and 1
+           ``det_sample0``, ``det_sample1``
+   south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 68.0 um)
+           ``apb_slverr``, ``presetn``, ``pclk``,
+           ``apb_sel``, ``apb_enable``,
+           ``apb_write``, ``apb_addr``,
+           ``apb_wdata``, ``sector_gate``
+   south   ``scan_en``, ``scan_in``,             channel between tile columns 0 and 1
+           ``scan_out``                           (x = 104.6 um)
+   ======  =====================================  ==========================================
+
+The equalizer, and with it the input register, sits at the height of the
+channel between rows 0 and 1. The equalized samples reach the tiles of the
+lower two rows along that channel and those of the upper two rows through the
+west channel, so the channel between rows 1 and 2, which the shuffle crosses,
+carries none of them. ``clk`` enters between the two sample buses, where the
+root of the top's tree and the input register lie, with a free slot on each
+side, and ``rst_n`` enters beside it so that the asynchronous wire to the
+reset synchronizer stays short. The output registers face the east group at
+the same height as the final pick. The APB block sits at the west end of the
+south strip, between the equalizer's tap shadows in the west strip and the
+expected values in the middle of the south strip, and its pins are centred
+under it with ``pclk`` in the middle of the bus. ``apb_addr[1:0]`` are not
+connected, since the register map is word-addressed, and keep their places in
+the bus. Twelve of the seventeen scan chains start inside a tile away from
+every edge, and shift runs at 100 MHz, where no wire length counts, so the
+scan ports form one ordered group under the channel between columns 0 and 1,
+which the scan pins of the tiles in both columns face.
+
+The cells between a west or east pin and its port register, and the register,
+are moved to that pin after global placement, so that the port timing does
+not depend on where the placer puts the rest of the equalizer or the output
+stage. The south group's budget of 4.5 ns needs no such placement.
 
 10.3 Power
 ----------

@@ -59,9 +59,9 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 
 # Cells of each strip, by name
-export PSD_WEST_CELLS      = u_equalizer.* u_control.equalizer_taps*
+export PSD_WEST_CELLS      = u_equalizer.* u_control.equalizer_taps* u_reset_sync.*
 export PSD_EAST_CELLS      = u_output.*
-export PSD_SOUTH_CELLS     = u_apb.* u_control.* u_target.* u_reset_sync.*
+export PSD_SOUTH_CELLS     = u_apb.* u_control.* u_target.*
 export PSD_PICK_CELLS      = g_column*u_pick.*
 
 # Strips whose registers take the gates between them along. The equalizer's
@@ -75,6 +75,7 @@ export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 # Pins and routing layers
 # -----------------------------------------------------------------------------
 
+# Every pin has a fixed place from the floorplan on
 export IO_CONSTRAINTS        = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
@@ -91,6 +92,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY                 = 0.60
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/port_cells.tcl
 export PSD_SYNC_FIRST                = *stage_first*
 
 # -----------------------------------------------------------------------------

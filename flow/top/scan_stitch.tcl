@@ -10,6 +10,18 @@ set block [ord::get_db_block]
 # the pclk flip-flops. A synchronizer's first stage never ends a chain.
 
 # -----------------------------------------------------------------------------
+# First placement
+# -----------------------------------------------------------------------------
+
+# The pins are fixed in the floorplan, so the flow skips its placement without
+# pins. The chains are stitched by location, so that placement runs here.
+if {[all_pins_placed]} {
+    global_placement -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+# -----------------------------------------------------------------------------
 # Flip-flops by clock
 # -----------------------------------------------------------------------------
 
