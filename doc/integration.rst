@@ -75,62 +75,58 @@ the reference pin by a virtual clock with the latencies of section 5.
 
 The macro measures 345.870 x 230.580 um (79,751 um2). The samples, ``clk`` and
 ``rst_n`` enter on the west edge, the detector output leaves on the east edge,
-and the APB port, ``pclk``, ``presetn``, ``sector_gate`` and scan sit on the
-south edge. The north edge carries no pin. Signal pins lie on M4 on the west
-and east edges and on M5 on the south edge, each 0.024 um wide and 0.084 um
-deep.
+and the APB port with ``pclk``, ``presetn`` and ``sector_gate``, and the scan
+ports, sit in two groups on the south edge. The north edge carries no pin.
+Every pin has a fixed place, which the layout flow sets in the floorplan and
+no later stage moves, so the pins stay where this section gives them from one
+layout of the macro to the next. Signal pins lie on M4 on the west and east
+edges and on M5 on the south edge, each 0.024 um wide and 0.084 um deep, on
+the layer's tracks and 0.192 um apart within a group.
 
-The table gives each pin or group of pins by edge, with the span of the pin
-centres along the edge, counted from the south-west corner (y on the west and
-east edges, x on the south edge). It is generated from the delivered LEF by
-``scripts/handoff_pins.py``, together with the table of power pins in section
-6, and ``make handoff-check`` fails when either table differs from the LEF.
-The LEF gives every pin's own rectangle.
+The table gives each pin, or each bus whose bits follow each other at one
+pitch, with the centres of its first and last pin along the edge, counted from
+the south-west corner (y on the west and east edges, x on the south edge).
+The first centre belongs to the lowest bit. The table is generated from the
+delivered LEF by ``scripts/handoff_pins.py --write``, together with the table of power
+pins in section 6, and ``make handoff-check`` fails when either table differs
+from the LEF, as it does for a single pin moved by one track. The LEF gives
+every pin's own rectangle.
 
 .. begin pin table
 
 .. table:: Signal pins
 
-   =======================================  ====  ===  =====  =====  =========  =======
-   Port                                     Bits  Dir  Edge   Layer  From (um)  To (um)
-   =======================================  ====  ===  =====  =====  =========  =======
-   ``rst_n``                                1     in   west   M4     14.604     14.604
-   ``adc_sample0[5:0]``                     6     in   west   M4     74.316     76.332
-   ``clk``                                  1     in   west   M4     76.812     76.812
-   ``adc_sample1[5:0]``                     6     in   west   M4     77.484     78.828
-   ``apb_addr[0]``                          1     in   south  M5     0.780      0.780
-   ``scan_out[16], [10], [7]``              3     out  south  M5     25.644     45.516
-   ``apb_wdata[31:0]``                      32    in   south  M5     38.508     49.452
-   ``apb_rdata[31:0]``                      32    out  south  M5     38.700     51.372
-   ``pclk``                                 1     in   south  M5     44.652     44.652
-   ``apb_addr[11:2]``                       10    in   south  M5     46.092     48.972
-   ``apb_slverr``                           1     out  south  M5     47.724     47.724
-   ``apb_sel``                              1     in   south  M5     48.204     48.204
-   ``apb_enable``                           1     in   south  M5     48.396     48.396
-   ``apb_write``                            1     in   south  M5     48.492     48.492
-   ``apb_ready``                            1     out  south  M5     48.588     48.588
-   ``presetn``                              1     in   south  M5     50.700     50.700
-   ``sector_gate``                          1     in   south  M5     55.020     55.020
-   ``scan_in[16]``                          1     in   south  M5     55.884     55.884
-   ``scan_in[15:8]``                        8     in   south  M5     98.700     110.508
-   ``scan_out[14], [12:11]``                3     out  south  M5     100.620    101.004
-   ``scan_en``                              1     in   south  M5     159.852    159.852
-   ``scan_out[15], [13], [9:8], [6], [3]``  6     out  south  M5     169.644    187.596
-   ``scan_in[7:6], [3:2]``                  4     in   south  M5     245.388    245.676
-   ``scan_out[2]``                          1     out  south  M5     246.732    246.732
-   ``scan_in[5:4], [1:0]``                  4     in   south  M5     318.732    319.020
-   ``scan_out[5:4], [1:0]``                 4     out  south  M5     331.308    332.364
-   ``apb_addr[1]``                          1     in   south  M5     344.940    344.940
-   ``det_bits[1:0]``                        2     out  east   M4     36.204     36.300
-   ``det_valid``                            1     out  east   M4     51.564     51.564
-   ``det_sample0[7:0]``                     8     out  east   M4     57.708     79.308
-   ``det_sample1[7:0]``                     8     out  east   M4     58.956     84.780
-   =======================================  ====  ===  =====  =====  =========  =======
+   ====================  ====  ===  =====  =====  ==========  ==========  =========
+   Port                  Bits  Dir  Edge   Layer  First (um)  Pitch (um)  Last (um)
+   ====================  ====  ===  =====  =====  ==========  ==========  =========
+   ``adc_sample0[0:5]``  6     in   west   M4     69.996      0.192       70.956
+   ``rst_n``             1     in   west   M4     71.340      -           71.340
+   ``clk``               1     in   west   M4     71.724      -           71.724
+   ``adc_sample1[0:5]``  6     in   west   M4     72.108      0.192       73.068
+   ``apb_rdata[0:31]``   32    out  south  M5     59.484      0.192       65.436
+   ``apb_ready``         1     out  south  M5     65.628      -           65.628
+   ``apb_slverr``        1     out  south  M5     65.820      -           65.820
+   ``presetn``           1     in   south  M5     66.204      -           66.204
+   ``pclk``              1     in   south  M5     66.588      -           66.588
+   ``apb_sel``           1     in   south  M5     66.972      -           66.972
+   ``apb_enable``        1     in   south  M5     67.164      -           67.164
+   ``apb_write``         1     in   south  M5     67.356      -           67.356
+   ``apb_addr[0:11]``    12    in   south  M5     67.548      0.192       69.660
+   ``apb_wdata[0:31]``   32    in   south  M5     69.852      0.192       75.804
+   ``sector_gate``       1     in   south  M5     76.380      -           76.380
+   ``scan_en``           1     in   south  M5     101.148     -           101.148
+   ``scan_in[0:16]``     17    in   south  M5     101.532     0.192       104.604
+   ``scan_out[0:16]``    17    out  south  M5     104.988     0.192       108.060
+   ``det_valid``         1     out  east   M4     69.804      -           69.804
+   ``det_bits[0:1]``     2     out  east   M4     69.996      0.192       70.188
+   ``det_sample0[0:7]``  8     out  east   M4     70.380      0.192       71.724
+   ``det_sample1[0:7]``  8     out  east   M4     71.916      0.192       73.260
+   ====================  ====  ===  =====  =====  ==========  ==========  =========
 
 .. end pin table
 
-The two bits of ``apb_addr[1:0]`` stand at the two south corners and are not
-connected inside, since the register map is word-addressed.
+The two bits of ``apb_addr[1:0]`` are not connected inside, since the register
+map is word-addressed, and keep their places in the bus.
 
 4 Clocks and resets
 ===================

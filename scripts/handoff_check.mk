@@ -101,11 +101,15 @@ handoff-check-bad: handoff
 	awk '/^  PIN det_valid$$/ { skip = 1 } !skip { print } /^  END det_valid$$/ { skip = 0 }' \
 	    $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP).lef
 	! grep -q 'PIN det_valid' $(HANDOFF_BAD)/$(TOP).lef
+	awk '/^  PIN adc_sample0\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048 } { print } \
+	    /^  END adc_sample0\[3\]$$/ { pin = 0 }' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP)_moved.lef
+	! cmp -s $(HANDOFF)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)_moved.lef
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
 	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_BAD) > /dev/null
 
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
+	$(call expect_fail,moved_pin,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP)_moved.lef --check doc/integration.rst)
 	$(call expect_fail,lef,env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF_BAD)/$(TOP).lef' \
 	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
 	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \

@@ -56,18 +56,8 @@ def edge_of(shape, size, grain=1e-3):
     return None, None
 
 
-def bit_list(bits):
-    runs = []
-    for bit in sorted(bits):
-        if runs and bit == runs[-1][1] + 1:
-            runs[-1][1] = bit
-        else:
-            runs.append([bit, bit])
-    return ", ".join(f"[{high}:{low}]" if high > low else f"[{low}]" for low, high in reversed(runs))
-
-
-def port_rows(macro, gap=20.0):
-    groups = defaultdict(list)
+def port_rows(macro, grain=5e-4):
+    pins = []
     for pin in macro["pins"].values():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -76,25 +66,40 @@ def port_rows(macro, gap=20.0):
         direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}.get(pin["direction"], pin["direction"].lower())
         for shape in pin["shapes"]:
             edge, place = edge_of(shape, macro["size"])
-            groups[(base, edge or "inside")].append((place or 0.0, bit, direction, shape[0]))
+            pins.append((EDGES.index(edge) if edge else 9, place or 0.0, base, bit, direction, edge or "inside", shape[0]))
+    pins.sort()
 
-    # A bus whose bits lie more than the gap apart on their edge gets a row
-    # for each group
+    # A row holds the bits of one bus that follow each other along the edge,
+    # one bit apart and at one pitch. Any pin off that pitch starts a new row.
     rows = []
-    for (base, edge), pins in groups.items():
-        pins.sort()
-        clusters = [[pins[0]]]
-        for pin in pins[1:]:
-            if pin[0] - clusters[-1][-1][0] > gap:
-                clusters.append([])
-            clusters[-1].append(pin)
-        for cluster in clusters:
-            bits = {bit for _, bit, _, _ in cluster if bit is not None}
-            name = f"``{base}{bit_list(bits)}``" if bits else f"``{base}``"
-            rows.append((name, len({bit for _, bit, _, _ in cluster}), cluster[0][2], edge,
-                         " ".join(sorted({layer for *_, layer in cluster})), cluster[0][0], cluster[-1][0]))
-    rows.sort(key=lambda row: (EDGES.index(row[3]) if row[3] in EDGES else 9, row[5]))
-    return rows
+    for edge_index, place, base, bit, direction, edge, layer in pins:
+        if rows:
+            row = rows[-1]
+            pitch = place - row["places"][-1]
+            if (row["base"] == base and row["edge"] == edge and row["layer"] == layer and bit is not None
+                    and row["bits"][-1] is not None and abs(bit - row["bits"][-1]) == 1
+                    and (len(row["bits"]) == 1 or (bit - row["bits"][-1]) == (row["bits"][1] - row["bits"][0]))
+                    and (row["pitch"] is None or abs(pitch - row["pitch"]) < grain)):
+                row["bits"].append(bit)
+                row["places"].append(place)
+                row["pitch"] = pitch
+                continue
+        rows.append({"base": base, "edge": edge, "layer": layer, "direction": direction,
+                     "bits": [bit], "places": [place], "pitch": None})
+
+    table = []
+    for row in rows:
+        bits = row["bits"]
+        if bits[0] is None:
+            name = f"``{row['base']}``"
+        elif len(bits) == 1:
+            name = f"``{row['base']}[{bits[0]}]``"
+        else:
+            name = f"``{row['base']}[{bits[0]}:{bits[-1]}]``"
+        pitch = f"{row['pitch']:.3f}" if row["pitch"] is not None else "-"
+        table.append((name, len(bits), row["direction"], row["edge"], row["layer"],
+                      row["places"][0], pitch, row["places"][-1]))
+    return table
 
 
 def strap_rows(macro):
@@ -134,12 +139,13 @@ def rst_table(intro, header, rows):
 
 
 def tables(macro):
-    ports = [(name, bits, direction, edge, layers, f"{low:.3f}", f"{high:.3f}")
-             for name, bits, direction, edge, layers, low, high in port_rows(macro)]
+    ports = [(name, bits, direction, edge, layer, f"{first:.3f}", pitch, f"{last:.3f}")
+             for name, bits, direction, edge, layer, first, pitch, last in port_rows(macro)]
     straps = [(f"``{name}``", layer, run, f"{width:.3f}", count, f"{pitch:.3f}", f"{first:.3f}", f"{last:.3f}")
               for name, layer, run, width, count, pitch, first, last in strap_rows(macro)]
     return {
-        "pin": rst_table("Signal pins", ["Port", "Bits", "Dir", "Edge", "Layer", "From (um)", "To (um)"], ports),
+        "pin": rst_table("Signal pins", ["Port", "Bits", "Dir", "Edge", "Layer", "First (um)", "Pitch (um)",
+                                           "Last (um)"], ports),
         "strap": rst_table("Power pins", ["Net", "Layer", "Run", "Width (um)", "Count", "Pitch (um)",
                                           "First (um)", "Last (um)"], straps),
     }
@@ -157,6 +163,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--check", metavar="DOC", help="compare with the tables committed in DOC")
+    parser.add_argument("--write", metavar="DOC", help="replace the tables in DOC")
     args = parser.parse_args()
 
     macro = read_lef(args.lef)
@@ -164,6 +171,19 @@ def main():
         print(f"FAIL: {args.lef} holds no macro with pins")
         return 1
     generated = tables(macro)
+
+    if args.write:
+        text = open(args.write).read()
+        for name, table in generated.items():
+            begin, end = BEGIN.format(name), END.format(name)
+            if begin not in text or end not in text:
+                print(f"FAIL: {args.write} has no {name} table between '{begin}' and '{end}'")
+                return 1
+            head, rest = text.split(begin, 1)
+            text = head + begin + "\n\n" + table + "\n\n" + end + rest.split(end, 1)[1]
+        open(args.write, "w").write(text)
+        print(f"wrote the tables of {args.lef} into {args.write}")
+        return 0
 
     if not args.check:
         for name, table in generated.items():
