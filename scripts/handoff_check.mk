@@ -110,3 +110,51 @@ handoff-check-bad: handoff
 	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
 	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \
 	    $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl)
+
+# -----------------------------------------------------------------------------
+# Delivered constraints against the committed ones
+# -----------------------------------------------------------------------------
+
+# Port slacks of the final top under the committed constraints and under the
+# delivered ones: with the views' parasitics at all three corners in one
+# session, as the delivered ones were written, and with sign-off's parasitics
+# one corner a session, as sign-off times them. The committed constraints need
+# the sign-off installation, so this runs only where it is.
+HANDOFF_SDC_EQUIV ?= $(BUILD)/handoff_sdc_equiv
+SIGNOFF_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics
+CORNER_LIBS        = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS))) \
+                     $(HANDOFF)/$(TILE)_$(1).lib
+
+# $(call sdc_slacks,SDC,OUT,CORNERS,SPEF_FOR_CORNER)
+sdc_slacks = env -u PSD_SCAN_ENABLE_FREE SLACK_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' SLACK_DB=$(TOP_FINAL_DB) \
+	SLACK_CORNERS='$(3)' $(foreach corner,$(3),SLACK_LIBS_$(corner)='$(call CORNER_LIBS,$(corner))' \
+	SLACK_SPEF_$(corner)=$(call $(4),$(corner))) SLACK_SDC=$(1) SLACK_OUT=$(2) \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc_slacks.tcl > $(2:.tsv=.log) 2>&1 \
+	|| { echo "FAIL: port slacks under $(1), see $(2:.tsv=.log)"; exit 1; }; tail -1 $(2:.tsv=.log)
+
+handoff_spef = $(HANDOFF)/$(TOP)_$(1).spef
+signoff_spef = $(SIGNOFF_SPEF)/$(CORNER_$(1)).spef
+CORNER_slow := SS
+CORNER_typ  := TT
+CORNER_fast := FF
+
+# $(call sdc_equiv_mode,MODE)
+define sdc_equiv_mode
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_views_original.tsv,slow typ fast,handoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_views_delivered.tsv,slow typ fast,handoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_slow_original.tsv,slow,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_slow_delivered.tsv,slow,signoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_typ_original.tsv,typ,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_typ_delivered.tsv,typ,signoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_fast_original.tsv,fast,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_fast_delivered.tsv,fast,signoff_spef)
+endef
+
+.PHONY: handoff-sdc-equiv
+handoff-sdc-equiv: handoff
+	rm -rf $(HANDOFF_SDC_EQUIV) && mkdir -p $(HANDOFF_SDC_EQUIV)
+	test -f /opt/signoff/sdc.tcl || { echo "FAIL: the committed constraints need /opt/signoff/sdc.tcl"; exit 1; }
+	$(call sdc_equiv_mode,func)
+	$(call sdc_equiv_mode,shift)
+	python3 scripts/handoff_sdc.py compare --handoff $(HANDOFF) --signoff-timing $(dir $(HANDOFF_SIGNOFF_TIMING)) \
+	    --work $(HANDOFF_SDC_EQUIV)

@@ -248,8 +248,25 @@ handoff-tile: $(HANDOFF_WORK)/$(TILE).done
 TOP_HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP)_views.sdc
 TOP_FINAL_DB    := $(TOP_RESULTS)/6_final.odb
 
+# The delivered constraints of each mode are written from a session that
+# applies the committed ones to the final layout at all three corners, so
+# that they need no file of the sign-off installation. Scan enable is held
+# as in sign-off, not left free as in the layout flow.
+# $(call handoff_sdc,MODE)
+handoff_sdc = env -u PSD_SCAN_ENABLE_FREE SDC_LEFS='$(CELL_LEFS) $(TOP_TILE_LEF)' SDC_DB=$(TOP_FINAL_DB) \
+	SDC_LIBS_slow='$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)' SDC_LIBS_typ='$(TYP_LIBS) $(TOP_TILE_LIB_TYP)' \
+	SDC_LIBS_fast='$(FAST_LIBS) $(TOP_TILE_LIB_FAST)' SDC_SPEF_slow=$(HANDOFF)/$(TOP)_slow.spef \
+	SDC_SPEF_typ=$(HANDOFF)/$(TOP)_typ.spef SDC_SPEF_fast=$(HANDOFF)/$(TOP)_fast.spef \
+	SDC_IN=$(ROOT)/constraints/$(TOP)_$(1).sdc SDC_OUT=$(HANDOFF_WORK)/$(TOP)_$(1)_written.sdc \
+	SDC_EXCEPTIONS=$(HANDOFF_WORK)/$(TOP)_$(1)_exceptions.tsv \
+	$(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/$(TOP)_$(1)_sdc.log 2>&1 \
+	|| { echo "FAIL: $(1) constraints, see $(HANDOFF_WORK)/$(TOP)_$(1)_sdc.log"; exit 1; }; \
+	python3 scripts/handoff_sdc.py assemble --written $(HANDOFF_WORK)/$(TOP)_$(1)_written.sdc \
+	    --exceptions $(HANDOFF_WORK)/$(TOP)_$(1)_exceptions.tsv --source constraints/$(TOP)_$(1).sdc \
+	    --mode $(1) --out $(HANDOFF)/$(TOP)_$(1).sdc
+
 $(HANDOFF_WORK)/$(TOP).sum: $(TOP_BUILD)/final.done FORCE
-	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl $(TOP_FLOW)/handoff_sdc.tcl scripts/handoff_sdc.py,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
 
 $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -260,7 +277,8 @@ $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST),VIEW_SDC=$(TOP_HANDOFF_SDC))
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(TOP_SDC) constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
 	cp $< $@
 
 # Tile: the abstract and timing views that the top was built with, the
