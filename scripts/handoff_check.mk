@@ -6,6 +6,7 @@
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_PINS  := python3 scripts/handoff_pins.py
 HANDOFF_GDS   := $(or $(PYTHON_EXE),python3) scripts/handoff_check.py gds
+HANDOFF_SDC_SCAN := python3 scripts/handoff_sdc.py scan --folder
 TECH_LEF      := $(firstword $(CELL_LEFS))
 
 # Sign-off's timing of the same layouts, beside which the port slacks are set
@@ -64,6 +65,8 @@ handoff-check: handoff
 
 	$(HANDOFF_PINS) $(HANDOFF)/$(TOP).lef --check doc/integration.rst
 
+	$(HANDOFF_SDC_SCAN) $(HANDOFF) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
 	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_CHECK)
 	$(call top_readback,slow,$(SLOW_LIBS))
@@ -83,9 +86,16 @@ handoff-check: handoff
 # Bad inputs, each of which the read-back must refuse
 # -----------------------------------------------------------------------------
 
-# A copy of the top's GDS with an empty cell placed in it, and a copy of its
-# LEF without the pin det_valid
+# A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
+# without the pin det_valid, the delivered function-mode SDC with a source of
+# a file that its folder lacks, and the committed one, which sources the
+# sign-off installation's helper
 HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
+
+# $(call sdc_readback,SDC)
+sdc_readback = env READ_CORNER=slow READ_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' \
+	READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TILE)_slow.lib' READ_NETLIST=$(HANDOFF)/$(TOP).v READ_DESIGN=$(TOP) \
+	READ_SPEF=$(HANDOFF)/$(TOP)_slow.spef READ_LEVEL_SDC=$(1) $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl
 
 # $(call expect_fail,NAME,COMMAND)
 expect_fail = if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
@@ -106,6 +116,13 @@ handoff-check-bad: handoff
 
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
+	mkdir -p $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/committed
+	sed '/^current_design/i source sdc_helpers.tcl' $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_BAD)/missing/$(TOP)_func.sdc
+	cp constraints/$(TOP)_func.sdc $(HANDOFF_BAD)/committed/
+	$(call expect_fail,sdc_missing_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/missing/$(TOP)_func.sdc)
+	$(call expect_fail,sdc_missing_read,$(call sdc_readback,$(HANDOFF_BAD)/missing/$(TOP)_func.sdc))
+	$(call expect_fail,sdc_committed_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/committed $(HANDOFF_BAD)/committed/$(TOP)_func.sdc)
+	$(call expect_fail,sdc_committed_read,$(call sdc_readback,$(HANDOFF_BAD)/committed/$(TOP)_func.sdc))
 	$(call expect_fail,lef,env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF_BAD)/$(TOP).lef' \
 	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
 	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \

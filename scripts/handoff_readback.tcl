@@ -148,9 +148,27 @@ if {[info exists ::env(READ_SPEF)]} {
 # Constraints of the level
 # -----------------------------------------------------------------------------
 
+# A delivered SDC may source files of its own folder alone, so that nothing
+# of the sign-off installation can stand in for a missing constraint
 if {[info exists ::env(READ_LEVEL_SDC)]} {
+    set folder [file normalize [file dirname $::env(READ_LEVEL_SDC)]]
+    rename ::source ::folder_source
+    proc ::source {args} {
+        set path [file normalize [lindex $args end]]
+        if {[string first "$::folder/" $path] != 0} {
+            error "source $path: outside $::folder"
+        }
+        uplevel 1 [list ::folder_source {*}$args]
+    }
+
     set ::clock_tree_built 1
-    read_sdc $::env(READ_LEVEL_SDC)
+    if {[catch {read_sdc $::env(READ_LEVEL_SDC)} message]} {
+        fault "[file tail $::env(READ_LEVEL_SDC)] not read: $message"
+        puts "FAIL: $::env(READ_DESIGN) at $corner, [llength $faults] faults"
+        exit 1
+    }
+    rename ::source {}
+    rename ::folder_source ::source
     set_propagated_clock [all_clocks]
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]

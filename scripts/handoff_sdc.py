@@ -182,10 +182,10 @@ def scan(args):
                 faults.append(f"{where} (a command that reaches outside the constraints)")
             if re.search(r"\benv\(", statement):
                 faults.append(f"{where} (reads the environment)")
-            targets = [word for word in words if word.startswith(("/", "~", "./", "../"))]
+            targets = {word for word in words if word.startswith(("/", "~", "./", "../"))}
             if words[0] in FILE_COMMANDS:
-                targets.append(words[-1])
-            for target in targets:
+                targets.add(words[-1])
+            for target in sorted(targets):
                 resolved = (Path(path).parent / os.path.expanduser(target.strip("{}\"'"))).resolve()
                 if resolved != folder and folder not in resolved.parents:
                     faults.append(f"{where} (reaches {target}, outside {folder})")
