@@ -73,3 +73,9 @@ SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
 # With two clocks the checker's clock-control rule is off: glitches and
 # crossings are then left to the crossing check of sign-off
 EQUIV_TWO_CLOCKS := control_rule=off
+
+# -----------------------------------------------------------------------------
+# Commands that a run needs on the path
+# -----------------------------------------------------------------------------
+
+TOOL_COMMANDS  := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
