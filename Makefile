@@ -259,6 +259,32 @@ handoff: handoff-top handoff-tile
 include scripts/handoff_check.mk
 
 # -----------------------------------------------------------------------------
+# Prerequisites of a run
+# -----------------------------------------------------------------------------
+
+# Every command, folder and Python module that the README lists is looked
+# for, and each one that is missing is named before the test fails
+PREREQUISITE_COMMANDS := signoff verilator klayout openroad python3 $(TOOL_COMMANDS)
+PREREQUISITE_MODULES  := numpy pytest
+KLAYOUT_PYTHON        := $(or $(PYTHON_EXE),python3)
+
+.PHONY: prerequisites
+prerequisites:
+	@missing=(); \
+	for command in $(PREREQUISITE_COMMANDS); do \
+	  command -v $$command > /dev/null || missing+=("command $$command"); \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || missing+=("the flow scripts in FLOW_HOME ($(FLOW_HOME))"); \
+	test -f $(PLATFORM_DIR)/setRC.tcl -a -n "$(SLOW_LIBS)" -a -n "$(TYP_LIBS)" -a -n "$(FAST_LIBS)" \
+	  || missing+=("the ASAP7 platform with its SS, TT and FF libraries in $(PLATFORM_DIR)"); \
+	for module in $(PREREQUISITE_MODULES); do \
+	  python3 -c "import $$module" 2> /dev/null || missing+=("Python module $$module for python3"); \
+	done; \
+	$(KLAYOUT_PYTHON) -c "import klayout.db" 2> /dev/null || missing+=("KLayout's Python module klayout.db for $(KLAYOUT_PYTHON)"); \
+	if [ $${#missing[@]} -gt 0 ]; then printf 'FAIL: missing %s\n' "$${missing[@]}"; exit 1; fi; \
+	echo "PASS: $(PREREQUISITE_COMMANDS), $(PREREQUISITE_MODULES), klayout.db, $(FLOW_HOME) with ASAP7"
+
+# -----------------------------------------------------------------------------
 # Sign-off of both levels, from the committed files
 # -----------------------------------------------------------------------------
 
@@ -267,7 +293,7 @@ include scripts/handoff_check.mk
 # and the hand-off views with their read-back follow, every one of them even
 # after a failure.
 .PHONY: signoff
-signoff:
+signoff: prerequisites
 	$(MAKE) tile equiv-tile
 	signoff run signoff/psd_tile.toml --record
 	$(MAKE) final-top equiv-top

@@ -89,8 +89,10 @@ their reasons in `doc/verification.rst`.
 
 The project needs the installed `signoff` command (the sign-off of both
 levels), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
-Verilator, KLayout, OpenROAD, Python 3 with NumPy and pytest, and the four
-tools that `tools/README.rst` lists.
+Verilator, KLayout with its Python module `klayout.db` (in `$PYTHON_EXE`, or
+else in `python3`), OpenROAD, Python 3 with NumPy and pytest, and the four
+tools that `tools/README.rst` lists. `make prerequisites` looks for each of
+them and names every one that is missing, and `make signoff` runs it first.
 
 | Command | What it does |
 |---|---|
