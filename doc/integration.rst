@@ -39,8 +39,8 @@ and ``fast`` for FF at 0.77 V and 0 C.
    Timing view of the macro             ``psd_top_CORNER.lib``    SS, TT, FF  routed top database with its extracted parasitics
    Netlist of the top                   ``psd_top.v``             --          routed top, tiles as cells
    Parasitics of the top                ``psd_top_CORNER.spef``   SS, TT, FF  extracted from the routed top database
-   Constraints                          ``psd_top_func.sdc``,     --          committed constraints of the two modes
-                                        ``psd_top_shift.sdc``
+   Constraints                          ``psd_top_func.sdc``,     --          committed constraints of the two modes, as applied
+                                        ``psd_top_shift.sdc``                 to the final layout
    Abstract of the tile                 ``psd_tile.lef``          --          routed tile database, as the top was built with it
    Timing view of the tile              ``psd_tile_CORNER.lib``   SS, TT, FF  routed tile database, as the top was built with it
    Layout of the tile                   ``psd_tile.gds``          --          routed tile with the cells merged
@@ -65,10 +65,14 @@ on internal pins are left out of the views. The bound of 800 ps from the reset
 pins to their synchronizers is therefore timed as a plain input in the views,
 and the multicycle paths into the tiles' static inputs lie inside the macro.
 
-The constraints source ``/opt/signoff/sdc.tcl`` for the procedure
-``at_mean_arrival``, which counts every port budget from the mean clock
-arrival at the macro's registers. An SoC flow without that file can replace
-the reference pin by a virtual clock with the latencies of section 5.
+The constraints are written from a session that applies the committed ones
+to the final layout at SS, TT and FF together, and they source no file. Each
+port budget counts from the clock arrival at a reference register, the one
+nearest the mean arrival of its clock at all three corners
+(``u_target.level[103]`` for ``clk``, ``u_apb.start_phase[9]`` for ``pclk``).
+Every exception keeps its reason as a comment. Timed one corner a session,
+the outputs read 1.6 to 31.3 ps less slack than in sign-off, which picks a
+reference register for each corner alone.
 
 3 Outline and pins
 ==================
