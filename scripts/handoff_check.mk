@@ -6,6 +6,7 @@
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_PINS  := python3 scripts/handoff_pins.py
 HANDOFF_GDS   := $(or $(PYTHON_EXE),python3) scripts/handoff_check.py gds
+HANDOFF_SDC_SCAN := python3 scripts/handoff_sdc.py scan --folder
 TECH_LEF      := $(firstword $(CELL_LEFS))
 
 # Sign-off's timing of the same layouts, beside which the port slacks are set
@@ -64,6 +65,8 @@ handoff-check: handoff
 
 	$(HANDOFF_PINS) $(HANDOFF)/$(TOP).lef --check doc/integration.rst
 
+	$(HANDOFF_SDC_SCAN) $(HANDOFF) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
 	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_CHECK)
 	$(call top_readback,slow,$(SLOW_LIBS))
@@ -83,9 +86,16 @@ handoff-check: handoff
 # Bad inputs, each of which the read-back must refuse
 # -----------------------------------------------------------------------------
 
-# A copy of the top's GDS with an empty cell placed in it, and a copy of its
-# LEF without the pin det_valid
+# A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
+# without the pin det_valid, the delivered function-mode SDC with a source of
+# a file that its folder lacks, and the committed one, which sources the
+# sign-off installation's helper
 HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
+
+# $(call sdc_readback,SDC)
+sdc_readback = env READ_CORNER=slow READ_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' \
+	READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TILE)_slow.lib' READ_NETLIST=$(HANDOFF)/$(TOP).v READ_DESIGN=$(TOP) \
+	READ_SPEF=$(HANDOFF)/$(TOP)_slow.spef READ_LEVEL_SDC=$(1) $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl
 
 # $(call expect_fail,NAME,COMMAND)
 expect_fail = if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
@@ -110,7 +120,62 @@ handoff-check-bad: handoff
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
 	$(call expect_fail,moved_pin,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP)_moved.lef --check doc/integration.rst)
+	mkdir -p $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/committed
+	sed '/^current_design/i source sdc_helpers.tcl' $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_BAD)/missing/$(TOP)_func.sdc
+	cp constraints/$(TOP)_func.sdc $(HANDOFF_BAD)/committed/
+	$(call expect_fail,sdc_missing_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/missing/$(TOP)_func.sdc)
+	$(call expect_fail,sdc_missing_read,$(call sdc_readback,$(HANDOFF_BAD)/missing/$(TOP)_func.sdc))
+	$(call expect_fail,sdc_committed_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/committed $(HANDOFF_BAD)/committed/$(TOP)_func.sdc)
+	$(call expect_fail,sdc_committed_read,$(call sdc_readback,$(HANDOFF_BAD)/committed/$(TOP)_func.sdc))
 	$(call expect_fail,lef,env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF_BAD)/$(TOP).lef' \
 	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
 	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \
 	    $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl)
+
+# -----------------------------------------------------------------------------
+# Delivered constraints against the committed ones
+# -----------------------------------------------------------------------------
+
+# Port slacks of the final top under the committed constraints and under the
+# delivered ones: with the views' parasitics at all three corners in one
+# session, as the delivered ones were written, and with sign-off's parasitics
+# one corner a session, as sign-off times them. The committed constraints need
+# the sign-off installation, so this runs only where it is.
+HANDOFF_SDC_EQUIV ?= $(BUILD)/handoff_sdc_equiv
+SIGNOFF_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics
+CORNER_LIBS        = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS))) \
+                     $(HANDOFF)/$(TILE)_$(1).lib
+
+# $(call sdc_slacks,SDC,OUT,CORNERS,SPEF_FOR_CORNER)
+sdc_slacks = env -u PSD_SCAN_ENABLE_FREE SLACK_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' SLACK_DB=$(TOP_FINAL_DB) \
+	SLACK_CORNERS='$(3)' $(foreach corner,$(3),SLACK_LIBS_$(corner)='$(call CORNER_LIBS,$(corner))' \
+	SLACK_SPEF_$(corner)=$(call $(4),$(corner))) SLACK_SDC=$(1) SLACK_OUT=$(2) \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc_slacks.tcl > $(2:.tsv=.log) 2>&1 \
+	|| { echo "FAIL: port slacks under $(1), see $(2:.tsv=.log)"; exit 1; }; tail -1 $(2:.tsv=.log)
+
+handoff_spef = $(HANDOFF)/$(TOP)_$(1).spef
+signoff_spef = $(SIGNOFF_SPEF)/$(CORNER_$(1)).spef
+CORNER_slow := SS
+CORNER_typ  := TT
+CORNER_fast := FF
+
+# $(call sdc_equiv_mode,MODE)
+define sdc_equiv_mode
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_views_original.tsv,slow typ fast,handoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_views_delivered.tsv,slow typ fast,handoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_slow_original.tsv,slow,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_slow_delivered.tsv,slow,signoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_typ_original.tsv,typ,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_typ_delivered.tsv,typ,signoff_spef)
+	$(call sdc_slacks,$(ROOT)/constraints/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_fast_original.tsv,fast,signoff_spef)
+	$(call sdc_slacks,$(HANDOFF)/$(TOP)_$(1).sdc,$(HANDOFF_SDC_EQUIV)/$(1)_fast_delivered.tsv,fast,signoff_spef)
+endef
+
+.PHONY: handoff-sdc-equiv
+handoff-sdc-equiv: handoff
+	rm -rf $(HANDOFF_SDC_EQUIV) && mkdir -p $(HANDOFF_SDC_EQUIV)
+	test -f /opt/signoff/sdc.tcl || { echo "FAIL: the committed constraints need /opt/signoff/sdc.tcl"; exit 1; }
+	$(call sdc_equiv_mode,func)
+	$(call sdc_equiv_mode,shift)
+	python3 scripts/handoff_sdc.py compare --handoff $(HANDOFF) --signoff-timing $(dir $(HANDOFF_SIGNOFF_TIMING)) \
+	    --work $(HANDOFF_SDC_EQUIV)
