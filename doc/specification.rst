@@ -553,11 +553,12 @@ south on the west and east edges and from the west on the south edge.
    east    ``det_valid``, ``det_bits``,           channel between tile rows 0 and 1
            ``det_sample0``, ``det_sample1``
    south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 68.0 um)
-           ``apb_slverr``, ``presetn``, ``pclk``,
-           ``apb_sel``, ``apb_enable``,
-           ``apb_write``, ``apb_addr``,
-           ``apb_wdata``, ``sector_gate``
-   south   ``scan_en``, ``scan_in``,             channel between tile columns 0 and 1
+           ``apb_slverr``, ``presetn``,
+           ``pclk``, ``apb_sel``,
+           ``apb_enable``, ``apb_write``,
+           ``apb_addr``, ``apb_wdata``,
+           ``sector_gate``
+   south   ``scan_en``, ``scan_in``,              channel between tile columns 0 and 1
            ``scan_out``                           (x = 104.6 um)
    ======  =====================================  ==========================================
 

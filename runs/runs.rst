@@ -57,4 +57,5 @@ were taken back, and whose record gives them.
    36   728150f  psd_top        sign-off drc  +33.1     0         +7.7 (FF)   1,853     0    --          ``19_top_grid_via_stacks``
    37   f114e1c  psd_tile       sign-off      +8.8      0         +5.3 (FF)   --        0    1,746       ``20_release_signoff``
    38   f114e1c  psd_top        sign-off      +26.6     0         +8.4 (FF)   10,607    0    2,128       ``20_release_signoff``
+   39   eb5cd0f  psd_top        slack checks  +17.8     0         +7.8 (FF)   8,809     0    --          ``23_top_pin_plan``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
