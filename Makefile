@@ -298,4 +298,17 @@ signoff: prerequisites
 	signoff run signoff/psd_tile.toml --record
 	$(MAKE) final-top equiv-top
 	signoff run signoff/psd_top.toml --record
-	$(MAKE) -k checks vt-share fourstate handoff handoff-check
+	$(MAKE) -k checks vt-share fourstate handoff handoff-check worst-paths
+
+# The five worst setup paths at SS and hold paths at FF of each level, from
+# the sign-off reports, with the clock skew and the largest stage of each
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+.PHONY: worst-paths
+worst-paths:
+	for level in $(TILE) $(TOP); do \
+	  echo "$$level: setup at SS"; \
+	  python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$$level/timing/func/SS/setup.rpt || exit 1; \
+	  echo "$$level: hold at FF"; \
+	  python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$$level/timing/func/FF/hold.rpt || exit 1; \
+	done
