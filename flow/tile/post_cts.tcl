@@ -16,6 +16,103 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # -----------------------------------------------------------------------------
+# Sample registers on a leaf of their own
+# -----------------------------------------------------------------------------
+
+# The first registers of sample0 and sample1 stand by their pins in the
+# north-west corner, and the tree left most of them on a leaf that reaches
+# that corner some 3 ps after the mean arrival. Hold of these inputs counts
+# from the mean, so they are moved to a new leaf of the same cell, at their
+# centre and fed from the same branch, which clocks them with the mean. The
+# leaves that lose them are resized to keep their other registers where they
+# were, since the lighter load would bring these some 5 ps earlier.
+set sample_registers {}
+foreach port [get_ports {sample0[*] sample1[*]}] {
+    lassign [input_chain [get_name $port]] cells nets end
+    lappend sample_registers [get_cells -of_objects $end]
+}
+set sample_clock_pins [get_pins -of_objects $sample_registers -filter "name==CLK"]
+
+set old_leaves {}
+foreach pin $sample_clock_pins {
+    set leaf_net [get_nets -of_objects $pin]
+    dict incr old_leaves [get_full_name [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction==output"]]]
+}
+set old_leaf [get_cells [lindex [lsort -stride 2 -index 1 -integer -decreasing $old_leaves] 0]]
+set branch   [get_nets -of_objects [get_pins -of_objects $old_leaf -filter "direction==input"]]
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([clock_arrival $pin clk $corner min] + [clock_arrival $pin clk $corner max]) / 2}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc leaf_sinks {leaf} {
+    set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]]
+    get_pins -of_objects $net -filter "direction==input"
+}
+
+# Arrival of the other registers on those leaves
+set kept_arrivals {}
+foreach leaf [dict keys $old_leaves] {
+    set others {}
+    foreach pin [leaf_sinks [get_cells $leaf]] {
+        if {$pin ni $sample_clock_pins} { lappend others $pin }
+    }
+    dict set kept_arrivals $leaf [list [mean_arrival $others $::fast] [mean_arrival $others $::slow]]
+}
+
+# New leaf at the registers' centre
+set x 0
+set y 0
+foreach register $sample_registers {
+    set inst [sta::sta_to_db_inst $register]
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    $inst setDoNotTouch 0
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [sta::sta_to_db_net $branch]
+}
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set count  [llength $sample_registers]
+set centre [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+
+set sample_leaf [insert_buffer -buffer_cell [get_property $old_leaf ref_name] -net $branch \
+    -load_pins $sample_clock_pins -location $centre -buffer_name clkbuf_sample -net_name clknet_sample]
+foreach register $sample_registers {
+    [sta::sta_to_db_inst $register] setDoNotTouch 1
+}
+estimate_parasitics -placement
+puts "Sample leaf [get_full_name $sample_leaf] ([get_property $sample_leaf ref_name]) at $centre for $count registers, from [dict keys $old_leaves]"
+
+# Old leaves sized back to that arrival
+dict for {leaf arrivals} $kept_arrivals {
+    set leaf  [get_cells $leaf]
+    set sinks [leaf_sinks $leaf]
+    set keep  [get_property $leaf ref_name]
+    set best  1e9
+    foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
+        foreach flavor {R L SL} {
+            set master BUF${size}_ASAP7_75t_$flavor
+            if {[get_lib_cells -quiet */$master] eq ""} continue
+            replace_cell $leaf $master
+            set shift [expr {max(abs([mean_arrival $sinks $::fast] - [lindex $arrivals 0]),
+                                 abs([mean_arrival $sinks $::slow] - [lindex $arrivals 1]))}]
+            if {$shift < $best} {
+                set best $shift
+                set keep $master
+            }
+        }
+    }
+    replace_cell $leaf $keep
+    puts [format "Leaf %s resized to %s for its %d other registers, which move by %.1f ps" [get_full_name $leaf] $keep [llength $sinks] $best]
+}
+
+# -----------------------------------------------------------------------------
 # Sample inputs
 # -----------------------------------------------------------------------------
 
