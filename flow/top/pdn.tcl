@@ -30,10 +30,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54   -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54   -offset 0 -followpins
 
-# pdngen refuses an M5 pitch under 5.4 um for these straps, so the pairs on a
-# 4.584 um pitch are laid as two sets
+# The second strap of each net is needed only in the vertical channels, so it
+# repeats at the tile pitch. At 9.168 um it also crossed every horizontal
+# channel, where its stacks to the rails took about a tenth of the horizontal
+# tracks in each column that it stood in.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 9.168  -offset 1.302
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 9.168  -offset 5.886
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 6.252 -pitch 73.344 -offset 26.922 \
+    -starts_with POWER
 
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 16.912 -offset 1.546
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 18.336 -offset 10.568
