@@ -93,6 +93,9 @@ export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PSD_SYNC_FIRST                = *stage_first*
 
+# Channel spans that global placement keeps clear of the top's own logic
+export PSD_SOFT_BLOCKAGES = h 0 1  h 0 2  h 1 1  h 1 2  v 1 1  v 1 2
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------

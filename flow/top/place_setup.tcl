@@ -7,3 +7,6 @@
 if {[info exists ::env(PSD_TOOL_PLACE_TCL)]} {
     source $::env(PSD_TOOL_PLACE_TCL)
 }
+
+# Soft blockages over the busiest channel spans
+source $::env(PSD_FLOW_DIR)/place_blockages.tcl
