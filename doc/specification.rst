@@ -521,7 +521,11 @@ input register and the equalizer, the east strip the final pick and the
 output registers, and the south strip the APB registers, the synchronizers,
 the configuration shadows and the expected values. The first pick stage of
 each column sits in the channel at its south end, and the P0 registers beside
-their tiles. The channels hold repeaters and these stages only.
+their tiles. The channels hold repeaters and these stages only. Global
+placement keeps the top's own logic out of the horizontal channels over
+columns 1 and 2 between rows 0 and 2, and out of the middle channel beside
+rows 1 and 2, where the shuffle fills the routing. Most P0 registers of the
+inner tiles in rows 1 and 2 therefore stand at the crossing between them.
 
 10.2 Pins and layers
 --------------------
@@ -541,13 +545,16 @@ runs on M8 and M9 (1.6 um straps in VDD and VSS pairs) and reaches the tiles'
 M6 straps through via stacks from M9 on small M7 and M8 landing pads, because
 the M8 straps and the tiles' M6 straps both run east-west. Every pitch of the
 top's grid divides the tile pitch, so each channel holds the same grid: two
-M5 straps of each net in every vertical channel (0.216 um straps in pairs
-2.7 um apart, a pair every 4.584 um), an M8 pair in the middle of every
-horizontal channel (16.912 um pitch), and an M9 pair in the middle of every
-vertical channel and over the middle of every tile (18.336 um pitch). The
-second M5 strap of each net keeps every rail in a channel within about
-3.5 um of a strap of its net, since a large clock buffer 5 um from a single
-strap took the top's drop past its share. The static drop limit of 3% per
+M5 straps of each net in every vertical channel (0.216 um straps, 1.884 and
+2.7 um apart), an M8 pair in the middle of every horizontal channel
+(16.912 um pitch), and an M9 pair in the middle of every vertical channel and
+over the middle of every tile (18.336 um pitch). The second M5 strap of each
+net keeps every rail in a vertical channel within about 3.5 um of a strap of
+its net, since a large clock buffer 5 um from a single strap took the top's
+drop past its share. It repeats at the tile pitch and stands in the vertical
+channels alone, because its stacks to the rails cut the horizontal tracks
+that the shuffle needs. The horizontal channels and the strips hold one M5
+pair every 9.168 um. The static drop limit of 3% per
 rail is shared as 2% for the tile and 1% for the top.
 
 The M6 and M7 landing pads of every via stack are at most 640 nm wide across
