@@ -514,9 +514,10 @@ The outline below was fixed at RTL freeze from the tile's first layout at
    die ``psd_top``               345.870 x 230.580 um (79,751 um2)
    ============================  =================================
 
-The tiles stand by the map of section 7. Every tile is placed R0 except those
-of column 1, which are mirrored east to west, so that their shuffle pins face
-the middle of the array where their successors lie. The west strip holds the
+The tiles stand by the map of section 7. The tiles of column 1 are mirrored
+east to west, so that their shuffle pins face the middle of the array where
+their successors lie, and the tiles of row 0 are mirrored north to south, so
+that their survivor pins use the south channel. Every other tile is placed R0. The west strip holds the
 input register and the equalizer, the east strip the final pick and the
 output registers, and the south strip the APB registers, the synchronizers,
 the configuration shadows and the expected values. The first pick stage of

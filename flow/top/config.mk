@@ -51,6 +51,11 @@ export PSD_SOUTH_STRIP     = 14.0
 # array, where every shuffle wire between the two halves passes.
 export PSD_MIRRORED_COLUMNS = 1
 
+# Row 0 is mirrored north to south, so that its survivor pins use the south
+# channel, which held only its branch pins, and the channel between rows 0
+# and 1 holds the branch pins of both rows.
+export PSD_MIRRORED_ROWS    = 0
+
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl

@@ -54,6 +54,12 @@ proc tile_orientation {pin_side column} {
     }
 }
 
+# Rows named in PSD_MIRRORED_ROWS are mirrored north to south as well
+proc row_orientation {orientation row} {
+    if {$row ni $::env(PSD_MIRRORED_ROWS)} { return $orientation }
+    return [dict get {R0 MX MY R180} $orientation]
+}
+
 # -----------------------------------------------------------------------------
 # Tile placement
 # -----------------------------------------------------------------------------
@@ -64,7 +70,7 @@ for {set row 0} {$row < 4} {incr row} {
         set x [expr {$array_x + $column * $pitch_x}]
         set y [expr {$array_y + $row * $pitch_y}]
         place_macro -macro_name [$inst getName] -location [list $x $y] \
-            -orientation [tile_orientation $pin_side $column]
+            -orientation [row_orientation [tile_orientation $pin_side $column] $row]
         $inst setPlacementStatus FIRM
     }
 }
