@@ -1,13 +1,15 @@
-=======================================
-Tile hold on the sample inputs
-=======================================
+=================================================
+Runs 40 to 42: tile hold on the sample inputs
+=================================================
 
 The release tile (run 37) signed off with hold +5.3 ps at FF, on the paths
 from ``sample0`` and ``sample1`` into their first registers
 (``u_window.window[32]`` to ``[47]``). The flat run may read a tile's hold up
 to 6 ps worse than the tile alone, so the tile must show at least +6 ps in its
 own sign-off. The runs below bring it to +8.1 ps with setup at SS at +9.2 ps,
-from a change to the tile's clock tree after it is built.
+from a change to the tile's clock tree after it is built. Run 40 is the
+trial with the new leaf ahead of the repair, run 41 the trial without the
+resize of the old leaves, and run 42 the final layout.
 
 1 Cause
 =======

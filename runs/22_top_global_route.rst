@@ -1,5 +1,5 @@
 ==============================================
-Runs 39 to 50: the top's global-route overflow
+Runs 43 to 54: the top's global-route overflow
 ==============================================
 
 1 Cause
@@ -66,19 +66,19 @@ after the flow's repair. Global routing stops as soon as every edge has a free
 track, so the overflow against the adjusted capacity is what demand and
 capacity leave, and more rounds do not lower it.
 
-Run 39 lays the second M5 strap of each net at the tile pitch (73.344 um,
+Run 43 lays the second M5 strap of each net at the tile pitch (73.344 um,
 ``-starts_with POWER``), so that it stands only in the five vertical channels,
 at the places it had. The horizontal channels and the strips keep one pair
 every 9.168 um.
 
-Run 41 adds soft blockages over the horizontal channels between rows 0 and 1
+Run 45 adds soft blockages over the horizontal channels between rows 0 and 1
 and between rows 1 and 2 over columns 1 and 2, and over the middle channel
 along rows 1 and 2. Global placement then moved the P0 stage's gates and
 registers out of the middle channel, most of them to its crossing between
 rows 1 and 2, and the top's gates out of the horizontal spans. The repeaters
 still go there.
 
-Run 48 mirrors the tiles of row 0 north to south (a few lines in the
+Run 52 mirrors the tiles of row 0 north to south (a few lines in the
 floorplan script, ``PSD_MIRRORED_ROWS``). Their survivor pins then face the
 south channel, which had held only their branch pins and carried 200 to 350
 wires, and the channel between rows 0 and 1 holds the branch pins of both rows
@@ -88,9 +88,9 @@ grid and lost; here the vertical overflow fell from 3,741 to 1,176 tracks.
 .. table:: Global route of the kept changes
 
    ========================  ===============  ==============  ==============  ==============
-   Figure                    Run 38           Run 39          Run 41          Run 48
+   Figure                    Run 38           Run 43          Run 45          Run 52
    ========================  ===============  ==============  ==============  ==============
-   Change                    release          strap at the    39 and soft     41 and row 0
+   Change                    release          strap at the    43 and soft     45 and row 0
                                               tile pitch      blockages       mirrored
    Overflow (tracks)         10,607 (9,438)   8,302 (6,896)   7,048 (4,349)   6,454 (4,221)
    M2 / M3                   2,724 / 1,004    1,991 / 1,112   1,031 / 1,530   1,760 / 406
@@ -104,7 +104,7 @@ grid and lost; here the vertical overflow fell from 3,741 to 1,176 tracks.
 
 The flow's WNS on global routes is that of one wire each time: in run 38 a
 survivor bit from ``u_tile_14`` to ``u_tile_08`` that took a 416 ps detour
-round the overfull channel, in run 48 a survivor bit from ``u_tile_06`` to
+round the overfull channel, in run 52 a survivor bit from ``u_tile_06`` to
 ``u_tile_10``. Both meet once extracted.
 
 3 Trials taken back
@@ -117,33 +117,33 @@ The trials below started from the run named and were taken to global route.
    ===  =============================================  ==============  ==============  ==========
    Run  Change                                         Overflow        Tightest        WNS (ps)
    ===  =============================================  ==============  ==============  ==========
-   40   39, outer M5 strap cut along row 2 in the      9,138 (8,613)   122%, 2.1%      0.0
+   44   43, outer M5 strap cut along row 2 in the      9,138 (8,613)   122%, 2.1%      0.0
         middle channel
-   43   39, soft blockages over the horizontal spans   9,585 (6,970)   123%, 2.3%      -92.1
+   47   43, soft blockages over the horizontal spans   9,585 (6,970)   123%, 2.3%      -92.1
         alone
-   44   41, hard blockages in the middle channel       --              --              --
-   45   41, column 2 mirrored as well                  5,298 (4,552)   122%, 0.9%      -124.4
-   46   41, outer strap cut along rows 1 and 2         7,080 (4,140)   119%, 2.5%      -48.3
-   47   41, outer strap cut along row 2                8,029 (4,434)   116%, 2.5%      -105.8
-   49   48, column 2 mirrored as well                  5,028 (4,547)   124%, 1.2%      -21.1
+   48   45, hard blockages in the middle channel       --              --              --
+   49   45, column 2 mirrored as well                  5,298 (4,552)   122%, 0.9%      -124.4
+   50   45, outer strap cut along rows 1 and 2         7,080 (4,140)   119%, 2.5%      -48.3
+   51   45, outer strap cut along row 2                8,029 (4,434)   116%, 2.5%      -105.8
+   53   52, column 2 mirrored as well                  5,028 (4,547)   124%, 1.2%      -21.1
    ===  =============================================  ==============  ==============  ==========
 
-Cutting a strap in the middle channel (runs 40, 46, 47) took its routing cells
+Cutting a strap in the middle channel (runs 44, 50, 51) took its routing cells
 from 15 to 21 tracks, but the router filled them at once, and the overflow
 moved with the new placement by as much as the cut gained. On a fixed
-placement (run 41's, in a scratch session) the cut along row 2 gave 6,570
-against 7,048. Run 44 stopped in detailed placement (DPL-0033), since the
+placement (run 45's, in a scratch session) the cut along row 2 gave 6,570
+against 7,048. Run 48 stopped in detailed placement (DPL-0033), since the
 fixed tap and end cells of those rows lie under a hard blockage. Mirroring
-column 2 (runs 45 and 49) turns its static inputs to the channel between
+column 2 (runs 49 and 53) turns its static inputs to the channel between
 columns 2 and 3, and removed nearly all vertical overflow, but the channel
 between rows 1 and 2 over column 2 took the load and the stage ended higher
 than without it. A global route without timing (``-critical_nets_percentage
-0``) on run 41's placement gave 7,251.
+0``) on run 45's placement gave 7,251.
 
 4 Remainder
 ===========
 
-Run 48 ends global routing 6,454 tracks over the adjusted capacity, and
+Run 52 ends global routing 6,454 tracks over the adjusted capacity, and
 4,221 after the repair, with no edge short of tracks:
 
 ::
@@ -151,7 +151,7 @@ Run 48 ends global routing 6,454 tracks over the adjusted capacity, and
    [INFO GRT-9010] 6062 gcell edges exceed the adjusted capacity by 6454 tracks; all have free tracks.
    [INFO GRT-9011] Tightest area (185.8, 127.7) (188.1, 130.0) um: 121% of what detailed routing can fill; 1.2% of the die is above 100%.
 
-.. table:: Remaining overflow of run 48 and its reason (after the repair in brackets)
+.. table:: Remaining overflow of run 52 and its reason (after the repair in brackets)
 
    ================================================  =========  =============  ===========================================
    Place                                             Direction  Tracks         Reason
@@ -184,17 +184,17 @@ its budget. None was tried.
 5 Final figures
 ===============
 
-Run 50 is run 48 taken through detailed routing, the ECO and the final stage.
+Run 54 is run 52 taken through detailed routing, the ECO and the final stage.
 Detailed routing ended with no marker, and the ECO's shuffle repair sized up
 6 repeaters for 2 connections and routed 44 nets again, with no marker. The
 stage reports of the final database and sign-off's ``slack``, ``routing`` and
-``ir`` checks on it give the figures below. Run 42 is run 41 taken the same
+``ir`` checks on it give the figures below. Run 46 is run 45 taken the same
 way.
 
-.. table:: Final top, runs 38, 42 and 50
+.. table:: Final top, runs 38, 46 and 54
 
    ===============================  ==============  ==============  ==============
-   Figure                           Run 38          Run 42          Run 50
+   Figure                           Run 38          Run 46          Run 54
    ===============================  ==============  ==============  ==============
    setup at SS, func, flow (ps)     +19.9           +4.7            +33.5
    hold at FF, func, flow (ps)      +8.5            +8.2            +7.1
@@ -216,24 +216,24 @@ way.
    PASS  ir           2 of 2 items passed, 549 s
    figures: wire_length_um=8.9458e+05 period_ns=0.8 setup_slack_ns=0.035392 hold_slack_ns=0.00774
 
-The VSS drop of run 50 is within the top's 1% share with 0.07 points to
+The VSS drop of run 54 is within the top's 1% share with 0.07 points to
 spare. Its worst cell is the clock buffer ``clkbuf_3_4__f_clk`` (BUFx16f) at
 (246.7, 111.8) um, at the west edge of the channel between columns 2 and 3,
-2.6 um along its rail from the nearest VSS strap (6.5 mV). In run 42 the worst
+2.6 um along its rail from the nearest VSS strap (6.5 mV). In run 46 the worst
 VSS cell was a clock buffer at the same edge (4.3 mV), so the figure follows
 where the tree's large buffers land rather than the straps taken out of the
 horizontal channels. The worst VDD drop, 4.37 mV, is at ``u_tile_00`` in both
 runs.
 
-The shuffle report of run 50's final database passes. On run 48's global
+The shuffle report of run 54's final database passes. On run 52's global
 routes (``make shuffle-report TOP_CHECK_STAGE=5_1_grt``, with the wires priced
 from the placement) every net was within its budget as well, with 25.0 ps to
-spare on the metric bits. Run 41 had one branch net 4.1 ps over there.
+spare on the metric bits. Run 45 had one branch net 4.1 ps over there.
 
 .. table:: Shuffle report by group, worst wire against its budget (ps)
 
    ==========  ======  ==============  ==============  ==============  ==============
-   Group       Budget  Run 38, global  Run 48, global  Run 42, final   Run 50, final
+   Group       Budget  Run 38, global  Run 52, global  Run 46, final   Run 54, final
    ==========  ======  ==============  ==============  ==============  ==============
    metric      200     175.3           175.0           180.7           176.6
    loop        300     244.6           256.9           247.2           232.5
@@ -254,14 +254,14 @@ The worst final margin is 12.1 ps, on ``u_tile_09`` ``branch_2[24]`` to
 
 The rest of sign-off (drc, lvs, power, grid and the function checks among
 them), flat timing, the skew across tiles, the scan shift and the hand-off
-views were not run on runs 42 and 50. The shuffle report at global route
+views were not run on runs 46 and 50. The shuffle report at global route
 prices the wires by placement, the project's estimate for an unrouted stage,
 not by the global routes. The trials were taken to global route only, and run
-44 to placement. The sign-off ``ir`` check needs the tile's own sign-off
+48 to placement. The sign-off ``ir`` check needs the tile's own sign-off
 report in the build folder. The first run stopped on its absence, and the
 release run's report of the same tile was copied in.
 
 The pictures ``22_top_grt_congestion_run38.png`` and
 ``22_top_grt_congestion.png`` are the global router's overflow of runs 38 and
-48, drawn by ``flow/top/congestion_map.py --scale 2`` from each run's
+52, drawn by ``flow/top/congestion_map.py --scale 2`` from each run's
 ``congestion.rpt`` and the tile places.

@@ -58,4 +58,19 @@ were taken back, and whose record gives them.
    37   f114e1c  psd_tile       sign-off      +8.8      0         +5.3 (FF)   --        0    1,746       ``20_release_signoff``
    38   f114e1c  psd_top        sign-off      +26.6     0         +8.4 (FF)   10,607    0    2,128       ``20_release_signoff``
    39   eb5cd0f  psd_top        slack checks  +17.8     0         +7.8 (FF)   8,809     0    --          ``23_top_pin_plan``
+   40   --       psd_tile       clock tree    -5.1      -24.9     +22.9 (SS)  --        --   --          ``21_tile_sample_hold``
+   41   --       psd_tile       sign-off      +9.0      0         +7.4 (FF)   --        0    --          ``21_tile_sample_hold``
+   42   c85a3a8  psd_tile       sign-off      +9.2      0         +8.1 (FF)   8         0    1,749       ``21_tile_sample_hold``
+   43   398c661  psd_top        global route  -95.6     -550      +5.7 (FF)   8,302     --   --          ``22_top_global_route``
+   44   --       psd_top        global route  0.0       0         +5.8 (FF)   9,138     --   --          ``22_top_global_route``
+   45   dba9dc4  psd_top        global route  -89.6     -90       +2.0 (FF)   7,048     --   --          ``22_top_global_route``
+   46   dba9dc4  psd_top        slack, ir     +14.7     0         +8.2 (FF)   --        0    --          ``22_top_global_route``
+   47   --       psd_top        global route  -92.1     -188      +6.0 (FF)   9,585     --   --          ``22_top_global_route``
+   48   --       psd_top        placement     --        --        --          --        --   --          ``22_top_global_route``
+   49   --       psd_top        global route  -124.4    -362      +5.1 (FF)   5,298     --   --          ``22_top_global_route``
+   50   --       psd_top        global route  -48.3     -141      +6.2 (FF)   7,080     --   --          ``22_top_global_route``
+   51   --       psd_top        global route  -105.8    -209      +6.6 (FF)   8,029     --   --          ``22_top_global_route``
+   52   da9dd96  psd_top        global route  -46.0     -46       +6.6 (FF)   6,454     --   --          ``22_top_global_route``
+   53   --       psd_top        global route  -21.1     -61       +7.1 (FF)   5,028     --   --          ``22_top_global_route``
+   54   da9dd96  psd_top        slack, ir     +35.4     0         +7.7 (FF)   --        0    --          ``22_top_global_route``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
