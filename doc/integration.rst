@@ -91,10 +91,10 @@ The table gives each pin, or each bus whose bits follow each other at one
 pitch, with the centres of its first and last pin along the edge, counted from
 the south-west corner (y on the west and east edges, x on the south edge).
 The first centre belongs to the lowest bit. The table is generated from the
-delivered LEF by ``scripts/handoff_pins.py --write``, together with the table of power
-pins in section 6, and ``make handoff-check`` fails when either table differs
-from the LEF, as it does for a single pin moved by one track. The LEF gives
-every pin's own rectangle.
+delivered LEF by ``scripts/handoff_pins.py --write``, together with the table
+of power pins in section 6, and ``make handoff-check`` fails when either table
+differs from the LEF, as it does for a single pin moved by one track. The LEF
+gives every pin's own rectangle.
 
 .. begin pin table
 
