@@ -514,20 +514,23 @@ The outline below was fixed at RTL freeze from the tile's first layout at
    die ``psd_top``               345.870 x 230.580 um (79,751 um2)
    ============================  =================================
 
-The tiles stand by the map of section 7. The tiles of column 1 are mirrored
-east to west, so that their shuffle pins face the middle of the array where
-their successors lie, and the tiles of row 0 are mirrored north to south, so
-that their survivor pins use the south channel. Every other tile is placed
-R0. The west strip holds the input register, the equalizer and the reset
-synchronizer of ``clk``, the east strip the final pick and the output
-registers, and the south strip the APB registers, the synchronizers of
-``pclk``, the configuration shadows and the expected values. The first pick
-stage of each column sits in the channel at its south end, and the P0
-registers beside their tiles. The channels hold repeaters and these stages only. Global
-placement keeps the top's own logic out of the horizontal channels over
-columns 1 and 2 between rows 0 and 2, and out of the middle channel beside
-rows 1 and 2, where the shuffle fills the routing. Most P0 registers of the
-inner tiles in rows 1 and 2 therefore stand at the crossing between them.
+The tiles stand by the map of section 7. The tiles of row 0 are mirrored north
+to south, so that their survivor pins use the south channel, and every other
+tile is placed R0. The tile's slot pins lie toward the west end of its north
+and south edges and its branch outputs toward the east end, so the tiles of
+column 1 keep their slot pins away from the middle of the array and turn their
+branch outputs toward their successors. Each vertical channel between columns
+faces the static inputs of one column. The west strip holds the input
+register, the equalizer and the reset synchronizer of ``clk``, the east strip
+the final pick and the output registers, and the south strip the APB
+registers, the synchronizers of ``pclk``, the configuration shadows and the
+expected values. The first pick stage of each column sits in the channel at
+its south end, and the P0 registers beside their tiles. The channels hold
+repeaters and these stages only. Global placement keeps the top's own logic
+out of the horizontal channels over columns 1 and 2 between rows 0 and 2, and
+out of the middle channel beside rows 1 and 2, where the shuffle fills the
+routing. Most P0 registers of the inner tiles in rows 1 and 2 therefore stand
+at the crossing between them.
 
 10.2 Pins and layers
 --------------------
@@ -583,7 +586,8 @@ connected, since the register map is word-addressed, and keep their places in
 the bus. Twelve of the seventeen scan chains start inside a tile away from
 every edge, and shift runs at 100 MHz, where no wire length counts, so the
 scan ports form one ordered group under the channel between columns 0 and 1,
-which the scan pins of the tiles in both columns face.
+which the scan pins of the tiles in column 0 face. Those of column 1 face the
+middle channel, one tile pitch further east.
 
 The cells between a west or east pin and its port register, and the register,
 are moved to that pin after global placement, so that the port timing does

@@ -47,9 +47,12 @@ export PSD_WEST_STRIP      = 22.0
 export PSD_EAST_STRIP      = 13.0
 export PSD_SOUTH_STRIP     = 14.0
 
-# Column 1 is mirrored, so that its slot pins lie away from the middle of the
-# array, where every shuffle wire between the two halves passes.
-export PSD_MIRRORED_COLUMNS = 1
+# No column is mirrored. The tile's slot pins lie toward the west end of its
+# north and south edges and its branch outputs toward the east end, so column
+# 1 placed R0 keeps its slot pins away from the middle of the array and turns
+# its branch outputs toward their successors, and each vertical channel faces
+# the static inputs of one column only.
+export PSD_MIRRORED_COLUMNS =
 
 # Row 0 is mirrored north to south, so that its survivor pins use the south
 # channel, which held only its branch pins, and the channel between rows 0
