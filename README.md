@@ -80,7 +80,7 @@ their reasons in `doc/verification.rst`.
 | `tb/`, `tests/` | testbenches, model tests, generated cases (`tests/cases/`, with their generator) |
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and ECO scripts of each level |
-| `scripts/` | the project's own checks and the CI script |
+| `scripts/` | the project's own checks, the channel model of the tile map and the CI script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the specification's locked limits, and the open items (`pending`) |
 | `runs/` | table of runs, a record of each run that decided something, and the recorded sign-off figures |
