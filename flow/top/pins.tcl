@@ -115,7 +115,7 @@ place_group south M5 $column_0 4 [concat \
 # Twelve of the seventeen chains start inside a tile away from every edge, and
 # shift runs at 100 MHz, where no wire length counts. The scan ports are
 # therefore one ordered group, under the channel between columns 0 and 1,
-# which the scan pins of both columns face.
+# which the scan pins of column 0 face.
 set column_gap [expr {[dict get $geom array_x] + [dict get $geom pitch_x] - [dict get $geom gap_x] / 2}]
 place_group south M5 $column_gap 4 [concat \
     scan_en - [ports_named scan_in*] - [ports_named scan_out*]]
