@@ -205,7 +205,6 @@ way.
    static drop VDD / VSS            0.68% / 0.60%   0.62% / 0.62%   0.62% / 0.93%
    shuffle, worst margin (ps)       14.8            14.7            12.1
    top cells                        16,072          16,499          16,752
-   design area (um2)                41,407          41,419          41,391
    router markers                   0               0               0
    ===============================  ==============  ==============  ==============
 
@@ -254,7 +253,7 @@ The worst final margin is 12.1 ps, on ``u_tile_09`` ``branch_2[24]`` to
 
 The rest of sign-off (drc, lvs, power, grid and the function checks among
 them), flat timing, the skew across tiles, the scan shift and the hand-off
-views were not run on runs 46 and 50. The shuffle report at global route
+views were not run on runs 46 and 54. The shuffle report at global route
 prices the wires by placement, the project's estimate for an unrouted stage,
 not by the global routes. The trials were taken to global route only, and run
 48 to placement. The sign-off ``ir`` check needs the tile's own sign-off

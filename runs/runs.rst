@@ -73,4 +73,11 @@ were taken back, and whose record gives them.
    52   da9dd96  psd_top        global route  -46.0     -46       +6.6 (FF)   6,454     --   --          ``22_top_global_route``
    53   --       psd_top        global route  -21.1     -61       +7.1 (FF)   5,028     --   --          ``22_top_global_route``
    54   da9dd96  psd_top        slack, ir     +35.4     0         +7.7 (FF)   --        0    --          ``22_top_global_route``
+   55   b015975  psd_top        global route  0.0       0         +5.2 (FF)   7,616     --   --          ``25_top_tile_map``
+   56   8505904  psd_top        global route  0.0       0         +6.0 (FF)   4,488     --   --          ``25_top_tile_map``
+   57   --       psd_top        global route  0.0       0         +5.8 (FF)   4,375     --   --          ``25_top_tile_map``
+   58   --       psd_top        global route  -155.6    -246      +6.7 (FF)   15,615    --   --          ``25_top_tile_map``
+   59   --       psd_top        global route  0.0       0         +7.6 (FF)   4,806     --   --          ``25_top_tile_map``
+   60   --       psd_top        global route  -53.0     -1,374    +6.3 (FF)   9,641     --   --          ``25_top_tile_map``
+   61   8505904  psd_top        slack, ir     +18.2     0         +6.2 (FF)   --        0    --          ``25_top_tile_map``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
