@@ -37,7 +37,8 @@ def read_paths(path):
 # input delay, to the data arrival. A line with five numbers is a cell's
 # output and its delay that cell's, a line with three numbers is an input pin
 # and its delay the wire's. The clock skew is the capturing register's clock
-# arrival less the launching one's, or less the reference pin's for an input.
+# arrival less the launching one's, with the reference pin standing in for
+# the register at a port.
 def stage_line(line):
     match = re.match(r"^\s*([-\d.\s]+?)\s+[\^v]\s+(\S+)(?:\s+\((\S+)\))?", line)
     if not match:
@@ -59,8 +60,7 @@ def analyse(path):
             edges.append(float(line.split()[1]))
         parsed = stage_line(line)
         if part == "capture":
-            if parsed and parsed[1] == path["end"].rsplit("/", 1)[0] + "/CLK" or (
-                    parsed and parsed[1].endswith("/CLK") and parsed[1].startswith(path["end"])):
+            if parsed and parsed[1].endswith("/CLK"):
                 capture = parsed[0][-1]
             continue
         if launch is None:
@@ -105,7 +105,11 @@ def main():
     paths.sort(key=lambda path: path["slack"])
     print(f"{'slack, ps':>9}  {'start':<44} {'end':<44} {'data, ps':>8} {'skew, ps':>8}  largest stage")
     for path in paths[:args.count]:
-        delay, name, total, skew = analyse(path)
+        try:
+            delay, name, total, skew = analyse(path)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
         print(f"{path['slack'] * args.unit:9.1f}  {path['start']:<44} {path['end']:<44} {total * args.unit:8.1f}"
               f" {skew * args.unit:+8.1f}  {name} {delay * args.unit:.1f} ps")
     return 0
