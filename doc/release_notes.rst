@@ -1,41 +1,88 @@
-=====================================
-Nooksack-PSD release 1.0 notes
-=====================================
+===========================
+Nooksack-PSD release notes
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
-gain recovery detector, as an ASAP7 hard macro for a 1.25 GHz clock. It takes
-two 6-bit ADC samples a cycle and delivers two decided bits a cycle with their
-corrected samples, 28 cycles after the samples, through 16 hardened copies of
-the state tile ``psd_tile``.
+Release 1.1 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
+gain recovery detector, as an ASAP7 hard macro for a 1.25 GHz clock, with the
+same function, RTL and limits as release 1.0. It makes the macro's boundary a
+fixed contract: every pin has a fixed place, and the delivered constraints
+read without any file of this machine.
 
 Both levels are signed off. The layouts of the release are those of commit
-``f114e1c``, which ``make signoff THREADS=8`` built and signed off in one run
-from a clean checkout with an empty build folder (run 37 for the tile, run 38
-for the top). The commits after ``f114e1c`` change only documents, records and
-pictures. The tag ``v1.0`` is placed on the final commit of the release.
+``1f62805``, which ``make signoff THREADS=10`` built and signed off in one
+run from a clean checkout with an empty build folder (run 64 for the
+tile, run 65 for the top). The run ended without an error. The commits
+after ``1f62805`` change only documents, records and pictures. A release
+is named by its commit. Release 1.0 is commit ``f114e1c`` (layouts) with its
+documents at ``50f433d``.
 
-2 Contents
+2 Changes since release 1.0
+===========================
+
+- Every pin of the top has a fixed place, set FIRM in the floorplan by a pin
+  plan that finds the ports by interface (detector specification, section
+  10.2). The samples, ``rst_n`` and ``clk`` enter on the west edge at the
+  channel between tile rows 0 and 1, the detector output leaves on the east
+  edge at the same height in bus order, and the APB port with ``pclk``,
+  ``presetn`` and ``sector_gate``, and the scan ports in one ordered group,
+  sit on the south edge. Pins are on their layer's tracks, 0.192 um apart
+  within a group. In release 1.0 the pins were placed by edge alone and moved
+  with every placement.
+- The cells between each west or east pin and its port register are placed
+  at the pin, and the reset synchronizer of ``clk`` beside ``rst_n``. The
+  west inputs now set the top's worst setup path (+18.2 ps at SS), because
+  hold repair put three buffers on ``adc_sample1[1]`` for the fast corner.
+- The tile's sample registers are clocked from a clock leaf of their own at
+  the mean arrival. The tile's hold at FF rose from +5.3 to +8.1 ps.
+- Column 1 of the tile array is placed R0 and row 0 is mirrored north to
+  south, the second M5 strap of each supply net stands in the vertical
+  channels alone, and soft blockages keep the top's own logic out of the
+  busiest channel spans. The top's global routing overflow fell from 10,607
+  to 4,488 tracks in the first pass.
+- The hand-off constraints are written from a session that applies the
+  committed ones to the final layout, and source no file. ``make
+  handoff-check`` reads them where the sign-off installation cannot be
+  reached.
+- ``make signoff`` tests its prerequisites first and names any tool or Python
+  module that is missing, and lists the five worst setup and hold paths of
+  each level at its end.
+
+3 What an integrator must update
+================================
+
+- Every signal pin of ``psd_top`` has moved. The new places are in the
+  delivered LEF and in the pin table of the integration notes, section 3, and
+  they no longer change from one layout of the macro to the next. The supply
+  pins on M8 and M9 have not moved.
+- The constraints are the delivered ``psd_top_func.sdc`` and
+  ``psd_top_shift.sdc``, which replace release 1.0's copies of the committed
+  files and need no helper file. Their port budgets count from a named
+  reference register (integration notes, section 2).
+- The Liberty views at SS, TT and FF, the netlist, the SPEF and the GDS are
+  new, and must be read together.
+
+4 Contents
 ==========
 
 The release contains the views that ``make handoff`` builds from the
 repository, and the documents that describe the macro. The table lists them.
 The integration notes give each view with its corner and source.
 
-.. table:: Contents of release 1.0
+.. table:: Contents of release 1.1
 
    =======================================  ============================================================
    Item                                     Contents
    =======================================  ============================================================
    ``psd_top`` views                        GDS with the tiles merged, LEF, Liberty at SS, TT and FF,
                                             netlist, SPEF at SS, TT and FF, SDC of the ``func`` and
-                                            ``shift`` modes
+                                            ``shift`` modes written from the final layout
    ``psd_tile`` views                       LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF at SS,
                                             TT and FF
    Shuffle report                           every wire between the tiles, by pin and by net, at SS
-   Detector specification                   function, pipeline, tile interface, clocks, floorplan
+   Detector specification                   function, pipeline, tile interface, clocks, floorplan, pins
    Interface specification                  ports, APB register map, resets
    State tile port budgets                  budgets of the tile's ports and their derivation
    Design review                            findings on the plan and on the shortened pipeline
@@ -43,54 +90,9 @@ The integration notes give each view with its corner and source.
    Integration notes                        datasheet of the macro for the SoC
    =======================================  ============================================================
 
-The RTL of the release is that of commit ``2b119c7``. Every view, figure and
-document of the release agrees with the layouts of runs 37 and 38.
+The RTL of the release is that of commit ``2b119c7``, as in release 1.0.
 
-3 Changes since the previous runs
-=================================
-
-The previous whole sign-off runs were run 6 for the tile and run 28 for the
-top. The release differs from them in these points:
-
-- The equalizer sums the older pairs' products while the newest pair is on the
-  pins, so one of its stages is gone (commit ``2b119c7``). The latency is 28
-  cycles, and the loop delay is 12 cycles from the oldest sample that an
-  interpolation reads (detector specification, sections 6 and 11).
-- The survivor bus's wire budget is split by bit group into 200 ps for the
-  path metric, 300 ps for the loop values and 425 ps for the history (State
-  tile port budgets, section 3). The tile's constraints and the shuffle report
-  hold the same budgets.
-- The tile was closed again under these budgets. Its clock insertion is about
-  125 ps at SS.
-- The top's grid has two M5 straps of each net in every vertical channel, and
-  its via stacks keep every M6 and M7 landing pad within the kit's width
-  (detector specification, section 10.3).
-- The top's ECO stage sizes up the repeaters of any shuffle net over its
-  group's budget. In run 38 it found one connection over and sized up three
-  repeaters.
-
-The table compares the main figures with those of the previous runs.
-
-.. table:: Figures against runs 6 and 28
-
-   ===============================  ==============  ==============
-   Figure                           Runs 6 and 28   Runs 37 and 38
-   ===============================  ==============  ==============
-   tile setup at SS (ps)            +0.4            +8.8
-   tile hold at FF (ps)             +3.2            +5.3
-   top setup at SS (ps)             +10.8           +26.6
-   top hold at FF (ps)              +7.1            +8.4
-   top static drop                  0.90%           0.68%
-   top DRC, judged markers          1,071           0
-   power, workload at TT (mW)       140.9           144.6
-   all placed cells                 225,210         230,472
-   SLVT share                       16.26%          13.42%
-   latency (cycles)                 29              28
-   loop delay, oldest sample        13              12
-   shuffle nets over budget         255             0
-   ===============================  ==============  ==============
-
-4 Sign-off
+5 Sign-off
 ==========
 
 The table gives the verdict of each level in the release run.
@@ -100,31 +102,24 @@ The table gives the verdict of each level in the release run.
    ============  ===  =======  =======================  ==============================================
    Level         Run  Verdict  Checks                   Main figures
    ============  ===  =======  =======================  ==============================================
-   ``psd_tile``  37   PASS     26 passed,               setup +8.8 ps (SS), hold +5.3 ps (FF), drop
-                               8 not applicable         0.37%, 8.22 mW (TT), 13,400 placed cells,
+   ``psd_tile``  64   PASS     26 passed,               setup +9.2 ps (SS), hold +8.1 ps (FF), drop
+                               8 not applicable         0.38%, 8.21 mW (TT), 13,420 placed cells,
                                                         DRC 0 markers
-   ``psd_top``   38   PASS     29 passed,               setup +26.6 ps (SS), hold +8.4 ps (FF), drop
-                               5 not applicable         0.68%, 144.6 mW with 0.56 mW leakage (TT),
-                                                        16,072 placed cells, DRC 0 judged markers
+   ``psd_top``   65   PASS     29 passed,               setup +18.2 ps (SS), hold +6.2 ps (FF), drop
+                               5 not applicable         0.74%, 145.0 mW with 0.08 mW leakage (TT),
+                                                        16,096 placed cells, DRC 0 judged markers
    ============  ===  =======  =======================  ==============================================
 
 The checks that do not apply are ``frozen``, ``antenna``, ``rebuilt``,
 ``faults`` and ``record`` at both levels, and also ``macros``, ``levels`` and
-``goals`` at the tile. The kit has no antenna rules. The ``record`` check of
-each run wrote the level's figures to the recorded sign-off figures without
-comparing them. The kit has no LVS deck either, so the ``lvs`` check traces
-the GDS's metal and vias to the cells' pins and extracts no device.
+``goals`` at the tile, as in release 1.0. The five worst setup paths at SS and
+hold paths at FF of each level are in the release record (Runs 62 to 65,
+section 2).
 
-The power of the top is that of the bench's sustained workload at TT
-(2,706.3 ns, 391.3 nJ), with the 16 tiles counted at the tile's own 8.22 mW.
-The mutation checks pass at both levels. Over all modules 29 of 30 mutants are
-caught at each level, and in the control logic 20 of 20 at the tile and 16 of
-20 at the top.
-
-5 Own checks
+6 Own checks
 ============
 
-The project's own checks ran on the layouts of runs 37 and 38 in the same
+The project's own checks ran on the layouts of runs 64 and 65 in the same
 release run. The table gives each result.
 
 .. table:: Own checks
@@ -134,39 +129,69 @@ release run. The table gives each result.
    =====================================  ====================  ========  ==============================================
    Scan shift, 2 tile and 17 top chains   ``make scan-tile``,   PASS      64 bits through each chain, no error
                                           ``make scan-top``
-   Flat timing of both levels             ``make flat-timing``  PASS      setup +63.9 ps (SS), hold +34.4 ps (FF)
-   Skew at the recursion registers        ``make tile-skew``    PASS      18.5 ps (SS), 11.5 ps (FF), limit 120 ps
-   SLVT share                             ``make vt-share``     PASS      13.42% of 230,472 cells, limit 25%
+   Flat timing of both levels             ``make flat-timing``  PASS      setup +39.0 ps (SS), hold +34.6 ps (FF)
+   Skew at the recursion registers        ``make tile-skew``    PASS      24.7 ps (SS), 19.6 ps (FF), limit 120 ps
+   SLVT share                             ``make vt-share``     PASS      13.16% of 230,816 cells, limit 25%
    Four-state runs of every bench run     ``make fourstate``    PASS      17 runs, 12 of the top and 5 of the tile
    Shuffle wires against their budgets    ``make                PASS      0 of 2,784 nets over budget, smallest
-                                          shuffle-report``                margin 14.8 ps
+                                          shuffle-report``                margin 18.8 ps
    Pins-to-update delay of the loops      ``make loop-delay``   PASS      12 cycles from the oldest sample read,
                                                                           limit 12
-   Read-back of the hand-off views        ``make                PASS      every view read in its tool, after the pin
-                                          handoff-check``                 table was generated again (section 6)
+   Read-back of the hand-off views        ``make                PASS      every view read in its tool, pin and strap
+                                          handoff-check``                 tables equal to the LEF, SDC read alone
    =====================================  ====================  ========  ==============================================
 
-6 Pending items
-===============
+7 Figures against release 1.0
+=============================
+
+The table compares the main figures of the two releases.
+
+.. table:: Figures of release 1.0 and release 1.1
+
+   =====================================  ==============  ==============
+   Figure                                 Runs 37 and 38  Runs 64 and 65
+   =====================================  ==============  ==============
+   tile setup at SS (ps)                  +8.8            +9.2
+   tile hold at FF (ps)                   +5.3            +8.1
+   tile static drop                       0.37%           0.38%
+   top setup at SS (ps)                   +26.6           +18.2
+   top hold at FF (ps)                    +8.4            +6.2
+   top static drop                        0.68%           0.74%
+   top global route overflow (tracks)     10,607          4,488
+   top DRC, judged markers                0               0
+   power, workload at TT (mW)             144.6           145.0
+   all placed cells                       230,472         230,816
+   SLVT share                             13.42%          13.16%
+   flat timing, worst (ps)                +34.4           +34.6
+   tile skew, SS (ps)                     18.5            24.7
+   shuffle, smallest margin (ps)          14.8            18.8
+   =====================================  ==============  ==============
+
+8 Open items and known weaknesses
+=================================
 
 No item is pending, and sign-off's list of pending items is empty. The
-release has these known weaknesses:
+release has these open items and known weaknesses:
 
-- The tile's hold slack at FF is +5.3 ps, on the sample inputs, which is less
-  than the 6 ps aimed at. The flat run may read a block up to 6 ps worse than
-  the block alone. Flat timing of both levels nevertheless meets hold with
-  34.4 ps at FF.
-- Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows, and
-  the other windows were not run through it. They hold the same grid, which
-  repeats in every channel, and the router's own rule check finds no
-  violation over the whole top.
-- The hand-off read-back failed once in the release run, on the pin table of
-  the integration notes, which still held the pins of run 28. The table was
-  generated again from the release LEF (commit ``3349c84``), and the
-  read-back passes on the release build. The sign-off target ended with an
-  error because of that failure, after every other step had passed.
-- Five mutants of the top and one of the tile survive. Each is listed with the
+- The top's global routing ends 4,488 tracks over the adjusted capacity
+  (3,902 after the flow's repair, no edge short of tracks), against the
+  project's rule of none before detailed routing. Detailed routing clears it
+  with no marker. Four changes in runs 43 to 61 took it from 10,607, and the
+  remainder lies in the channel between rows 0 and 1 over column 2.
+- The delivered SDC names one reference register for each clock, chosen at
+  the three corners together. Timed one corner at a time, its output slacks
+  read up to 33.5 ps below sign-off's, though every port meets its budget
+  (release record, Runs 62 to 65, section 6).
+- Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows.
+- Five mutants of the top and one of the tile survive, each listed with the
   reason that no port or register read can show it (Nooksack-PSD
   verification, section 4).
-- The top's global routing ends with an overflow of 10,607 tracks (192 edges
-  short of tracks), which the detailed router clears with no marker.
+
+9 Release 1.0
+=============
+
+Release 1.0 was signed off from the layouts of commit ``f114e1c`` (runs 37
+and 38). Its ``make signoff`` ended with an error in the hand-off read-back,
+on a pin table that still held an older layout's pins, after both levels had
+signed off and every other check had passed. Its figures stand in the table
+of section 7 and in its release record (Runs 37 and 38).

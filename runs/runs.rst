@@ -80,4 +80,8 @@ were taken back, and whose record gives them.
    59   --       psd_top        global route  0.0       0         +7.6 (FF)   4,806     --   --          ``25_top_tile_map``
    60   --       psd_top        global route  -53.0     -1,374    +6.3 (FF)   9,641     --   --          ``25_top_tile_map``
    61   8505904  psd_top        slack, ir     +18.2     0         +6.2 (FF)   --        0    --          ``25_top_tile_map``
+   62   a4bf314  psd_tile       sign-off      +9.2      0         +8.1 (FF)   8         0    1,749       ``26_release_1_1``
+   63   a4bf314  psd_top        sign-off      +18.2     0         +6.2 (FF)   4,488     0    2,141       ``26_release_1_1``
+   64   1f62805  psd_tile       sign-off      +9.2      0         +8.1 (FF)   8         0    1,749       ``26_release_1_1``
+   65   1f62805  psd_top        sign-off      +18.2     0         +6.2 (FF)   4,488     0    2,141       ``26_release_1_1``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -10,65 +10,82 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Routed top level (release run 38): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
+![Routed top level (release 1.1, run 65): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
 
 ## Targets
 
 The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
-release run (runs 37 and 38, `runs/20_release_signoff.rst`). Closed: every
-target below is met, and `signoff/pending` lists nothing. Open: no target;
-the known weaknesses are listed under Status.
+release 1.1 run (runs 64 and 65, `runs/26_release_1_1.rst`), one
+`make signoff` from a clean checkout of commit `1f62805`. Closed: every
+target of the specification below is met, and `signoff/pending` lists
+nothing. Open: the top's global routing still ends over its adjusted
+capacity before detailed routing (last row), and the known weaknesses under
+Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +8.8 ps, top +26.6 ps, flat +63.9 ps | sign-off runs 37, 38; `make flat-timing` | `f114e1c` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.3 ps, top +8.4 ps, flat +34.4 ps | sign-off runs 37, 38; `make flat-timing` | `f114e1c` |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.45 ns setup | sign-off runs 37, 38 | `f114e1c` |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 38) | `f114e1c` |
-| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 38) | `f114e1c` |
-| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `f114e1c` (RTL `2b119c7`) |
-| Skew across tiles at the recursion registers | <= 120 ps | 18.5 ps (SS), 11.5 ps (FF) | `make tile-skew` | `f114e1c` |
-| Tile utilization at start | 68% | 67.5% at floorplan, 75.4% routed | run 37 | `f114e1c` |
-| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | `f114e1c` |
-| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 38 | `f114e1c` |
-| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 37, 38 | `f114e1c` |
-| SLVT share | <= 25% of cells | 13.42% | `make vt-share` | `f114e1c` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.37%, top 0.68% | sign-off runs 37, 38 | `f114e1c` |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 37, 38 | `f114e1c` |
-| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 14.8 ps | `make shuffle-report` | `f114e1c` |
-| Size | about 300,000 cells | 230,472 placed (16 x 13,400 + 16,072) | runs 37, 38 | `f114e1c` |
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +9.2 ps, top +18.2 ps, flat +39.0 ps | sign-off runs 64, 65; `make flat-timing` | `1f62805` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.1 ps, top +6.2 ps, flat +34.6 ps | sign-off runs 64, 65; `make flat-timing` | `1f62805` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.42 ns setup | sign-off runs 64, 65 | `1f62805` |
+| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 65 | `1f62805` |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 65) | `1f62805` |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 65) | `1f62805` |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `1f62805` (RTL `2b119c7`) |
+| Skew across tiles at the recursion registers | <= 120 ps | 24.7 ps (SS), 19.6 ps (FF) | `make tile-skew` | `1f62805` |
+| Tile utilization at start | 68% | 67.5% at floorplan, 75.5% routed | run 64 | `1f62805` |
+| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | `1f62805` |
+| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 65 | `1f62805` |
+| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 64, 65 | `1f62805` |
+| SLVT share | <= 25% of cells | 13.16% | `make vt-share` | `1f62805` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.38%, top 0.74% | sign-off runs 64, 65 | `1f62805` |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 64, 65 | `1f62805` |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 18.8 ps | `make shuffle-report` | `1f62805` |
+| Size | about 300,000 cells | 230,816 placed (16 x 13,420 + 16,096) | runs 64, 65 | `1f62805` |
+| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 65 | `1f62805` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 4,488 tracks (3,902 after repair), from 10,607 | run 65, `runs/25_top_tile_map.rst` | `1f62805` |
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its layouts and sign-off come from one
-`make signoff` run from a clean checkout of commit `f114e1c` with an empty
-build folder (runs 37 and 38, `runs/20_release_signoff.rst`); the commits
-after it change only documents, records and pictures. The RTL changed once
-after its freeze, in commit `2b119c7`, because the loop-delay check failed.
+Release 1.1 is commit `1f62805`: its layouts and sign-off come from one
+`make signoff` run from a clean checkout of that commit with an empty build
+folder, which ended without an error (runs 64 and 65,
+`runs/26_release_1_1.rst`). The commits after it change only documents,
+records and pictures. Releases are named by their commit; release 1.0 is the
+layouts of `f114e1c`. The RTL changed once after its freeze, in commit
+`2b119c7`, because the loop-delay check failed.
 
-- **`psd_tile` is signed off**: SIGNOFF PASS, 26 checks passed (run 37),
-  setup +8.8 ps at SS and hold +5.3 ps at FF.
-- **`psd_top` is signed off**: SIGNOFF PASS, 29 checks passed (run 38),
-  setup +26.6 ps at SS, hold +8.4 ps at FF, static drop 0.68%, no judged DRC
+- **`psd_tile` is signed off**: SIGNOFF PASS, 26 checks passed (run 64),
+  setup +9.2 ps at SS and hold +8.1 ps at FF.
+- **`psd_top` is signed off**: SIGNOFF PASS, 29 checks passed (run 65),
+  setup +18.2 ps at SS, hold +6.2 ps at FF, static drop 0.74%, no judged DRC
   marker, LVS and the levels check against the tile's run. Both runs wrote
   their figures to `runs/signoff.csv`.
 - **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
-  runs, flat timing across the tiles (worst +34.4 ps, hold at FF), skew across
-  tiles (18.5 ps), SLVT share (13.42%), the shuffle report (all 2,784 nets
-  within their budgets) and the loop delay (12 cycles from the oldest sample
-  read). `signoff/pending` lists nothing.
+  runs, flat timing across the tiles, skew across tiles, SLVT share, the
+  shuffle report and the loop delay. `signoff/pending` lists nothing.
 - **Hand-off views** (`make handoff`) are read back in their tools by
-  `make handoff-check`. In the release run it failed once on the pin table of
-  the integration notes, which still held the old pins; the table was
-  generated again from the release LEF and the read-back passes.
+  `make handoff-check`, which also compares the pin table of the integration
+  notes with the LEF and reads the delivered SDC where the sign-off
+  installation cannot be reached. Both passed in the release run.
 
-Known weaknesses: the tile's hold margin at FF (+5.3 ps, on the sample inputs)
-is under the 6 ps that the flat run may take from it, though flat timing of
-both levels meets; sign-off's DRC ran on its draw of 168 of the 840 windows of
-a grid that repeats in every channel; the top's global routing overflows
-(10,607) before detailed routing clears it; surviving mutants are listed with
-their reasons in `doc/verification.rst`.
+Open and known weaknesses:
+
+- The top's global routing ends 4,488 tracks over the adjusted capacity
+  (3,902 after the flow's repair, no edge short of tracks), and detailed
+  routing clears it with no marker. Four changes took it from 10,607: the
+  second M5 strap kept to the vertical channels, soft blockages over the
+  busiest channel spans, row 0 mirrored, and column 1 placed R0 after a
+  model of the channels' demand. The remainder lies in the channel between
+  rows 0 and 1 over column 2, where the branch pins of two tiles meet the
+  branches between the array's halves (`runs/25_top_tile_map.rst`).
+- The delivered SDC names one reference register for each clock, chosen at
+  SS, TT and FF together. Timed one corner at a time, its output slacks read
+  up to 33.5 ps below sign-off's, which picks the register for each corner
+  alone, though every port meets its budget (`runs/26_release_1_1.rst`,
+  section 6).
+- Sign-off's DRC ran on its draw of 168 of the top's 840 windows.
+- Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -105,6 +122,8 @@ them and names every one that is missing, and `make signoff` runs it first.
 | `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level, from the sign-off reports |
+| `make handoff-sdc-equiv` | the delivered SDC against the committed constraints and sign-off's port slacks (needs the sign-off installation) |
 | `signoff run signoff/psd_tile.toml` | the tile's sign-off; likewise `psd_top` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
