@@ -13,12 +13,12 @@ an APB3 slave on ``pclk`` (100 MHz). The 16 trellis states are copies of the
 hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
-The macro is signed off. The tile passes its whole sign-off in run 37 with 26
-checks, and the top passes its whole sign-off in run 38 with 29 checks. Both
-runs come from one build of commit ``f114e1c`` from a clean checkout, and the
+The macro is signed off. The tile passes its whole sign-off in run 64 with 26
+checks, and the top passes its whole sign-off in run 65 with 29 checks. Both
+runs come from one build of commit ``1f62805`` from a clean checkout, and the
 RTL of that commit is the RTL of commit ``2b119c7``. Every view and figure of
 this note is from the layouts of these two runs, which are the layouts of
-release 1.0. The release notes give each check with its result.
+release 1.1. The release notes give each check with its result.
 
 2 Hand-off views
 ================
@@ -69,10 +69,11 @@ The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
 port budget counts from the clock arrival at a reference register, the one
 nearest the mean arrival of its clock at all three corners
-(``u_target.level[103]`` for ``clk``, ``u_apb.start_phase[9]`` for ``pclk``).
+(``u_control.equalizer_taps[23]`` for ``clk``, ``u_apb.target_taps[0]`` for
+``pclk``).
 Every exception keeps its reason as a comment. Timed one corner a session,
-the outputs read 1.6 to 31.3 ps less slack than in sign-off, which picks a
-reference register for each corner alone.
+the outputs read 1.5 to 33.4 ps less slack than in sign-off, which picks a
+reference register for each corner alone (``make handoff-sdc-equiv``).
 
 3 Outline and pins
 ==================
@@ -207,7 +208,7 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The insertion delays in the table are those of run 38. The mean arrival is
+The insertion delays in the table are those of run 65. The mean arrival is
 measured with the driver above at the clock pin, as the budgets count it. The
 earliest and latest insertion are the timing views' clock tree paths for a
 rising edge with no slew at the pin.
@@ -217,15 +218,15 @@ rising edge with no slew at the pin.
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      315.8                  278.4 to 310.6                64.6                   48.7 to 55.0
-   TT      246.4                  216.4 to 247.6                48.4                   37.7 to 42.8
-   FF      209.7                  181.8 to 214.3                39.9                   31.8 to 36.3
+   SS      309.5                  271.4 to 309.4                66.8                   51.4 to 57.9
+   TT      241.5                  210.2 to 241.4                49.7                   39.7 to 44.8
+   FF      205.4                  176.7 to 209.2                40.8                   33.3 to 37.6
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
 corner, with the SoC's registers clocked at the mean arrival and given the
 constraints' derates of 5%, and with the budgets above. The table sets a few
-of these arcs beside the slack that sign-off gives the same port in run 38.
+of these arcs beside the slack that sign-off gives the same port in run 65.
 The arc is the setup or hold time at an input and the delay from the clock to
 the pin at an output.
 
@@ -234,32 +235,32 @@ the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      59.0     181.3             233.4
-   ``adc_sample1[3]``  setup  TT      66.9     262.3             304.9
-   ``adc_sample1[3]``  setup  FF      71.2     305.8             341.9
-   ``apb_wdata[17]``   hold   SS      8.7      43.4              54.1
-   ``apb_wdata[17]``   hold   TT      13.7     23.8              31.4
-   ``apb_wdata[17]``   hold   FF      16.7     12.6              18.1
-   ``det_bits[0]``     setup  SS      493.9    170.6             179.4
-   ``det_bits[0]``     setup  TT      364.9    237.5             243.6
-   ``det_bits[0]``     setup  FF      294.6    274.6             279.0
-   ``det_bits[0]``     hold   SS      467.3    137.2             153.7
-   ``det_bits[0]``     hold   TT      348.7    88.1              102.9
-   ``det_bits[0]``     hold   FF      283.3    59.8              74.2
-   ``sector_gate``     hold   FF      16.8     12.4              10.4
+   ``adc_sample1[3]``  setup  SS      -113.3   24.2              24.3
+   ``adc_sample1[3]``  setup  TT      -41.1    165.2             167.8
+   ``adc_sample1[3]``  setup  FF      -5.6     237.4             239.7
+   ``apb_wdata[17]``   hold   SS      11.2     43.0              49.7
+   ``apb_wdata[17]``   hold   TT      15.6     23.1              27.9
+   ``apb_wdata[17]``   hold   FF      19.0     11.2              14.7
+   ``det_bits[0]``     setup  SS      440.2    218.6             223.4
+   ``det_bits[0]``     setup  TT      331.0    266.9             269.2
+   ``det_bits[0]``     setup  FF      270.6    294.6             297.4
+   ``det_bits[0]``     hold   SS      421.1    97.3              123.0
+   ``det_bits[0]``     hold   TT      318.5    62.9              82.7
+   ``det_bits[0]``     hold   FF      262.1    42.8              60.8
+   ``sector_gate``     hold   FF      15.0     14.6              13.0
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack is 26.2 ps for setup at SS
-(``adc_sample1[1]``) and 9.9 ps for hold at FF (``apb_wdata[18]``), where
-sign-off gives these ports 35.9 ps and 12.0 ps. The worst hold port at FF in
-sign-off is ``sector_gate`` with 10.4 ps. Over all ports the views read
-between 52.1 ps less and 17.8 ps more slack than sign-off. Most of the
+Through the views, the worst port slack is 16.2 ps for setup at SS
+(``adc_sample1[1]``) and 10.5 ps for hold at FF (``apb_wdata[30]``), where
+sign-off gives these ports 18.2 ps and 16.4 ps. The worst hold port at FF in
+sign-off is ``apb_wdata[28]`` with 12.3 ps. Over all ports the views read
+between 50.2 ps less and 17.2 ps more slack than sign-off. Most of the
 difference comes from the clock of the SoC's side, which sign-off takes from
 the early or late arrival of one register of the macro and the read-back from
 the mean arrival with the derates. Where the views read less, sign-off's
 figure is also that of the worst path into an endpoint, which need not be the
 port's own worst path. The views read more hold slack than sign-off at the
-sample and scan inputs of ``clk``, by up to 17.8 ps at SS and 12.0 ps at FF.
+sample and scan inputs of ``clk``, by up to 17.2 ps at SS and 11.4 ps at FF.
 An SoC whose own hold margin at these pins is smaller than that should check
 them against sign-off's figures.
 
@@ -289,29 +290,30 @@ It is generated with the pin table of section 3.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 38 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net (VDD) drops
-0.68% (4.8 mV), within the top's share of 1% of the 3% allowed to a rail, and
-the tile's own drop of 0.37% (2.6 mV, run 37) adds inside each tile. A grid
+was analysed in run 65 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net (VSS) drops
+0.74% (5.2 mV), within the top's share of 1% of the 3% allowed to a rail, and
+the tile's own drop of 0.38% (2.6 mV, run 64) adds inside each tile. A grid
 that feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 391.3 nJ), from run 38. The 16 tiles count at 16 times the figure
-of the tile's own run 37, 8.22 mW each.
+(2,706.3 ns, 392.4 nJ), from run 65. The 16 tiles count at 16 times the figure
+of the tile's own run 64, 8.21 mW each.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.88           8.09            0.06          13.02
-   16 tiles                    78.30          52.76           0.50          131.56
-   whole macro                 83.17          60.85           0.56          144.58
+   top's own cells             4.98           8.59            0.08          13.65
+   16 tiles                    78.07          52.78           0.49          131.33
+   whole macro                 83.05          61.37           0.56          144.98
    ==========================  =============  ==============  ============  ==========
 
-Of the 230,472 placed cells (16 tiles of 13,400 and 16,072 of the top),
-13.42% are SLVT (12.47% in each tile and 26.14% among the top's own cells),
-within the limit of 25%. The timing views carry no power data.
+Of the 230,816 placed cells (16 tiles of 13,420 and 16,096 of the top),
+13.16% are SLVT (11.65% in each tile and 33.25% among the top's own cells),
+within the limit of 25% on the whole macro. The timing views carry no power
+data.
 
 7 Routing over the macro
 ========================
@@ -344,7 +346,7 @@ other chains do not invert.
    16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 38,
+The lengths and the inversion were traced in the routed netlists of run 65,
 and a gate-level run shifted 64 bits through each chain without error
 (``make scan-top``). No chain ends on the first stage of a synchronizer.
 
@@ -358,7 +360,7 @@ each sector. A write while a sector runs takes effect at the next sector, and
 the detector has drained. The first word of a sector reaches the east pins 28
 cycles after its first pair was on the west pins (detector specification,
 section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
-runs measured this latency of 28 cycles in run 38.
+runs measured this latency of 28 cycles in run 65.
 
 10 Shuffle wires
 ================
@@ -366,26 +368,26 @@ runs measured this latency of 28 cycles in run 38.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 37
-and 38.
+budgets, section 3). The table gives its result on the layouts of runs 64
+and 65.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         185.2      105.3      0
-   survivor, loop values, bits [43:10]           544    300         235.0      142.0      0
-   survivor, history ``hist``, bits [73:44]      480    425         325.0      168.4      0
-   branch values, bits [24:0]                    1,600  200         181.6      83.7       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         181.2      117.9      0
+   survivor, loop values, bits [43:10]           544    300         266.5      157.7      0
+   survivor, history ``hist``, bits [73:44]      480    425         349.3      194.5      0
+   branch values, bits [24:0]                    1,600  200         172.0      75.1       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 14.8 ps,
-on bit 9 of the path metric from tile 12 to tile 1. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 18.8 ps,
+on bit 9 of the path metric from tile 12 to tile 2. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 38 it found one connection over
-and sized up three repeaters, after which none was over. Flat timing of both
-levels meets at SS with 63.9 ps on the survivor paths and 78.9 ps on the
+repeaters of any net over its budget. In run 65 it found none of the 6,336
+connections over its bound and sized no repeater. Flat timing of both
+levels meets at SS with 39.0 ps on the survivor paths and 60.6 ps on the
 branch paths, since the tiles take less than their shares.
 
 11 Read-back of the views
@@ -415,23 +417,32 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_tile.v``,               router      linked with the cells, every loaded driver annotated
    ``psd_tile_CORNER.spef``
    pin and strap tables          --          equal to those generated from ``psd_top.lef``
+   ``psd_top_func.sdc``,         --          no ``source`` or ``read_sdc`` of another file, no path
+   ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
 Through the views and the extracted parasitics, the top reads a worst setup
-slack of 19.9 ps at SS and a worst hold slack of 8.5 ps at FF in the function
-mode, against 26.6 ps and 8.4 ps in sign-off. The layout flow's final report
-gives the same 19.9 ps and 8.5 ps as the read-back. The cause of the 6.7 ps
-by which sign-off reads more setup slack was not traced. In the shift mode the
-top reads 433.9 ps of setup and 23.7 ps of hold at SS. A few drivers have
-neither load nor parasitics (12 in the top, 9 in the tile), such as unused
-adder outputs.
+slack of 11.0 ps at SS and a worst hold slack of 6.3 ps at FF in the function
+mode, against 18.2 ps and 6.2 ps in sign-off. The layout flow's final report
+gives the same 11.0 ps and 6.3 ps as the read-back. The 7.2 ps by which
+sign-off reads more setup slack comes from the extracted parasitics. With the
+committed constraints on the final layout, the router reads 17.8 ps at SS with
+sign-off's parasitics and 11.0 ps with those of the hand-off
+(``make handoff-sdc-equiv``). In the shift mode the top reads 408.8 ps of
+setup and 20.0 ps of hold at SS. A few drivers have neither load nor
+parasitics (11 in the top, 9 in the tile), such as unused adder outputs.
 
-``make handoff-check-bad`` makes two bad inputs and passes only when the
+``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
-it, and a copy of its LEF without the pin ``det_valid``. The first fails the
-cell tree check. The second fails the pin table and the router's read-back,
-which names the missing pin. This pair was not run again on the release
-build.
+it, a copy of its LEF without the pin ``det_valid``, a copy with
+``adc_sample0[3]`` moved by one M4 track, the delivered ``psd_top_func.sdc``
+with a ``source`` of a file that its folder lacks, and the committed
+constraints, which source a file of the sign-off installation. The GDS fails
+the cell tree check. The LEF without the pin fails the pin table and the
+router's read-back, which names the missing pin, and the moved pin fails the
+pin table. Both SDC files fail the scan and the router's read-back. It was
+not part of the release run, and was run afterwards on the release
+views.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -440,35 +451,28 @@ The timing views were not tried in an SoC flow of their own.
 12 Status
 =========
 
-``make signoff THREADS=8`` ran once from a clean checkout of commit
-``f114e1c`` with an empty build folder. It rebuilt the tile to GDS and signed
-it off (run 37), rebuilt the top with the tile's views and signed it off (run
-38), ran the own checks and the four-state runs, built the views with ``make
-handoff`` and read them back with ``make handoff-check``. The table gives the
-results.
+``make signoff THREADS=10`` ran once from a clean checkout of commit
+``1f62805`` with an empty build folder, and ended without an error. It rebuilt
+the tile to GDS and signed it off (run 64), rebuilt the top with the tile's
+views and signed it off (run 65), ran the own checks and the four-state runs,
+built the views with ``make handoff`` and read them back with ``make
+handoff-check``. The table gives the results.
 
 .. table:: Release run
 
    ============================  ===========  ====================================================
    Step                          Result       Figures
    ============================  ===========  ====================================================
-   sign-off of ``psd_tile``      PASS         26 checks, setup +8.8 ps (SS), hold +5.3 ps (FF)
-   sign-off of ``psd_top``       PASS         29 checks, setup +26.6 ps (SS), hold +8.4 ps (FF),
+   sign-off of ``psd_tile``      PASS         26 checks, setup +9.2 ps (SS), hold +8.1 ps (FF)
+   sign-off of ``psd_top``       PASS         29 checks, setup +18.2 ps (SS), hold +6.2 ps (FF),
                                               0 judged DRC markers
-   own checks                    PASS         every check (release notes, section 5)
+   own checks                    PASS         every check (release notes, section 6)
    ``make handoff``              built        every view of section 2
-   ``make handoff-check``        FAIL, then   first on the pin table of section 3, then every step
-                                 PASS
+   ``make handoff-check``        PASS         every step, pin and strap tables equal to the LEF
    ============================  ===========  ====================================================
 
-The first read-back stopped at the pin table of section 3, which still held
-the pins of run 28, because the top's placement had moved them. The table
-was generated again from the release LEF, and the read-back then ran again on
-the release build and passes. Because of that first failure the sign-off
-target ended with an error after every other step had passed.
-
-The tile's hold slack at FF is +5.3 ps, on its sample inputs, which is less
-than the 6 ps aimed at. Flat timing of both levels nevertheless meets hold
-with 34.4 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the
-840 windows of a grid that repeats in every channel. The views were not tried
-in an SoC flow of their own.
+Flat timing of both levels meets hold with 34.6 ps at FF. Sign-off's DRC of
+the top ran on its draw of 168 of the 840 windows of a grid that repeats in
+every channel. The top's global routing ends 4,488 tracks over the adjusted
+capacity (3,902 after the flow's repair), and detailed routing clears it with
+no marker. The views were not tried in an SoC flow of their own.
