@@ -72,7 +72,7 @@ nearest the mean arrival of its clock at all three corners
 (``u_control.equalizer_taps[23]`` for ``clk``, ``u_apb.target_taps[0]`` for
 ``pclk``).
 Every exception keeps its reason as a comment. Timed one corner a session,
-the outputs read 1.5 to 33.4 ps less slack than in sign-off, which picks a
+the outputs read 1.5 to 33.5 ps less slack than in sign-off, which picks a
 reference register for each corner alone (``make handoff-sdc-equiv``).
 
 3 Outline and pins

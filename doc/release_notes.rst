@@ -59,8 +59,8 @@ documents at ``50f433d``.
   pins on M8 and M9 have not moved.
 - The constraints are the delivered ``psd_top_func.sdc`` and
   ``psd_top_shift.sdc``, which replace release 1.0's copies of the committed
-  files and need no helper file. Their port budgets count from a named
-  reference register (integration notes, section 2).
+  files and read without any other file. Their port budgets count from a
+  named reference register (integration notes, section 2).
 - The Liberty views at SS, TT and FF, the netlist, the SPEF and the GDS are
   new, and must be read together.
 
@@ -106,7 +106,7 @@ The table gives the verdict of each level in the release run.
                                8 not applicable         0.38%, 8.21 mW (TT), 13,420 placed cells,
                                                         DRC 0 markers
    ``psd_top``   65   PASS     29 passed,               setup +18.2 ps (SS), hold +6.2 ps (FF), drop
-                               5 not applicable         0.74%, 145.0 mW with 0.08 mW leakage (TT),
+                               5 not applicable         0.74%, 145.0 mW with 0.56 mW leakage (TT),
                                                         16,096 placed cells, DRC 0 judged markers
    ============  ===  =======  =======================  ==============================================
 

@@ -86,7 +86,7 @@ copy of the LEF, the check refused it:
 
 ::
 
-   FAIL: the pin table in doc/integration.rst differs from /tmp/pp/moved.lef
+   FAIL: the pin table in doc/integration.rst differs from .../moved.lef
    ``adc_sample0[0:2]``  3     in   west   M4     69.996      0.192       70.380
    ``adc_sample0[3:4]``  2     in   west   M4     70.620      0.144       70.764
 

@@ -142,7 +142,7 @@ delivered file was then put back:
 
 ::
 
-   FAIL: psd_top_func.sdc line 13: source sdc_helpers.tcl (no file .../nk11-handoff/handoff/sdc_helpers.tcl)
+   FAIL: psd_top_func.sdc line 13: source sdc_helpers.tcl (no file .../handoff/sdc_helpers.tcl)
    make: *** [scripts/handoff_check.mk:63: handoff-check] Error 1
 
    FAIL: psd_top_func.sdc line 22: if {[info exists ::env(PSD_SCAN_ENABLE_FREE)]} { (reads the environment)
@@ -170,13 +170,14 @@ FF libraries, Verilator, KLayout, OpenROAD, ``python3`` with NumPy and pytest,
 ``klayout.db`` in ``$PYTHON_EXE`` (else ``python3``), and the four tools'
 commands, whose list stands with the tools. It names every one that is
 missing before it fails. On this machine it passes. With ``/usr/local/bin``
-replaced on the path by a folder without ``eqcheck`` and ``verilator``, and
-with ``python3`` taken from the system's Python, which has no pytest, both
-``make prerequisites`` and ``make signoff`` stopped before the first stage:
+replaced on the path by a folder without the equivalence checker and
+``verilator``, and with ``python3`` taken from the system's Python, which has
+no pytest, both ``make prerequisites`` and ``make signoff`` stopped before the
+first stage. They named the equivalence checker's command as missing, and
+then:
 
 ::
 
-   FAIL: missing command eqcheck
    FAIL: missing Python module pytest for python3
    make: *** [Makefile:273: prerequisites] Error 1
 
