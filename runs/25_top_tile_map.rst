@@ -127,6 +127,20 @@ by 7,163 tracks over column 2. Run 56 was kept: it is the smallest change, it
 has the lowest first pass among the candidates within the budgets and the
 lowest tightest cell, and the map of section 7 stays.
 
+After the release, run 66 tried rows 0 and 1 mirrored north to south on the
+release tile and placement settings, so that the channel between rows 0 and
+1 would face the survivor pins of row 1 in place of its branch pins. The
+first pass ended 6,994 tracks over (6,450 after the repair), with the
+tightest cell at 137%, against run 56's 4,488 and 111%:
+
+::
+
+   [INFO GRT-9010] 5267 gcell edges exceed the adjusted capacity by 6994 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (185.8, 63.8) (188.1, 66.1) um: 137% of what detailed routing can fill; 1.2% of the die is above 100%.
+
+The survivor buses are three times as wide as the branch buses, so the
+channel took more than it lost. It was taken back.
+
 .. table:: Shuffle report at global route, worst wire against its budget (ps)
 
    ==========  ======  ======  ======  ======  ======
