@@ -170,8 +170,9 @@ The table compares the main figures of the two releases.
 8 Open items and known weaknesses
 =================================
 
-No item is pending, and sign-off's list of pending items is empty. The
-release has these open items and known weaknesses:
+No check of sign-off is pending. The list of pending items holds one row, the
+global-route overflow of the first item below. The release has these open
+items and known weaknesses:
 
 - The top's global routing ends 4,488 tracks over the adjusted capacity
   (3,902 after the flow's repair, no edge short of tracks), against the

@@ -67,8 +67,8 @@ equalizer's placement from one layout to the next.
 Pins fixed
 ==========
 
-A second top was placed from the same floorplan with a placement density of
-0.66 in place of 0.60. An abstract LEF was written from each placed database
+A second top (run 67, numbered after the release) was placed from the same
+floorplan with a placement density of 0.66 in place of 0.60. An abstract LEF was written from each placed database
 (``write_abstract_lef``) and the signal pins of the two compared.
 
 ::

@@ -21,6 +21,14 @@ the own checks, built the hand-off views, read them back and listed the worst
 paths, and ended without an error. Both runs gave the same layouts: every
 figure below is equal in the two, and so are their pins.
 
+Before the release, the top with the pin plan, the tile of runs 40 to 42 and
+the global-route changes of runs 43 to 54 (column 1 still mirrored, the
+layout that run 55 repeats) was taken through the final stage and sign-off's
+``slack``, ``constrained``, ``routing`` and ``ir`` checks (run 68, numbered
+after the release). All four passed, with setup +25.4 ps at SS, hold +6.8 ps
+at FF and a drop of 0.61% (VDD) and 0.60% (VSS), which showed the three lines
+of work sound together before the tile-map change was added.
+
 1 Verdicts
 ==========
 

@@ -85,4 +85,6 @@ were taken back, and whose record gives them.
    64   1f62805  psd_tile       sign-off      +9.2      0         +8.1 (FF)   8         0    1,749       ``26_release_1_1``
    65   1f62805  psd_top        sign-off      +18.2     0         +6.2 (FF)   4,488     0    2,141       ``26_release_1_1``
    66   --       psd_top        global route  -1.5      -2        +7.0 (FF)   6,994     --   --          ``25_top_tile_map``
+   67   eb5cd0f  psd_top        placement     --        --        --          --        --   --          ``23_top_pin_plan``
+   68   b015975  psd_top        slack, ir     +25.4     0         +6.8 (FF)   7,616     0    --          ``26_release_1_1``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

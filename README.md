@@ -18,10 +18,9 @@ The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
 release 1.1 run (runs 64 and 65, `runs/26_release_1_1.rst`), one
 `make signoff` from a clean checkout of commit `1f62805`. Closed: every
-target of the specification below is met, and `signoff/pending` lists
-nothing. Open: the top's global routing still ends over its adjusted
-capacity before detailed routing (last row), and the known weaknesses under
-Status.
+target of the specification below is met. Open: the top's global routing
+still ends over its adjusted capacity before detailed routing (last row), the
+one row of `signoff/pending`, and the known weaknesses under Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
@@ -63,7 +62,8 @@ layouts of `f114e1c`. The RTL changed once after its freeze, in commit
   their figures to `runs/signoff.csv`.
 - **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
   runs, flat timing across the tiles, skew across tiles, SLVT share, the
-  shuffle report and the loop delay. `signoff/pending` lists nothing.
+  shuffle report and the loop delay. `signoff/pending` lists only the
+  global-route overflow below.
 - **Hand-off views** (`make handoff`) are read back in their tools by
   `make handoff-check`, which also compares the pin table of the integration
   notes with the LEF and reads the delivered SDC where the sign-off
