@@ -17,7 +17,7 @@ LEVELS = {
     "tile": {
         "utilization_pct": (68.0, 5.0),
         "aspect": (44.82 / 72.36, 0.10),
-        "layers": ("M1", "M6"),
+        "layers": ("M1", "M5"),
         "supply_pin_layer": "M6",
         "chains": 2,
         "sides": {

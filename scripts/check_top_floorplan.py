@@ -23,7 +23,7 @@ SIDES = {
 }
 
 SHUFFLE = re.compile(r"^(pred_survivor|pred_branch|survivor|branch)")
-KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = ["M8", "M9"]
 ASPECT = (1.5, 0.01)
@@ -223,7 +223,7 @@ def check(design, tile, settings):
                 failures.append("%s pin %s faces the %s strip" % (box[5], pin, side))
                 break
 
-    # Routing keep-outs on M1 to M6 over each tile, less at most the pin reach
+    # Routing keep-outs on M1 to M5 over each tile, less at most the pin reach
     # along its edges, and none above
     for box in boxes.values():
         inner = (box[0] + PIN_REACH, box[1] + PIN_REACH, box[2] - PIN_REACH, box[3] - PIN_REACH)

@@ -12,13 +12,14 @@ TECH_LEF      := $(firstword $(CELL_LEFS))
 # Sign-off's timing of the same layouts, beside which the port slacks are set
 HANDOFF_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing/func
 
-# The macro's outline and the layers of its pins and obstructions
+# The macro's outline and the layers of its pins and obstructions. The tile's
+# M6 holds only its supply straps, and is left open to the top between them.
 TOP_SIZE      := 345.870 230.580
 TILE_SIZE     := 61.884 39.420
 TOP_SUPPLY    := VDD M8,M9 VSS M8,M9
 TILE_SUPPLY   := VDD M6 VSS M6
 TOP_BLOCKED   := M1,M2,M3,M4,M5,M6,M7,M8,M9
-TILE_BLOCKED  := M1,M2,M3,M4,M5,M6
+TILE_BLOCKED  := M1,M2,M3,M4,M5
 
 # Ports left out of the timing read-back: the clocks, scan_en under case
 # analysis, apb_addr[1:0], which the design ignores, and the resets, whose

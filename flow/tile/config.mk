@@ -52,9 +52,12 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PRE_IO_PLACEMENT_TCL  = $(TILE_FLOW_DIR)/pins.tcl
 
-# Signals route on M2 to M6. M1 holds the cell pins and rails.
+# Signals route on M2 to M5. M1 holds the cell pins and rails, and M6 only
+# the supply straps: the top routes M6 across the tile between them, as its
+# only horizontal layer over the tiles. The tile's global route filled 22% of
+# M6 and 24% of M4 when its signals used M6 (release 1.1, run 64).
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M6
+export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # -----------------------------------------------------------------------------

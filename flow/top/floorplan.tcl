@@ -108,16 +108,18 @@ foreach width [list $widest $south_channel $north_channel] {
 # -----------------------------------------------------------------------------
 # Routing keep-outs over the tiles
 # -----------------------------------------------------------------------------
-# Only M7 crosses a tile. M1 to M6 are blocked over its outline, less a strip
-# along each edge that holds pins on that layer, so that the pins stay reachable
-# from the channel. Supply wires may cross the keep-out to reach the tile's M6
-# straps.
+# M6, between the tile's supply straps, and M7 cross a tile. M1 to M5 are
+# blocked over its outline, less a strip along each edge that holds pins on
+# that layer, so that the pins stay reachable from the channel. The tile's
+# abstract gives its M6 straps as pins (open_layer.tcl), so the router keeps
+# its M6 wires clear of them. Supply wires may cross the keep-out to reach the
+# tile's M6 straps.
 set pin_reach 1.0
 foreach state [dict keys $tiles] {
     set inst [dict get $tiles $state]
     set box  [$inst getBBox]
     set transform [$inst getTransform]
-    foreach level {1 2 3 4 5 6} {
+    foreach level {1 2 3 4 5} {
         set layer [$tech findLayer M$level]
         set inset [dict create west 0 east 0 south 0 north 0]
         foreach iterm [$inst getITerms] {

@@ -27,4 +27,6 @@ if {$routed} {
 write_timing_model -library_name psd_tile_$::env(VIEW_CORNER) $::env(VIEW_OUT)_$::env(VIEW_CORNER).lib
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).lef
+    source [file join [file dirname [info script]] open_layer.tcl]
+    open_layer_abstract $::env(VIEW_OUT).lef M6
 }

@@ -45,7 +45,7 @@ TOP_VIEW_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(TOP_TILE_DB) VIEW_SDC=
 views-top: $(TOP_VIEWS)/views.done
 
 $(TOP_VIEWS)/views.sum: $(if $(TOP_TILE_DB),$(TOP_TILE_DB)) FORCE
-	$(call content_sum,$(TOP_TILE_DB) $(TILE_SDC) $(TOP_FLOW)/tile_views.tcl,$(PNR_VERSION) $(CELL_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call content_sum,$(TOP_TILE_DB) $(TILE_SDC) $(TOP_FLOW)/tile_views.tcl $(TOP_FLOW)/open_layer.tcl,$(PNR_VERSION) $(CELL_LEFS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 $(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.sum
 	mkdir -p $(TOP_VIEWS)
