@@ -114,6 +114,15 @@ export PSD_SOFT_BLOCKAGES = h 0 1  h 0 2  h 1 1  h 1 2  v 1 1  v 1 2
 # balanced against the tiles' own insertion delay from their timing views.
 # The tree builder's own options come from the tool layer (CTS_ARGS).
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# The tree is built of SLVT buffers (pre_cts.tcl). Left to choose, the tree builder took
+# RVT buffers for the layout with the tiles' M6 open (153 of 153, runs 71 and
+# 72), and the mean insertion delay of clk at SS rose from 309.5 ps (SLVT
+# buffers, release 1.1) to 420.0 ps. The SoC balances its own tree to that
+# delay, and every 5% derate of it widens the gap between the timing views
+# and sign-off at the ports.
+export PSD_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                           BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 
