@@ -320,8 +320,9 @@ data.
 
 The LEF obstructs M1 to M9 over the whole outline, so the SoC routes no signal
 over the macro and reaches every signal pin from outside its edge. Inside, the
-tiles route on M1 to M6, and the top routes its signals on M2 to M7, over the
-tiles on M7 only. The top's grid uses M5 in the channels and M8 and M9 over the
+tiles route their signals on M2 to M5 under supply straps on M6, and the top
+routes its signals on M2 to M7, over the tiles on M6 between the tiles'
+straps and on M7. The top's grid uses M5 in the channels and M8 and M9 over the
 whole macro.
 
 8 Test
@@ -409,7 +410,7 @@ stops at the first step that finds a fault. The table lists what is read and wha
                                              obstructions on M1 to M9, and every port timed against the
                                              budgets of section 5 beside sign-off's slack
    ``psd_tile.lef`` and          router      linked with ``psd_top.v``, with 16 copies, the outline, the
-   ``psd_tile_CORNER.lib``                   pins as above, VDD and VSS on M6 and obstructions on M1 to M6
+   ``psd_tile_CORNER.lib``                   pins as above, VDD and VSS on M6 and obstructions on M1 to M5
    ``psd_top.v``,                router      linked with the tile's views, every loaded driver annotated,
    ``psd_top_CORNER.spef``,                  the function mode timed at each corner and the shift mode at
    ``psd_top_func.sdc``,                     SS, each with a finite worst slack

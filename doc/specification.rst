@@ -538,9 +538,14 @@ at the crossing between them.
 The tile's survivor output and predecessor survivor inputs are on its north
 edge, its branch outputs and predecessor branch inputs on its south edge (all
 on M5), its samples, flags and static inputs on the west edge, and its
-corrected pair, history tail and scan on the east edge (on M4). Tiles route on
-M1 to M6 and carry their supply pins on M6. The top routes signals on M2 to
-M7, and only on M7 over the tiles.
+corrected pair, history tail and scan on the east edge (on M4). Tiles route
+their signals on M2 to M5 and carry their supply pins on M6, where they have
+no other shape. The top routes signals on M2 to M7, and over the tiles on M6,
+between the tiles' supply straps, and on M7. M6 is the only layer on which
+the top can run a wire east to west over a tile (M7 runs north to south and
+M8 carries the supply mesh), so every connection between tile columns would
+otherwise have to cross the array in the horizontal channels; with the tiles'
+M6 shut, those channels overflowed the top's global route.
 
 Every pin of the top has a fixed place from the floorplan on, so that no
 later stage moves it and the macro's LEF stays the same from one layout to
