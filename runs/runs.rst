@@ -87,4 +87,13 @@ were taken back, and whose record gives them.
    66   --       psd_top        global route  -1.5      -2        +7.0 (FF)   6,994     --   --          ``25_top_tile_map``
    67   eb5cd0f  psd_top        placement     --        --        --          --        --   --          ``23_top_pin_plan``
    68   b015975  psd_top        slack, ir     +25.4     0         +6.8 (FF)   7,616     0    --          ``26_release_1_1``
+   69   fb11179  psd_tile       slack         +8.7      0         +6.1 (FF)   0         0    1,737       ``27_top_open_m6``
+   69   fb11179  psd_top        slack         +28.1     0         +6.4 (FF)   31        0    --          ``27_top_open_m6``
+   70   --       psd_tile       slack         +9.1      0         +6.2 (FF)   0         0    --          ``27_top_open_m6``
+   70   --       psd_top        slack         +15.1     0         +7.2 (FF)   42        0    --          ``27_top_open_m6``
+   71   a0da54d  psd_tile       sign-off      +8.7      0         +6.1 (FF)   0         0    1,737       ``28_release_1_2``
+   72   a0da54d  psd_top        sign-off      +28.1     0         +6.4 (FF)   31        0    2,134       ``28_release_1_2``
+   73   341b223  psd_top        slack         +29.9     0         +8.2 (FF)   23        0    --          ``28_release_1_2``
+   74   341b223  psd_tile       sign-off      +8.7      0         +6.1 (FF)   0         0    1,737       ``28_release_1_2``
+   75   341b223  psd_top        sign-off      +29.9     0         +8.2 (FF)   23        0    2,061       ``28_release_1_2``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
