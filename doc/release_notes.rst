@@ -2,25 +2,188 @@
 Nooksack-PSD release notes
 ===========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-Release 1.1 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
+Release 1.2 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
 gain recovery detector, as an ASAP7 hard macro for a 1.25 GHz clock, with the
-same function, RTL and limits as release 1.0. It makes the macro's boundary a
-fixed contract: every pin has a fixed place, and the delivered constraints
-read without any file of this machine.
+same function, RTL, limits and pins as release 1.1. It opens the tiles' top
+routing layer to the macro's own wiring, so that the top's global routing no
+longer overflows the channels between the tiles.
 
 Both levels are signed off. The layouts of the release are those of commit
-``1f62805``, which ``make signoff THREADS=10`` built and signed off in one
-run from a clean checkout with an empty build folder (run 64 for the
-tile, run 65 for the top). The run ended without an error. The commits
-after ``1f62805`` change only documents, records and pictures. A release
-is named by its commit. Release 1.0 is commit ``f114e1c`` (layouts) with its
-documents at ``50f433d``.
+``341b223``, which ``make signoff THREADS=10`` built and signed off in one
+run from a clean checkout with an empty build folder (run 74 for the tile,
+run 75 for the top). The run ended without an error. The commits after
+``341b223`` change only documents, records and pictures. A release is named
+by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
+``f114e1c`` (layouts).
 
-2 Changes since release 1.0
+2 Changes since release 1.1
 ===========================
+
+- The tile routes its signals on M2 to M5 and keeps only its supply straps on
+  M6. Its abstract blocks M1 to M5 and gives M6 as the straps, and the top
+  routes across the tiles on M6 between them as well as on M7. Before, no
+  horizontal layer crossed a tile, and every connection between tile columns
+  had to run in the 11.4 um channels. The top's global routing now ends 23
+  tracks over its adjusted capacity in the first pass, against 4,488 (detector
+  specification, section 10.2).
+- The top's clock tree is built from SLVT buffers. The mean insertion delay
+  of ``clk`` is 287.4 ps at SS and 191.6 ps at FF (309.5 and 205.4 ps in
+  release 1.1).
+- The top's worst setup path at SS is inside the equalizer (+29.9 ps), no
+  longer at the west inputs, and its hold at FF is +8.2 ps.
+- The tile's hold at FF is +6.1 ps (+8.1 ps in release 1.1), on the
+  ``sample_live`` input. It meets the 6 ps that flat timing needs from it.
+
+3 What an integrator must update
+================================
+
+- The pins of ``psd_top`` have not moved, and the pin and strap tables of the
+  integration notes are unchanged.
+- The Liberty views at SS, TT and FF, the netlist, the SPEF, the GDS and the
+  delivered SDC are new and must be read together. The clock insertion delays
+  of the integration notes, section 5, have changed, and the SoC's clock tree
+  must be balanced to the new mean arrival.
+- The tile's abstract (``psd_tile.lef``) now leaves M6 open between the supply
+  straps. It is delivered for reference, since the SoC sees only ``psd_top``.
+
+4 Contents
+==========
+
+The release contains the views that ``make handoff`` builds from the
+repository, and the documents that describe the macro. The table lists them.
+The integration notes give each view with its corner and source.
+
+.. table:: Contents of release 1.2
+
+   =======================================  ============================================================
+   Item                                     Contents
+   =======================================  ============================================================
+   ``psd_top`` views                        GDS with the tiles merged, LEF, Liberty at SS, TT and FF,
+                                            netlist, SPEF at SS, TT and FF, SDC of the ``func`` and
+                                            ``shift`` modes written from the final layout
+   ``psd_tile`` views                       LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF at SS,
+                                            TT and FF
+   Shuffle report                           every wire between the tiles, by pin and by net, at SS
+   Detector specification                   function, pipeline, tile interface, clocks, floorplan, pins
+   Interface specification                  ports, APB register map, resets
+   State tile port budgets                  budgets of the tile's ports and their derivation
+   Design review                            findings on the plan and on the shortened pipeline
+   Verification                             testbenches, checks, mutation results, surviving mutants
+   Integration notes                        datasheet of the macro for the SoC
+   =======================================  ============================================================
+
+The RTL of the release is that of commit ``2b119c7``, as in releases 1.0 and 1.1.
+
+5 Sign-off
+==========
+
+The table gives the verdict of each level in the release run.
+
+.. table:: Sign-off verdicts
+
+   ============  ===  =======  =======================  ==============================================
+   Level         Run  Verdict  Checks                   Main figures
+   ============  ===  =======  =======================  ==============================================
+   ``psd_tile``  74   PASS     26 passed,               setup +8.7 ps (SS), hold +6.1 ps (FF), drop
+                               8 not applicable         0.37%, 8.20 mW (TT), 13,304 placed cells,
+                                                        DRC 0 markers
+   ``psd_top``   75   PASS     29 passed,               setup +29.9 ps (SS), hold +8.2 ps (FF), drop
+                               5 not applicable         0.84%, 143.7 mW (TT), 15,750 placed cells,
+                                                        DRC 0 judged markers
+   ============  ===  =======  =======================  ==============================================
+
+The checks that do not apply are ``frozen``, ``antenna``, ``rebuilt``,
+``faults`` and ``record`` at both levels, and also ``macros``, ``levels`` and
+``goals`` at the tile, as in the earlier releases. The five worst setup paths
+at SS and hold paths at FF of each level are in the release record (Runs 71
+to 75, section 3).
+
+6 Own checks
+============
+
+The project's own checks ran on the layouts of runs 74 and 75 in the same
+release run. The table gives each result.
+
+.. table:: Own checks
+
+   =====================================  ====================  ========  ==============================================
+   Check                                  Command               Result    Figure
+   =====================================  ====================  ========  ==============================================
+   Scan shift, 2 tile and 17 top chains   ``make scan-tile``,   PASS      64 bits through each chain, no error
+                                          ``make scan-top``
+   Flat timing of both levels             ``make flat-timing``  PASS      setup +50.1 ps (SS), hold +37.7 ps (FF)
+   Skew at the recursion registers        ``make tile-skew``    PASS      18.2 ps (SS), 26.5 ps (FF), limit 120 ps
+   SLVT share                             ``make vt-share``     PASS      12.43% of 228,614 cells, limit 25%
+   Four-state runs of every bench run     ``make fourstate``    PASS      17 runs, 12 of the top and 5 of the tile
+   Shuffle wires against their budgets    ``make                PASS      0 of 2,784 nets over budget, smallest
+                                          shuffle-report``                margin 12.7 ps
+   Pins-to-update delay of the loops      ``make loop-delay``   PASS      12 cycles from the oldest sample read,
+                                                                          limit 12
+   Read-back of the hand-off views        ``make                PASS      every view read in its tool, pin and strap
+                                          handoff-check``                 tables equal to the LEF, SDC read alone,
+                                                                          views at most 16.1 ps above sign-off
+   =====================================  ====================  ========  ==============================================
+
+7 Figures against earlier releases
+==================================
+
+The table compares the main figures of the three releases.
+
+.. table:: Figures of releases 1.0, 1.1 and 1.2
+
+   =====================================  ==============  ==============  ==============
+   Figure                                 Runs 37 and 38  Runs 64 and 65  Runs 74 and 75
+   =====================================  ==============  ==============  ==============
+   tile setup at SS (ps)                  +8.8            +9.2            +8.7
+   tile hold at FF (ps)                   +5.3            +8.1            +6.1
+   tile static drop                       0.37%           0.38%           0.37%
+   top setup at SS (ps)                   +26.6           +18.2           +29.9
+   top hold at FF (ps)                    +8.4            +6.2            +8.2
+   top static drop                        0.68%           0.74%           0.84%
+   top global route overflow (tracks)     10,607          4,488           23
+   top DRC, judged markers                0               0               0
+   power, workload at TT (mW)             144.6           145.0           143.7
+   all placed cells                       230,472         230,816         228,614
+   SLVT share                             13.42%          13.16%          12.43%
+   flat timing, worst (ps)                +34.4           +34.6           +37.7
+   tile skew, SS (ps)                     18.5            24.7            18.2
+   shuffle, smallest margin (ps)          14.8            18.8            12.7
+   =====================================  ==============  ==============  ==============
+
+8 Open items and known weaknesses
+=================================
+
+No check of sign-off is pending. The list of pending items holds one row, the
+global-route remainder of the first item below. The release has these open
+items and known weaknesses:
+
+- The top's global routing ends 23 tracks over the adjusted capacity on 23
+  gcell edges (10 after the flow's repair, each with free tracks), against the
+  project's rule of none before detailed routing. Detailed routing clears it
+  with no marker. Most of the remainder is M7 under the M9 supply pairs over
+  tile row 2, where the via stacks to the tiles' M6 take most of M7's tracks.
+- The tile's hold at FF is +6.1 ps, on the ``sample_live`` input.
+- The timing views carry the macro's own clock tree without a derate, so they
+  read up to 16.1 ps more hold slack than sign-off at some ``clk`` inputs at
+  SS. An SoC whose own hold margin at these pins is smaller than that should
+  check them against sign-off's figures.
+- The delivered SDC names one reference register for each clock, chosen at
+  the three corners together. Timed one corner at a time, its output slacks
+  read 1.0 to 30.8 ps below sign-off's, though every port meets its budget.
+- Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows.
+- Five mutants of the top and one of the tile survive, each listed with the
+  reason that no port or register read can show it (Nooksack-PSD
+  verification, section 4).
+
+9 Release 1.1
+=============
+
+Release 1.1 was signed off from the layouts of commit ``1f62805`` (runs 64
+and 65) and made the macro's boundary a fixed contract. Its changes against
+release 1.0 were these:
 
 - Every pin of the top has a fixed place, set FIRM in the floorplan by a pin
   plan that finds the ports by interface (detector specification, section
@@ -50,8 +213,7 @@ documents at ``50f433d``.
   module that is missing, and lists the five worst setup and hold paths of
   each level at its end.
 
-3 What an integrator must update
-================================
+An integrator moving from release 1.0 had to take these into account:
 
 - Every signal pin of ``psd_top`` has moved. The new places are in the
   delivered LEF and in the pin table of the integration notes, section 3, and
@@ -64,132 +226,8 @@ documents at ``50f433d``.
 - The Liberty views at SS, TT and FF, the netlist, the SPEF and the GDS are
   new, and must be read together.
 
-4 Contents
-==========
-
-The release contains the views that ``make handoff`` builds from the
-repository, and the documents that describe the macro. The table lists them.
-The integration notes give each view with its corner and source.
-
-.. table:: Contents of release 1.1
-
-   =======================================  ============================================================
-   Item                                     Contents
-   =======================================  ============================================================
-   ``psd_top`` views                        GDS with the tiles merged, LEF, Liberty at SS, TT and FF,
-                                            netlist, SPEF at SS, TT and FF, SDC of the ``func`` and
-                                            ``shift`` modes written from the final layout
-   ``psd_tile`` views                       LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF at SS,
-                                            TT and FF
-   Shuffle report                           every wire between the tiles, by pin and by net, at SS
-   Detector specification                   function, pipeline, tile interface, clocks, floorplan, pins
-   Interface specification                  ports, APB register map, resets
-   State tile port budgets                  budgets of the tile's ports and their derivation
-   Design review                            findings on the plan and on the shortened pipeline
-   Verification                             testbenches, checks, mutation results, surviving mutants
-   Integration notes                        datasheet of the macro for the SoC
-   =======================================  ============================================================
-
-The RTL of the release is that of commit ``2b119c7``, as in release 1.0.
-
-5 Sign-off
-==========
-
-The table gives the verdict of each level in the release run.
-
-.. table:: Sign-off verdicts
-
-   ============  ===  =======  =======================  ==============================================
-   Level         Run  Verdict  Checks                   Main figures
-   ============  ===  =======  =======================  ==============================================
-   ``psd_tile``  64   PASS     26 passed,               setup +9.2 ps (SS), hold +8.1 ps (FF), drop
-                               8 not applicable         0.38%, 8.21 mW (TT), 13,420 placed cells,
-                                                        DRC 0 markers
-   ``psd_top``   65   PASS     29 passed,               setup +18.2 ps (SS), hold +6.2 ps (FF), drop
-                               5 not applicable         0.74%, 145.0 mW with 0.56 mW leakage (TT),
-                                                        16,096 placed cells, DRC 0 judged markers
-   ============  ===  =======  =======================  ==============================================
-
-The checks that do not apply are ``frozen``, ``antenna``, ``rebuilt``,
-``faults`` and ``record`` at both levels, and also ``macros``, ``levels`` and
-``goals`` at the tile, as in release 1.0. The five worst setup paths at SS and
-hold paths at FF of each level are in the release record (Runs 62 to 65,
-section 2).
-
-6 Own checks
-============
-
-The project's own checks ran on the layouts of runs 64 and 65 in the same
-release run. The table gives each result.
-
-.. table:: Own checks
-
-   =====================================  ====================  ========  ==============================================
-   Check                                  Command               Result    Figure
-   =====================================  ====================  ========  ==============================================
-   Scan shift, 2 tile and 17 top chains   ``make scan-tile``,   PASS      64 bits through each chain, no error
-                                          ``make scan-top``
-   Flat timing of both levels             ``make flat-timing``  PASS      setup +39.0 ps (SS), hold +34.6 ps (FF)
-   Skew at the recursion registers        ``make tile-skew``    PASS      24.7 ps (SS), 19.6 ps (FF), limit 120 ps
-   SLVT share                             ``make vt-share``     PASS      13.16% of 230,816 cells, limit 25%
-   Four-state runs of every bench run     ``make fourstate``    PASS      17 runs, 12 of the top and 5 of the tile
-   Shuffle wires against their budgets    ``make                PASS      0 of 2,784 nets over budget, smallest
-                                          shuffle-report``                margin 18.8 ps
-   Pins-to-update delay of the loops      ``make loop-delay``   PASS      12 cycles from the oldest sample read,
-                                                                          limit 12
-   Read-back of the hand-off views        ``make                PASS      every view read in its tool, pin and strap
-                                          handoff-check``                 tables equal to the LEF, SDC read alone
-   =====================================  ====================  ========  ==============================================
-
-7 Figures against release 1.0
-=============================
-
-The table compares the main figures of the two releases.
-
-.. table:: Figures of release 1.0 and release 1.1
-
-   =====================================  ==============  ==============
-   Figure                                 Runs 37 and 38  Runs 64 and 65
-   =====================================  ==============  ==============
-   tile setup at SS (ps)                  +8.8            +9.2
-   tile hold at FF (ps)                   +5.3            +8.1
-   tile static drop                       0.37%           0.38%
-   top setup at SS (ps)                   +26.6           +18.2
-   top hold at FF (ps)                    +8.4            +6.2
-   top static drop                        0.68%           0.74%
-   top global route overflow (tracks)     10,607          4,488
-   top DRC, judged markers                0               0
-   power, workload at TT (mW)             144.6           145.0
-   all placed cells                       230,472         230,816
-   SLVT share                             13.42%          13.16%
-   flat timing, worst (ps)                +34.4           +34.6
-   tile skew, SS (ps)                     18.5            24.7
-   shuffle, smallest margin (ps)          14.8            18.8
-   =====================================  ==============  ==============
-
-8 Open items and known weaknesses
-=================================
-
-No check of sign-off is pending. The list of pending items holds one row, the
-global-route overflow of the first item below. The release has these open
-items and known weaknesses:
-
-- The top's global routing ends 4,488 tracks over the adjusted capacity
-  (3,902 after the flow's repair, no edge short of tracks), against the
-  project's rule of none before detailed routing. Detailed routing clears it
-  with no marker. Four changes in runs 43 to 61 took it from 10,607, and the
-  remainder lies in the channel between rows 0 and 1 over column 2.
-- The delivered SDC names one reference register for each clock, chosen at
-  the three corners together. Timed one corner at a time, its output slacks
-  read up to 33.5 ps below sign-off's, though every port meets its budget
-  (release record, Runs 62 to 65, section 6).
-- Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows.
-- Five mutants of the top and one of the tile survive, each listed with the
-  reason that no port or register read can show it (Nooksack-PSD
-  verification, section 4).
-
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 was signed off from the layouts of commit ``f114e1c`` (runs 37
 and 38). Its ``make signoff`` ended with an error in the hand-off read-back,

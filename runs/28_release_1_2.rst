@@ -141,6 +141,12 @@ views against sign-off:
    SS hold : worst view slack   37.6 ps (apb_wdata[22]), 133 ports beside sign-off, view minus sign-off -20.7 to +16.1 ps
    FF hold : worst view slack    8.9 ps (apb_wdata[16]), 133 ports beside sign-off, view minus sign-off -17.0 to +9.0 ps
 
+After the release run, ``make handoff-sdc-equiv`` on the release build
+passed: the delivered constraints hold sign-off's clocks, port delays and
+exceptions, and every port meets its budget timed one corner a session, with
+the outputs 1.0 to 30.8 ps below sign-off's slack (one reference register for
+each clock, ``g_column[1].metric[20]`` for ``clk``).
+
 5 Global route
 ==============
 

@@ -10,80 +10,87 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Routed top level (release 1.1, run 65): the 16 tiles in their 4 by 4 map, with the shuffle in the channels and on M7 over the tiles](doc/images/top_routed.png)
+![Routed top level (release 1.2, run 75): the 16 tiles in their 4 by 4 map, with the top's wires on M6 and M7 over the tiles and in the channels](doc/images/top_routed.png)
 
 ## Targets
 
 The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
-release 1.1 run (runs 64 and 65, `runs/26_release_1_1.rst`), one
-`make signoff` from a clean checkout of commit `1f62805`. Closed: every
+release 1.2 run (runs 74 and 75, `runs/28_release_1_2.rst`), one
+`make signoff` from a clean checkout of commit `341b223`. Closed: every
 target of the specification below is met. Open: the top's global routing
-still ends over its adjusted capacity before detailed routing (last row), the
-one row of `signoff/pending`, and the known weaknesses under Status.
+still ends a small remainder over its adjusted capacity before detailed
+routing (last row), the one row of `signoff/pending`, and the known
+weaknesses under Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +9.2 ps, top +18.2 ps, flat +39.0 ps | sign-off runs 64, 65; `make flat-timing` | `1f62805` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +8.1 ps, top +6.2 ps, flat +34.6 ps | sign-off runs 64, 65; `make flat-timing` | `1f62805` |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.42 ns setup | sign-off runs 64, 65 | `1f62805` |
-| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 65 | `1f62805` |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 65) | `1f62805` |
-| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 65) | `1f62805` |
-| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `1f62805` (RTL `2b119c7`) |
-| Skew across tiles at the recursion registers | <= 120 ps | 24.7 ps (SS), 19.6 ps (FF) | `make tile-skew` | `1f62805` |
-| Tile utilization at start | 68% | 67.5% at floorplan, 75.5% routed | run 64 | `1f62805` |
-| Top channels | <= 12 um | 11.33 to 11.46 um | `make check-top` | `1f62805` |
-| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 65 | `1f62805` |
-| Layers | tile M1-M6, top M7, power M8-M9 | as limited | sign-off `routing`, runs 64, 65 | `1f62805` |
-| SLVT share | <= 25% of cells | 13.16% | `make vt-share` | `1f62805` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.38%, top 0.74% | sign-off runs 64, 65 | `1f62805` |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 64, 65 | `1f62805` |
-| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 18.8 ps | `make shuffle-report` | `1f62805` |
-| Size | about 300,000 cells | 230,816 placed (16 x 13,420 + 16,096) | runs 64, 65 | `1f62805` |
-| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 65 | `1f62805` |
-| Global route without overflow (own rule) | 0 tracks | **open**: 4,488 tracks (3,902 after repair), from 10,607 | run 65, `runs/25_top_tile_map.rst` | `1f62805` |
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +8.7 ps, top +29.9 ps, flat +50.1 ps | sign-off runs 74, 75; `make flat-timing` | `341b223` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +6.1 ps, top +8.2 ps, flat +37.7 ps | sign-off runs 74, 75; `make flat-timing` | `341b223` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.44 ns setup | sign-off runs 74, 75 | `341b223` |
+| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 75 | `341b223` |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 75) | `341b223` |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 75) | `341b223` |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `341b223` (RTL `2b119c7`) |
+| Skew across tiles at the recursion registers | <= 120 ps | 18.2 ps (SS), 26.5 ps (FF) | `make tile-skew` | `341b223` |
+| Tile utilization at start | 68% | 67.5% at floorplan, 75.1% routed | run 74 | `341b223` |
+| Top channels | <= 12 um | 11.33 to 11.46 um | floorplan, run 75 | `341b223` |
+| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 75 | `341b223` |
+| Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 74, 75 | `341b223` |
+| SLVT share | <= 25% of cells | 12.43% | `make vt-share` | `341b223` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.37%, top 0.84% | sign-off runs 74, 75 | `341b223` |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 74, 75 | `341b223` |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 12.7 ps | `make shuffle-report` | `341b223` |
+| Size | about 300,000 cells | 228,614 placed (16 x 13,304 + 15,750) | runs 74, 75 | `341b223` |
+| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 75 | `341b223` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks (10 after repair), from 10,607; listed by edge | run 75, `runs/28_release_1_2.rst` | `341b223` |
 
 ## Status
 
-Release 1.1 is commit `1f62805`: its layouts and sign-off come from one
+Release 1.2 is commit `341b223`: its layouts and sign-off come from one
 `make signoff` run from a clean checkout of that commit with an empty build
-folder, which ended without an error (runs 64 and 65,
-`runs/26_release_1_1.rst`). The commits after it change only documents,
-records and pictures. Releases are named by their commit; release 1.0 is the
-layouts of `f114e1c`. The RTL changed once after its freeze, in commit
-`2b119c7`, because the loop-delay check failed.
+folder, which ended without an error (runs 74 and 75,
+`runs/28_release_1_2.rst`). The commits after it change only documents,
+records and pictures. Releases are named by their commit; release 1.1 is the
+layouts of `1f62805` and release 1.0 those of `f114e1c`. The RTL changed once
+after its freeze, in commit `2b119c7`, because the loop-delay check failed.
 
-- **`psd_tile` is signed off**: SIGNOFF PASS, 26 checks passed (run 64),
-  setup +9.2 ps at SS and hold +8.1 ps at FF.
-- **`psd_top` is signed off**: SIGNOFF PASS, 29 checks passed (run 65),
-  setup +18.2 ps at SS, hold +6.2 ps at FF, static drop 0.74%, no judged DRC
+- **`psd_tile` is signed off**: SIGNOFF PASS, 26 checks passed (run 74),
+  setup +8.7 ps at SS and hold +6.1 ps at FF.
+- **`psd_top` is signed off**: SIGNOFF PASS, 29 checks passed (run 75),
+  setup +29.9 ps at SS, hold +8.2 ps at FF, static drop 0.84%, no judged DRC
   marker, LVS and the levels check against the tile's run. Both runs wrote
   their figures to `runs/signoff.csv`.
 - **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
   runs, flat timing across the tiles, skew across tiles, SLVT share, the
   shuffle report and the loop delay. `signoff/pending` lists only the
-  global-route overflow below.
+  global-route remainder below.
 - **Hand-off views** (`make handoff`) are read back in their tools by
   `make handoff-check`, which also compares the pin table of the integration
-  notes with the LEF and reads the delivered SDC where the sign-off
-  installation cannot be reached. Both passed in the release run.
+  notes with the LEF, reads the delivered SDC where the sign-off
+  installation cannot be reached, and fails if the views read more than
+  25 ps above sign-off's slack at any port. All passed in the release run.
 
 Open and known weaknesses:
 
-- The top's global routing ends 4,488 tracks over the adjusted capacity
-  (3,902 after the flow's repair, no edge short of tracks), and detailed
-  routing clears it with no marker. Four changes took it from 10,607: the
-  second M5 strap kept to the vertical channels, soft blockages over the
-  busiest channel spans, row 0 mirrored, and column 1 placed R0 after a
-  model of the channels' demand. The remainder lies in the channel between
-  rows 0 and 1 over column 2, where the branch pins of two tiles meet the
-  branches between the array's halves (`runs/25_top_tile_map.rst`).
+- The top's global routing ends 23 tracks over the adjusted capacity on 23
+  gcell edges (10 after the flow's repair, each with free tracks), and
+  detailed routing clears it with no marker. Three attempts took it from
+  10,607: the supply grid and soft blockages, the tile map and mirroring,
+  and the tiles' M6 opened to the top's routing. Most of the remainder is M7
+  under the M9 supply pairs over tile row 2, where the via stacks to the
+  tiles' M6 take most of M7's tracks (`runs/28_release_1_2.rst`, section 5).
+- The tile's hold at FF is +6.1 ps, on the `sample_live` flag input; moving
+  the flag registers onto the samples' clock leaf did not raise it (run 70).
+- The timing views carry the macro's own clock tree without a derate, and
+  the read-back launches the SoC side at the mean arrival, so the views read
+  up to 16.1 ps more hold slack than sign-off at some `clk` inputs at SS
+  (`runs/28_release_1_2.rst`, sections 1 and 4).
 - The delivered SDC names one reference register for each clock, chosen at
   SS, TT and FF together. Timed one corner at a time, its output slacks read
-  up to 33.5 ps below sign-off's, which picks the register for each corner
-  alone, though every port meets its budget (`runs/26_release_1_1.rst`,
-  section 6).
+  1.0 to 30.8 ps below sign-off's, which picks the register for each corner
+  alone, though every port meets its budget (`make handoff-sdc-equiv` on the
+  release build).
 - Sign-off's DRC ran on its draw of 168 of the top's 840 windows.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
