@@ -111,25 +111,25 @@ edge) over the adjusted capacity, with free tracks on every one:
 
 .. table:: Global-route remainder of run 69 after the repair
 
-   =========================================================  ====  =====  ==========================================
-   Place                                                      Dir.  Edges  Reason
-   =========================================================  ====  =====  ==========================================
-   over tile row 2, column 2, at x 194.4 to 195.5 um, y 128.3   V     12   M7 under the M9 supply pair at x 193.9 to
-   to 145.4 and 165.9 to 167.0 um, and beside it at x 185.8               198.1 um: the via stacks from M9 to the
-   to 198.4 um along the tile's north edge                                tile's M6 straps leave 1 to 3 M7 tracks a
-                                                                          gcell there, and the north edge holds
-                                                                          the row's survivor input pins
-   over tile row 2, column 1, at x 142.5 and 158.5 um, y 161.3   V      3   the same, under the M9 pairs at x 138.9
-   to 167.0 um                                                            and 157.3 um
-   channel between rows 0 and 1 at x 183.0 and 194.4 um, and    H      3   column 2's west end, where the channels'
-   the crossing of rows 1/2 with the middle channel at x                  wires turn into the middle vertical
-   180.7 um                                                               channel
-   crossing of rows 1/2 with the channel between columns 2      V      2   the same crossing, vertical wires
+   ========================================================  ====  =====  ==========================================
+   Place                                                     Dir.  Edges  Reason
+   ========================================================  ====  =====  ==========================================
+   over tile row 2, column 2, at x 194.4 to 195.5 um, y      V     12     M7 under the M9 supply pair at x 193.9 to
+   128.3 to 145.4 and 165.9 to 167.0 um, and beside it at x               198.1 um, where the via stacks from M9 to
+   185.8 to 198.4 um along the tile's north edge                          the tile's M6 straps leave 1 to 3 M7
+                                                                          tracks a gcell, beside the row's survivor
+                                                                          input pins on the north edge
+   over tile row 2, column 1, at x 142.5 and 158.5 um, y     V     3      the same, under the M9 pairs at x 138.9
+   161.3 to 167.0 um                                                      and 157.3 um
+   channel between rows 0 and 1 at x 183.0 and 194.4 um,     H     3      column 2's west end, where the channels'
+   and the crossing of rows 1/2 with the middle channel at                wires turn into the middle vertical
+   x 180.7 um                                                             channel
+   crossing of rows 1/2 with the channel between columns 2   V     2      the same crossing, vertical wires
    and 3, at x 254.2 and 256.5 um
-   west strip at x 34.8 um, y 87.2 um                            V      1   the equalizer's cells in the west strip
-                                                                          and the expected-value buses that leave
-                                                                          it for column 0
-   =========================================================  ====  =====  ==========================================
+   west strip at x 34.8 um, y 87.2 um                        V     1      the equalizer's cells in the west strip
+                                                                          and the expected-value buses that leave it
+                                                                          for column 0
+   ========================================================  ====  =====  ==========================================
 
 Most of the remainder is the supply mesh's own demand on M7 over the tiles.
 Fewer cut columns in the stacks from M9 to the tiles' M6 would give M7 tracks

@@ -168,18 +168,18 @@ on every edge (release 1.1: 4,488 and 3,902):
 
 .. table:: Global-route remainder of run 75 after the repair
 
-   ==========================================================  ====  =====  ==========================================
-   Place                                                       Dir.  Edges  Reason
-   ==========================================================  ====  =====  ==========================================
-   over tile row 2 at its north edge, x 158.5, 185.8, 194.4      V      7   M7 under the M9 supply pairs, where the
-   and 194.9 um, y 165.9 to 167.0 um                                        via stacks to the tiles' M6 leave 1 to 3
-                                                                            M7 tracks a gcell, beside the row's
-                                                                            survivor input pins
-   crossing of the channel between rows 1 and 2 with the         H, V   2   wires between the halves turning into
-   channel between columns 2 and 3, x 254.2 and 256.5 um                    the vertical channel
-   crossing of the channel between rows 1 and 2 with the         V      1   the same, at the middle channel
+   ========================================================  ====  =====  ==========================================
+   Place                                                     Dir.  Edges  Reason
+   ========================================================  ====  =====  ==========================================
+   over tile row 2 at its north edge, x 158.5, 185.8, 194.4  V     7      M7 under the M9 supply pairs, where the
+   and 194.9 um, y 165.9 to 167.0 um                                      via stacks to the tiles' M6 leave 1 to 3
+                                                                          M7 tracks a gcell, beside the row's
+                                                                          survivor input pins
+   crossing of the channel between rows 1 and 2 with the     H, V  2      wires between the halves turning into the
+   channel between columns 2 and 3, x 254.2 and 256.5 um                  vertical channel
+   crossing of the channel between rows 1 and 2 with the     V     1      the same, at the middle channel
    middle channel, x 180.7 um
-   ==========================================================  ====  =====  ==========================================
+   ========================================================  ====  =====  ==========================================
 
 Detailed routing ends with 0 markers at both levels.
 ``28_top_grt_congestion.png`` is the global router's overflow of the first
