@@ -13,12 +13,12 @@ an APB3 slave on ``pclk`` (100 MHz). The 16 trellis states are copies of the
 hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
-The macro is signed off. The tile passes its whole sign-off in run 64 with 26
-checks, and the top passes its whole sign-off in run 65 with 29 checks. Both
-runs come from one build of commit ``1f62805`` from a clean checkout, and the
+The macro is signed off. The tile passes its whole sign-off in run 74 with 26
+checks, and the top passes its whole sign-off in run 75 with 29 checks. Both
+runs come from one build of commit ``341b223`` from a clean checkout, and the
 RTL of that commit is the RTL of commit ``2b119c7``. Every view and figure of
 this note is from the layouts of these two runs, which are the layouts of
-release 1.1. The release notes give each check with its result.
+release 1.2. The release notes give each check with its result.
 
 2 Hand-off views
 ================
@@ -69,10 +69,10 @@ The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
 port budget counts from the clock arrival at a reference register, the one
 nearest the mean arrival of its clock at all three corners
-(``u_control.equalizer_taps[23]`` for ``clk``, ``u_apb.target_taps[0]`` for
+(``g_column[1].metric[20]`` for ``clk``, ``u_apb.equalizer_taps[26]`` for
 ``pclk``).
 Every exception keeps its reason as a comment. Timed one corner a session,
-the outputs read 1.5 to 33.5 ps less slack than in sign-off, which picks a
+the outputs read 1.0 to 30.8 ps less slack than in sign-off, which picks a
 reference register for each corner alone (``make handoff-sdc-equiv``).
 
 3 Outline and pins
@@ -208,7 +208,7 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The insertion delays in the table are those of run 65. The mean arrival is
+The insertion delays in the table are those of run 75. The mean arrival is
 measured with the driver above at the clock pin, as the budgets count it. The
 earliest and latest insertion are the timing views' clock tree paths for a
 rising edge with no slew at the pin.
@@ -218,15 +218,15 @@ rising edge with no slew at the pin.
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      309.5                  271.4 to 309.4                66.8                   51.4 to 57.9
-   TT      241.5                  210.2 to 241.4                49.7                   39.7 to 44.8
-   FF      205.4                  176.7 to 209.2                40.8                   33.3 to 37.6
+   SS      287.4                  256.2 to 302.5                68.4                   52.0 to 59.3
+   TT      224.6                  201.9 to 243.2                50.9                   39.9 to 46.1
+   FF      191.6                  171.0 to 212.1                41.7                   33.2 to 38.9
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
 corner, with the SoC's registers clocked at the mean arrival and given the
 constraints' derates of 5%, and with the budgets above. The table sets a few
-of these arcs beside the slack that sign-off gives the same port in run 65.
+of these arcs beside the slack that sign-off gives the same port in run 75.
 The arc is the setup or hold time at an input and the delay from the clock to
 the pin at an output.
 
@@ -235,34 +235,36 @@ the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      -113.3   24.2              24.3
-   ``adc_sample1[3]``  setup  TT      -41.1    165.2             167.8
-   ``adc_sample1[3]``  setup  FF      -5.6     237.4             239.7
-   ``apb_wdata[17]``   hold   SS      11.2     43.0              49.7
-   ``apb_wdata[17]``   hold   TT      15.6     23.1              27.9
-   ``apb_wdata[17]``   hold   FF      19.0     11.2              14.7
-   ``det_bits[0]``     setup  SS      440.2    218.6             223.4
-   ``det_bits[0]``     setup  TT      331.0    266.9             269.2
-   ``det_bits[0]``     setup  FF      270.6    294.6             297.4
-   ``det_bits[0]``     hold   SS      421.1    97.3              123.0
-   ``det_bits[0]``     hold   TT      318.5    62.9              82.7
-   ``det_bits[0]``     hold   FF      262.1    42.8              60.8
-   ``sector_gate``     hold   FF      15.0     14.6              13.0
+   ``adc_sample1[3]``  setup  SS      -17.5    142.8             139.3
+   ``adc_sample1[3]``  setup  TT      17.6     241.2             239.1
+   ``adc_sample1[3]``  setup  FF      37.3     294.5             293.4
+   ``apb_wdata[17]``   hold   SS      16.9     39.0              44.6
+   ``apb_wdata[17]``   hold   TT      19.5     20.6              24.7
+   ``apb_wdata[17]``   hold   FF      21.4     9.8               12.8
+   ``det_bits[0]``     setup  SS      403.0    235.4             245.4
+   ``det_bits[0]``     setup  TT      303.0    279.2             286.1
+   ``det_bits[0]``     setup  FF      249.4    303.0             308.3
+   ``det_bits[0]``     hold   SS      382.5    81.3              99.4
+   ``det_bits[0]``     hold   TT      290.0    51.7              67.6
+   ``det_bits[0]``     hold   FF      239.0    34.1              48.6
+   ``sector_gate``     hold   FF      19.4     10.3              9.1
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack is 16.2 ps for setup at SS
-(``adc_sample1[1]``) and 10.5 ps for hold at FF (``apb_wdata[30]``), where
-sign-off gives these ports 18.2 ps and 16.4 ps. The worst hold port at FF in
-sign-off is ``apb_wdata[28]`` with 12.3 ps. Over all ports the views read
-between 50.2 ps less and 17.2 ps more slack than sign-off. Most of the
+Through the views, the worst port slack is 104.4 ps for setup at SS
+(``scan_in[0]``) and 8.9 ps for hold at FF (``apb_wdata[16]``), where
+sign-off gives these ports 102.3 ps and 13.6 ps. The worst ports in sign-off
+are ``scan_in[5]`` for setup at SS with 93.1 ps and ``sector_gate`` for hold
+at FF with 9.1 ps. Over all ports the views read between 70.4 ps less and
+16.1 ps more slack than sign-off. Most of the
 difference comes from the clock of the SoC's side, which sign-off takes from
 the early or late arrival of one register of the macro and the read-back from
 the mean arrival with the derates. Where the views read less, sign-off's
 figure is also that of the worst path into an endpoint, which need not be the
 port's own worst path. The views read more hold slack than sign-off at the
-sample and scan inputs of ``clk``, by up to 17.2 ps at SS and 11.4 ps at FF.
-An SoC whose own hold margin at these pins is smaller than that should check
-them against sign-off's figures.
+sample and scan inputs of ``clk``, by up to 16.1 ps at SS and 9.0 ps at FF,
+and at the APB read data, by up to 13.5 ps at SS and 6.4 ps at FF. An SoC
+whose own hold margin at these pins is smaller than that should check them
+against sign-off's figures.
 
 6 Power
 =======
@@ -290,28 +292,28 @@ It is generated with the pin table of section 3.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 65 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net (VSS) drops
-0.74% (5.2 mV), within the top's share of 1% of the 3% allowed to a rail, and
-the tile's own drop of 0.38% (2.6 mV, run 64) adds inside each tile. A grid
+was analysed in run 75 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net (VDD) drops
+0.84% (5.9 mV), within the top's share of 1% of the 3% allowed to a rail, and
+the tile's own drop of 0.37% (2.6 mV, run 74) adds inside each tile. A grid
 that feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 392.4 nJ), from run 65. The 16 tiles count at 16 times the figure
-of the tile's own run 64, 8.21 mW each.
+(2,706.3 ns, 388.9 nJ), from run 75. The 16 tiles count at 16 times the figure
+of the tile's own run 74, 8.20 mW each.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.98           8.59            0.08          13.65
-   16 tiles                    78.07          52.78           0.49          131.33
-   whole macro                 83.05          61.37           0.56          144.98
+   top's own cells             4.72           7.82            0.05          12.58
+   16 tiles                    77.95          52.70           0.49          131.14
+   whole macro                 82.67          60.52           0.53          143.72
    ==========================  =============  ==============  ============  ==========
 
-Of the 230,816 placed cells (16 tiles of 13,420 and 16,096 of the top),
-13.16% are SLVT (11.65% in each tile and 33.25% among the top's own cells),
+Of the 228,614 placed cells (16 tiles of 13,304 and 15,750 of the top),
+12.43% are SLVT (12.03% in each tile and 17.89% among the top's own cells),
 within the limit of 25% on the whole macro. The timing views carry no power
 data.
 
@@ -347,7 +349,7 @@ other chains do not invert.
    16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 65,
+The lengths and the inversion were traced in the routed netlists of run 75,
 and a gate-level run shifted 64 bits through each chain without error
 (``make scan-top``). No chain ends on the first stage of a synchronizer.
 
@@ -361,7 +363,7 @@ each sector. A write while a sector runs takes effect at the next sector, and
 the detector has drained. The first word of a sector reaches the east pins 28
 cycles after its first pair was on the west pins (detector specification,
 section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
-runs measured this latency of 28 cycles in run 65.
+runs measured this latency of 28 cycles in run 75.
 
 10 Shuffle wires
 ================
@@ -369,27 +371,28 @@ runs measured this latency of 28 cycles in run 65.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 64
-and 65.
+budgets, section 3). The table gives its result on the layouts of runs 74
+and 75.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         181.2      117.9      0
-   survivor, loop values, bits [43:10]           544    300         266.5      157.7      0
-   survivor, history ``hist``, bits [73:44]      480    425         349.3      194.5      0
-   branch values, bits [24:0]                    1,600  200         172.0      75.1       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         161.5      116.6      0
+   survivor, loop values, bits [43:10]           544    300         261.7      160.5      0
+   survivor, history ``hist``, bits [73:44]      480    425         347.6      190.8      0
+   branch values, bits [24:0]                    1,600  200         187.3      70.2       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 18.8 ps,
-on bit 9 of the path metric from tile 12 to tile 2. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 12.7 ps,
+on bit 24 of the branch values from tile 6 to tile 11. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 65 it found none of the 6,336
-connections over its bound and sized no repeater. Flat timing of both
-levels meets at SS with 39.0 ps on the survivor paths and 60.6 ps on the
-branch paths, since the tiles take less than their shares.
+repeaters of any net over its budget. In run 75 it found 2 of the 6,336
+connections over their bound and sized up 8 repeaters, after which none was
+over. Flat timing of both levels meets at SS with 50.1 ps on the survivor
+paths and 59.0 ps on the branch paths, since the tiles take less than their
+shares.
 
 11 Read-back of the views
 =========================
@@ -423,15 +426,15 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ============================  ==========  =============================================================
 
 Through the views and the extracted parasitics, the top reads a worst setup
-slack of 11.0 ps at SS and a worst hold slack of 6.3 ps at FF in the function
-mode, against 18.2 ps and 6.2 ps in sign-off. The layout flow's final report
-gives the same 11.0 ps and 6.3 ps as the read-back. The 7.2 ps by which
-sign-off reads more setup slack comes from the extracted parasitics. With the
-committed constraints on the final layout, the router reads 17.8 ps at SS with
-sign-off's parasitics and 11.0 ps with those of the hand-off
-(``make handoff-sdc-equiv``). In the shift mode the top reads 408.8 ps of
-setup and 20.0 ps of hold at SS. A few drivers have neither load nor
-parasitics (11 in the top, 9 in the tile), such as unused adder outputs.
+slack of 23.2 ps at SS and a worst hold slack of 7.9 ps at FF in the function
+mode, against 29.9 ps and 8.2 ps in sign-off. The layout flow's final report
+gives 23.2 ps and 7.8 ps. The 6.7 ps by which sign-off reads more setup slack
+comes from the extracted parasitics. With the committed constraints on the
+final layout, the router reads 29.8 ps at SS with sign-off's parasitics and
+23.2 ps with those of the hand-off (``make handoff-sdc-equiv``). In the shift
+mode the top reads 420.3 ps of setup and 21.0 ps of hold at SS. A few drivers
+have neither load nor parasitics (13 in the top, 6 in the tile), such as
+unused adder outputs.
 
 ``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
@@ -442,8 +445,8 @@ constraints, which source a file of the sign-off installation. The GDS fails
 the cell tree check. The LEF without the pin fails the pin table and the
 router's read-back, which names the missing pin, and the moved pin fails the
 pin table. Both SDC files fail the scan and the router's read-back. It was
-not part of the release run, and was run afterwards on the release
-views.
+not part of the release run and was not run on the views of release 1.2; it
+last passed on the views of release 1.1.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -453,9 +456,9 @@ The timing views were not tried in an SoC flow of their own.
 =========
 
 ``make signoff THREADS=10`` ran once from a clean checkout of commit
-``1f62805`` with an empty build folder, and ended without an error. It rebuilt
-the tile to GDS and signed it off (run 64), rebuilt the top with the tile's
-views and signed it off (run 65), ran the own checks and the four-state runs,
+``341b223`` with an empty build folder, and ended without an error. It rebuilt
+the tile to GDS and signed it off (run 74), rebuilt the top with the tile's
+views and signed it off (run 75), ran the own checks and the four-state runs,
 built the views with ``make handoff`` and read them back with ``make
 handoff-check``. The table gives the results.
 
@@ -464,16 +467,16 @@ handoff-check``. The table gives the results.
    ============================  ===========  ====================================================
    Step                          Result       Figures
    ============================  ===========  ====================================================
-   sign-off of ``psd_tile``      PASS         26 checks, setup +9.2 ps (SS), hold +8.1 ps (FF)
-   sign-off of ``psd_top``       PASS         29 checks, setup +18.2 ps (SS), hold +6.2 ps (FF),
+   sign-off of ``psd_tile``      PASS         26 checks, setup +8.7 ps (SS), hold +6.1 ps (FF)
+   sign-off of ``psd_top``       PASS         29 checks, setup +29.9 ps (SS), hold +8.2 ps (FF),
                                               0 judged DRC markers
    own checks                    PASS         every check (release notes, section 6)
    ``make handoff``              built        every view of section 2
    ``make handoff-check``        PASS         every step, pin and strap tables equal to the LEF
    ============================  ===========  ====================================================
 
-Flat timing of both levels meets hold with 34.6 ps at FF. Sign-off's DRC of
+Flat timing of both levels meets hold with 37.7 ps at FF. Sign-off's DRC of
 the top ran on its draw of 168 of the 840 windows of a grid that repeats in
-every channel. The top's global routing ends 4,488 tracks over the adjusted
-capacity (3,902 after the flow's repair), and detailed routing clears it with
-no marker. The views were not tried in an SoC flow of their own.
+every channel. The top's global routing ends 23 tracks over the adjusted
+capacity (10 after the flow's repair), and detailed routing clears it with no
+marker. The views were not tried in an SoC flow of their own.
