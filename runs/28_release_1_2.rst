@@ -186,3 +186,18 @@ Detailed routing ends with 0 markers at both levels.
 pass, drawn by ``flow/top/congestion_map.py --scale 2``, and
 ``28_top_place_congestion.png`` the placement's congestion map.
 ``28_tile_routed.png`` and the README's picture are the routed tile and top.
+
+6 Continuous integration and what was not run
+=============================================
+
+``.ci/run`` from a fresh clone of commit ``af13b8b`` with an empty HOME and
+``THREADS=5`` gave ``ci: 14 passed, 0 failed``. The commits between
+``341b223`` and ``af13b8b`` change documents, run records and the pending
+list only.
+
+Sign-off's DRC of the top was not run with further seeds on the release
+layout, and ``make handoff-check-bad`` was not run on the release 1.2 views;
+both ran on earlier releases only. A second ``make signoff`` from a clean
+checkout of ``341b223`` on a new machine stopped in its prerequisite check
+before the first stage (``FAIL: missing Python module pytest for python3``),
+as it should, and was not repeated.

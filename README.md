@@ -91,7 +91,7 @@ Open and known weaknesses:
   1.0 to 30.8 ps below sign-off's, which picks the register for each corner
   alone, though every port meets its budget (`make handoff-sdc-equiv` on the
   release build).
-- Sign-off's DRC ran on its draw of 168 of the top's 840 windows.
+- Sign-off's DRC ran on its draw of 168 of the top's 840 windows; further seeds were not run on the release 1.2 layout.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
 ## Layout of the repository
