@@ -191,7 +191,7 @@ pass, drawn by ``flow/top/congestion_map.py --scale 2``, and
 =============================================
 
 ``.ci/run`` from a fresh clone of commit ``af13b8b`` with an empty HOME and
-``THREADS=5`` gave ``ci: 14 passed, 0 failed``. The commits between
+``THREADS=5`` gave ``ci: 14 passed, 0 failed`` (run 77). The commits between
 ``341b223`` and ``af13b8b`` change documents, run records and the pending
 list only.
 
@@ -199,5 +199,5 @@ Sign-off's DRC of the top was not run with further seeds on the release
 layout, and ``make handoff-check-bad`` was not run on the release 1.2 views;
 both ran on earlier releases only. A second ``make signoff`` from a clean
 checkout of ``341b223`` on a new machine stopped in its prerequisite check
-before the first stage (``FAIL: missing Python module pytest for python3``),
+before the first stage (run 76, ``FAIL: missing Python module pytest for python3``),
 as it should, and was not repeated.

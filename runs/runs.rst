@@ -96,4 +96,6 @@ were taken back, and whose record gives them.
    73   341b223  psd_top        slack         +29.9     0         +8.2 (FF)   23        0    --          ``28_release_1_2``
    74   341b223  psd_tile       sign-off      +8.7      0         +6.1 (FF)   0         0    1,737       ``28_release_1_2``
    75   341b223  psd_top        sign-off      +29.9     0         +8.2 (FF)   23        0    2,061       ``28_release_1_2``
+   76   341b223  both           prereq.       --        --        --          --        --   --          ``28_release_1_2``
+   77   af13b8b  both           CI            --        --        --          --        --   --          ``28_release_1_2``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
