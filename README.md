@@ -70,6 +70,10 @@ after its freeze, in commit `2b119c7`, because the loop-delay check failed.
   notes with the LEF, reads the delivered SDC where the sign-off
   installation cannot be reached, and fails if the views read more than
   25 ps above sign-off's slack at any port. All passed in the release run.
+  `make handoff-check-bad` was not run on the release 1.2 views; it last
+  passed on those of release 1.1.
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `af13b8b` with an
+  empty HOME (run 77); the commits after it change documents and records only.
 
 Open and known weaknesses:
 
@@ -91,7 +95,8 @@ Open and known weaknesses:
   1.0 to 30.8 ps below sign-off's, which picks the register for each corner
   alone, though every port meets its budget (`make handoff-sdc-equiv` on the
   release build).
-- Sign-off's DRC ran on its draw of 168 of the top's 840 windows; further seeds were not run on the release 1.2 layout.
+- Sign-off's DRC ran on its draw of 168 of the top's 840 windows; further
+  seeds were not run on the release 1.2 layout.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
 ## Layout of the repository
