@@ -3,6 +3,7 @@
  "files": [
   "rtl/psd_sync.sv",
   "rtl/psd_clock_gate.sv",
+  "rtl/psd_revision.sv",
   "rtl/psd_compare_sign.sv",
   "rtl/psd_acs.sv",
   "rtl/psd_window.sv",

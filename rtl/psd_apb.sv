@@ -74,7 +74,9 @@ module psd_apb (
   localparam logic [9:0] WORD_TARGET0     = 10'h00c;
   localparam logic [9:0] WORD_TARGET1     = 10'h00d;
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_4401;
+  localparam logic [23:0] ID_PART  = 24'h505344;
+  localparam logic [3:0]  ID_LOGIC = 4'h1;
+  localparam logic [3:0]  ID_METAL = 4'h0;
 
   logic [9:0] word;
   logic       read_only;
@@ -114,12 +116,27 @@ module psd_apb (
   assign apb_slverr   = apb_ready & error;
   assign write_strobe = apb_ready & apb_write & configuration;
 
+  // --------------------------------------------------------------------------
+  // Identification
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  metal_revision;
+  logic [31:0] id_value;
+
+  psd_revision #(
+    .VALUE (ID_METAL)
+  ) u_revision (
+    .revision (metal_revision)
+  );
+
+  assign id_value = {ID_PART, ID_LOGIC, metal_revision};
+
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     case (word)
-      WORD_ID:          read_value = ID_VALUE;
+      WORD_ID:          read_value = id_value;
       WORD_STATUS:      read_value = {30'd0, pending, active_sync};
       WORD_LOOP:        read_value = {20'd0, loop_shift};
       WORD_START_PHASE: read_value = {19'd0, start_phase};

@@ -7,7 +7,7 @@ TOP          := psd_top
 TOP_BUILD    ?= $(BUILD)/top
 TOP_RTL      ?= rtl/psd_top.sv rtl/psd_equalizer.sv rtl/psd_target.sv rtl/psd_pick.sv \
                 rtl/psd_compare_sign.sv rtl/psd_output.sv rtl/psd_apb.sv rtl/psd_control.sv \
-                rtl/psd_sync.sv rtl/psd_clock_gate.sv
+                rtl/psd_sync.sv rtl/psd_clock_gate.sv rtl/psd_revision.sv
 TOP_SDC      := constraints/psd_top_func.sdc
 TOP_FLOW     := flow/top
 
