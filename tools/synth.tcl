@@ -44,6 +44,22 @@ set_register_policy keep
 set_keep_registers
 
 # -----------------------------------------------------------------------------
+# Metal revision
+# -----------------------------------------------------------------------------
+
+# Both tie cells of every revision bit stay, so that a metal change alone can
+# move a bit to the other cell. Without this the cells that nothing reads are
+# removed, and the read nets lose their names.
+if {[lsearch -glob $sources */psd_revision.sv] >= 0} {
+    set revision_cells [get_cells -quiet {*u_revision.g_bit[*].u_*}]
+    if {[llength $revision_cells] != 8} {
+        error "expected 8 tie cells of the metal revision, found [llength $revision_cells]"
+    }
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets {*u_revision.g_bit[*].*}]
+}
+
+# -----------------------------------------------------------------------------
 # Constraints and build
 # -----------------------------------------------------------------------------
 
