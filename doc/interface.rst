@@ -73,7 +73,8 @@ read as zero and ignore writes.
    ======  ===============  ======  ===========  =================================================
    Offset  Name             Access  Reset        Fields
    ======  ===============  ======  ===========  =================================================
-   0x000   ``ID``           RO      0x50534401   identification
+   0x000   ``ID``           RO      0x50534410   [3:0] metal revision, [7:4] logic revision,
+                                                 [31:8] part code
    0x004   ``STATUS``       RO      --           [0] ``active``: detector not idle;
                                                  [1] ``pending``: a write is not yet copied
    0x010   ``LOOP``         RW      0x00000403   [3:0] ``ka``, [7:4] ``kb``, [11:8] ``kg``
@@ -94,6 +95,25 @@ read as zero and ignore writes.
 and lag them by up to three ``pclk`` cycles. ``pending`` is set by the
 completion of any configuration write and cleared when a copy takes the
 registers.
+
+``ID`` tells the part and its revision. Its fields are given in the table,
+with their values at release 1.3.
+
+.. table:: Fields of ID
+
+   ======  ==============  ========  ================================
+   Bits    Field           Value     Set by
+   ======  ==============  ========  ================================
+   31:8    part code       0x505344  logic (``PSD`` in ASCII)
+   7:4     logic revision  0x1       logic
+   3:0     metal revision  0x0       tie cells
+   ======  ==============  ========  ================================
+
+Each bit of the metal revision has a pair of tie cells in the layout, one high
+and one low, and is wired to one of them. A metal-only change rewires a bit to
+the other cell of its pair, so a new metal revision reads a new value without
+a change to the base layers. The part code and the logic revision change only
+with the logic.
 
 5 Resets
 ========

@@ -54,7 +54,7 @@ form word ``j``.
 ======================
 
 The detector uses the configuration values below. Their registers, offsets and
-reset values are given in the interface specification (section 5). The values
+reset values are given in the interface specification (section 4). The values
 seen by the datapath are copies in the ``clk`` domain, which change only while
 the detector is idle (section 9).
 
