@@ -289,16 +289,19 @@ prerequisites:
 # -----------------------------------------------------------------------------
 
 # The tile's whole run must pass before the top's, whose check of levels reads
-# it. Each run writes its figures to the runs' record. The project's own checks
-# and the hand-off views with their read-back follow, every one of them even
-# after a failure.
+# it. Both runs apply the release bars and write their figures to the runs'
+# record. The project's own checks, the hand-off views with their read-back
+# and its bad inputs, the worst paths and the pictures follow, every one of
+# them even after a failure.
+SIGNOFF_FLAGS ?= --release --record
+
 .PHONY: signoff
 signoff: prerequisites
 	$(MAKE) tile equiv-tile
-	signoff run signoff/psd_tile.toml --record
+	signoff run signoff/psd_tile.toml $(SIGNOFF_FLAGS)
 	$(MAKE) final-top equiv-top
-	signoff run signoff/psd_top.toml --record
-	$(MAKE) -k checks vt-share fourstate handoff handoff-check worst-paths
+	signoff run signoff/psd_top.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -k checks vt-share fourstate handoff handoff-check handoff-check-bad worst-paths pictures
 
 # The five worst setup paths at SS and hold paths at FF of each level, from
 # the sign-off reports, with the clock skew and the largest stage of each
