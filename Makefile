@@ -113,7 +113,7 @@ $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/floorplan.done FORCE
-	$(call content_sum,$< $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl port_cells.tcl resize.tcl place_repair.tcl report_timing.tcl),)
+	$(call content_sum,$< scripts/spare_cells.tcl $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl post_global_place.tcl port_cells.tcl spares.tcl resize.tcl place_repair.tcl report_timing.tcl),)
 
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sum
 	$(TILE_LAYOUT) do-place

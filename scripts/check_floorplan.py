@@ -245,8 +245,10 @@ def check(level, design, sizes, classes, settings):
     notes.append(f"{len(signal_pins)} signal pins checked by side, {len(supply_pins)} supply pins")
 
     # Scan chains
+    # Spare flip-flops join no chain
     is_scan = lambda master: master.startswith("SDFH")
-    flops = {n for n, (m, _) in design["components"].items() if is_scan(m)}
+    spares = {n for n, (m, _) in design["components"].items() if is_scan(m) and unescape(n).startswith("spare_")}
+    flops = {n for n, (m, _) in design["components"].items() if is_scan(m)} - spares
     plain = [n for n, (m, _) in design["components"].items() if m.startswith("DFF")]
     if plain:
         failures.append(f"{len(plain)} flip-flops have no scan, such as {plain[0]}")
@@ -258,7 +260,10 @@ def check(level, design, sizes, classes, settings):
         stitched.update(order)
         if problem:
             failures.append(f"chain {chain} {problem}")
-    notes.append(f"chains of {', '.join(str(n) for n in lengths)} flip-flops, {len(flops)} scan flip-flops")
+    notes.append(f"chains of {', '.join(str(n) for n in lengths)} flip-flops, {len(flops)} scan flip-flops"
+                 f" and {len(spares)} spare ones")
+    if stitched & spares:
+        failures.append(f"{len(stitched & spares)} spare flip-flops lie on a chain")
     if stitched != flops:
         failures.append(f"{len(flops - stitched)} scan flip-flops lie on no chain")
     if lengths and max(lengths) - min(lengths) > 1:

@@ -70,9 +70,12 @@ export PLACE_DENSITY                 = 0.74
 # turn a sixth of the cells to SLVT
 export GPL_KEEP_OVERFLOW             = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(TILE_FLOW_DIR)/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TILE_FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL                = $(TILE_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(TILE_FLOW_DIR)/place_repair.tcl
+
+# Spare clusters, columns by rows of an even grid over the core
+export PSD_SPARE_GRID                = 4 2
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
