@@ -100,11 +100,26 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY                 = 0.60
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/post_global_place.tcl
 export PSD_SYNC_FIRST                = *stage_first*
 
 # Channel spans that global placement keeps clear of the top's own logic
 export PSD_SOFT_BLOCKAGES = h 0 1  h 0 2  h 1 1  h 1 2  v 1 1  v 1 2
+
+# Spare clusters beside the units, by the names of their cells, and at
+# crossings of the channels that hold the shuffle repeaters (vertical,
+# horizontal, counted from 1 between the tiles). The crossings of the channel
+# between rows 1 and 2 are left free, since the global route's remainder lies
+# there. These four keep every register within 64 um of a cluster, where the
+# three of that channel with the middle one of rows 0 and 1 left 80 um (run 79).
+export PSD_SPARE_UNITS     = equalizer {u_equalizer.*} target {u_target.*} pick {g_column*u_pick.*} \
+                             output {u_output.*} apb {u_apb.* u_control.*}
+export PSD_SPARE_CROSSINGS = 1 1  2 1  3 1  2 3
+
+# Tie cells of the metal revision, two a bit, placed beside the APB registers
+export PSD_REVISION_CELLS  = u_apb.u_revision.g_bit*.u_*
+export PSD_REVISION_BITS   = 4
+export PSD_REVISION_BESIDE = u_apb.*
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

@@ -118,7 +118,7 @@ TOP_CONGESTION_MAP = python3 $(TOP_FLOW)/congestion_map.py --def $(TOP_RESULTS)/
               --report $(TOP_REPORTS)/3_congestion.rpt --lef $(TOP_TILE_LEF) --png $(TOP_REPORTS)/3_congestion.png
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.done FORCE
-	$(call content_sum,$< $(PNR_TOP_PLACE_TCL) $(addprefix $(TOP_FLOW)/,config.mk place_setup.tcl place_blockages.tcl scan_stitch.tcl port_cells.tcl report_place.tcl congestion_image.tcl congestion_map.py),)
+	$(call content_sum,$< $(PNR_TOP_PLACE_TCL) scripts/spare_cells.tcl $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl place_setup.tcl place_blockages.tcl scan_stitch.tcl post_global_place.tcl port_cells.tcl spares.tcl report_place.tcl congestion_image.tcl congestion_map.py),)
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 	$(TOP_LAYOUT) do-place
