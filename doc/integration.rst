@@ -480,3 +480,64 @@ the top ran on its draw of 168 of the 840 windows of a grid that repeats in
 every channel. The top's global routing ends 23 tracks over the adjusted
 capacity (10 after the flow's repair), and detailed routing clears it with no
 marker. The views were not tried in an SoC flow of their own.
+
+13 Spare cells
+==============
+
+Both levels carry clusters of 18 spare cells for metal-only changes (detector
+specification, section 10.5), and the top carries the two tie cells of each
+metal revision bit. A spare cell is named ``spare_<cluster>_<cell>``, so that
+an ECO script finds a cluster's cells by name, and its inputs are tied to the
+cluster's tie-low (``spare_<cluster>_low``) and tie-high
+(``spare_<cluster>_high``) nets. The spare flip-flops are on the tree of
+``clk`` and on no scan chain, and the equivalence checks pass with them in the
+netlists, since their outputs are open.
+
+The tables give the lower left corner of each cluster's row, read from the
+final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
+compares them with the layouts. Every register of the tile lies within 13 um
+of a cluster's centre, and every register of the top within 70 um.
+
+.. begin tile spare table
+
+.. table:: Spare clusters of the tile
+
+   ========  ======  ======  =====
+   Cluster   x (um)  y (um)  Cells
+   ========  ======  ======  =====
+   ``x0y0``  3.618   9.990   18
+   ``x0y1``  3.618   29.160  18
+   ``x1y0``  18.846  9.990   18
+   ``x1y1``  18.846  28.890  18
+   ``x2y0``  34.020  9.990   18
+   ``x2y1``  34.020  29.160  18
+   ``x3y0``  49.248  9.720   18
+   ``x3y1``  49.248  29.160  18
+   ========  ======  ======  =====
+
+.. end tile spare table
+
+.. begin top spare table
+
+.. table:: Spare clusters of the top
+
+   =============  =======  =======  =====
+   Cluster        x (um)   y (um)   Cells
+   =============  =======  =======  =====
+   ``apb``        51.246   19.170   18
+   ``equalizer``  16.470   65.340   18
+   ``output``     330.372  84.780   18
+   ``pick``       174.636  21.870   18
+   ``target``     114.426  10.260   18
+   ``v1h1``       100.062  71.280   18
+   ``v2h1``       173.448  71.550   18
+   ``v2h3``       173.448  173.070  18
+   ``v3h1``       246.780  71.280   18
+   =============  =======  =======  =====
+
+.. end top spare table
+
+The revision cells ``u_apb.u_revision.g_bit[i].u_high`` and ``u_low`` stand
+in one row at (54.972, 9.720) um, in bit order from the west, each bit's
+pair abutting with the high cell to the west. The low cells drive the bits of
+revision 0, and the high cells' outputs are open.

@@ -635,6 +635,65 @@ port registers near the mean arrival, from which the port budgets count.
 ``psd_clock_gate``: one for each tile's datapath and one for each group of
 configuration shadows and expected values.
 
+10.5 Spare cells
+----------------
+
+Both levels carry clusters of spare cells for metal-only changes. A cluster
+holds the cells below in one row, abutting, and its cells are named
+``spare_<cluster>_<cell>``. All are LVT. The library has no 2:1 mux, so a
+cluster's AO22 with one of its inverters serves as one. Every input is tied
+to the cluster's own tie cells and every output is open. The flip-flops are
+clocked by ``clk``, so that the tree balances them, and join no scan chain.
+
+.. table:: Cells of one cluster
+
+   ====================  ============  =====  ========
+   Cell                  Library cell  Count  Inputs
+   ====================  ============  =====  ========
+   ``nand2``             NAND2x1       1      tie-low
+   ``and2``              AND2x2        1      tie-low
+   ``nand3``             NAND3x1       1      tie-low
+   ``and3``              AND3x1        1      tie-low
+   ``mux``               AO22x1        1      tie-low
+   ``xor2``              XOR2x1        1      tie-low
+   ``flop0``, ``flop1``  SDFHx1        2      tie-low
+   ``inv3``              INVx3         1      tie-high
+   ``inv6``              INVx6         1      tie-high
+   ``buf4``              BUFx4         1      tie-high
+   ``buf8``              BUFx8         1      tie-high
+   ``nor2``              NOR2x1        1      tie-high
+   ``or2``               OR2x2         1      tie-high
+   ``nor3``              NOR3x1        1      tie-high
+   ``or3``               OR3x1         1      tie-high
+   ``tielo``             TIELOx1       1      none
+   ``tiehi``             TIEHIx1       1      none
+   ====================  ============  =====  ========
+
+A cluster is 18 cells and 9.0 um long. The tile holds 8 clusters (144 cells,
+about 1% of its placed cells), one at the centre of each field of a grid of
+four columns and two rows over its core. The top holds 9 clusters (162
+cells): one beside each of the equalizer, the expected values (target), the
+first pick stage, the output stage, and the APB block with the control, each
+at the centre of that unit's placed cells, and one at each of four channel
+crossings, those of the channel between rows 0 and 1 with the three vertical
+channels between the columns and that of the channel between rows 2 and 3
+with the middle channel. These channels carry the shuffle's repeaters. The
+crossings of the channel between rows 1 and 2 are left free, since the top's
+global route is tightest there.
+
+Every register of the tile lies within 13 um of the centre of a cluster (a
+field of 15.2 x 19.2 um has its corners 12.2 um from its centre), and every
+register of the top within 70 um, less than one tile pitch. The clusters are
+created after global placement and scan stitching, fixed in place, and held
+from resizing and removal, all but the flip-flops, which the tree builder
+must be free to connect.
+
+The four bits of the metal revision in the ID register come from a pair of
+tie cells each (``u_apb.u_revision.g_bit[i].u_high`` and ``u_low``), one of
+which drives the bit. The eight cells stand in one row in the south strip
+beside the APB registers, each pair abutting, fixed and held, so that a
+change of metal alone moves a bit from one cell to the other.
+
 11 Timing of the control
 ========================
 

@@ -5,6 +5,7 @@
 
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_PINS  := python3 scripts/handoff_pins.py
+SPARE_TABLE   := python3 scripts/spare_table.py
 HANDOFF_GDS   := $(or $(PYTHON_EXE),python3) scripts/handoff_check.py gds
 HANDOFF_SDC_SCAN := python3 scripts/handoff_sdc.py scan --folder
 TECH_LEF      := $(firstword $(CELL_LEFS))
@@ -20,6 +21,13 @@ TOP_SUPPLY    := VDD M8,M9 VSS M8,M9
 TILE_SUPPLY   := VDD M6 VSS M6
 TOP_BLOCKED   := M1,M2,M3,M4,M5,M6,M7,M8,M9
 TILE_BLOCKED  := M1,M2,M3,M4,M5
+
+# Spare clusters are read from the final layouts, and every register must lie
+# within these distances (um) of a cluster
+TILE_DEF        := $(TILE_RESULTS)/6_final.def
+TOP_DEF         := $(TOP_RESULTS)/6_final.def
+TILE_SPARE_REACH := 13
+TOP_SPARE_REACH  := 70
 
 # Ports left out of the timing read-back: the clocks, scan_en under case
 # analysis, apb_addr[1:0], which the design ignores, and the resets, whose
@@ -65,6 +73,8 @@ handoff-check: handoff
 	$(HANDOFF_GDS) $(HANDOFF)/$(TILE).gds --top $(TILE) --size $(TILE_SIZE)
 
 	$(HANDOFF_PINS) $(HANDOFF)/$(TOP).lef --check doc/integration.rst
+	$(SPARE_TABLE) tile $(TILE_DEF) --reach $(TILE_SPARE_REACH) --check doc/integration.rst
+	$(SPARE_TABLE) top $(TOP_DEF) --reach $(TOP_SPARE_REACH) --check doc/integration.rst
 
 	$(HANDOFF_SDC_SCAN) $(HANDOFF) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 
@@ -88,8 +98,9 @@ handoff-check: handoff
 # -----------------------------------------------------------------------------
 
 # A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
-# without the pin det_valid, the delivered function-mode SDC with a source of
-# a file that its folder lacks, and the committed one, which sources the
+# without the pin det_valid, a copy of the top's DEF without the cluster
+# beside the APB block, the delivered function-mode SDC with a source of a
+# file that its folder lacks, and the committed one, which sources the
 # sign-off installation's helper
 HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
 
@@ -121,6 +132,10 @@ handoff-check-bad: handoff
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
 	$(call expect_fail,moved_pin,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP)_moved.lef --check doc/integration.rst)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_apb_/)' \
+	    $(TOP_DEF) > $(HANDOFF_BAD)/$(TOP)_spare.def
+	! grep -q '^ *- spare_apb_[a-z0-9]* [A-Z]' $(HANDOFF_BAD)/$(TOP)_spare.def
+	$(call expect_fail,spare_cluster,$(SPARE_TABLE) top $(HANDOFF_BAD)/$(TOP)_spare.def --reach $(TOP_SPARE_REACH) --check doc/integration.rst)
 	mkdir -p $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/committed
 	sed '/^current_design/i source sdc_helpers.tcl' $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_BAD)/missing/$(TOP)_func.sdc
 	cp constraints/$(TOP)_func.sdc $(HANDOFF_BAD)/committed/
