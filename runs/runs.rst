@@ -98,4 +98,8 @@ were taken back, and whose record gives them.
    75   341b223  psd_top        sign-off      +29.9     0         +8.2 (FF)   23        0    2,061       ``28_release_1_2``
    76   341b223  both           prereq.       --        --        --          --        --   --          ``28_release_1_2``
    77   af13b8b  both           CI            --        --        --          --        --   --          ``28_release_1_2``
+   78   77020df  psd_tile       timing        +9.1      0         +4.5 (FF)   0         0    1,762       ``29_spare_cells``
+   79   --       psd_top        detail route  +27.8     0         +7.4 (FF)   25        0    --          ``29_spare_cells``
+   80   72a89ab  psd_top        timing        +41.3     0         +7.1 (FF)   24        0    2,180       ``29_spare_cells``
+   81   --       psd_top        detail route  +12.4     0         +8.0 (FF)   37        0    --          ``29_spare_cells``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
