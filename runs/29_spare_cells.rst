@@ -92,7 +92,8 @@ and from run to run, not with the clusters.
 
 The spare cells kept the places they were given through every stage, their
 masters were not changed, and the flip-flops hang on leaves of the trees
-(``clknet_leaf_1_clk`` in the tile). ``make equiv-tile`` and ``make
+(``clknet_leaf_1_clk`` in the tile). Sign-off's ``--early`` run on both
+placed layouts passed its 5 checks. ``make equiv-tile`` and ``make
 equiv-top`` pass with the spares in the netlists, so the compared copy needs
 no change. ``make checks`` passed (flat hold 33.3 ps at FF, shuffle wires 0
 of 2,784 over budget), and so did ``make handoff-check``, which found both
