@@ -121,7 +121,7 @@ if {[info exists ::env(READ_MACRO)]} {
 # -----------------------------------------------------------------------------
 
 # A driver without parasitics passes only where its net has no load, as at an
-# unused adder output
+# unused adder output or an unread input port
 if {[info exists ::env(READ_SPEF)]} {
     read_spef $::env(READ_SPEF)
     with_output_to_variable report { report_parasitic_annotation -report_unannotated }
@@ -130,7 +130,9 @@ if {[info exists ::env(READ_SPEF)]} {
     foreach line [split $report \n] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
         incr bare
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} { set driver [get_ports -quiet $name] }
+        set net [get_nets -quiet -of_objects $driver]
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             lappend loaded $name
         }

@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff_views.tcl
-# Parasitics, timing view and abstract of one level
+# Timing view and abstract of one level
 # =============================================================================
 
 foreach lef $::env(VIEW_TECH_LEFS) { read_lef $lef }
@@ -9,21 +9,12 @@ read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-# The platform's rules hold one process corner, so every corner's file
-# carries the same values. The timing view reads the written file back.
-set spef $::env(VIEW_OUT)_$::env(VIEW_CORNER).spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-
-# -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
 # The SDC holds no driving cell, since write_timing_model would count the
 # clock port's driver into every arc
 if {[info exists ::env(VIEW_SDC)]} {
-    read_spef $spef
+    read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]

@@ -235,16 +235,26 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 
 # $(call handoff_view,LEVEL,DB,CORNER,LIBS,SETTINGS)
 handoff_view = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DB=$(2) VIEW_NAME=$(1) VIEW_CORNER=$(3) VIEW_LIBS='$(4)' \
-	VIEW_TECH_LEFS='$(CELL_LEFS)' VIEW_OUT=$(HANDOFF)/$(1) $(5) \
+	VIEW_TECH_LEFS='$(CELL_LEFS)' VIEW_OUT=$(HANDOFF)/$(1) VIEW_SPEF=$(HANDOFF)/$(1)_$(3).spef $(5) \
 	$(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/handoff_views.tcl > $(HANDOFF_WORK)/$(1)_$(3).log 2>&1 \
 	|| { echo "FAIL: $(1) views at the $(3) corner, see $(HANDOFF_WORK)/$(1)_$(3).log"; exit 1; }
+
+# Each level's parasitics come from its final DEF in OpenROAD, with the
+# extractor and rules of sign-off. The router's own extraction differs from
+# sign-off's by up to 5.8 fF on a net of the top. The platform's rules hold
+# one process corner, so the three corners' files carry the same values.
+# $(call extract_spef,LEVEL,DEF,LEFS)
+extract_spef = env PLATFORM_DIR=$(PLATFORM_DIR) SPEF_LEFS='$(3)' SPEF_DEF=$(2) SPEF_OUT=$(HANDOFF)/$(1)_slow.spef \
+	openroad -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)_spef.log 2>&1 \
+	|| { echo "FAIL: $(1) parasitics, see $(HANDOFF_WORK)/$(1)_spef.log"; exit 1; }; \
+	cp $(HANDOFF)/$(1)_slow.spef $(HANDOFF)/$(1)_typ.spef && cp $(HANDOFF)/$(1)_slow.spef $(HANDOFF)/$(1)_fast.spef
 
 .PHONY: handoff-top handoff-tile
 handoff-top:  $(HANDOFF_WORK)/$(TOP).done
 handoff-tile: $(HANDOFF_WORK)/$(TILE).done
 
-# Top: each corner's parasitics and timing view from a session of its own,
-# from constraints without the driving cell
+# Top: each corner's timing view from a session of its own, from constraints
+# without the driving cell
 TOP_HANDOFF_SDC := $(HANDOFF_WORK)/$(TOP)_views.sdc
 TOP_FINAL_DB    := $(TOP_RESULTS)/6_final.odb
 
@@ -266,12 +276,13 @@ handoff_sdc = env -u PSD_SCAN_ENABLE_FREE SDC_LEFS='$(CELL_LEFS) $(TOP_TILE_LEF)
 	    --mode $(1) --out $(HANDOFF)/$(TOP)_$(1).sdc
 
 $(HANDOFF_WORK)/$(TOP).sum: $(TOP_BUILD)/final.done FORCE
-	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl $(TOP_FLOW)/handoff_sdc.tcl scripts/handoff_sdc.py,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl $(TOP_FLOW)/handoff_spef.tcl $(TOP_FLOW)/handoff_sdc.tcl scripts/handoff_sdc.py,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
 
 $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
 	grep -v -e set_driving_cell -e set_case_analysis $(TOP_SDC) > $(TOP_HANDOFF_SDC)
+	$(call extract_spef,$(TOP),$(TOP_RESULTS)/6_final.def,$(CELL_LEFS) $(TOP_TILE_LEF))
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),VIEW_SDC=$(TOP_HANDOFF_SDC) VIEW_LEF=1)
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),typ,$(TYP_LIBS) $(TOP_TILE_LIB_TYP),VIEW_SDC=$(TOP_HANDOFF_SDC))
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST),VIEW_SDC=$(TOP_HANDOFF_SDC))
@@ -282,16 +293,14 @@ $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	cp $< $@
 
 # Tile: the abstract and timing views that the top was built with, the
-# layout, and each corner's parasitics
+# layout, and the parasitics
 $(HANDOFF_WORK)/$(TILE).sum: $(TOP_VIEWS)/views.done $(TILE_BUILD)/final.done FORCE
-	$(call content_sum,$(TOP_VIEWS)/views.done $(TILE_BUILD)/final.done $(TOP_FLOW)/handoff_views.tcl,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS))
+	$(call content_sum,$(TOP_VIEWS)/views.done $(TILE_BUILD)/final.done $(TOP_FLOW)/handoff_spef.tcl,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS))
 
 $(HANDOFF_WORK)/$(TILE).done: $(HANDOFF_WORK)/$(TILE).sum
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/$(TILE).* $(HANDOFF)/$(TILE)_*
-	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,slow,$(SLOW_LIBS),)
-	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,typ,$(TYP_LIBS),)
-	$(call handoff_view,$(TILE),$(TILE_RESULTS)/6_final.odb,fast,$(FAST_LIBS),)
+	$(call extract_spef,$(TILE),$(TILE_RESULTS)/6_final.def,$(CELL_LEFS))
 	cp $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(HANDOFF)/
 	cp $(TILE_GDS) $(HANDOFF)/$(TILE).gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/$(TILE).v
