@@ -275,8 +275,16 @@ handoff_sdc = env -u PSD_SCAN_ENABLE_FREE SDC_LEFS='$(CELL_LEFS) $(TOP_TILE_LEF)
 	    --exceptions $(HANDOFF_WORK)/$(TOP)_$(1)_exceptions.tsv --source constraints/$(TOP)_$(1).sdc \
 	    --mode $(1) --out $(HANDOFF)/$(TOP)_$(1).sdc
 
+# The writer derates the setup and hold arcs as the constraints ask, but
+# leaves the delay arcs and clock tree paths at their nominal delay. Each
+# corner's view as written is kept, and its derated copy delivered.
+# $(call derate_view,CORNER)
+derate_view = mv $(HANDOFF)/$(TOP)_$(1).lib $(HANDOFF_WORK)/$(TOP)_$(1)_written.lib && \
+	python3 scripts/derate_view.py $(HANDOFF_WORK)/$(TOP)_$(1)_written.lib --sdc $(TOP_HANDOFF_SDC) \
+	    --out $(HANDOFF)/$(TOP)_$(1).lib
+
 $(HANDOFF_WORK)/$(TOP).sum: $(TOP_BUILD)/final.done FORCE
-	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl $(TOP_FLOW)/handoff_spef.tcl $(TOP_FLOW)/handoff_sdc.tcl scripts/handoff_sdc.py,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
+	$(call content_sum,$< $(TOP_SDC) constraints/$(TOP)_shift.sdc $(TOP_TILE_LIB_TYP) $(TOP_TILE_LIB_FAST) $(TOP_FLOW)/handoff_views.tcl $(TOP_FLOW)/handoff_spef.tcl $(TOP_FLOW)/handoff_sdc.tcl scripts/handoff_sdc.py scripts/derate_view.py,$(PNR_VERSION) $(HANDOFF) $(CELL_LEFS) $(TYP_LIBS) $(FAST_LIBS))
 
 $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -286,6 +294,9 @@ $(HANDOFF_WORK)/$(TOP).done: $(HANDOFF_WORK)/$(TOP).sum
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),VIEW_SDC=$(TOP_HANDOFF_SDC) VIEW_LEF=1)
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),typ,$(TYP_LIBS) $(TOP_TILE_LIB_TYP),VIEW_SDC=$(TOP_HANDOFF_SDC))
 	$(call handoff_view,$(TOP),$(TOP_FINAL_DB),fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST),VIEW_SDC=$(TOP_HANDOFF_SDC))
+	$(call derate_view,slow)
+	$(call derate_view,typ)
+	$(call derate_view,fast)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
 	$(call handoff_sdc,func)
