@@ -9,8 +9,11 @@ HANDOFF_GDS   := $(or $(PYTHON_EXE),python3) scripts/handoff_check.py gds
 HANDOFF_SDC_SCAN := python3 scripts/handoff_sdc.py scan --folder
 TECH_LEF      := $(firstword $(CELL_LEFS))
 
-# Sign-off's timing of the same layouts, beside which the port slacks are set
-HANDOFF_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing/func
+# Sign-off's timing and parasitics of the same layouts, beside which the port
+# slacks are set in both modes
+HANDOFF_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+SIGNOFF_SPEF           ?= $(BUILD)/signoff/$(TOP)/parasitics
+HANDOFF_MODES          := func shift
 
 # The macro's outline and the layers of its pins and obstructions. The tile's
 # M6 holds only its supply straps, and is left open to the top between them.
@@ -22,10 +25,11 @@ TOP_BLOCKED   := M1,M2,M3,M4,M5,M6,M7,M8,M9
 TILE_BLOCKED  := M1,M2,M3,M4,M5
 
 # Ports left out of the timing read-back: the clocks, scan_en under case
-# analysis, apb_addr[1:0], which the design ignores, and the resets, whose
-# bound to the synchronizer is an exception that the timing view drops
+# analysis, apb_addr[1:0], which the design ignores, and in the function mode
+# the resets, whose bound to the synchronizer is an exception that the timing
+# view drops
 TOP_UNTIMED   := clk pclk scan_en apb_addr[0] apb_addr[1]
-TOP_EXCEPTED  := rst_n presetn
+TOP_EXCEPTED  := func:rst_n func:presetn
 
 # Ports whose arcs are printed
 TOP_ARCS      := adc_sample1[3] scan_in[0] det_bits[0] scan_out[0] apb_wdata[17] apb_rdata[0] sector_gate
@@ -37,14 +41,25 @@ handoff_readback = status=0; \
 	grep -h -e '^PASS' -e '^FAIL' -e ' at $(2): ' $(HANDOFF_CHECK)/$(1)_$(2).log || true; \
 	test $$status -eq 0 || { echo "FAIL: read-back of $(1) at the $(2) corner, see $(HANDOFF_CHECK)/$(1)_$(2).log"; exit 1; }
 
+# Early and late clock arrivals at sign-off's reference registers, timed flat
+# with its parasitics and applied constraints, as sign-off times them
+# $(call reference_arrivals,MODE,CORNER,OUT)
+reference_arrivals = env ARRIVAL_LIBS='$(call CORNER_LIBS,$(2))' ARRIVAL_DB=$(TOP_FINAL_DB) \
+	ARRIVAL_SPEF=$(SIGNOFF_SPEF)/$(CORNER_$(2)).spef ARRIVAL_SDC=$(HANDOFF_SIGNOFF_TIMING)/$(1)/$(CORNER_$(2))/effective.sdc \
+	ARRIVAL_OUT=$(3)/arrivals_$(1)_$(2).tsv $(PNR_EXE) -exit -threads $(THREADS) scripts/reference_arrivals.tcl \
+	> $(3)/arrivals_$(1)_$(2).log 2>&1 || { echo "FAIL: reference arrivals, see $(3)/arrivals_$(1)_$(2).log"; exit 1; }; \
+	grep -h ' ps$$' $(3)/arrivals_$(1)_$(2).log | sed 's/^/$(1) $(2): /'
+
 # The top's views are read with a netlist that places the macro once, with
-# the port budgets. The tile's views are read with the top's netlist, its
-# parasitics and constraints, and the tile's own netlist with its parasitics.
-top_readback = $(call handoff_readback,$(TOP),$(1),READ_LEFS='$(TECH_LEF) $(HANDOFF)/$(TOP).lef' \
-	READ_LIBS='$(2) $(HANDOFF)/$(TOP)_$(1).lib' READ_NETLIST=$(HANDOFF_CHECK)/wrapper.v READ_DESIGN=$(TOP)_soc \
+# the port budgets of each mode. The tile's views are read with the top's
+# netlist, its parasitics and constraints, and the tile's own netlist with its
+# parasitics.
+# $(call top_readback,MODE,CORNER,LIBS)
+top_readback = $(call handoff_readback,$(TOP)_$(1),$(2),READ_LEFS='$(TECH_LEF) $(HANDOFF)/$(TOP).lef' \
+	READ_LIBS='$(3) $(HANDOFF)/$(TOP)_$(2).lib' READ_NETLIST=$(HANDOFF_CHECK)/wrapper.v READ_DESIGN=$(TOP)_soc \
 	READ_WRAPPED=1 READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' \
-	READ_OBS=$(TOP_BLOCKED) READ_SDC=$(HANDOFF_CHECK)/budgets_$(1).sdc READ_SLACKS=$(HANDOFF_CHECK)/slack_$(1).tsv \
-	READ_UNTIMED='$(TOP_UNTIMED)' READ_ARCS='$(TOP_ARCS)')
+	READ_OBS=$(TOP_BLOCKED) READ_SDC=$(HANDOFF_CHECK)/budgets_$(1)_$(2).sdc \
+	READ_SLACKS=$(HANDOFF_CHECK)/slack_$(1)_$(2).tsv READ_UNTIMED='$(TOP_UNTIMED)' READ_ARCS='$(TOP_ARCS)')
 
 level_readback = $(call handoff_readback,$(TILE)_in_$(TOP)_$(3),$(1),READ_LEFS='$(CELL_LEFS) $(HANDOFF)/$(TILE).lef' \
 	READ_LIBS='$(2) $(HANDOFF)/$(TILE)_$(1).lib' READ_NETLIST=$(HANDOFF)/$(TOP).v READ_DESIGN=$(TOP) \
@@ -68,11 +83,15 @@ handoff-check: handoff
 
 	$(HANDOFF_SDC_SCAN) $(HANDOFF) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(call reference_arrivals,$(mode),$(corner),$(HANDOFF_CHECK));))
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
-	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_CHECK)
-	$(call top_readback,slow,$(SLOW_LIBS))
-	$(call top_readback,typ,$(TYP_LIBS))
-	$(call top_readback,fast,$(FAST_LIBS))
+	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --arrivals $(HANDOFF_CHECK) --modes $(HANDOFF_MODES) --out $(HANDOFF_CHECK)
+	$(call top_readback,func,slow,$(SLOW_LIBS))
+	$(call top_readback,func,typ,$(TYP_LIBS))
+	$(call top_readback,func,fast,$(FAST_LIBS))
+	$(call top_readback,shift,slow,$(SLOW_LIBS))
+	$(call top_readback,shift,typ,$(TYP_LIBS))
+	$(call top_readback,shift,fast,$(FAST_LIBS))
 	$(call level_readback,slow,$(SLOW_LIBS),func)
 	$(call level_readback,typ,$(TYP_LIBS),func)
 	$(call level_readback,fast,$(FAST_LIBS),func)
@@ -80,8 +99,8 @@ handoff-check: handoff
 	$(call tile_readback,slow,$(SLOW_LIBS))
 	$(call tile_readback,typ,$(TYP_LIBS))
 	$(call tile_readback,fast,$(FAST_LIBS))
-	python3 scripts/handoff_check.py compare --work $(HANDOFF_CHECK) \
-	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --except $(TOP_EXCEPTED)
+	python3 scripts/handoff_check.py compare --work $(HANDOFF_CHECK) --signoff-timing $(HANDOFF_SIGNOFF_TIMING) \
+	    --modes $(HANDOFF_MODES) --except $(TOP_EXCEPTED)
 
 # -----------------------------------------------------------------------------
 # Bad inputs, each of which the read-back must refuse
@@ -89,8 +108,9 @@ handoff-check: handoff
 
 # A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
 # without the pin det_valid, the delivered function-mode SDC with a source of
-# a file that its folder lacks, and the committed one, which sources the
-# sign-off installation's helper
+# a file that its folder lacks, the committed one, which sources the sign-off
+# installation's helper, and the top's SS view as the writer left it, without
+# the derate on its delay arcs
 HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
 
 # $(call sdc_readback,SDC)
@@ -115,8 +135,11 @@ handoff-check-bad: handoff
 	awk '/^  PIN adc_sample0\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048 } { print } \
 	    /^  END adc_sample0\[3\]$$/ { pin = 0 }' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP)_moved.lef
 	! cmp -s $(HANDOFF)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)_moved.lef
+	$(call reference_arrivals,func,slow,$(HANDOFF_BAD))
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
-	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --out $(HANDOFF_BAD) > /dev/null
+	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --arrivals $(HANDOFF_BAD) --modes func --corners slow \
+	    --out $(HANDOFF_BAD) > /dev/null
+	test -s $(HANDOFF_WORK)/$(TOP)_slow_written.lib || { echo "FAIL: no $(HANDOFF_WORK)/$(TOP)_slow_written.lib"; exit 1; }
 
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
@@ -132,6 +155,12 @@ handoff-check-bad: handoff
 	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF)/$(TOP)_slow.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v READ_DESIGN=$(TOP)_soc READ_WRAPPED=1 \
 	    READ_MACRO=$(TOP) READ_COPIES=1 READ_SIZE='$(TOP_SIZE)' READ_SUPPLY='$(TOP_SUPPLY)' READ_OBS=$(TOP_BLOCKED) \
 	    $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl)
+	$(call expect_fail,view_without_derate,{ env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF)/$(TOP).lef' \
+	    READ_LIBS='$(SLOW_LIBS) $(HANDOFF_WORK)/$(TOP)_slow_written.lib' READ_NETLIST=$(HANDOFF_BAD)/wrapper.v \
+	    READ_DESIGN=$(TOP)_soc READ_SDC=$(HANDOFF_BAD)/budgets_func_slow.sdc READ_SLACKS=$(HANDOFF_BAD)/slack_func_slow.tsv \
+	    READ_UNTIMED='$(TOP_UNTIMED)' READ_ARCS= $(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_readback.tcl && \
+	    python3 scripts/handoff_check.py compare --work $(HANDOFF_BAD) --signoff-timing $(HANDOFF_SIGNOFF_TIMING) \
+	    --modes func --corners slow --except $(TOP_EXCEPTED); })
 
 # -----------------------------------------------------------------------------
 # Delivered constraints against the committed ones
@@ -143,7 +172,6 @@ handoff-check-bad: handoff
 # one corner a session, as sign-off times them. The committed constraints need
 # the sign-off installation, so this runs only where it is.
 HANDOFF_SDC_EQUIV ?= $(BUILD)/handoff_sdc_equiv
-SIGNOFF_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics
 CORNER_LIBS        = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS))) \
                      $(HANDOFF)/$(TILE)_$(1).lib
 
@@ -178,5 +206,5 @@ handoff-sdc-equiv: handoff
 	test -f /opt/signoff/sdc.tcl || { echo "FAIL: the committed constraints need /opt/signoff/sdc.tcl"; exit 1; }
 	$(call sdc_equiv_mode,func)
 	$(call sdc_equiv_mode,shift)
-	python3 scripts/handoff_sdc.py compare --handoff $(HANDOFF) --signoff-timing $(dir $(HANDOFF_SIGNOFF_TIMING)) \
+	python3 scripts/handoff_sdc.py compare --handoff $(HANDOFF) --signoff-timing $(HANDOFF_SIGNOFF_TIMING) \
 	    --work $(HANDOFF_SDC_EQUIV)
