@@ -98,4 +98,8 @@ were taken back, and whose record gives them.
    75   341b223  psd_top        sign-off      +29.9     0         +8.2 (FF)   23        0    2,061       ``28_release_1_2``
    76   341b223  both           prereq.       --        --        --          --        --   --          ``28_release_1_2``
    77   af13b8b  both           CI            --        --        --          --        --   --          ``28_release_1_2``
+   78   997e006  psd_tile       timing        +8.7      0         +6.1 (FF)   --        --   --          ``30_views_derate``
+   78   997e006  psd_top        timing        +29.9     0         +8.2 (FF)   --        --   --          ``30_views_derate``
+   79   997e006  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
+   80   2bc0998  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -1,0 +1,158 @@
+====================================================
+Runs 78 to 80: timing views no kinder than sign-off
+====================================================
+
+The Liberty views of ``psd_top`` read up to 16.1 ps more hold slack than
+sign-off at SS in release 1.2, while the read-back allowed 25 ps. Every run
+here used a copy of the release 1.2 build (runs 74 and 75) with
+``THREADS=3``. No layout stage ran again, since the content sum of every tile
+and top stage was unchanged. Run 78 is sign-off's timing of both levels
+(``--only timing``), whose figures equal those of runs 74 and 75 (tile setup
++8.7 ps and hold +6.1 ps, top setup +29.9 ps and hold +8.2 ps). Run 79 is the
+read-back of the release views as released, and run 80 the read-back of the
+views of commit ``2bc0998``.
+
+1 Cause
+=======
+
+The views are written from the function mode's constraints, which hold the
+5% derates of cells and nets. The writer applies them to the setup and hold
+arcs (a hold arc of the tile matched a derated timing of its layout to
+0.01 ps), but it leaves the clock-to-output arcs, the combinational APB arcs
+and the clock tree paths at their nominal delay. Outputs therefore read too little delay in setup and
+too much in hold.
+
+The read-back clocked the SoC's side at the reference register's arrival
+midway between early and late, scaled by 0.95 and 1.05. At SS that is 273.0
+to 301.8 ps for ``clk``, where sign-off launches and captures with the
+register's own early and late arrivals of 267.9 and 306.8 ps. The early
+arrival of a clock path is shorter than 0.95 of the midway, because its
+slews and pin loads are the smaller ones too.
+
+Two smaller causes showed once these were mended. The views were written
+from the router's own extraction, which differs from sign-off's by up to
+5.8 fF on a net of the top and reads less capacitance on the chains of
+repeaters behind the scan inputs. Sign-off also derates the drive of each
+input as a wire delay, which the read-back did not.
+
+2 Fix
+=====
+
+``scripts/derate_view.py`` scales every delay arc and clock tree path of the
+written view by the constraints' derates. The writer gives each delay arc
+twice, the early one marked with an always-true ``sdf_cond``, so the early
+twin takes 0.95 and the late one 1.05. The script stops when an arc has no
+twin, when an early twin's fastest value exceeds its late twin's, or when
+the constraints' cell and net derates differ. Pin names, directions and the cell
+are unchanged. The view as written stays in ``build/handoff_work``.
+
+The parasitics of both levels are now extracted from the final DEF in
+OpenROAD with the platform's rules and via resistances
+(``flow/top/handoff_spef.tcl``). They equal sign-off's net for net, and the
+top's views are written from them.
+
+``scripts/reference_arrivals.tcl`` measures the early and late arrival at
+sign-off's reference register of each clock, mode and corner, on the final
+database with sign-off's parasitics and applied constraints. The SoC's
+virtual clock takes these as its early and late source latency, and the
+budgets carry sign-off's net derates, which derate the drive of each input
+and leave the views' arcs alone. The read-back now runs in both modes at SS,
+TT and FF, and fails a port that reads more than 1 ps above sign-off. The
+three attempts, each on top of the one before, gave the largest excess of
+view over sign-off below (function mode).
+
+.. table:: Largest view minus sign-off after each attempt, ps
+
+   ===================================================  =====  =====  =====  =====  =====  =====
+   Attempt                                              SS su  SS ho  TT su  TT ho  FF su  FF ho
+   ===================================================  =====  =====  =====  =====  =====  =====
+   release views and read-back (run 79)                 +13.6  +16.1  +10.7  +11.8  +9.6   +9.0
+   1 derated delay arcs, reference register's arrivals  +8.5   +11.0  +6.8   +7.8   +6.5   +5.8
+   2 sign-off's extraction                              +0.9   +5.4   +0.5   +5.0   +0.5   +4.0
+   3 net derate on the drive of each input (run 80)     +0.3   +3.8   +0.2   +3.9   +0.3   +3.3
+   ===================================================  =====  =====  =====  =====  =====  =====
+
+3 Results
+=========
+
+From ``make handoff-check`` in run 80:
+
+::
+
+   func  SS setup: worst view slack    68.8 ps (scan_out[1]), 99 ports beside sign-off, view minus sign-off -56.7 to +0.3 ps
+   func  SS hold : worst view slack    34.6 ps (apb_wdata[22]), 133 ports beside sign-off, view minus sign-off -39.0 to +3.8 ps
+   func  FF hold : worst view slack     7.8 ps (apb_wdata[16]), 133 ports beside sign-off, view minus sign-off -25.5 to +3.3 ps
+   FAIL: func TT scan_in[12] min: views 122.0 ps, sign-off 118.1 ps (+3.9 ps)
+   FAIL: 72 port checks read more than 1 ps above sign-off
+
+The table gives the range of view minus sign-off over all ports before
+(run 79) and after (run 80). The release read-back did not time the shift
+mode. In the shift mode the ranges equal those of the function mode, since
+both sides move by the same budgets.
+
+.. table:: View minus sign-off, ps
+
+   ======  =====  =================  ================  =================
+   Corner  Check  Run 79, func       Run 80, func      Run 80, shift
+   ======  =====  =================  ================  =================
+   SS      setup  -70.4 to +13.6     -56.7 to +0.3     -56.7 to +0.3
+   SS      hold   -20.7 to +16.1     -39.0 to +3.8     -39.0 to +3.8
+   TT      setup  -22.1 to +10.7     -31.4 to +0.2     -31.4 to +0.2
+   TT      hold   -18.4 to +11.8     -30.6 to +3.9     -30.6 to +3.9
+   FF      setup  -16.2 to +9.6      -26.2 to +0.3     -26.2 to +0.3
+   FF      hold   -17.0 to +9.0      -25.5 to +3.3     -25.5 to +3.3
+   ======  =====  =================  ================  =================
+
+Every setup check is now within 1 ps of sign-off. The views still read more
+than 1 ps above sign-off at 36 hold checks of 13 inputs in each mode, listed
+below. These inputs have the longest port nets of the macro, 7.5 to 13.8 fF
+behind 1.0 to 1.5 kohm from the pin to the first cell, against 0.2 to 3.6 fF
+at the other inputs. A Liberty pin is one lumped capacitance, so the SoC's
+driver reads more delay into it than into the resistive net in sign-off, and
+the data arrives later. At ``scan_in[12]`` at SS the drive reads 21.2 ps
+through the views and 16.3 ps in sign-off. The row ``handoff_views_hold`` of
+``signoff/pending`` holds them.
+
+.. table:: Hold checks above sign-off by more than 1 ps, both modes, ps
+
+   =================  =====  =====  =====
+   Input              SS     TT     FF
+   =================  =====  =====  =====
+   ``apb_wdata[11]``  +1.1   +1.3   +1.4
+   ``scan_in[0]``     +1.3   +1.5   +1.5
+   ``scan_in[1]``     --     +1.6   +1.6
+   ``scan_in[2]``     +1.1   +1.9   +1.4
+   ``scan_in[4]``     --     +1.8   +1.9
+   ``scan_in[6]``     --     +1.8   +1.9
+   ``scan_in[8]``     +1.6   +1.7   +1.5
+   ``scan_in[9]``     +2.7   +2.7   +2.6
+   ``scan_in[11]``    +1.5   +1.5   +1.2
+   ``scan_in[12]``    +3.8   +3.9   +3.3
+   ``scan_in[13]``    +2.3   +3.5   +3.1
+   ``scan_in[14]``    +2.3   +2.6   +2.4
+   ``scan_in[15]``    +1.1   +1.4   +1.3
+   =================  =====  =====  =====
+
+With sign-off's parasitics the top's views read a worst setup slack of
+29.8 ps at SS in the function mode (23.2 ps in release 1.2, against 29.9 ps in
+sign-off), and 15 drivers of the top have neither load nor parasitics, two
+more than before, since the new extraction leaves out the unread inputs
+``apb_addr[1:0]``.
+
+``make handoff-check-bad`` passed in run 80. Beside the earlier bad inputs
+it reads the SS view as written, without the derate on its delay arcs, and
+the read-back refuses it at 55 port checks:
+
+::
+
+   FAIL: func SS apb_rdata[13] max: views 451.0 ps, sign-off 438.1 ps (+12.9 ps)
+   refused: view_without_derate
+
+4 Not run
+=========
+
+``make handoff-check`` ends with an error on the 36 hold checks above. The
+tile's own views, which the top was built with, were not derated, because
+rewriting them would rebuild the top. Sign-off times them as cells with its
+own derates. ``make handoff-sdc-equiv`` was not run on the new parasitics, and
+no whole sign-off or ``make signoff`` ran.
