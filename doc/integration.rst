@@ -51,16 +51,20 @@ and ``fast`` for FF at 0.77 V and 0 C.
    Layouts that the report timed        ``shuffle_stage.txt``     --          flat timing of both levels
    ===================================  ========================  ==========  ===================================================
 
-Each corner's parasitics and timing view come from a router session of their
-own, which loads only that corner's cell libraries and the tile's view of the
-same corner. The parasitics are extracted there with the platform's RC rules.
+The parasitics of each level are extracted from its final DEF in OpenROAD
+with the platform's RC rules and via resistances, as sign-off extracts them.
 These rules hold one process corner, so the three SPEF files of a level carry
-the same resistances and capacitances.
+the same resistances and capacitances. Each corner's timing view comes from a
+router session of its own, which loads only that corner's cell libraries, the
+tile's view of the same corner and these parasitics.
 
 The timing views are written from the function mode's constraints without
 ``set_driving_cell``, because the writer would count the clock port's driver
 into every arc, and without the case analysis on ``scan_en``, so that one view
-serves both modes. Exceptions that end
+serves both modes. The writer derates the setup and hold arcs by the
+constraints' 5% on cells and nets. The delay arcs and the clock tree paths are
+then derated by the same factors, each early arc by 0.95 and each late arc by
+1.05, so that every arc reads as sign-off times the macro. Exceptions that end
 on internal pins are left out of the views. The bound of 800 ps from the reset
 pins to their synchronizers is therefore timed as a plain input in the views,
 and the multicycle paths into the tiles' static inputs lie inside the macro.
@@ -208,63 +212,78 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The insertion delays in the table are those of run 75. The mean arrival is
-measured with the driver above at the clock pin, as the budgets count it. The
-earliest and latest insertion are the timing views' clock tree paths for a
-rising edge with no slew at the pin.
+The mean insertion delays in the table are those of run 75, measured with the
+driver above at the clock pin, as the budgets count it. The earliest and
+latest insertion are the clock tree paths of the views of run 80 for a rising
+edge with no slew at the pin, with the early and late derates.
 
 .. table:: Clock insertion delay
 
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      287.4                  256.2 to 302.5                68.4                   52.0 to 59.3
-   TT      224.6                  201.9 to 243.2                50.9                   39.9 to 46.1
-   FF      191.6                  171.0 to 212.1                41.7                   33.2 to 38.9
+   SS      287.4                  249.2 to 321.9                68.4                   49.1 to 61.7
+   TT      224.6                  194.3 to 258.6                50.9                   37.6 to 48.0
+   FF      191.6                  164.7 to 226.0                41.7                   31.4 to 40.5
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
-corner, with the SoC's registers clocked at the mean arrival and given the
-constraints' derates of 5%, and with the budgets above. The table sets a few
-of these arcs beside the slack that sign-off gives the same port in run 75.
-The arc is the setup or hold time at an input and the delay from the clock to
-the pin at an output.
+corner in both modes, with the budgets above. It clocks the SoC's registers as
+sign-off clocks the reference register of each clock, launching with its early
+arrival for hold and its late arrival for setup and capturing with the other,
+and it derates the drive of each input as sign-off does. The table sets a few
+of these arcs in the function mode beside the slack that sign-off gives the
+same port in run 75, from the read-back of run 80. The arc is the setup or
+hold time at an input and the delay from the clock to the pin at an output.
 
 .. table:: Port arcs against sign-off
 
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      -17.5    142.8             139.3
-   ``adc_sample1[3]``  setup  TT      17.6     241.2             239.1
-   ``adc_sample1[3]``  setup  FF      37.3     294.5             293.4
-   ``apb_wdata[17]``   hold   SS      16.9     39.0              44.6
-   ``apb_wdata[17]``   hold   TT      19.5     20.6              24.7
-   ``apb_wdata[17]``   hold   FF      21.4     9.8               12.8
-   ``det_bits[0]``     setup  SS      403.0    235.4             245.4
-   ``det_bits[0]``     setup  TT      303.0    279.2             286.1
-   ``det_bits[0]``     setup  FF      249.4    303.0             308.3
-   ``det_bits[0]``     hold   SS      382.5    81.3              99.4
-   ``det_bits[0]``     hold   TT      290.0    51.7              67.6
-   ``det_bits[0]``     hold   FF      239.0    34.1              48.6
-   ``sector_gate``     hold   FF      19.4     10.3              9.1
+   ``adc_sample1[3]``  setup  SS      -14.7    139.5             139.3
+   ``adc_sample1[3]``  setup  TT      20.3     239.3             239.1
+   ``adc_sample1[3]``  setup  FF      39.9     293.6             293.4
+   ``apb_wdata[17]``   hold   SS      17.0     36.0              44.6
+   ``apb_wdata[17]``   hold   TT      19.6     18.5              24.7
+   ``apb_wdata[17]``   hold   FF      21.5     8.3               12.8
+   ``det_bits[0]``     setup  SS      427.7    205.6             245.4
+   ``det_bits[0]``     setup  TT      323.2    255.1             286.1
+   ``det_bits[0]``     setup  FF      267.0    282.2             308.3
+   ``det_bits[0]``     hold   SS      367.9    60.7              99.4
+   ``det_bits[0]``     hold   TT      280.1    37.2              67.6
+   ``det_bits[0]``     hold   FF      231.7    23.2              48.6
+   ``sector_gate``     hold   FF      19.4     9.1               9.1
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack is 104.4 ps for setup at SS
-(``scan_in[0]``) and 8.9 ps for hold at FF (``apb_wdata[16]``), where
-sign-off gives these ports 102.3 ps and 13.6 ps. The worst ports in sign-off
-are ``scan_in[5]`` for setup at SS with 93.1 ps and ``sector_gate`` for hold
-at FF with 9.1 ps. Over all ports the views read between 70.4 ps less and
-16.1 ps more slack than sign-off. Most of the
-difference comes from the clock of the SoC's side, which sign-off takes from
-the early or late arrival of one register of the macro and the read-back from
-the mean arrival with the derates. Where the views read less, sign-off's
-figure is also that of the worst path into an endpoint, which need not be the
-port's own worst path. The views read more hold slack than sign-off at the
-sample and scan inputs of ``clk``, by up to 16.1 ps at SS and 9.0 ps at FF,
-and at the APB read data, by up to 13.5 ps at SS and 6.4 ps at FF. An SoC
-whose own hold margin at these pins is smaller than that should check them
-against sign-off's figures.
+Through the views, the worst port slack in the function mode is 68.8 ps for
+setup at SS (``scan_out[1]``) and 7.8 ps for hold at FF (``apb_wdata[16]``).
+The worst ports in sign-off are ``scan_in[5]`` for setup at SS with 93.1 ps
+and ``sector_gate`` for hold at FF with 9.1 ps. The table gives the range of
+the views' slack less sign-off's over all ports in run 80. The shift mode
+gives the same ranges. Where the views read less, sign-off's figure may also
+be that of the worst path into an endpoint, which need not be the port's own
+worst path.
+
+.. table:: Views' slack less sign-off's, run 80
+
+   ======  ===============  ===============
+   Corner  Setup, ps        Hold, ps
+   ======  ===============  ===============
+   SS      -56.7 to +0.3    -39.0 to +3.8
+   TT      -31.4 to +0.2    -30.6 to +3.9
+   FF      -26.2 to +0.3    -25.5 to +3.3
+   ======  ===============  ===============
+
+The views read more than 1 ps of hold slack above sign-off at 13 inputs:
+``apb_wdata[11]``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``,
+``scan_in[4]``, ``scan_in[6]``, ``scan_in[8]``, ``scan_in[9]`` and
+``scan_in[11]`` to ``scan_in[15]``, by at most 3.9 ps (``scan_in[12]`` at TT).
+Their nets run 1.0 to 1.5 kohm from the pin to the first cell, and a Liberty
+pin holds the net's capacitance as one lump, so the SoC's driver reads more
+delay into it than sign-off does. An SoC whose own hold margin at these pins
+is smaller than that should check them against sign-off's figures
+(``runs/30_views_derate.rst``).
 
 6 Power
 =======
@@ -410,8 +429,9 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_top.lef`` and           router      linked in a netlist that places the macro once, with the
    ``psd_top_CORNER.lib``                    outline, every port as a LEF pin with shapes and a Liberty
                                              pin of the same direction, VDD and VSS on M8 and M9,
-                                             obstructions on M1 to M9, and every port timed against the
-                                             budgets of section 5 beside sign-off's slack
+                                             obstructions on M1 to M9, and every port timed in both modes
+                                             at each corner against the budgets of section 5, at most 1 ps
+                                             above sign-off's slack
    ``psd_tile.lef`` and          router      linked with ``psd_top.v``, with 16 copies, the outline, the
    ``psd_tile_CORNER.lib``                   pins as above, VDD and VSS on M6 and obstructions on M1 to M5
    ``psd_top.v``,                router      linked with the tile's views, every loaded driver annotated,
@@ -425,28 +445,27 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
-Through the views and the extracted parasitics, the top reads a worst setup
-slack of 23.2 ps at SS and a worst hold slack of 7.9 ps at FF in the function
-mode, against 29.9 ps and 8.2 ps in sign-off. The layout flow's final report
-gives 23.2 ps and 7.8 ps. The 6.7 ps by which sign-off reads more setup slack
-comes from the extracted parasitics. With the committed constraints on the
-final layout, the router reads 29.8 ps at SS with sign-off's parasitics and
-23.2 ps with those of the hand-off (``make handoff-sdc-equiv``). In the shift
-mode the top reads 420.3 ps of setup and 21.0 ps of hold at SS. A few drivers
-have neither load nor parasitics (13 in the top, 6 in the tile), such as
-unused adder outputs.
+Through the tile's views and the extracted parasitics, the top reads a worst
+setup slack of 29.8 ps at SS and a worst hold slack of 7.7 ps at FF in the
+function mode (run 80), against 29.9 ps and 8.2 ps in sign-off. The layout
+flow's final report gives 23.2 ps and 7.8 ps with the router's own
+extraction, which the hand-off no longer uses. In the shift mode the top
+reads 426.8 ps of setup and 21.3 ps of hold at SS. A few drivers have neither
+load nor parasitics (15 in the top, 6 in the tile), such as unused adder
+outputs and the unread inputs ``apb_addr[1:0]``.
 
 ``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
 it, a copy of its LEF without the pin ``det_valid``, a copy with
 ``adc_sample0[3]`` moved by one M4 track, the delivered ``psd_top_func.sdc``
-with a ``source`` of a file that its folder lacks, and the committed
-constraints, which source a file of the sign-off installation. The GDS fails
-the cell tree check. The LEF without the pin fails the pin table and the
-router's read-back, which names the missing pin, and the moved pin fails the
-pin table. Both SDC files fail the scan and the router's read-back. It was
-not part of the release run and was not run on the views of release 1.2; it
-last passed on the views of release 1.1.
+with a ``source`` of a file that its folder lacks, the committed
+constraints, which source a file of the sign-off installation, and the top's
+SS view as the writer left it, without the derate on its delay arcs. The GDS
+fails the cell tree check. The LEF without the pin fails the pin table and
+the router's read-back, which names the missing pin, and the moved pin fails
+the pin table. Both SDC files fail the scan and the router's read-back. The
+view without the derate reads up to 12.9 ps more setup slack than sign-off at
+the APB read data. It passed in run 80 and was not part of the release run.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.

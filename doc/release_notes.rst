@@ -156,9 +156,9 @@ The table compares the main figures of the three releases.
 8 Open items and known weaknesses
 =================================
 
-No check of sign-off is pending. The list of pending items holds one row, the
-global-route remainder of the first item below. The release has these open
-items and known weaknesses:
+No check of sign-off is pending. The list of pending items holds two rows,
+the global-route remainder of the first item below and the views' hold
+excess of the third. The release has these open items and known weaknesses:
 
 - The top's global routing ends 23 tracks over the adjusted capacity on 23
   gcell edges (10 after the flow's repair, each with free tracks), against the
@@ -166,9 +166,13 @@ items and known weaknesses:
   with no marker. Most of the remainder is M7 under the M9 supply pairs over
   tile row 2, where the via stacks to the tiles' M6 take most of M7's tracks.
 - The tile's hold at FF is +6.1 ps, on the ``sample_live`` input.
-- The timing views carry the macro's own clock tree without a derate, so they
-  read up to 16.1 ps more hold slack than sign-off at some ``clk`` inputs at
-  SS. An SoC whose own hold margin at these pins is smaller than that should
+- The timing views of release 1.2 carry no derate on their clock-to-output
+  arcs and clock tree paths, and read up to 16.1 ps more hold slack than
+  sign-off at some ``clk`` inputs at SS. The views of run 80 are derated and
+  read back at most 1 ps above sign-off in every setup check, but 13 inputs
+  with long port nets still read up to 3.9 ps more hold slack, because a
+  Liberty pin holds the net's capacitance as one lump. The table below lists
+  them. An SoC whose own hold margin at these pins is smaller than that should
   check them against sign-off's figures.
 - The delivered SDC names one reference register for each clock, chosen at
   the three corners together. Timed one corner at a time, its output slacks
@@ -177,6 +181,29 @@ items and known weaknesses:
 - Five mutants of the top and one of the tile survive, each listed with the
   reason that no port or register read can show it (Nooksack-PSD
   verification, section 4).
+
+The table gives the hold checks at which the views of run 80 read more than
+1 ps above sign-off, in both modes alike (``runs/30_views_derate.rst``).
+
+.. table:: Views' hold slack above sign-off's, run 80
+
+   =================  =======  =======  =======
+   Input              SS, ps   TT, ps   FF, ps
+   =================  =======  =======  =======
+   ``apb_wdata[11]``  +1.1     +1.3     +1.4
+   ``scan_in[0]``     +1.3     +1.5     +1.5
+   ``scan_in[1]``     --       +1.6     +1.6
+   ``scan_in[2]``     +1.1     +1.9     +1.4
+   ``scan_in[4]``     --       +1.8     +1.9
+   ``scan_in[6]``     --       +1.8     +1.9
+   ``scan_in[8]``     +1.6     +1.7     +1.5
+   ``scan_in[9]``     +2.7     +2.7     +2.6
+   ``scan_in[11]``    +1.5     +1.5     +1.2
+   ``scan_in[12]``    +3.8     +3.9     +3.3
+   ``scan_in[13]``    +2.3     +3.5     +3.1
+   ``scan_in[14]``    +2.3     +2.6     +2.4
+   ``scan_in[15]``    +1.1     +1.4     +1.3
+   =================  =======  =======  =======
 
 9 Release 1.1
 =============

@@ -69,9 +69,10 @@ after its freeze, in commit `2b119c7`, because the loop-delay check failed.
   `make handoff-check`, which also compares the pin table of the integration
   notes with the LEF, reads the delivered SDC where the sign-off
   installation cannot be reached, and fails if the views read more than
-  25 ps above sign-off's slack at any port. All passed in the release run.
-  `make handoff-check-bad` was not run on the release 1.2 views; it last
-  passed on those of release 1.1.
+  1 ps above sign-off's slack at any port in either mode (25 ps in the
+  release run, which passed). On the derated views of run 80 it fails on 36
+  hold checks of 13 inputs, listed in `signoff/pending`.
+  `make handoff-check-bad` passed in run 80.
 - **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `af13b8b` with an
   empty HOME (run 77); the commits after it change documents and records only.
 
@@ -86,10 +87,11 @@ Open and known weaknesses:
   tiles' M6 take most of M7's tracks (`runs/28_release_1_2.rst`, section 5).
 - The tile's hold at FF is +6.1 ps, on the `sample_live` flag input; moving
   the flag registers onto the samples' clock leaf did not raise it (run 70).
-- The timing views carry the macro's own clock tree without a derate, and
-  the read-back launches the SoC side at the mean arrival, so the views read
-  up to 16.1 ps more hold slack than sign-off at some `clk` inputs at SS
-  (`runs/28_release_1_2.rst`, sections 1 and 4).
+- The views of release 1.2 read up to 16.1 ps more hold slack than sign-off
+  at some `clk` inputs at SS. Derated and written from sign-off's
+  parasitics (run 80), they read at most 0.3 ps above sign-off in setup, but
+  up to 3.9 ps in hold at 13 inputs with long port nets, whose capacitance a
+  Liberty pin holds as one lump (`runs/30_views_derate.rst`).
 - The delivered SDC names one reference register for each clock, chosen at
   SS, TT and FF together. Timed one corner at a time, its output slacks read
   1.0 to 30.8 ps below sign-off's, which picks the register for each corner
