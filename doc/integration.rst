@@ -72,12 +72,13 @@ and the multicycle paths into the tiles' static inputs lie inside the macro.
 The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
 port budget counts from the clock arrival at a reference register, the one
-nearest the mean arrival of its clock at all three corners
-(``g_column[1].metric[20]`` for ``clk``, ``u_apb.equalizer_taps[26]`` for
-``pclk``).
+nearest the mean arrival of its clock at all three corners with the
+parasitics above (``u_target.sum_high[5][0]`` for ``clk``,
+``u_apb.equalizer_taps[57]`` for ``pclk`` in run 80).
 Every exception keeps its reason as a comment. Timed one corner a session,
-the outputs read 1.0 to 30.8 ps less slack than in sign-off, which picks a
-reference register for each corner alone (``make handoff-sdc-equiv``).
+the outputs read 0.8 to 29.2 ps less slack than in sign-off, which picks a
+reference register for each corner alone (``make handoff-sdc-equiv`` in
+run 80).
 
 3 Outline and pins
 ==================

@@ -148,11 +148,18 @@ the read-back refuses it at 55 port checks:
    FAIL: func SS apb_rdata[13] max: views 451.0 ps, sign-off 438.1 ps (+12.9 ps)
    refused: view_without_derate
 
+The delivered constraints are written with the new parasitics too, and
+now count from ``u_target.sum_high[5][0]`` for ``clk`` and
+``u_apb.equalizer_taps[57]`` for ``pclk`` (``g_column[1].metric[20]`` and
+``u_apb.equalizer_taps[26]`` in release 1.2). ``make handoff-sdc-equiv``
+passed on them in run 80, with the outputs 0.8 to 29.2 ps below sign-off's
+slack (1.0 to 30.8 ps in release 1.2).
+
 4 Not run
 =========
 
 ``make handoff-check`` ends with an error on the 36 hold checks above. The
 tile's own views, which the top was built with, were not derated, because
 rewriting them would rebuild the top. Sign-off times them as cells with its
-own derates. ``make handoff-sdc-equiv`` was not run on the new parasitics, and
-no whole sign-off or ``make signoff`` ran.
+own derates. No whole sign-off or ``make signoff`` ran, and the views were
+not tried in an SoC flow.
