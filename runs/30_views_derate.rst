@@ -148,6 +148,16 @@ the read-back refuses it at 55 port checks:
    FAIL: func SS apb_rdata[13] max: views 451.0 ps, sign-off 438.1 ps (+12.9 ps)
    refused: view_without_derate
 
+The derating script and the arrival measurement were each run once on bad
+inputs in run 80, and stopped as they should:
+
+::
+
+   FAIL: build/handoff/psd_top_slow.lib is derated already
+   FAIL: .../nonet.sdc: no early derate on both cells and nets
+   FAIL: 1 delay arcs not written once early and once late, first ('apb_ready', 'apb_addr[10]', 'combinational', 'positive_unate')
+   FAIL: no port delay with a reference pin in .../noref.sdc
+
 The delivered constraints are written with the new parasitics too, and
 now count from ``u_target.sum_high[5][0]`` for ``clk`` and
 ``u_apb.equalizer_taps[57]`` for ``pclk`` (``g_column[1].metric[20]`` and
