@@ -19,8 +19,8 @@ The views are written from the function mode's constraints, which hold the
 5% derates of cells and nets. The writer applies them to the setup and hold
 arcs (a hold arc of the tile matched a derated timing of its layout to
 0.01 ps), but it leaves the clock-to-output arcs, the combinational APB arcs
-and the clock tree paths at their nominal delay. Outputs therefore read too little delay in setup and
-too much in hold.
+and the clock tree paths at their nominal delay. Outputs therefore read too
+little delay in setup and too much in hold.
 
 The read-back clocked the SoC's side at the reference register's arrival
 midway between early and late, scaled by 0.95 and 1.05. At SS that is 273.0
@@ -43,8 +43,8 @@ written view by the constraints' derates. The writer gives each delay arc
 twice, the early one marked with an always-true ``sdf_cond``, so the early
 twin takes 0.95 and the late one 1.05. The script stops when an arc has no
 twin, when an early twin's fastest value exceeds its late twin's, or when
-the constraints' cell and net derates differ. Pin names, directions and the cell
-are unchanged. The view as written stays in ``build/handoff_work``.
+the constraints' cell and net derates differ. Pin names, directions and the
+cell are unchanged. The view as written stays in ``build/handoff_work``.
 
 The parasitics of both levels are now extracted from the final DEF in
 OpenROAD with the platform's rules and via resistances
@@ -63,14 +63,14 @@ view over sign-off below (function mode).
 
 .. table:: Largest view minus sign-off after each attempt, ps
 
-   ===================================================  =====  =====  =====  =====  =====  =====
-   Attempt                                              SS su  SS ho  TT su  TT ho  FF su  FF ho
-   ===================================================  =====  =====  =====  =====  =====  =====
-   release views and read-back (run 79)                 +13.6  +16.1  +10.7  +11.8  +9.6   +9.0
-   1 derated delay arcs, reference register's arrivals  +8.5   +11.0  +6.8   +7.8   +6.5   +5.8
-   2 sign-off's extraction                              +0.9   +5.4   +0.5   +5.0   +0.5   +4.0
-   3 net derate on the drive of each input (run 80)     +0.3   +3.8   +0.2   +3.9   +0.3   +3.3
-   ===================================================  =====  =====  =====  =====  =====  =====
+   ===================================================  ========  =======  ========  =======  ========  =======
+   Attempt                                              SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+   ===================================================  ========  =======  ========  =======  ========  =======
+   release views and read-back (run 79)                 +13.6     +16.1    +10.7     +11.8    +9.6      +9.0
+   1 derated delay arcs, reference register's arrivals  +8.5      +11.0    +6.8      +7.8     +6.5      +5.8
+   2 sign-off's extraction                              +0.9      +5.4     +0.5      +5.0     +0.5      +4.0
+   3 net derate on the drive of each input (run 80)     +0.3      +3.8     +0.2      +3.9     +0.3      +3.3
+   ===================================================  ========  =======  ========  =======  ========  =======
 
 3 Results
 =========
@@ -133,11 +133,11 @@ through the views and 16.3 ps in sign-off. The row ``handoff_views_hold`` of
    ``scan_in[15]``    +1.1   +1.4   +1.3
    =================  =====  =====  =====
 
-With sign-off's parasitics the top's views read a worst setup slack of
-29.8 ps at SS in the function mode (23.2 ps in release 1.2, against 29.9 ps in
-sign-off), and 15 drivers of the top have neither load nor parasitics, two
-more than before, since the new extraction leaves out the unread inputs
-``apb_addr[1:0]``.
+Read with the tile's views and the new parasitics, the top's worst setup
+slack at SS in the function mode is 29.8 ps (23.2 ps in release 1.2, against
+29.9 ps in sign-off). 15 drivers of the top have neither load nor
+parasitics, two more than before, since the new extraction leaves out the
+unread inputs ``apb_addr[1:0]``.
 
 ``make handoff-check-bad`` passed in run 80. Beside the earlier bad inputs
 it reads the SS view as written, without the derate on its delay arcs, and
