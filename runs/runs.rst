@@ -102,4 +102,8 @@ were taken back, and whose record gives them.
    79   --       psd_top        detail route  +27.8     0         +7.4 (FF)   25        0    --          ``29_spare_cells``
    80   72a89ab  psd_top        timing        +41.3     0         +7.1 (FF)   24        0    2,180       ``29_spare_cells``
    81   --       psd_top        detail route  +12.4     0         +8.0 (FF)   37        0    --          ``29_spare_cells``
+   82   997e006  psd_tile       timing        +8.7      0         +6.1 (FF)   --        --   --          ``30_views_derate``
+   82   997e006  psd_top        timing        +29.9     0         +8.2 (FF)   --        --   --          ``30_views_derate``
+   83   997e006  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
+   84   2bc0998  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
