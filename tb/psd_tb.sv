@@ -23,6 +23,17 @@ module psd_tb;
   localparam real   TIME_TOLERANCE = 0.001;
 
   // ==========================================================================
+  // Identification
+  // ==========================================================================
+
+  // A read of ID in the cases (data "id") expects this value. A metal-only
+  // change sets the metal revision here and in the RTL.
+  localparam logic [23:0] ID_PART_CODE      = 24'h505344;
+  localparam logic [3:0]  ID_LOGIC_REVISION = 4'h1;
+  localparam logic [3:0]  ID_METAL_REVISION = 4'h0;
+  localparam logic [31:0] ID_VALUE          = {ID_PART_CODE, ID_LOGIC_REVISION, ID_METAL_REVISION};
+
+  // ==========================================================================
   // Ports of the design
   // ==========================================================================
 
@@ -246,8 +257,12 @@ module psd_tb;
         if (data_text == "x" || data_text == "X") begin
           access_data.push_back('0);
           access_check.push_back(0);
+        end else if (data_text == "id") begin
+          access_data.push_back(ID_VALUE);
+          access_check.push_back(1);
         end else begin
           count = $sscanf(data_text, "%h", data);
+          if (count != 1) report_error($sformatf("events.txt: cannot read '%s'", line));
           access_data.push_back(data);
           access_check.push_back(1);
         end

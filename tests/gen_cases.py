@@ -34,7 +34,6 @@ END_DELAY = (START_DELAY[0] - 2, START_DELAY[1] - 2)
 SETTLE_TIME = 700.0
 RESET_CYCLES = 6
 
-ID_VALUE = 0x50534401
 REGISTER_MASKS = {
     0x010: 0x00000FFF, 0x014: 0x00001FFF, 0x018: 0x00000FFF, 0x01C: 0x000001FF,
     0x020: 0xFFFFFFFF, 0x024: 0xFFFFFFFF, 0x028: 0x0000FFFF, 0x030: 0xFFFFFFFF,
@@ -127,6 +126,10 @@ class Events:
         data = "x" if value is None else f"{value & 0xFFFFFFFF:08x}"
         return self.access(time, f"read {offset:03x} {data} {error}")
 
+    def read_id(self, time):
+        """Read of ID, whose value the testbench holds."""
+        return self.access(time, "read 000 id 0")
+
     def end(self, time):
         self.add(max(time, self.apb_free + PCLK_PERIOD), "end")
 
@@ -187,13 +190,14 @@ class Case:
             np.asarray(values), 2 * (last_pair - first_pair + 1))
 
     def start(self, config_value):
-        """Both resets from time zero, then the configuration on APB."""
+        """Both resets from time zero, ID read as presetn ends, then the configuration."""
         events = self.events
         events.add(0.0, "rst_n 0")
         events.add(0.0, "presetn 0")
         events.add(0.0, "gate 0")
         events.rst_n(RESET_CYCLES, 1)
         events.pin("presetn", 0, 1)
+        events.read_id(events.pclk_rise(1))
         self.write_config(events.pclk_rise(3), config_value)
         return events.fall_after(events.apb_free + SETTLE_TIME)
 
@@ -357,7 +361,7 @@ def reset_clk():
 
     # access in the first pclk cycle after the reset
     awake = CLK_PERIOD / 2 + CLK_PERIOD * (release_cycle + 2)
-    events.read(awake, 0x000, ID_VALUE)
+    events.read_id(awake)
     events.read(awake, 0x010, case.registers[0x010])
 
     # sector restarted after the copy that follows the reset
@@ -387,11 +391,12 @@ def reset_clk():
     events.rst_n(release_cycle, 1)
     case.zero_pairs.append((reset_cycle, release_cycle + 3))
 
-    # values read back, then the status while the sector runs: active, and
-    # nothing left to copy
+    # values read back, then the status while the sector runs (active, and
+    # nothing left to copy), then ID
     case.read_registers(events.apb_free)
     fall_edge = events.fall_after(CLK_PERIOD * (release_cycle + 260))
     events.read(events.pclk_rise(fall_edge - 4), 0x004, 1)
+    events.read_id(events.apb_free)
     fall = events.pin("gate", fall_edge, 0)
     case.sector(held_setting, rise, fall, first=(release_cycle + 35, release_cycle + 140))
     events.end(events.pclk_fall(fall_edge) + 150)
@@ -418,7 +423,7 @@ def reset_pclk():
     # sector still drains, so the reset values wait for their copy
     time = events.pclk_rise(edge + 19) - 0.5
     events.read(time, 0x004, 3)
-    events.read(time, 0x000, ID_VALUE)
+    events.read_id(time)
     case.read_registers(time)
 
     # new configuration, then a copy
@@ -439,7 +444,7 @@ def reset_pclk():
     # makes way for the copy of the reset values
     time = events.pclk_rise(copy_write + 7) - 0.5
     events.read(time, 0x004, 3)
-    events.read(time, 0x000, ID_VALUE)
+    events.read_id(time)
     case.read_registers(time)
     case.write_config(events.apb_free, third_setting)
     case.read_registers(events.apb_free)
@@ -495,7 +500,7 @@ def apb():
 
     # every register, unmapped and read-only offsets
     time = events.apb_free
-    events.read(time, 0x000, ID_VALUE)
+    events.read_id(time)
     events.read(time, 0x004, None)
     case.read_registers(time)
     events.read(time, 0x013, case.registers[0x010])
@@ -503,7 +508,7 @@ def apb():
         events.read(time, offset, 0, 1)
     for offset in (0x000, 0x004, 0x02C, 0x800):
         events.write(time, offset, 0xFFFFFFFF)
-    events.read(time, 0x000, ID_VALUE)
+    events.read_id(time)
     events.write(time, 0x010, 0xFFFFFFFF)
     events.read(time, 0x010, 0x00000FFF)
     events.write(time, 0x010, case.registers[0x010])
@@ -1076,7 +1081,13 @@ word counts follow from the gate fall, whose first pair after the sector is on
 the pins 7 to 15 cycles after the pin edge, or from the ``rst_n`` fall.
 Candidates of a sector differ within the smallest word count. A write in
 ``events.txt`` that ends in ``held`` is timed into a copy's hold, and the
-testbench fails it if it completes without waiting.
+testbench fails it if it completes without waiting. A read of ``ID`` gives
+``id`` as its data, and the testbench compares it with the value that it holds
+by field.
+
+Every run starts a read of ``ID`` in the first ``pclk`` cycle after
+``presetn`` rises at its start, and reads it again after every later reset of
+either domain.
 
 The runs are listed in the table below.
 
@@ -1089,10 +1100,10 @@ The runs are listed in the table below.
    ``reset_clk``   ``rst_n`` pulse in a sector, read in the first ``pclk``
                    cycle after it, restart from the gate held high, then a
                    short ``rst_n`` pulse while a copy holds a write, with
-                   every register and ``STATUS`` read back
-   ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, ``STATUS``
-                   and every register read back from the first ``pclk``
-                   cycle after each
+                   every register, ``STATUS`` and ``ID`` read back
+   ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, ``STATUS``,
+                   ``ID`` and every register read back from the first
+                   ``pclk`` cycle after each
    ``gate_gap``    gate low for one ``pclk`` cycle, then for three
    ``gate_short``  gates of one, two and eight ``pclk`` cycles
    ``apb``         every register, unmapped and read-only offsets, writes
