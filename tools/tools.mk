@@ -66,9 +66,11 @@ equiv_run = python3 $(TOOLS_DIR)/eqcheck_job.py --top '$(1)' --netlist '$(2)' --
 	cd $$(realpath '$(5)') && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; \
 	tail -5 $$(realpath '$(5)')/run.log; exit $$status
 
-# Four-state run of a bench, with the kit's clock gate by its own model
+# Four-state run of a bench, with the kit's clock gate and tie cells by their
+# own models
 SIM_FOUR_STATE  = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS) --seed 1
-SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv
+SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv \
+                  tb/models/TIELOx1_ASAP7_75t_L.sv
 
 # With two clocks the checker's clock-control rule is off: glitches and
 # crossings are then left to the crossing check of sign-off
