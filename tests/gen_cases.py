@@ -399,6 +399,27 @@ def reset_clk():
     events.read_id(events.apb_free)
     fall = events.pin("gate", fall_edge, 0)
     case.sector(held_setting, rise, fall, first=(release_cycle + 35, release_cycle + 140))
+
+    # A two-cycle clk reset shifts fewer zeros into the tiles' eight live flag
+    # stages than they hold, so only the reset itself clears the flags, or the
+    # restart updates survivors after their start load. Whether such an update
+    # reaches a word depends on the samples, so two are applied.
+    def short_reset(reset_cycle, first):
+        release_cycle = reset_cycle + 2
+        events.rst_n(reset_cycle, 0)
+        events.rst_n(release_cycle, 1)
+        case.zero_pairs.append((reset_cycle, release_cycle + 3))
+        last_word = reset_cycle + 2 - LATENCY
+        case.sector(held_setting, None, None, first=first, end=(last_word - 3, last_word + 4))
+        events.read_id(CLK_PERIOD / 2 + CLK_PERIOD * (release_cycle + 2))
+        return release_cycle
+
+    rise = events.pin("gate", fall_edge + 8, 1)
+    release_cycle = short_reset(rise + 130, (rise + START_DELAY[0], rise + START_DELAY[1]))
+    release_cycle = short_reset(release_cycle + 270, (release_cycle + 35, release_cycle + 140))
+    fall_edge = events.fall_after(CLK_PERIOD * (release_cycle + 160))
+    fall = events.pin("gate", fall_edge, 0)
+    case.sector(held_setting, None, fall, first=(release_cycle + 35, release_cycle + 140))
     events.end(events.pclk_fall(fall_edge) + 150)
     return case
 
@@ -1100,7 +1121,9 @@ The runs are listed in the table below.
    ``reset_clk``   ``rst_n`` pulse in a sector, read in the first ``pclk``
                    cycle after it, restart from the gate held high, then a
                    short ``rst_n`` pulse while a copy holds a write, with
-                   every register, ``STATUS`` and ``ID`` read back
+                   every register, ``STATUS`` and ``ID`` read back, then two
+                   ``rst_n`` pulses of two cycles in sectors, each followed
+                   by a restart from the gate held high
    ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, ``STATUS``,
                    ``ID`` and every register read back from the first
                    ``pclk`` cycle after each
