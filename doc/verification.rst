@@ -15,6 +15,23 @@ read value, and the wait of every access. The tile's testbench drives one
 every output in every cycle. The runs are listed in the test cases document
 (Test cases, sections 2 and 3).
 
+Every top run reads ``ID`` after each reset that it applies, of either domain.
+The read after the resets at the start of a run is set up in the first
+``pclk`` cycle after ``presetn`` rises. A case's read of ``ID`` gives no value,
+and the testbench compares the data with the fields in the table below. A
+metal-only change is therefore followed by setting ``ID_METAL_REVISION`` in
+``tb/psd_tb.sv`` to the revision value of the RTL.
+
+.. table:: Expected ``ID`` fields
+
+   =====  ==============  ==================  ==========
+   Bits   Field           Parameter           Value
+   =====  ==============  ==================  ==========
+   31:8   part code       ID_PART_CODE        0x505344
+   7:4    logic revision  ID_LOGIC_REVISION   0x1
+   3:0    metal revision  ID_METAL_REVISION   0x0
+   =====  ==============  ==================  ==========
+
 Sign-off runs both testbenches in a two-state simulator. The same runs pass in
 the four-state simulator with the RTL's assertions (``make fourstate``), where
 no output may be unknown once its domain has left reset.
@@ -41,27 +58,83 @@ below was seen to fail on the input in the table.
    fall                                         longer                                            expected at most 4
    value that the sector after the cut uses,    copy grant that ignores the hold acknowledge      sector 2 word 0 mismatch, read of 004 returns
    and ``STATUS`` while it runs                 (mutant 31 of the top)                            00000003, expected 00000001
+   ``ID`` after every reset of either domain    RTL of release 1.2, whose ``ID`` reads            read of 000 returns 50534401, expected 50534410
+                                                0x50534401
+   data of every read in a case parses          read of ``ID`` with the data ``qq``               events.txt: cannot read '11.30 read 000 qq 0'
+   words after a two-cycle ``clk`` reset and    live flags of tile 12 not cleared by a reset      sector 4 word 9 is bits 3 sample0 52 sample1 59,
+   a restart                                    (mutant 101 of the top)                           expected [j0 2231: bits 3 sample0 51 sample1 58]
    ===========================================  ================================================  ====================================================
 
-3 Mutation results
-==================
+With the cases of commit a36ac22 on the RTL of release 1.2 (commit 997e006),
+every one of the 12 top runs failed in the four-state simulator on its ``ID``
+reads alone, with one mismatch for each of the 20 reads. On the RTL of release
+1.3 (commit 93b2f9c) all 12 pass in both simulators.
+
+3 Release 1.3 bench run
+=======================
+
+The release 1.3 bench run checked commit a36ac22 on 2026-12-22 with sign-off's
+bench, coverage and mutation checks of the top, on the RTL of release 1.3 and
+the testbench and cases of section 1. The run ended as below.
+
+::
+
+   PASS  bench        16 of 16 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 50 s
+   PASS  mutants      2 of 2 items passed, 555 s
+           note: survivor 22 (all): rtl/psd_acs.sv:165: bit 0 of a constant inverted in 'gain_sum < 11'sd0', ...
+           note: survivor 97 (control): rtl/psd_tile.sv:60: u_tile_06.run_q stuck at 1 in 'run_q | rst_q', ...
+   SIGNOFF PARTIAL psd_top (not signed off): 3 passed; not run: lock, design, gatesim, ...
+
+The coverage of all top runs together is given in the table.
+
+.. table:: Coverage of the release 1.3 bench run
+
+   ========  ==========  =====  ===========
+   Measure   Covered     Share  Requirement
+   ========  ==========  =====  ===========
+   lines     514 of 525  97.9%  90%
+   branches  148 of 154  96.1%  90%
+   ========  ==========  =====  ===========
+
+The six branches not reached are the default items of the address decode
+(``psd_apb.sv``, line 179) and of the sequencer (``psd_control.sv``, line 128),
+and four saturation arms (``psd_branch.sv``, line 104, ``psd_farrow.sv``, line
+131, and ``psd_target.sv``, lines 94 and 96).
 
 Sign-off draws mutants over all modules and over the control logic of each
 level. A mutant that a proof shows to change no output is replaced, and one
-left undecided is a survivor. The results on the shortened pipeline are given
-in the table.
+left undecided is a survivor. The same checks at commit c4ac4c1, before the
+two short ``clk`` resets of ``reset_clk`` were added, gave the figures in the
+column before. The draw did not change between the two runs.
 
 .. table:: Mutation results
 
-   =====  =======  ======  ===============  =========
-   Level  Draw     Caught  Proved and       Survivors
-                           replaced
-   =====  =======  ======  ===============  =========
-   top    all      29/30   2                1
-   top    control  16/20   2                4
-   tile   all      29/30   0                1
-   tile   control  20/20   0                0
-   =====  =======  ======  ===============  =========
+   =====  =======  =======  =======  ===============  =========
+   Level  Draw     Caught   Caught   Proved and       Survivors
+                   before   after    replaced         after
+   =====  =======  =======  =======  ===============  =========
+   top    all      29/30    29/30    2                1
+   top    control  16/20    19/20    2                1
+   =====  =======  =======  =======  ===============  =========
+
+Before the change, mutants 100, 101 and 104 of the top survived. Each keeps
+the live flags of one tile (tiles 4, 12 and 2) through a reset. Every ``clk``
+reset of the cases lasted four cycles or more, or fell while the tiles were
+idle, so the eight flag stages were flushed or empty. A reset of two cycles in
+a sector leaves flags behind, and since the tile's clock is gated until the
+restart, they update its survivors after the start load. ``reset_clk`` now
+cuts two sectors with such resets and restarts each from the gate held high.
+Whether the extra update reaches a word depends on the samples: single resets
+at 25 places in a sector caught each of the three mutants at some places and
+never all three, and the two places chosen catch all three. A stuck live flag
+in another tile may still pass.
+
+The tile's figures (all 29/30 and control 20/20, one survivor) are those of
+the shortened pipeline and were not run again for release 1.3, whose change
+leaves the tile's RTL and bench as they were. Gate-level simulation, the
+whole sign-off of either level, the equivalence check and a trial of a
+metal-only change with the metal revision set to 1 were not run.
 
 4 Survivors
 ===========
@@ -84,13 +157,6 @@ each with its reason.
                                                         ``det_valid`` is low, which are zero at the port. Before a
                                                         start, ``run`` comes early enough to load pair ``j0 - 1``,
                                                         the oldest pair that the interpolation of ``j0`` reads.
-   top    100,    live flags of tiles 4, 12 and 2 not   A ``clk`` reset shorter than the eight flag stages leaves live
-          101,    cleared by a reset (``psd_tile``)     flags behind, and the tile then updates its survivors with the
-          104                                           zero pairs that follow. The outputs are zero while
-                                                        ``det_valid`` is low, and every ``clk`` reset is followed by a
-                                                        configuration copy before the next start, whose load of the
-                                                        start values replaces every survivor. No updated value
-                                                        reaches a valid word.
    tile   16      bit 0 of the digit 0 square of        The metric keeps bit 4 and up of the sum of both squares. An
                   ``e0`` stuck at 1 (``psd_branch``)    even error squares to 0 or 4 modulo 16 and the other square
                                                         is 0, 1, 4 or 9 modulo 16, so the sum is never 15 modulo 16
