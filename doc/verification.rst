@@ -17,20 +17,11 @@ every output in every cycle. The runs are listed in the test cases document
 
 Every top run reads ``ID`` after each reset that it applies, of either domain.
 The read after the resets at the start of a run is set up in the first
-``pclk`` cycle after ``presetn`` rises. A case's read of ``ID`` gives no value,
-and the testbench compares the data with the fields in the table below. A
-metal-only change is therefore followed by setting ``ID_METAL_REVISION`` in
-``tb/psd_tb.sv`` to the revision value of the RTL.
-
-.. table:: Expected ``ID`` fields
-
-   =====  ==============  ==================  ==========
-   Bits   Field           Parameter           Value
-   =====  ==============  ==================  ==========
-   31:8   part code       ID_PART_CODE        0x505344
-   7:4    logic revision  ID_LOGIC_REVISION   0x1
-   3:0    metal revision  ID_METAL_REVISION   0x0
-   =====  ==============  ==================  ==========
+``pclk`` cycle after ``presetn`` rises. A case's read of ``ID`` gives no value.
+The testbench holds the fields of ``ID`` (interface specification, section 4)
+as ``ID_PART_CODE``, ``ID_LOGIC_REVISION`` and ``ID_METAL_REVISION`` in
+``tb/psd_tb.sv`` and compares the data with them, so a metal-only change is
+followed by setting ``ID_METAL_REVISION`` to the revision value of the RTL.
 
 Sign-off runs both testbenches in a two-state simulator. The same runs pass in
 the four-state simulator with the RTL's assertions (``make fourstate``), where
