@@ -1,6 +1,6 @@
 // ============================================================================
 // TIEHIx1_ASAP7_75t_L.sv
-// Behavioural model of the tie-high cell
+// Behavioural model of the high tie cell
 // ============================================================================
 
 module TIEHIx1_ASAP7_75t_L (
