@@ -115,4 +115,28 @@ foreach bterm [$block getBTerms] {
     incr outputs
 }
 
-puts "port cells: $inputs inputs and $outputs outputs, [dict size $::port_moved] cells at their pins"
+# -----------------------------------------------------------------------------
+# South edge: scan and APB inputs
+# -----------------------------------------------------------------------------
+
+# Only the port buffer moves, so that the wire from the pin stays short. The
+# macro's timing view holds a port's wire as a lumped pin load, which a long
+# resistive net would make slower at the SoC's driver than in sign-off.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(scan_in\[\d+\]|apb_(wdata|addr)\[\d+\]|apb_(sel|enable|write)|sector_gate)$} $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend buffers $inst }
+    }
+    if {[llength $buffers]} {
+        move_to $buffers [pin_spot $bterm] south_strip
+        incr buffered
+    }
+}
+
+puts "port cells: $inputs inputs and $outputs outputs, [dict size $::port_moved] cells at their pins, $buffered south inputs buffered at their pins"
