@@ -1,5 +1,5 @@
 ====================================================
-Runs 82 to 84: timing views no kinder than sign-off
+Runs 82 to 85: timing views no kinder than sign-off
 ====================================================
 
 The Liberty views of ``psd_top`` read up to 16.1 ps more hold slack than
@@ -165,11 +165,49 @@ now count from ``u_target.sum_high[5][0]`` for ``clk`` and
 passed on them in run 84, with the outputs 0.8 to 29.2 ps below sign-off's
 slack (1.0 to 30.8 ps in release 1.2).
 
-4 Not run
+4 Fourth attempt: port buffers at their pins
+============================================
+
+The 13 inputs left over in run 84 had long port nets because their port
+buffers sat where the placer had put them, up to 60 um from the pin
+(``input118`` of ``scan_in[12]`` at 108.9, 60.8 um, its pin at 103.8, 0 um).
+``flow/top/port_cells.tcl`` now moves the port buffer of every scan and APB
+input and of ``sector_gate`` to its pin after global placement, as it
+already did for the west inputs' cells. The port net is then a stub, and the
+long wire is driven from inside the macro, where the views time it as an
+arc. Run 85 rebuilt the top with the spare cells of run 80 from placement on
+(63 south inputs buffered at their pins), timed it in sign-off
+(``--only timing``) and read the views back:
+
+::
+
+   func  SS hold : worst view slack    32.2 ps (apb_wdata[2]), 132 ports beside sign-off, view minus sign-off -42.6 to -0.2 ps
+   func  FF hold : worst view slack     5.5 ps (apb_wdata[2]), 132 ports beside sign-off, view minus sign-off -26.3 to -0.1 ps
+   PASS: every port meets its budget through the views, and none reads more than 1 ps above sign-off's slack
+
+.. table:: View minus sign-off after the fourth attempt, run 85 (ps)
+
+   ======  =====  =================  =================
+   Corner  Check  func               shift
+   ======  =====  =================  =================
+   SS      setup  -43.3 to +0.4      -43.3 to +0.4
+   SS      hold   -42.6 to -0.2      -42.6 to +0.2
+   TT      setup  -34.3 to +0.4      -34.3 to +0.4
+   TT      hold   -33.4 to -0.2      -33.4 to +0.1
+   FF      setup  -26.9 to +0.3      -26.9 to +0.3
+   FF      hold   -26.3 to -0.1      -26.3 to +0.1
+   ======  =====  =================  =================
+
+Sign-off's timing of the same top gave setup +22.7 ps at SS (inside the
+equalizer) and hold +5.6 ps at FF, against +41.3 ps and +7.1 ps in run 80.
+The pending row of the 36 hold checks was removed, since nothing fails
+under it.
+
+5 Not run
 =========
 
-``make handoff-check`` ends with an error on the 36 hold checks above. The
-tile's own views, which the top was built with, were not derated, because
-rewriting them would rebuild the top. Sign-off times them as cells with its
+``make handoff-check`` ended with an error on the 36 hold checks of run 84,
+and passed in run 85. The tile's own views, which the top was built with,
+were not derated, because rewriting them would rebuild the top. Sign-off times them as cells with its
 own derates. No whole sign-off or ``make signoff`` ran, and the views were
 not tried in an SoC flow.

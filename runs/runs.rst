@@ -106,4 +106,5 @@ were taken back, and whose record gives them.
    82   997e006  psd_top        timing        +29.9     0         +8.2 (FF)   --        --   --          ``30_views_derate``
    83   997e006  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    84   2bc0998  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
+   85   9b6e75e  psd_top        read-back     +22.7     0         +5.6 (FF)   --        --   --          ``30_views_derate``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
