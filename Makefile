@@ -289,11 +289,11 @@ prerequisites:
 # -----------------------------------------------------------------------------
 
 # The tile's whole run must pass before the top's, whose check of levels reads
-# it. Both runs apply the release bars and write their figures to the runs'
-# record. The project's own checks, the hand-off views with their read-back
-# and its bad inputs, the worst paths and the pictures follow, every one of
-# them even after a failure.
-SIGNOFF_FLAGS ?= --release --record
+# it. Both runs apply the release bars, which compare the figures with the
+# runs' record. The project's own checks, the hand-off views with their
+# read-back and its bad inputs, the worst paths and the pictures follow,
+# every one of them even after a failure.
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
 signoff: prerequisites
@@ -302,6 +302,18 @@ signoff: prerequisites
 	$(MAKE) final-top equiv-top
 	signoff run signoff/psd_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks vt-share fourstate handoff handoff-check handoff-check-bad worst-paths pictures
+
+# A release run refuses to write the record, so a layout that moves the
+# figures is recorded first in a run of its own. The top's deck is left out
+# there, since it adds no figure and takes most of the run.
+RECORD_TOP_CHECKS := function,logic,timing,layout,project,lvs
+
+.PHONY: signoff-record
+signoff-record: prerequisites
+	$(MAKE) tile equiv-tile
+	signoff run signoff/psd_tile.toml --record
+	$(MAKE) final-top equiv-top
+	signoff run signoff/psd_top.toml --record --only $(RECORD_TOP_CHECKS)
 
 # The five worst setup paths at SS and hold paths at FF of each level, from
 # the sign-off reports, with the clock skew and the largest stage of each
