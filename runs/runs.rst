@@ -107,4 +107,8 @@ were taken back, and whose record gives them.
    83   997e006  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    84   2bc0998  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    85   9b6e75e  psd_top        read-back     +22.7     0         +5.6 (FF)   --        --   --          ``30_views_derate``
+   86   997e006  psd_tile       release bars  +8.7      0         +6.1 (FF)   --        0    1,737       ``32_release_1_3``
+   87   --       psd_top        release bars  +41.3     0         +7.1 (FF)   --        0    2,180       ``32_release_1_3``
+   88   1e6ee71  psd_tile       record        +9.1      0         +4.5 (FF)   0         0    1,762       ``32_release_1_3``
+   89   1e6ee71  psd_top        record        +22.7     0         +5.6 (FF)   24        0    2,109       ``32_release_1_3``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
