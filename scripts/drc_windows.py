@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# =============================================================================
+# drc_windows.py
+# Windows of the die that sign-off's DRC draws judged
+# =============================================================================
+
+import argparse
+import glob
+import os
+import sys
+
+import klayout.db as kdb
+
+# ASAP7's well, fin, gate, gate cut, select and threshold layers
+FRONT_END_LAYERS = {1, 2, 7, 10, 12, 13, 16}
+
+
+def window_index(path, pitch_x, pitch_y, columns, rows):
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    # The front-end layers come from the cells, which are cut at the window,
+    # where metal shapes may reach beyond it
+    common = None
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer not in FRONT_END_LAYERS:
+            continue
+        box = top.dbbox_per_layer(layer)
+        if box.empty():
+            continue
+        common = box if common is None else common & box
+    if common is None or common.empty():
+        raise ValueError(f"{path}: no front-end layer bounds a window")
+    centre = common.center()
+    column = int(centre.x // pitch_x)
+    row = int(centre.y // pitch_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        raise ValueError(f"{path}: centre {centre} lies outside the die")
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    args = parser.parse_args()
+
+    columns, rows = args.grid
+    pitch_x = args.die[0] / columns
+    pitch_y = args.die[1] / rows
+    union = set()
+    try:
+        for run in args.runs:
+            paths = sorted(glob.glob(os.path.join(run, "window*.gds")))
+            if not paths:
+                raise ValueError(f"{run}: no window*.gds")
+            judged = {window_index(path, pitch_x, pitch_y, columns, rows) for path in paths}
+            if len(judged) != len(paths):
+                raise ValueError(f"{run}: {len(paths)} windows fall on {len(judged)} grid places")
+            new = len(judged - union)
+            union |= judged
+            print(f"{run}: {len(judged)} windows, {new} not judged by the runs before it")
+    except (ValueError, RuntimeError) as error:
+        print(f"FAIL: {error}")
+        return 1
+    print(f"together: {len(union)} of {columns * rows} windows ({100.0 * len(union) / (columns * rows):.1f}%)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
