@@ -190,6 +190,7 @@ $(TILE_RESULTS)/6_final.odb $(TILE_GDS): $(TILE_BUILD)/final.done
 TOP_GOALS :=
 
 -include flow/top/top.mk
+include flow/metal_eco.mk
 include tests/tests.mk
 include scripts/checks.mk
 
