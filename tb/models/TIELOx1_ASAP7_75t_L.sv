@@ -1,6 +1,6 @@
 // ============================================================================
 // TIELOx1_ASAP7_75t_L.sv
-// Behavioural model of the tie-low cell
+// Behavioural model of the low tie cell
 // ============================================================================
 
 module TIELOx1_ASAP7_75t_L (
