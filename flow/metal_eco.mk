@@ -13,7 +13,7 @@ METAL_SCRIPT  := $(ROOT)/flow/metal_eco.tcl
 
 # Cells that a change list may name: spare cells at either level and the
 # revision cells of the APB's ID register
-METAL_CELLS   ?= spare_* *.spare_* u_apb.u_revision.*
+METAL_CELLS   ?= spare_* u_apb.u_revision.*
 
 METAL_TOP_BASE  := $(TOP_RESULTS)
 METAL_TILE_BASE := $(TILE_RESULTS)
