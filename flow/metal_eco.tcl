@@ -92,7 +92,8 @@ proc touch {net} {
 
 # Cells and nets under dont_touch, as the revision cells may be, cannot be
 # rewired (ODB-0369, ODB-0370). The mark is lifted for the edit and set again
-# before the database is written.
+# before the database is written. A FIRM or FIXED cell cannot be moved either
+# (ODB-0359), so a location row lifts its status for the move alone.
 set held {}
 proc lift {object} {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -126,7 +127,10 @@ foreach row $rows {
         }
         location {
             foreach iterm [$object getITerms] { touch [$iterm getNet] }
+            set status [$object getPlacementStatus]
+            $object setPlacementStatus PLACED
             $object setLocation $target $y
+            $object setPlacementStatus $status
             puts "metal_eco: [$object getName] placed at [$object getLocation]"
         }
     }
