@@ -561,3 +561,66 @@ The revision cells ``u_apb.u_revision.g_bit[i].u_high`` and ``u_low`` stand
 in one row at (54.972, 9.720) um, in bit order from the west, each bit's
 pair abutting with the high cell to the west. The low cells drive the bits of
 revision 0, and the high cells' outputs are open.
+
+14 Metal-only changes
+=====================
+
+A metal-only change rewires cells that the layout already holds. Every cell,
+fill and tap cell, pin and the outline stay where the release put them, and
+only the signal wires on M2 to M7 and the vias V1 to V6 change, so the masks
+of the base layers, of M1 and of the supply grid are kept. Such a change may
+use the spare cells, whose names begin with ``spare_`` (spare tables, section
+13), and the tie cells of the metal revision in ``u_apb.u_revision``.
+
+A change is asked for as a change list, committed as
+``eco/metal_NAME/changes.tsv`` with one row for each pin. The table gives the
+rows.
+
+.. table:: Rows of a change list
+
+   ==========================  =======================================================
+   Row                         Change
+   ==========================  =======================================================
+   ``INSTANCE PIN NET``        the pin leaves its net and joins ``NET``, which exists
+   ``INSTANCE PIN -``          the pin is left open
+   ==========================  =======================================================
+
+Names are those of the routed database, with brackets escaped, as in
+``u_apb.u_revision.g_bit\[0\].u_high``. A row that names any other cell, a
+missing pin or net, or a supply pin or net stops the change, as does a line
+that cannot be read. An RTL or bench change that goes with the list is a
+patch beside it (``rtl.patch``, ``bench.patch``), which make applies to a copy
+of the sources, so that the committed RTL and the release database stay as
+they are.
+
+A row ``INSTANCE location X Y`` (in um) moves the cell. That is no metal-only
+change, and the sign-off below refuses its layout, which is how its frozen
+check was seen to fail (run record 31).
+
+The change is made on the release's routed database and signed off with
+these commands:
+
+::
+
+   make eco-metal-top ECO=eco/metal_NAME THREADS=4
+   make eco-sources ECO=eco/metal_NAME
+   signoff run signoff/psd_top_metal.toml -D eco=metal_NAME
+
+``make eco-metal-tile`` does the same for the tile. The first command rewires
+the pins, takes the wires off each net that a row joins or leaves, routes those
+nets again around the wiring already in place, and writes the database, DEF,
+netlist, parasitics, GDS and final reports as the flow variant ``metal_NAME``
+beside the release layout. It lists the nets rerouted and the cells moved in
+``6_0_metal_eco_nets.txt`` and ``6_0_metal_eco_cells.txt`` among the variant's
+reports. The second writes the patched RTL and bench with design files that
+name them. The sign-off configuration includes the top's limits, and its
+frozen check fails if any cell, fill cell or pin, or the outline, differs from
+the release's routed database.
+
+At release 1.3 each bit of the metal revision (``ID[3:0]``) is read from the
+net of its low cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by
+leaving the pin ``L`` of its low cell open and joining the pin ``H`` of its
+high cell to that net. ``eco/metal_rev1`` does so for bit 0, so that ``ID``
+reads 0x50534411, and sets the metal revision to 1 in the RTL and the bench.
+Its trial on the release 1.3 layout is recorded in run record 31, and its
+layout is not part of the hand-off.

@@ -110,6 +110,7 @@ Open and known weaknesses:
 | `model/` | bit-exact reference model and read-back waveform model |
 | `tb/`, `tests/` | testbenches, model tests, generated cases (`tests/cases/`, with their generator) |
 | `constraints/` | SDC of both levels by mode |
+| `eco/` | metal-only changes, each a change list with the RTL and bench patches that go with it |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and ECO scripts of each level |
 | `scripts/` | the project's own checks, the channel model of the tile map and the CI script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -133,6 +134,7 @@ them and names every one that is missing, and `make signoff` runs it first.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, tile abstracts, shuffle report) and their read-back |
 | `make pictures` | pictures of both routed levels and the top's congestion map |
 | `make signoff` | both levels rebuilt, their whole sign-off with recorded figures, the own checks and the hand-off views |
+| `make eco-metal-top ECO=eco/metal_NAME`, `make eco-sources ECO=eco/metal_NAME` | a metal-only change of spare and revision cells on the routed top as the flow variant `metal_NAME` (`eco-metal-tile` for the tile), and its patched RTL and bench, signed off by `signoff/psd_top_metal.toml -D eco=metal_NAME` (integration notes, section 14) |
 | `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
