@@ -107,4 +107,6 @@ were taken back, and whose record gives them.
    83   997e006  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    84   2bc0998  psd_top        read-back     --        --        --          --        --   --          ``30_views_derate``
    85   9b6e75e  psd_top        read-back     +22.7     0         +5.6 (FF)   --        --   --          ``30_views_derate``
+   86   556e614  psd_top        metal ECO     +23.2     0         +7.8 (FF)   --        0    --          ``31_metal_eco_trial``
+   87   dbe0c5d  psd_top        metal ECO     +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
