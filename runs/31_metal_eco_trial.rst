@@ -80,7 +80,7 @@ final reports and GDS:
    metal_eco: 0 cells moved
 
 The net ``_13279_`` was the open output of the high cell and is left with no
-pin. The final netlist differs from the release's in two lines:
+pin. The stage at commit ``9594817`` wrote the same DEF and netlist again. The final netlist differs from the release's in two lines:
 
 ::
 
