@@ -122,10 +122,18 @@ never all three, and the two places chosen catch all three. A stuck live flag
 in another tile may still pass.
 
 The tile's figures (all 29/30 and control 20/20, one survivor) are those of
-the shortened pipeline and were not run again for release 1.3, whose change
-leaves the tile's RTL and bench as they were. Gate-level simulation, the
-whole sign-off of either level, the equivalence check and a trial of a
-metal-only change with the metal revision set to 1 were not run.
+the shortened pipeline, since the release 1.3 change leaves the tile's RTL
+and bench as they were. Gate-level simulation, the whole sign-off of either
+level, the equivalence check and a trial of a metal-only change with the
+metal revision set to 1 were not part of this bench run.
+
+The release run of release 1.3 (runs 90 and 91, commit 13412f7) then ran
+every function check of both levels under the release bars, gate-level
+simulation included, and all passed. The top gave the coverage and mutation
+figures above (lines 97.9%, branches 96.1%, all 29/30, control 19/20), and
+the tile lines 96.1%, branches 93.5%, all 29/30 and control 20/20. The
+metal-only trial's bench and rtl checks on the copy at metal revision 1 are
+recorded in the trial's run record (runs 94 and 95).
 
 4 Survivors
 ===========
