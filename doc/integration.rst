@@ -13,12 +13,18 @@ an APB3 slave on ``pclk`` (100 MHz). The 16 trellis states are copies of the
 hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
-The macro is signed off. The tile passes its whole sign-off in run 74 with 26
-checks, and the top passes its whole sign-off in run 75 with 29 checks. Both
-runs come from one build of commit ``341b223`` from a clean checkout, and the
-RTL of that commit is the RTL of commit ``2b119c7``. Every view and figure of
-this note is from the layouts of these two runs, which are the layouts of
-release 1.2. The release notes give each check with its result.
+The macro is signed off under sign-off's release bars. The tile passes its
+whole sign-off in run 90 with 26 checks, and the top passes its whole sign-off
+in run 91 with 29 checks. Both runs come from one build of commit ``13412f7``
+from a clean checkout, and the RTL of that commit is the RTL of commit
+``93b2f9c``. Every view and figure of this note is from the layouts of these
+two runs, which are the layouts of release 1.3. The release notes give each
+check with its result.
+
+Release 1.3 keeps the detector, pins and outline of release 1.2. It adds
+spare cells for metal-only changes at both levels (sections 13 and 14) and a
+metal revision field in ``ID``, which reads 0x50534410 (interface
+specification, section 4).
 
 2 Hand-off views
 ================
@@ -36,16 +42,16 @@ and ``fast`` for FF at 0.77 V and 0 C.
    ===================================  ========================  ==========  ===================================================
    Layout of the macro                  ``psd_top.gds``           --          routed top with the 16 tiles and the cells merged
    Abstract of the macro                ``psd_top.lef``           --          routed top database
-   Timing view of the macro             ``psd_top_CORNER.lib``    SS, TT, FF  routed top database with its extracted parasitics
+   Timing view of the macro             ``psd_top_CORNER.lib``    SS, TT, FF  routed top database with the SPEF below, derated
    Netlist of the top                   ``psd_top.v``             --          routed top, tiles as cells
-   Parasitics of the top                ``psd_top_CORNER.spef``   SS, TT, FF  extracted from the routed top database
+   Parasitics of the top                ``psd_top_CORNER.spef``   SS, TT, FF  final DEF of the top, extracted as sign-off does
    Constraints                          ``psd_top_func.sdc``,     --          committed constraints of the two modes, as applied
                                         ``psd_top_shift.sdc``                 to the final layout
    Abstract of the tile                 ``psd_tile.lef``          --          routed tile database, as the top was built with it
    Timing view of the tile              ``psd_tile_CORNER.lib``   SS, TT, FF  routed tile database, as the top was built with it
    Layout of the tile                   ``psd_tile.gds``          --          routed tile with the cells merged
    Netlist of the tile                  ``psd_tile.v``            --          routed tile
-   Parasitics of the tile               ``psd_tile_CORNER.spef``  SS, TT, FF  extracted from the routed tile database
+   Parasitics of the tile               ``psd_tile_CORNER.spef``  SS, TT, FF  final DEF of the tile, extracted as sign-off does
    Shuffle report, by pin and by net    ``shuffle.tsv``,          SS          flat timing of both levels (section 10)
                                         ``shuffle_nets.tsv``
    Layouts that the report timed        ``shuffle_stage.txt``     --          flat timing of both levels
@@ -73,12 +79,16 @@ The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
 port budget counts from the clock arrival at a reference register, the one
 nearest the mean arrival of its clock at all three corners with the
-parasitics above (``u_target.sum_high[5][0]`` for ``clk``,
-``u_apb.equalizer_taps[57]`` for ``pclk`` in run 84).
-Every exception keeps its reason as a comment. Timed one corner a session,
-the outputs read 0.8 to 29.2 ps less slack than in sign-off, which picks a
-reference register for each corner alone (``make handoff-sdc-equiv`` in
-run 84).
+parasitics above. On the layout of run 91 these are ``spare_target_flop1``
+for ``clk`` and ``u_apb.target_taps[1]`` for ``pclk``. The reference register
+of ``clk`` is a spare flip-flop on the tree of ``clk``, so a metal-only change
+that uses it must leave its clock pin on the tree, or the constraints must be
+written again. Every exception keeps its reason as a comment.
+
+Timed one corner a session, the outputs read less slack than in sign-off,
+which picks a reference register for each corner alone. ``make
+handoff-sdc-equiv`` measures the difference. It was not run on the
+constraints of release 1.3, and gave 0.8 to 29.2 ps on those of run 84.
 
 3 Outline and pins
 ==================
@@ -213,19 +223,19 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The mean insertion delays in the table are those of run 75, measured with the
+The mean insertion delays in the table are those of run 91, measured with the
 driver above at the clock pin, as the budgets count it. The earliest and
-latest insertion are the clock tree paths of the views of run 84 for a rising
-edge with no slew at the pin, with the early and late derates.
+latest insertion are the clock tree paths of the views built from run 91 for
+a rising edge with no slew at the pin, with the early and late derates.
 
 .. table:: Clock insertion delay
 
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      287.4                  249.2 to 321.9                68.4                   49.1 to 61.7
-   TT      224.6                  194.3 to 258.6                50.9                   37.6 to 48.0
-   FF      191.6                  164.7 to 226.0                41.7                   31.4 to 40.5
+   SS      285.4                  237.8 to 306.7                69.7                   50.7 to 63.0
+   TT      226.4                  186.2 to 241.7                51.9                   39.2 to 49.1
+   FF      195.3                  157.3 to 210.1                42.6                   32.9 to 41.6
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
@@ -234,57 +244,53 @@ sign-off clocks the reference register of each clock, launching with its early
 arrival for hold and its late arrival for setup and capturing with the other,
 and it derates the drive of each input as sign-off does. The table sets a few
 of these arcs in the function mode beside the slack that sign-off gives the
-same port in run 75, from the read-back of run 84. The arc is the setup or
-hold time at an input and the delay from the clock to the pin at an output.
+same port in run 91, from the read-back of the release run on the views of
+run 91. The arc is the setup or hold time at an input and the delay from the
+clock to the pin at an output.
 
 .. table:: Port arcs against sign-off
 
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      -14.7    139.5             139.3
-   ``adc_sample1[3]``  setup  TT      20.3     239.3             239.1
-   ``adc_sample1[3]``  setup  FF      39.9     293.6             293.4
-   ``apb_wdata[17]``   hold   SS      17.0     36.0              44.6
-   ``apb_wdata[17]``   hold   TT      19.6     18.5              24.7
-   ``apb_wdata[17]``   hold   FF      21.5     8.3               12.8
-   ``det_bits[0]``     setup  SS      427.7    205.6             245.4
-   ``det_bits[0]``     setup  TT      323.2    255.1             286.1
-   ``det_bits[0]``     setup  FF      267.0    282.2             308.3
-   ``det_bits[0]``     hold   SS      367.9    60.7              99.4
-   ``det_bits[0]``     hold   TT      280.1    37.2              67.6
-   ``det_bits[0]``     hold   FF      231.7    23.2              48.6
-   ``sector_gate``     hold   FF      19.4     9.1               9.1
+   ``adc_sample1[3]``  setup  SS      28.1     183.3             184.0
+   ``adc_sample1[3]``  setup  TT      55.5     271.7             272.2
+   ``adc_sample1[3]``  setup  FF      69.6     319.5             319.7
+   ``apb_wdata[17]``   hold   SS      12.5     36.5              52.2
+   ``apb_wdata[17]``   hold   TT      16.4     19.0              30.3
+   ``apb_wdata[17]``   hold   FF      19.3     8.9               16.9
+   ``det_bits[0]``     setup  SS      476.9    152.4             195.5
+   ``det_bits[0]``     setup  TT      353.3    225.0             259.1
+   ``det_bits[0]``     setup  FF      285.5    266.8             293.7
+   ``det_bits[0]``     hold   SS      407.6    101.1             143.2
+   ``det_bits[0]``     hold   TT      304.6    58.8              92.1
+   ``det_bits[0]``     hold   FF      248.0    35.5              61.7
+   ``sector_gate``     hold   FF      7.3      20.8              20.9
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack in the function mode is 68.8 ps for
-setup at SS (``scan_out[1]``) and 7.8 ps for hold at FF (``apb_wdata[16]``).
-The worst ports in sign-off are ``scan_in[5]`` for setup at SS with 93.1 ps
-and ``sector_gate`` for hold at FF with 9.1 ps. The table gives the range of
-the views' slack less sign-off's over all ports in run 84. The shift mode
-gives the same ranges. Where the views read less, sign-off's figure may also
-be that of the worst path into an endpoint, which need not be the port's own
-worst path.
+Through the views, the worst port slack in the function mode is 65.8 ps for
+setup at SS (``scan_out[4]``) and 5.5 ps for hold at FF (``apb_wdata[2]``).
+The worst ports in sign-off are ``scan_in[3]`` for setup at SS with 67.5 ps
+and ``apb_wdata[2]`` for hold at FF with 5.6 ps. The table gives the range of
+the views' slack less sign-off's over all ports in both modes, from the
+read-back on the views of run 91. Where the views read less, sign-off's
+figure may also be that of the worst path into an endpoint, which need not be
+the port's own worst path.
 
-.. table:: Views' slack less sign-off's, run 84
+.. table:: Views' slack less sign-off's, run 91
 
-   ======  ===============  ===============
-   Corner  Setup, ps        Hold, ps
-   ======  ===============  ===============
-   SS      -56.7 to +0.3    -39.0 to +3.8
-   TT      -31.4 to +0.2    -30.6 to +3.9
-   FF      -26.2 to +0.3    -25.5 to +3.3
-   ======  ===============  ===============
+   ======  ================  ================  ================  ================
+   Corner  Setup, func, ps   Hold, func, ps    Setup, shift, ps  Hold, shift, ps
+   ======  ================  ================  ================  ================
+   SS      -43.3 to +0.4     -42.6 to -0.2     -43.3 to +0.4     -42.6 to +0.2
+   TT      -34.3 to +0.4     -33.4 to -0.2     -34.3 to +0.4     -33.4 to +0.1
+   FF      -26.9 to +0.3     -26.3 to -0.1     -26.9 to +0.3     -26.3 to +0.1
+   ======  ================  ================  ================  ================
 
-The views read more than 1 ps of hold slack above sign-off at 13 inputs:
-``apb_wdata[11]``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``,
-``scan_in[4]``, ``scan_in[6]``, ``scan_in[8]``, ``scan_in[9]`` and
-``scan_in[11]`` to ``scan_in[15]``, by at most 3.9 ps (``scan_in[12]`` at TT).
-Their nets run 1.0 to 1.5 kohm from the pin to the first cell, and a Liberty
-pin holds the net's capacitance as one lump, so the SoC's driver reads more
-delay into it than sign-off does. An SoC whose own hold margin at these pins
-is smaller than that should check them against sign-off's figures
-(``runs/30_views_derate.rst``).
+The port buffers of the scan and APB inputs stand at their pins, so no port
+net is long, and no port reads more than 1 ps above sign-off in either mode at
+any corner. The shift mode's hold ranges end above zero at ``presetn``, which
+the function mode does not time for hold.
 
 6 Power
 =======
@@ -312,30 +318,31 @@ It is generated with the pin table of section 3.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 75 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net (VDD) drops
-0.84% (5.9 mV), within the top's share of 1% of the 3% allowed to a rail, and
-the tile's own drop of 0.37% (2.6 mV, run 74) adds inside each tile. A grid
+was analysed in run 91 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net (VSS) drops
+0.73% (5.1 mV), within the top's share of 1% of the 3% allowed to a rail, and
+the tile's own drop of 0.38% (2.7 mV, run 90) adds inside each tile. A grid
 that feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 388.9 nJ), from run 75. The 16 tiles count at 16 times the figure
-of the tile's own run 74, 8.20 mW each.
+(2,706.3 ns, 391.0 nJ), from run 91. The 16 tiles count at 16 times the figure
+of the tile's own run 90, 8.23 mW each.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.72           7.82            0.05          12.58
-   16 tiles                    77.95          52.70           0.49          131.14
-   whole macro                 82.67          60.52           0.53          143.72
+   top's own cells             4.93           7.82            0.06          12.82
+   16 tiles                    78.11          53.07           0.48          131.66
+   whole macro                 83.04          60.89           0.54          144.47
    ==========================  =============  ==============  ============  ==========
 
-Of the 228,614 placed cells (16 tiles of 13,304 and 15,750 of the top),
-12.43% are SLVT (12.03% in each tile and 17.89% among the top's own cells),
-within the limit of 25% on the whole macro. The timing views carry no power
-data.
+Of the 232,659 placed cells (16 tiles of 13,542 and 15,987 of the top, 2,466
+of them spare cells), 12.79% are SLVT (11.45% in each tile and 30.88% among
+the top's own cells), within the limit of 25% on the whole macro
+(``make vt-share`` on the layouts of runs 90 and 91). The timing views carry
+no power data.
 
 7 Routing over the macro
 ========================
@@ -369,7 +376,7 @@ other chains do not invert.
    16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 75,
+The lengths and the inversion were traced in the routed netlists of run 91,
 and a gate-level run shifted 64 bits through each chain without error
 (``make scan-top``). No chain ends on the first stage of a synchronizer.
 
@@ -383,7 +390,7 @@ each sector. A write while a sector runs takes effect at the next sector, and
 the detector has drained. The first word of a sector reaches the east pins 28
 cycles after its first pair was on the west pins (detector specification,
 section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
-runs measured this latency of 28 cycles in run 75.
+runs measured this latency of 28 cycles in run 91.
 
 10 Shuffle wires
 ================
@@ -391,28 +398,27 @@ runs measured this latency of 28 cycles in run 75.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 74
-and 75.
+budgets, section 3). The table gives its result on the layouts of runs 90
+and 91.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         161.5      116.6      0
-   survivor, loop values, bits [43:10]           544    300         261.7      160.5      0
-   survivor, history ``hist``, bits [73:44]      480    425         347.6      190.8      0
-   branch values, bits [24:0]                    1,600  200         187.3      70.2       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         163.2      118.8      0
+   survivor, loop values, bits [43:10]           544    300         240.8      152.8      0
+   survivor, history ``hist``, bits [73:44]      480    425         321.4      191.6      0
+   branch values, bits [24:0]                    1,600  200         189.7      69.8       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 12.7 ps,
-on bit 24 of the branch values from tile 6 to tile 11. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 10.3 ps,
+on bit 17 of the branch values from tile 9 to tile 4. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 75 it found 2 of the 6,336
-connections over their bound and sized up 8 repeaters, after which none was
-over. Flat timing of both levels meets at SS with 50.1 ps on the survivor
-paths and 59.0 ps on the branch paths, since the tiles take less than their
-shares.
+repeaters of any net over its budget. In run 91 it found none of the 6,336
+connections over its bound and sized no repeater. Flat timing of both levels
+meets at SS with 33.7 ps on the survivor paths and 56.2 ps on the branch
+paths, since the tiles take less than their shares.
 
 11 Read-back of the views
 =========================
@@ -442,31 +448,38 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_tile.v``,               router      linked with the cells, every loaded driver annotated
    ``psd_tile_CORNER.spef``
    pin and strap tables          --          equal to those generated from ``psd_top.lef``
+   spare tables                  --          equal to those read from the final DEF of each level
    ``psd_top_func.sdc``,         --          no ``source`` or ``read_sdc`` of another file, no path
    ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
+``make handoff-check`` passed in the release run on the views of run 91.
 Through the tile's views and the extracted parasitics, the top reads a worst
-setup slack of 29.8 ps at SS and a worst hold slack of 7.7 ps at FF in the
-function mode (run 84), against 29.9 ps and 8.2 ps in sign-off. The layout
-flow's final report gives 23.2 ps and 7.8 ps with the router's own
-extraction, which the hand-off no longer uses. In the shift mode the top
-reads 426.8 ps of setup and 21.3 ps of hold at SS. A few drivers have neither
-load nor parasitics (15 in the top, 6 in the tile), such as unused adder
-outputs and the unread inputs ``apb_addr[1:0]``.
+setup slack of 22.7 ps at SS and a worst hold slack of 5.7 ps at FF in the
+function mode, against 22.7 ps and 5.6 ps in sign-off (run 91). The layout
+flow's final report gives 16.4 ps and 6.4 ps with the router's own
+extraction, which the hand-off does not use. In the shift mode the top reads
+406.7 ps of setup and 21.5 ps of hold at SS. 161 drivers of the top and 133
+of the tile have neither load nor parasitics. Most of them are the open
+outputs of the spare cells and of the revision field's high cells (section
+13), and the others are unused adder and tie cell outputs and the unread
+inputs ``apb_addr[1:0]``.
 
 ``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
 it, a copy of its LEF without the pin ``det_valid``, a copy with
-``adc_sample0[3]`` moved by one M4 track, the delivered ``psd_top_func.sdc``
-with a ``source`` of a file that its folder lacks, the committed
-constraints, which source a file of the sign-off installation, and the top's
-SS view as the writer left it, without the derate on its delay arcs. The GDS
-fails the cell tree check. The LEF without the pin fails the pin table and
-the router's read-back, which names the missing pin, and the moved pin fails
-the pin table. Both SDC files fail the scan and the router's read-back. The
-view without the derate reads up to 12.9 ps more setup slack than sign-off at
-the APB read data. It passed in run 84 and was not part of the release run.
+``adc_sample0[3]`` moved by one M4 track, a copy of the top's final DEF
+without the spare cluster ``apb``, the delivered ``psd_top_func.sdc`` with a
+``source`` of a file that its folder lacks, the committed constraints, which
+source a file of the sign-off installation, and the top's SS view as the
+writer left it, without the derate on its delay arcs. The GDS fails the cell
+tree check. The LEF without the pin fails the pin table and the router's
+read-back, which names the missing pin, and the moved pin fails the pin
+table. The DEF without the cluster fails the top's spare table. Both SDC
+files fail the scan and the router's read-back. The view without the derate
+reads more than 1 ps above sign-off at 40 port checks, by up to 14.3 ps of
+setup slack at ``apb_rdata[1]`` at SS. It passed in the release run on the
+views of run 91, and refused every bad input there.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -476,30 +489,42 @@ The timing views were not tried in an SoC flow of their own.
 =========
 
 ``make signoff THREADS=10`` ran once from a clean checkout of commit
-``341b223`` with an empty build folder, and ended without an error. It rebuilt
-the tile to GDS and signed it off (run 74), rebuilt the top with the tile's
-views and signed it off (run 75), ran the own checks and the four-state runs,
-built the views with ``make handoff`` and read them back with ``make
-handoff-check``. The table gives the results.
+``13412f7`` with an empty build folder, and ended without an error. Both
+levels ran under sign-off's release bars (``signoff run --release``), which
+compare every figure with the record of the release layouts. The run rebuilt
+the tile to GDS and signed it off (run 90), rebuilt the top with the tile's
+views and signed it off (run 91), ran the own checks and the four-state runs,
+built the views with ``make handoff``, read them back with ``make
+handoff-check``, tried the bad inputs of ``make handoff-check-bad`` and
+listed the worst paths. The table gives the results.
 
 .. table:: Release run
 
    ============================  ===========  ====================================================
    Step                          Result       Figures
    ============================  ===========  ====================================================
-   sign-off of ``psd_tile``      PASS         26 checks, setup +8.7 ps (SS), hold +6.1 ps (FF)
-   sign-off of ``psd_top``       PASS         29 checks, setup +29.9 ps (SS), hold +8.2 ps (FF),
+   sign-off of ``psd_tile``      PASS         26 checks, setup +9.1 ps (SS), hold +4.5 ps (FF,
+                                              ``sample1[1]``)
+   sign-off of ``psd_top``       PASS         29 checks, setup +22.7 ps (SS), hold +5.6 ps (FF),
                                               0 judged DRC markers
    own checks                    PASS         every check (release notes, section 6)
    ``make handoff``              built        every view of section 2
-   ``make handoff-check``        PASS         every step, pin and strap tables equal to the LEF
+   ``make handoff-check``        PASS         every step, pin, strap and spare tables equal to the
+                                              layouts, views at most 0.4 ps above sign-off
+   ``make handoff-check-bad``    PASS         every bad input refused (section 11)
    ============================  ===========  ====================================================
 
-Flat timing of both levels meets hold with 37.7 ps at FF. Sign-off's DRC of
-the top ran on its draw of 168 of the 840 windows of a grid that repeats in
-every channel. The top's global routing ends 23 tracks over the adjusted
-capacity (10 after the flow's repair), and detailed routing clears it with no
-marker. The views were not tried in an SoC flow of their own.
+Sign-off's lock check had nothing to compare in the clone, which lies outside
+the project's working folder, and ``signoff lock`` passed in the project.
+Flat timing of both levels meets hold with 35.7 ps at FF, and the clock
+arrivals at the recursion registers of the 16 tiles spread over 17.8 ps at SS
+and 14.8 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the
+840 windows of a grid that repeats in every channel, and judged no marker
+there.
+Further draws of other windows with ``--seed`` are being run on the release
+layout. The top's global routing ends 21 tracks over the adjusted capacity
+(17 after the flow's repair), and detailed routing clears it with no marker.
+The views were not tried in an SoC flow of their own.
 
 13 Spare cells
 ==============
@@ -516,7 +541,8 @@ netlists, since their outputs are open.
 The tables give the lower left corner of each cluster's row, read from the
 final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
 compares them with the layouts. Every register of the tile lies within 13 um
-of a cluster's centre, and every register of the top within 70 um.
+of a cluster's centre, and every register of the top within 70 um (at most
+12.2 um in run 90 and 64.1 um in run 91).
 
 .. begin tile spare table
 
