@@ -68,12 +68,14 @@ The timing views are written from the function mode's constraints without
 ``set_driving_cell``, because the writer would count the clock port's driver
 into every arc, and without the case analysis on ``scan_en``, so that one view
 serves both modes. The writer derates the setup and hold arcs by the
-constraints' 5% on cells and nets. The delay arcs and the clock tree paths are
-then derated by the same factors, each early arc by 0.95 and each late arc by
-1.05, so that every arc reads as sign-off times the macro. Exceptions that end
-on internal pins are left out of the views. The bound of 800 ps from the reset
-pins to their synchronizers is therefore timed as a plain input in the views,
-and the multicycle paths into the tiles' static inputs lie inside the macro.
+constraints' 5% on cells and nets. The delay arcs and the clock tree paths of
+the top's views are then derated by the same factors, each early arc by 0.95
+and each late arc by 1.05, so that every arc reads as sign-off times the
+macro. The tile's views are left as the top was built with them. Exceptions
+that end on internal pins are left out of the views. The bound of 800 ps from
+the reset pins to their synchronizers is therefore timed as a plain input in
+the views, and the multicycle paths into the tiles' static inputs lie inside
+the macro.
 
 The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
