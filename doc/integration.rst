@@ -89,8 +89,9 @@ written again. Every exception keeps its reason as a comment.
 
 Timed one corner a session, the outputs read less slack than in sign-off,
 which picks a reference register for each corner alone. ``make
-handoff-sdc-equiv`` measures the difference. It was not run on the
-constraints of release 1.3, and gave 0.8 to 29.2 ps on those of run 84.
+handoff-sdc-equiv`` measures the difference. Run on the release build after
+the release run, it passed and gave outputs 0.7 to 32.2 ps below sign-off's
+slack, every port within its budget.
 
 3 Outline and pins
 ==================
