@@ -151,6 +151,14 @@ and FF.
    FF      -26.9 to +0.3    -26.3 to -0.1
    ======  ===============  ===============
 
+After the release run, ``make handoff-sdc-equiv`` on the release build
+passed: the delivered constraints hold sign-off's clocks, port delays and
+exceptions, and every port meets its budget timed one corner a session, with
+the outputs 0.7 to 32.2 ps below sign-off's slack (``scan_out[4]`` setup at
+SS the furthest). Their reference register for ``clk`` is the spare
+flip-flop ``spare_target_flop1``, the sink nearest the clock's mean arrival,
+and for ``pclk`` ``u_apb.target_taps[1]``.
+
 5 Global route
 ==============
 
@@ -171,8 +179,34 @@ marker. The pending row ``global_route_overflow`` carries these figures.
 =============
 
 Sign-off's DRC of the top, release bars included, judged its draw of 168 of
-the die's 840 windows (a grid of 35 by 24). Further draws ran on the release
-layout with ``--seed``, each with its own folder.
+the die's 840 windows (a grid of 35 by 24, 9.88 by 9.61 um). Further draws
+ran on the release layout with ``--seed``, each with its own folder and five
+cores, and each passed with no judged marker. ``scripts/drc_windows.py``
+places each judged window on the grid from the bounds of its front-end
+layers, which the deck cuts at the window, and counts the windows that the
+draws judged together:
+
+::
+
+   .../rel13r-build/signoff/psd_top/drc: 168 windows, 168 not judged by the runs before it
+   /var/cache/rel13-drc2/drc: 168 windows, 101 not judged by the runs before it
+   /var/cache/rel13-drc3/drc: 168 windows, 68 not judged by the runs before it
+   together: 337 of 840 windows (40.1%)
+
+.. table:: DRC draws on the release layout
+
+   ===  ====  =======  ==============  ================  ========
+   Run  Seed  Windows  New windows     Markers judged    Time (s)
+   ===  ====  =======  ==============  ================  ========
+   91   --    168      168             0                 797
+   92   2     168      101             0                 1,552
+   93   3     168      68              0                 1,546
+   ===  ====  =======  ==============  ================  ========
+
+The count was seen to fail on bad inputs: on a folder without windows
+(``FAIL: /tmp/badwin: no window*.gds``) and on the tile's windows set on the
+top's grid (``FAIL: .../rel-tile-probe/drc: 28 windows fall on 24 grid
+places``).
 
 7 Not run
 =========

@@ -113,6 +113,8 @@ were taken back, and whose record gives them.
    89   1e6ee71  psd_top        record        +22.7     0         +5.6 (FF)   21        0    2,109       ``32_release_1_3``
    90   13412f7  psd_tile       sign-off      +9.1      0         +4.5 (FF)   0         0    1,762       ``32_release_1_3``
    91   13412f7  psd_top        sign-off      +22.7     0         +5.6 (FF)   21        0    2,109       ``32_release_1_3``
+   92   13412f7  psd_top        DRC seed 2    --        --        --          --        0    --          ``32_release_1_3``
+   93   13412f7  psd_top        DRC seed 3    --        --        --          --        0    --          ``32_release_1_3``
    94   556e614  psd_top        metal ECO     +23.2     0         +7.8 (FF)   --        0    --          ``31_metal_eco_trial``
    95   dbe0c5d  psd_top        metal ECO     +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
