@@ -196,7 +196,8 @@ items and known weaknesses:
   mean arrival. A metal-only change that uses it must leave its clock pin on
   the tree, or the SDC must be written again.
 - Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows in the
-  release run; further draws are recorded in ``runs/32_release_1_3.rst``.
+  release run. Four further draws found no marker, and the five together
+  judged 428 of the 840 windows (51.0%); the other 412 were not judged.
 - The metal-only ECO stage was tried once, on the metal revision, and not yet
   with spare cells.
 - Surviving mutants are listed with their reasons in the verification notes

@@ -1,5 +1,5 @@
 =================================================
-Runs 86 to 93: release 1.3 under the release bars
+Runs 86 to 98: release 1.3 under the release bars
 =================================================
 
 Release 1.3 adds spare cells at both levels, the metal revision field of
@@ -191,7 +191,9 @@ draws judged together:
    .../rel13r-build/signoff/psd_top/drc: 168 windows, 168 not judged by the runs before it
    /var/cache/rel13-drc2/drc: 168 windows, 101 not judged by the runs before it
    /var/cache/rel13-drc3/drc: 168 windows, 68 not judged by the runs before it
-   together: 337 of 840 windows (40.1%)
+   /var/cache/rel13-drc4/drc: 168 windows, 45 not judged by the runs before it
+   /var/cache/rel13-drc5/drc: 168 windows, 46 not judged by the runs before it
+   together: 428 of 840 windows (51.0%)
 
 .. table:: DRC draws on the release layout
 
@@ -201,7 +203,14 @@ draws judged together:
    91   --    168      168             0                 797
    92   2     168      101             0                 1,552
    93   3     168      68              0                 1,546
+   97   4     168      45              0                 1,428
+   98   5     168      46              0                 1,440
    ===  ====  =======  ==============  ================  ========
+
+The five draws judged 428 of the 840 windows (51.0%) together, with no
+marker in any. Each later draw found fewer new windows (101, 68, 45, 46), so
+the draws favour some windows over others, and the other 412 windows were
+not judged.
 
 The count was seen to fail on bad inputs: on a folder without windows
 (``FAIL: /tmp/badwin: no window*.gds``) and on the tile's windows set on the
