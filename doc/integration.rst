@@ -651,5 +651,6 @@ net of its low cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by
 leaving the pin ``L`` of its low cell open and joining the pin ``H`` of its
 high cell to that net. ``eco/metal_rev1`` does so for bit 0, so that ``ID``
 reads 0x50534411, and sets the metal revision to 1 in the RTL and the bench.
-Its trial on the release 1.3 layout is recorded in run record 31, and its
-layout is not part of the hand-off.
+Its trial on the release 1.3 layout rerouted 2 nets, moved no cell and gave
+SIGNOFF PASS under ``signoff/psd_top_metal.toml`` with 30 checks, ``frozen``
+among them (run 96, run record 31). Its layout is not part of the hand-off.

@@ -39,7 +39,9 @@ of the hand-off. A release is named by its commit. Release 1.2 is commit
 - A metal-only ECO stage reads a change list of spare and revision cells,
   rewires them on the routed database and reroutes only the nets that it
   touched (integration notes, section 14). Its trial moved the metal
-  revision to 1 and rerouted 2 nets without moving a cell (runs 94 and 95).
+  revision to 1 and rerouted 2 nets without moving a cell, and its own
+  sign-off configuration, which freezes the base layers, pins and outline,
+  gave SIGNOFF PASS (runs 94 to 96).
 - The top's timing views are written from sign-off's extraction and carry
   sign-off's early and late derates on every delay arc and clock tree path.
   The port buffers of the scan and APB inputs stand at their pins, so that no

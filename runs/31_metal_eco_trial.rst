@@ -1,6 +1,6 @@
-=====================================================================
-Runs 94 and 95: metal-only ECO stage and its trial on release 1.3
-=====================================================================
+================================================================
+Runs 94 to 96: metal-only ECO stage and its trial on release 1.3
+================================================================
 
 1 Cause
 =======
@@ -164,14 +164,46 @@ Each check on the change was seen to fail once:
 - The patched bench on the committed RTL failed all 12 runs, each with
   ``read of 000 returns 50534410, expected 50534411``.
 
-6 Not checked
+6 Run 96: whole sign-off of the trial
+=====================================
+
+After the release run, ``signoff/psd_top_metal.toml`` ran whole on the
+trial's variant, with the release's tile report beside it. The first run
+failed two checks:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail psd_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for psd_top_metal: run once with --record, and commit it
+
+The tile's GDS in the trial's build folder was a copy from the build of runs
+88 and 89. Its DEF equals the release's, but the stream's bytes differ, so
+its checksum was not the one that the tile's run 90 judged. With the
+release's own tile GDS in its place and ``--record``, which the configuration
+needs once, the second run passed every check:
+
+::
+
+   PASS  frozen       3 of 3 items passed, 88 s
+   PASS  rtl          6 of 6 items passed, 374 s
+   PASS  drc          3 of 3 items passed, 1925 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS psd_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its setup at SS (+22.7 ps), hold at FF (+5.6 ps), power (144.5 mW) and cell
+area equal the release's, and the bench, coverage and mutants passed on the
+copy at metal revision 1. The figures are committed under ``psd_top_metal``
+in ``runs/signoff.csv``.
+
+7 Not checked
 =============
 
 The trial's layout is not part of the hand-off. ``make handoff`` builds the
 views from the base layout, and the variant's GDS, netlist and parasitics
-stay in the build folder. No whole sign-off of the variant was run, so DRC,
-LVS, the gate-level runs, coverage, mutants, the check of levels and the
-record were not judged on it. The tile's stage ran only on a scratch list,
+stay in the build folder. The tile's stage ran only on a scratch list,
 and no tile variant was signed off. The router never stopped with DRT-1231,
 so the stage's second route after that message has not run. No change on the
 spare cells was tried.

@@ -117,6 +117,7 @@ were taken back, and whose record gives them.
    93   13412f7  psd_top        DRC seed 3    --        --        --          --        0    --          ``32_release_1_3``
    94   556e614  psd_top        metal ECO     +23.2     0         +7.8 (FF)   --        0    --          ``31_metal_eco_trial``
    95   dbe0c5d  psd_top        metal ECO     +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
+   96   bedc203  psd_top        ECO sign-off  +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
    97   13412f7  psd_top        DRC seed 4    --        --        --          --        0    --          ``32_release_1_3``
    98   13412f7  psd_top        DRC seed 5    --        --        --          --        0    --          ``32_release_1_3``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -83,10 +83,13 @@ changed and what an integrator must update.
   refused all 10 of its bad inputs in the same run.
 - **Metal-only ECO**: `make eco-metal-top ECO=eco/metal_rev1` moved the
   metal revision to 1 on the release layout by rewiring its tie cells alone,
-  rerouting 2 nets and moving no cell. Sign-off of the trial with its own
-  configuration and `[frozen]` table is recorded in
-  `runs/31_metal_eco_trial.rst`; the trial's layout is not part of the
+  rerouting 2 nets and moving no cell. Its own configuration
+  (`signoff/psd_top_metal.toml`, with `[frozen]` keeping the base layers,
+  pins and outline) gave SIGNOFF PASS psd_top_metal with 30 checks (run 96,
+  `runs/31_metal_eco_trial.rst`); the trial's layout is not part of the
   hand-off.
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `7674fe2` with an
+  empty HOME; the commits after it change documents and records only.
 
 Open and known weaknesses:
 
