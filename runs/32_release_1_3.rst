@@ -1,5 +1,5 @@
 =================================================
-Runs 86 to 98: release 1.3 under the release bars
+Runs 86 to 99: release 1.3 under the release bars
 =================================================
 
 Release 1.3 adds spare cells at both levels, the metal revision field of
@@ -217,8 +217,11 @@ The count was seen to fail on bad inputs: on a folder without windows
 top's grid (``FAIL: .../rel-tile-probe/drc: 28 windows fall on 24 grid
 places``).
 
-7 Not run
-=========
+7 CI and what was not run
+=========================
+
+``.ci/run`` passed 14 of 14 from a fresh clone of ``7674fe2`` with an empty
+HOME and ``THREADS=5`` (run 99, ``ci: 14 passed, 0 failed``).
 
 No SoC flow read the views. The tile's own timing views were not derated,
 since rewriting them would rebuild the top, and sign-off times them as cells

@@ -120,4 +120,5 @@ were taken back, and whose record gives them.
    96   bedc203  psd_top        ECO sign-off  +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
    97   13412f7  psd_top        DRC seed 4    --        --        --          --        0    --          ``32_release_1_3``
    98   13412f7  psd_top        DRC seed 5    --        --        --          --        0    --          ``32_release_1_3``
+   99   7674fe2  both           CI            --        --        --          --        --   --          ``32_release_1_3``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

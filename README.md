@@ -89,7 +89,7 @@ changed and what an integrator must update.
   `runs/31_metal_eco_trial.rst`); the trial's layout is not part of the
   hand-off.
 - **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `7674fe2` with an
-  empty HOME; the commits after it change documents and records only.
+  empty HOME (run 99); the commits after it change documents and records only.
 
 Open and known weaknesses:
 
