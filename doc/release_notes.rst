@@ -15,9 +15,10 @@ Both levels are signed off under sign-off's release bars. The layouts of the
 release are those of commit ``13412f7``, which ``make signoff THREADS=10``
 built and signed off in one run from a clean checkout with an empty build
 folder (run 90 for the tile, run 91 for the top, ``runs/32_release_1_3.rst``).
-The run ended without an error. The commits after ``13412f7`` change
-documents, records, pictures and the metal-only ECO trial, which is not part
-of the hand-off. A release is named by its commit. Release 1.2 is commit
+The run ended without an error. The commits after ``13412f7`` add the
+metal-only ECO stage with its trial, which is not part of the hand-off, and
+the count of DRC windows, and change documents, records and pictures. None
+of them changes a stage of the release's layouts or views. A release is named by its commit. Release 1.2 is commit
 ``341b223``, release 1.1 commit ``1f62805`` and release 1.0 commit
 ``f114e1c`` (layouts).
 

@@ -53,8 +53,9 @@ Release 1.3 is commit `13412f7`: its layouts and sign-off come from one
 `make signoff` run from a clean checkout of that commit with an empty build
 folder, with sign-off's release bars (`--release`), which ended without an
 error (runs 90 and 91, `runs/32_release_1_3.rst`). The commits after it
-change documents, records, pictures and the metal-only ECO trial, which is
-not part of the hand-off. Releases are named by their commit; release 1.2 is
+add the metal-only ECO stage with its trial, which is not part of the
+hand-off, and the count of DRC windows, and change documents, records and
+pictures; none of them changes a stage of the release's layouts or views. Releases are named by their commit; release 1.2 is
 the layouts of `341b223`, release 1.1 those of `1f62805` and release 1.0
 those of `f114e1c`. The RTL changed twice after its freeze: in commit
 `2b119c7`, because the loop-delay check failed, and in commit `93b2f9c`,
