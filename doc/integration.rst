@@ -523,9 +523,9 @@ Flat timing of both levels meets hold with 35.7 ps at FF, and the clock
 arrivals at the recursion registers of the 16 tiles spread over 17.8 ps at SS
 and 14.8 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the
 840 windows of a grid that repeats in every channel, and judged no marker
-there. Four further draws with ``--seed`` on the release layout (runs 92,
-93, 97 and 98) judged no marker either, and the five draws together covered
-428 of the 840 windows (51.0%). The top's global routing ends 21 tracks over the adjusted capacity
+there. Six further draws with ``--seed`` on the release layout (runs 92,
+93, 97, 98, 100 and 101) judged no marker either, and the seven draws
+together covered 495 of the 840 windows (58.9%). The top's global routing ends 21 tracks over the adjusted capacity
 (17 after the flow's repair), and detailed routing clears it with no marker.
 The views were not tried in an SoC flow of their own.
 

@@ -199,8 +199,8 @@ items and known weaknesses:
   mean arrival. A metal-only change that uses it must leave its clock pin on
   the tree, or the SDC must be written again.
 - Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows in the
-  release run. Four further draws found no marker, and the five together
-  judged 428 of the 840 windows (51.0%); the other 412 were not judged.
+  release run. Six further draws found no marker, and the seven together
+  judged 495 of the 840 windows (58.9%); the other 345 were not judged.
 - The metal-only ECO stage was tried once, on the metal revision, and not yet
   with spare cells.
 - Surviving mutants are listed with their reasons in the verification notes

@@ -1,6 +1,6 @@
-=================================================
-Runs 86 to 99: release 1.3 under the release bars
-=================================================
+==================================================
+Runs 86 to 101: release 1.3 under the release bars
+==================================================
 
 Release 1.3 adds spare cells at both levels, the metal revision field of
 ``ID``, the port buffers of the scan and APB inputs at their pins and derated
@@ -193,7 +193,9 @@ draws judged together:
    /var/cache/rel13-drc3/drc: 168 windows, 68 not judged by the runs before it
    /var/cache/rel13-drc4/drc: 168 windows, 45 not judged by the runs before it
    /var/cache/rel13-drc5/drc: 168 windows, 46 not judged by the runs before it
-   together: 428 of 840 windows (51.0%)
+   /var/cache/rel13-drc6/drc: 168 windows, 33 not judged by the runs before it
+   /var/cache/rel13-drc7/drc: 168 windows, 34 not judged by the runs before it
+   together: 495 of 840 windows (58.9%)
 
 .. table:: DRC draws on the release layout
 
@@ -205,12 +207,14 @@ draws judged together:
    93   3     168      68              0                 1,546
    97   4     168      45              0                 1,428
    98   5     168      46              0                 1,440
+   100  6     168      33              0                 3,109
+   101  7     168      34              0                 3,175
    ===  ====  =======  ==============  ================  ========
 
-The five draws judged 428 of the 840 windows (51.0%) together, with no
-marker in any. Each later draw found fewer new windows (101, 68, 45, 46), so
-the draws favour some windows over others, and the other 412 windows were
-not judged.
+The seven draws judged 495 of the 840 windows (58.9%) together, with no
+marker in any. Each later draw found fewer new windows (101, 68, 45, 46, 33,
+34), so the draws favour some windows over others, and the other 345 windows
+were not judged. Draws 6 and 7 ran with two cores each.
 
 The count was seen to fail on bad inputs: on a folder without windows
 (``FAIL: /tmp/badwin: no window*.gds``) and on the tile's windows set on the

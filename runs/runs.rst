@@ -121,4 +121,6 @@ were taken back, and whose record gives them.
    97   13412f7  psd_top        DRC seed 4    --        --        --          --        0    --          ``32_release_1_3``
    98   13412f7  psd_top        DRC seed 5    --        --        --          --        0    --          ``32_release_1_3``
    99   7674fe2  both           CI            --        --        --          --        --   --          ``32_release_1_3``
+   100  13412f7  psd_top        DRC seed 6    --        --        --          --        0    --          ``32_release_1_3``
+   101  13412f7  psd_top        DRC seed 7    --        --        --          --        0    --          ``32_release_1_3``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -108,9 +108,9 @@ Open and known weaknesses:
   tree. Its single reference register a clock makes one-corner output slacks
   read below sign-off's, though every port meets its budget.
 - Sign-off's DRC judged its draw of 168 of the top's 840 windows in the
-  release run. Four further draws with `--seed` (runs 92, 93, 97 and 98)
-  found no marker, and the five together judged 428 of the 840 windows
-  (51.0%, `runs/32_release_1_3.rst`); the other 412 were not judged.
+  release run. Six further draws with `--seed` (runs 92, 93, 97, 98, 100
+  and 101) found no marker, and the seven together judged 495 of the 840
+  windows (58.9%, `runs/32_release_1_3.rst`); the other 345 were not judged.
 - The metal-only ECO stage was tried on the revision cells, not yet on spare
   cells.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
