@@ -169,7 +169,7 @@ Each check on the change was seen to fail once:
 
 After the release run, ``signoff/psd_top_metal.toml`` ran whole on the
 trial's variant, with the release's tile report beside it. The first run
-failed two checks:
+(run 103, listed after the others) failed two checks:
 
 ::
 

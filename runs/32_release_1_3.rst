@@ -28,8 +28,9 @@ The bars refuse two things that the plan of this release asked for:
    SIGNOFF ERROR: a release runs every check: drop --only
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The first release run, of ``1e6ee71`` with ``--release --record``, stopped
-on the second line before any check. The figures of the release layouts were
+The first release run, of ``1e6ee71`` with ``--release --record`` (run
+102, listed after the others), stopped on the second line once the tile was
+built, before any check. The figures of the release layouts were
 therefore recorded in runs of their own (runs 88 and 89, ``--record``, the
 top without the DRC deck, which adds no figure), ``runs/signoff.csv`` was
 committed with them, and ``make signoff`` now runs ``--release`` alone, which

@@ -123,4 +123,6 @@ were taken back, and whose record gives them.
    99   7674fe2  both           CI            --        --        --          --        --   --          ``32_release_1_3``
    100  13412f7  psd_top        DRC seed 6    --        --        --          --        0    --          ``32_release_1_3``
    101  13412f7  psd_top        DRC seed 7    --        --        --          --        0    --          ``32_release_1_3``
+   102  1e6ee71  both           release run   --        --        --          --        --   --          ``32_release_1_3``
+   103  bedc203  psd_top        ECO sign-off  +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
