@@ -6,6 +6,7 @@
 module psd_gain (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_enable,
   input  logic [7:0] interpolant0,
   input  logic [7:0] interpolant1,
   input  logic [8:0] gain,
@@ -62,17 +63,62 @@ module psd_gain (
   // Delay to the output stage
   // --------------------------------------------------------------------------
 
-  logic [DELAY-1:0][15:0] delay_line;
+  // The delay is a ring of DELAY - 1 pairs and an output register. Each ring
+  // pair is clocked through its own gate only in the cycle that writes it, so
+  // it holds its value instead of shifting every cycle. The slot written in a
+  // cycle is read in that cycle, before the write, which makes the delay DELAY.
+  localparam int SLOTS = DELAY - 1;
+
+  logic [SLOTS-1:0] slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      delay_line <= '0;
+      slot <= SLOTS'(1);
     end else begin
-      delay_line <= {delay_line[DELAY-2:0], corrected1, corrected0};
+      slot <= {slot[SLOTS-2:0], slot[SLOTS-1]};
     end
   end
 
-  assign delayed0 = delay_line[DELAY-1][7:0];
-  assign delayed1 = delay_line[DELAY-1][15:8];
+  logic [SLOTS-1:0][15:0] ring;
+  logic [15:0]            ring_read;
+
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic slot_clk;
+
+    psd_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot[index] | rst),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        ring[index] <= '0;
+      end else begin
+        ring[index] <= {corrected1, corrected0};
+      end
+    end
+  end
+
+  always_comb begin
+    ring_read = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      ring_read = ring_read | (ring[index] & {16{slot[index]}});
+    end
+  end
+
+  logic [15:0] delayed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delayed <= '0;
+    end else begin
+      delayed <= ring_read;
+    end
+  end
+
+  assign delayed0 = delayed[7:0];
+  assign delayed1 = delayed[15:8];
 
 endmodule

@@ -113,6 +113,7 @@ module psd_tile (
   psd_gain u_gain (
     .clk          (tile_clk),
     .rst          (rst_q),
+    .test_enable  (scan_en),
     .interpolant0 (interpolant0),
     .interpolant1 (interpolant1),
     .gain         (gain),
