@@ -144,6 +144,13 @@ The corrected sample is
 
 ``z(n) = sat_8( (y(n) * g) >>> 7 )``
 
+The corrected pair is also delayed by 18 cycles for the output stage (section
+6). The delay is a ring of 17 pair registers and an output register. Each ring
+register is clocked through its own clock gate only in the cycle that writes
+it, and the output register reads the slot that is written in the same cycle,
+before the write, so that the ring's registers hold their values instead of
+shifting every cycle.
+
 4.5 Branch values
 -----------------
 
@@ -154,6 +161,12 @@ For the branch from state ``s`` with digit ``c`` on pair ``j``, with
 | ``bm = min(127, (e0*e0 + e1*e1) >>> 4)`` (branch metric, 7-bit unsigned)
 | ``et = sat_10( (z1*d0 - z0*d1) >>> 2 )`` (timing error, 10-bit signed)
 | ``eg = sat_8( (e0*d0 + e1*d1) >>> 6 )`` (gain error, 8-bit signed)
+
+B1 registers of each term only the bits above its shift and the carry (or,
+for the timing error, the borrow) of the two terms' bits below it, which gives
+the sums above exactly. A square of 2,048 or more saturates ``bm``, and that
+is exactly an error of magnitude 46 or more, so one flag of both errors stands
+for the squares' upper bits. B1 holds 66 bits per branch instead of 96.
 
 The timing error is the Mueller and Muller detector of the reference's
 equation (2), formed inside the pair, so that it needs only the source state
@@ -307,7 +320,8 @@ pair ``j + 1``, so F1 of pair ``j`` is formed while pair ``j + 1`` is in D.
    6      F2       ``v2``, ``v1``, ``u`` and ``p(0)``
    7      F3       interpolants ``y``, rounded and saturated
    8      G        corrected samples ``z``
-   9      B1       differences, squares and error products per branch
+   9      B1       squares and error products per branch, above their
+                   shifts, with the carries of the bits below
    10     B2       in the successor: ``bm``, ``et``, ``eg`` of each slot and
                    the six pairwise branch-metric differences
    11     A        survivor registers after the update for pair ``j``
