@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Project checks of scan, flat timing, skew and shuffle wires
+# Project checks of scan, timing, skew, shuffle wires and power
 # =============================================================================
 
 include $(TOOLS_DIR)/checks.mk
@@ -130,3 +130,48 @@ $(FLAT_DIR)/fast.done: $(FLAT_DIR)/map.done
 loop-delay:
 	status=0; python3 -m pytest -q -p no:cacheprovider tests/test_loop_delay.py || status=$$?; \
 	python3 tests/test_loop_delay.py | tail -1; exit $$status
+
+# -----------------------------------------------------------------------------
+# Power of each level by function, threshold and drive
+# -----------------------------------------------------------------------------
+
+# Each level's sign-off folder is read as it stands. The flip-flops' clock
+# share comes from a second power run of sign-off's inputs, which takes half a
+# minute at either level.
+POWER_SIGNOFF ?= $(BUILD)/signoff/psd_tile $(BUILD)/signoff/psd_top
+POWER_THREADS ?= 4
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --threads $(POWER_THREADS)
+
+.PHONY: power-breakdown
+power-breakdown:
+	for folder in $(POWER_SIGNOFF); do \
+	  $(POWER_BREAKDOWN) $$folder --out $(CHECKS_BUILD) || exit 1; \
+	done
+
+# Copies of the first level's folder, linked file by file, each with one file
+# broken: the table cut after 1,000 lines, the table with an instance that the
+# netlist lacks, a row whose parts miss its total, and no activity file
+POWER_BAD        ?= $(CHECKS_BUILD)/power_bad
+POWER_BAD_SOURCE ?= $(abspath $(firstword $(POWER_SIGNOFF)))
+POWER_BAD_CASES  := truncated_table unknown_instance unbalanced_row missing_activity
+
+# $(call power_refused,CASE)
+power_refused = if $(POWER_BREAKDOWN) $(POWER_BAD)/$(1) --out $(POWER_BAD)/$(1)_out > $(POWER_BAD)/$(1).log 2>&1; then \
+	  echo "FAIL: the power breakdown passed $(1)"; exit 1; \
+	fi; \
+	grep -h '^FAIL' $(POWER_BAD)/$(1).log || { echo "FAIL: $(1) ended without a message, see $(POWER_BAD)/$(1).log"; exit 1; }; \
+	echo "refused: $(1)"
+
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	test -d $(POWER_BAD_SOURCE) || { echo "FAIL: missing $(POWER_BAD_SOURCE)"; exit 1; }
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	for case in $(POWER_BAD_CASES); do cp -rs $(POWER_BAD_SOURCE) $(POWER_BAD)/$$case; done
+	table=power/instances.tsv; \
+	rm $(POWER_BAD)/truncated_table/$$table && head -n 1000 $(POWER_BAD_SOURCE)/$$table > $(POWER_BAD)/truncated_table/$$table; \
+	rm $(POWER_BAD)/unknown_instance/$$table && { cat $(POWER_BAD_SOURCE)/$$table; \
+	  printf '_99999_\tBUFx2_ASAP7_75t_R\t1e-06\t1e-06\t0.0\t2e-06\n'; } > $(POWER_BAD)/unknown_instance/$$table; \
+	rm $(POWER_BAD)/unbalanced_row/$$table && awk -F'\t' -v OFS='\t' 'NR > 1 && $$6 > 0 && !done { $$6 = 2 * $$6; done = 1 } 1' \
+	  $(POWER_BAD_SOURCE)/$$table > $(POWER_BAD)/unbalanced_row/$$table
+	rm $(POWER_BAD)/missing_activity/activity/activity.tcl
+	$(foreach case,$(POWER_BAD_CASES),$(call power_refused,$(case));)
