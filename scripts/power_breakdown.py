@@ -794,7 +794,7 @@ def main():
 
     total = sum(level_power)
     text = [
-        rst_table(f"Power of {level} by function, workload at TT (mW)", "Group", rows, total, count),
+        rst_table(f"Power of {level} by function, workload at TT", "Group", rows, total, count),
         rst_table(f"Power of {level} by threshold voltage", "Threshold", flavor_rows, total, count),
         rst_table(f"Power of {level} by drive strength", "Drive", drive_rows, total, count),
     ]
