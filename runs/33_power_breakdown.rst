@@ -2,9 +2,10 @@
 Power breakdown of release 1.3
 ===============================
 
-Sign-off gives release 1.3 144.5 mW on the bench's workload at TT: 16 tiles
-of 8.228 mW each and 12.819 mW in the top's own cells (sign-off runs 90 and
-91, commit ``13412f7``). It reports the power of every instance, but no
+Sign-off gives release 1.3 144.5 mW at TT (sign-off runs 90 and 91, commit
+``13412f7``): 12.819 mW in the top's own cells on the bench's workload, and
+16 tiles of 8.228 mW each, the figure of the tile's own run (the tile
+bench's run ``test=basic``). It reports the power of every instance, but no
 figure for the clock network or for a unit of the design. This record splits
 both levels' figures by function, threshold and drive, to show where a power
 reduction should start.
@@ -49,7 +50,7 @@ The tile's breakdown is given in the three tables below. The register clock
 pins have no cells of their own, since their flip-flops are counted in the
 units' register rows.
 
-.. table:: Power of psd_tile by function, workload at TT
+.. table:: Power of psd_tile by function, tile bench run test=basic at TT
 
    ============================================  ======  =============  ==============  ============  ==========  ======
    Group                                          Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)   Share
