@@ -99,7 +99,7 @@ $(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sum
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/floorplan.sum: $(TILE_BUILD)/synth.done FORCE
-	$(call content_sum,$(TILE_NETLIST) $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk floorplan.tcl scan_swap.tcl pdn.tcl),$(PNR_VERSION))
+	$(call content_sum,$(TILE_NETLIST) $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk floorplan.tcl scan_swap.tcl pdn.tcl rows.tcl),$(PNR_VERSION))
 
 $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
 	mkdir -p $(TILE_RESULTS)

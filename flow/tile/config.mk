@@ -43,6 +43,7 @@ export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 
 export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(TILE_FLOW_DIR)/rows.tcl
 
 # -----------------------------------------------------------------------------
 # Pins and routing layers

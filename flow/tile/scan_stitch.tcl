@@ -18,6 +18,43 @@ foreach inst [$block getInsts] {
 # horizontal bands, west along one and east along the next, so that it starts
 # and ends near the east edge where the scan pins are.
 set flops [lsort -integer -decreasing -index 2 $flops]
+
+# A chain's last flip-flop drives scan_out, which has the port budget of the
+# function mode. Placement moves a flip-flop towards its own logic after the
+# stitch, so each chain ends on a register of an east output (corrected pair
+# or history tail), which stays beside the east edge, and not on the last of
+# its band.
+proc east_port_register {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    foreach net $nets {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^(corrected[01]|history_tail)\[} [$bterm getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Chain 0 ends on the northernmost of them, chain 1 on the southernmost
+set port_registers {}
+foreach flop $flops {
+    if {[east_port_register [lindex $flop 0]]} { lappend port_registers $flop }
+}
+if {[llength $port_registers] < $chains} { error "found [llength $port_registers] registers of east outputs to end the scan chains" }
+set chain_ends [list [lindex $port_registers 0] [lindex $port_registers end]]
+foreach flop $chain_ends {
+    set flops [lsearch -all -inline -not -exact $flops $flop]
+}
+
 set share [expr {int(ceil([llength $flops] / double($chains)))}]
 set band_count 8
 
@@ -33,6 +70,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             lappend order {*}[lsort -integer -increasing -index 1 $slice]
         }
     }
+
+    lappend order [lindex $chain_ends $chain]
 
     # scan_in -> SI ... QN -> SI ... QN -> scan_out
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
