@@ -69,14 +69,22 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # the estimate is told of no latency ahead of them.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# Power is weighed on the bench's activity, and clock gating is left to the
+# RTL's own gates
+if {$::env(SYNTH_POWER) > 0} {
+    read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock clk $::env(SYNTH_ACTIVITY)
+    set_clock_gating -off
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -power $::env(SYNTH_POWER)
+} else {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+}
 
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
 
 write_netlist $out/$top.v
-report_results        > $out/results.rpt
+report_results -power > $out/results.rpt
 report_cell_usage     > $out/cells.rpt
 report_design_area    > $out/area.rpt
 report_estimate       > $out/estimate.rpt

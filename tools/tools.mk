@@ -18,10 +18,16 @@ SYNTH_EFFORT   ?= high
 # where a path needs it
 SYNTH_FIGURES  ?= leak_price 1.0
 
-# synth_run TOP,FILE_LIST,SDC,OUT_DIR,LIBS,LEFS,RC,DONT_USE,TIE_LOW,TIE_HIGH
+# Weight of power against area in the tile's synthesis (1% of power is worth
+# this share of area), judged on the tile bench's run test=basic, which is
+# the run that signs off the tile's power. Clock gates stay those of the RTL.
+SYNTH_POWER    ?= 1
+
+# synth_run TOP,FILE_LIST,SDC,OUT_DIR,LIBS,LEFS,RC,DONT_USE,TIE_LOW,TIE_HIGH[,ACTIVITY,SCOPE]
 synth_run = env SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
 	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_RC='$(7)' SYNTH_DONT_USE='$(8)' \
 	SYNTH_TIE_LOW='$(9)' SYNTH_TIE_HIGH='$(10)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' THREADS='$(THREADS)' \
+	SYNTH_ACTIVITY='$(11)' SYNTH_ACTIVITY_SCOPE='$(12)' SYNTH_POWER='$(if $(11),$(SYNTH_POWER),0)' \
 	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 && \
 	{ grep -h 'FLOW-040' $(4)/synth.log || true; }
 
@@ -71,6 +77,9 @@ equiv_run = python3 $(TOOLS_DIR)/eqcheck_job.py --top '$(1)' --netlist '$(2)' --
 SIM_FOUR_STATE  = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS) --seed 1
 SIM_CELL_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv \
                   tb/models/TIELOx1_ASAP7_75t_L.sv
+
+# Activity of a bench run as a dump of its signals, for synthesis
+SIM_ACTIVITY    = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS) --seed 1 --public-depth 2 -vcd
 
 # With two clocks the checker's clock-control rule is off: glitches and
 # crossings are then left to the crossing check of sign-off
