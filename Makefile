@@ -85,13 +85,25 @@ check-tile:     $(TILE_BUILD)/check.done
 # Synthesis
 # -----------------------------------------------------------------------------
 
-$(TILE_BUILD)/synth.sum: FORCE
-	$(call content_sum,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(TILE_SYNTH_DONT_USE) $(notdir $(SLOW_LIBS)))
+# Activity of the tile bench's run test=basic, which signs off the tile's power
+TILE_ACTIVITY_FILES := tb/psd_tile_tb.sv $(TILE_RTL) $(SIM_CELL_MODELS)
+
+$(TILE_BUILD)/activity.sum: FORCE
+	$(call content_sum,$(TILE_ACTIVITY_FILES) $(wildcard tests/cases/tile_basic/*) $(TOOLS_DIR)/tools.mk,$(SIM_VERSION))
+
+$(TILE_BUILD)/activity.done: $(TILE_BUILD)/activity.sum
+	$(SIM_ACTIVITY) $(TILE_BUILD)/activity.vcd --top psd_tile_tb $(TILE_ACTIVITY_FILES) \
+	    +test=basic +period_ns=0.8 > $(TILE_BUILD)/activity.log 2>&1
+	grep -q 'BENCH PASS' $(TILE_BUILD)/activity.log
+	cp $< $@
+
+$(TILE_BUILD)/synth.sum: FORCE $(TILE_BUILD)/activity.done
+	$(call content_sum,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(TILE_BUILD)/activity.vcd,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(TILE_SYNTH_DONT_USE) $(notdir $(SLOW_LIBS)))
 
 $(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sum
 	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
 	printf '%s\n' $(abspath $(TILE_RTL)) > $(TILE_SYNTH)/files.f
-	$(call synth_run,$(TILE),$(TILE_SYNTH)/files.f,$(ROOT)/$(TILE_SDC),$(TILE_SYNTH),$(SLOW_LIBS),$(CELL_LEFS),$(PLATFORM_DIR)/setRC.tcl,$(TILE_SYNTH_DONT_USE),$(TIE_LOW),$(TIE_HIGH))
+	$(call synth_run,$(TILE),$(TILE_SYNTH)/files.f,$(ROOT)/$(TILE_SDC),$(TILE_SYNTH),$(SLOW_LIBS),$(CELL_LEFS),$(PLATFORM_DIR)/setRC.tcl,$(TILE_SYNTH_DONT_USE),$(TIE_LOW),$(TIE_HIGH),$(abspath $(TILE_BUILD)/activity.vcd),psd_tile_tb/dut)
 	cp $< $@
 
 # -----------------------------------------------------------------------------
