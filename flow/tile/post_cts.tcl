@@ -171,34 +171,52 @@ proc swap_inputs {inst} {
     return 1
 }
 
+# The reset and run registers stand on the ungated branch with the clock
+# gate, which the tree builder balances against the gated one only coarsely.
+# One layout left them 16 ps late with 45 ps of setup slack, beyond what
+# sizing mends, so an input whose hold stays short while setup has that much
+# to spare gets a delay buffer before its register and is sized again.
+set delay_buffers 0
 set ports [get_ports {sample0[*] sample1[*] sample_live sample_first rst run}]
 foreach port $ports {
-    lassign [input_chain [get_name $port]] cells nets end
-    set register [get_cells -of_objects $end]
-    [sta::sta_to_db_inst $register] setDoNotTouch 0
-    lappend cells $register
-    set best [input_score $end]
-    for {set round 0} {$round < 3} {incr round} {
-        foreach inst $cells {
-            set keep [get_property $inst ref_name]
-            foreach master [input_masters $inst] {
-                replace_cell $inst $master
-                set score [input_score $end]
-                if {$score > $best + 0.05} {
-                    set best $score
-                    set keep $master
+    for {set pass 0} {$pass < 2} {incr pass} {
+        lassign [input_chain [get_name $port]] cells nets end
+        set register [get_cells -of_objects $end]
+        [sta::sta_to_db_inst $register] setDoNotTouch 0
+        lappend cells $register
+        set best [input_score $end]
+        for {set round 0} {$round < 3} {incr round} {
+            foreach inst $cells {
+                set keep [get_property $inst ref_name]
+                foreach master [input_masters $inst] {
+                    replace_cell $inst $master
+                    set score [input_score $end]
+                    if {$score > $best + 0.05} {
+                        set best $score
+                        set keep $master
+                    }
                 }
-            }
-            replace_cell $inst $keep
-            if {[swap_inputs $inst]} {
-                set score [input_score $end]
-                if {$score > $best + 0.05} {
-                    set best $score
-                } else {
-                    swap_inputs $inst
+                replace_cell $inst $keep
+                if {[swap_inputs $inst]} {
+                    set score [input_score $end]
+                    if {$score > $best + 0.05} {
+                        set best $score
+                    } else {
+                        swap_inputs $inst
+                    }
                 }
             }
         }
+        set hold_short [expr {[end_slack $end min $::fast] < $::env(ECO_HOLD_MARGIN) + 2.0}]
+        set setup_room [expr {[end_slack $end max $::slow] > $::env(SETUP_SLACK_MARGIN) + 30.0}]
+        if {$pass == 0 && $hold_short && $setup_room} {
+            set driver [get_nets -of_objects $end]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $driver -load_pins $end \
+                -buffer_name input_delay_[incr delay_buffers] -net_name input_delay_net_$delay_buffers
+            estimate_parasitics -placement
+            continue
+        }
+        break
     }
     foreach inst $cells {
         [sta::sta_to_db_inst $inst] setDoNotTouch 1
