@@ -95,8 +95,9 @@ export HOLD_SLACK_MARGIN  = 10
 # Threshold swaps on the routed tile (eco.tcl), in ps
 # -----------------------------------------------------------------------------
 
-# Setup and hold are aimed past the flat run's loss. A cell leaves SLVT only
-# where the worst path through it keeps the guard on top of the setup margin.
+# Setup and hold are aimed past the flat run's loss. A cell moves to a slower
+# threshold (SLVT to LVT, then LVT to RVT) only where the worst path through
+# it keeps the guard on top of the setup margin.
 export ECO_SETUP_MARGIN  = 7
 export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2

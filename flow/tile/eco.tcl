@@ -173,38 +173,51 @@ proc repair_hold {} {
 }
 
 # -----------------------------------------------------------------------------
-# Recovery: SLVT back to LVT wherever setup keeps its margin
+# Recovery: slower thresholds wherever setup keeps its margin
 # -----------------------------------------------------------------------------
 
-# A cell goes back only if the worst path through it keeps the margin and
-# the worst slack of the block does not fall, since the twin loads its
-# drivers a little differently.
-proc recover {} {
+# A cell moves to the slower twin only if the worst path through any of its
+# data pins keeps the margin and the worst slack of the block does not fall,
+# since the twin loads its drivers a little differently. A flip-flop's D and
+# SI count too, because its setup time grows with the threshold, and its hold
+# time is checked at the fast corner.
+proc data_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_name $pin] eq "CLK"} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc recover {kind from to} {
     set ranked {}
     foreach inst [get_cells *] {
-        if {![movable $inst] || [flavor $inst] ne "SL"} continue
-        set worst 1e9
-        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
-            set worst [expr {min($worst, [get_property $pin slack_max])}]
-        }
+        if {![movable $inst] || [flavor $inst] ne $from} continue
+        if {[string match SDFH* [get_property $inst ref_name]] != ($kind eq "flip-flops")} continue
+        set worst [data_slack $inst]
         if {$worst > $::setup_margin + $::recover_guard} { lappend ranked [list $inst $worst] }
     }
     set swaps 0
     foreach entry [lsort -real -decreasing -index 1 $ranked] {
         set inst  [lindex $entry 0]
         set setup [worst_slack -max -corner $::slow]
-        if {![swap $inst L]} continue
-        set worst 1e9
-        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
-            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        set flop  [string match SDFH* [get_property $inst ref_name]]
+        if {$flop} { set hold [worst_slack -min -corner $::fast] }
+        if {![swap $inst $to]} continue
+        set kept [expr {[data_slack $inst] >= $::setup_margin + $::recover_guard
+                        && [worst_slack -max -corner $::slow] >= min($setup, $::setup_margin)}]
+        if {$kept && $flop} {
+            set kept [expr {[worst_slack -min -corner $::fast] >= min($hold, $::hold_margin)}]
         }
-        if {$worst >= $::setup_margin + $::recover_guard && [worst_slack -max -corner $::slow] >= min($setup, $::setup_margin)} {
+        if {$kept} {
             incr swaps
         } else {
-            swap $inst SL
+            swap $inst $from
         }
     }
-    puts "ECO recovery: $swaps cells from SLVT to LVT"
+    puts "ECO recovery: $swaps $kind from $from to $to"
 }
 
 # -----------------------------------------------------------------------------
@@ -263,8 +276,15 @@ set recover_guard $::env(ECO_RECOVER_GUARD)
 summary routed
 repair_setup
 summary setup
-recover
+
+# Flip-flops go first: their clock pins make a slower twin save the most
+# power, so they take the slack before the logic does
+recover flip-flops SL L
+recover flip-flops L R
+recover cells SL L
+recover cells L R
 summary recovery
+
 balance_inputs
 summary inputs
 repair_hold
