@@ -154,6 +154,27 @@ top_reports = $(call top_report,$(1),func,slow,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW)
 	$(call top_report,$(1),shift,fast,$(FAST_LIBS) $(TOP_TILE_LIB_FAST))
 
 # -----------------------------------------------------------------------------
+# Power of a saved stage
+# -----------------------------------------------------------------------------
+
+# The top's own cells at TT with the activity of a sign-off run's workload,
+# which names the pins of that run's layout
+POWER_STAGE    ?= 6_final
+POWER_ACTIVITY ?= $(BUILD)/signoff/psd_top/activity/activity.tcl
+
+.PHONY: power-top
+power-top:
+	@test -f $(TOP_RESULTS)/$(POWER_STAGE).odb || { echo "FAIL: missing $(TOP_RESULTS)/$(POWER_STAGE).odb"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "FAIL: missing $(POWER_ACTIVITY), give POWER_ACTIVITY"; exit 1; }
+	mkdir -p $(TOP_REPORTS)/power
+	env POWER_DB=$(TOP_RESULTS)/$(POWER_STAGE).odb POWER_LIBS='$(TYP_LIBS) $(TOP_TILE_LIB_TYP)' \
+	    POWER_SDC=$(ROOT)/$(TOP_SDC) POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) POWER_OUT=$(TOP_REPORTS)/power/$(POWER_STAGE) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(PNR_EXE) -exit -threads $(THREADS) $(ROOT)/$(TOP_FLOW)/report_power.tcl > $(TOP_REPORTS)/power/$(POWER_STAGE).log 2>&1 \
+	    || { echo "FAIL: power of $(POWER_STAGE), see $(TOP_REPORTS)/power/$(POWER_STAGE).log"; exit 1; }
+	grep -h '^power ' $(TOP_REPORTS)/power/$(POWER_STAGE).log
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
