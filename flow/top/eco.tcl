@@ -1,12 +1,13 @@
 # =============================================================================
 # eco.tcl
-# Shuffle and hold repair on the extracted top, incremental routing
+# Recovery, shuffle and hold repair on the extracted top
 # =============================================================================
 
-# Hold at the fast corner ends a few ps over zero on the extracted routes,
-# under the flow's margin, and a few shuffle nets can take more than their
-# wire budget. Both are repaired on extracted parasitics, and the nets that
-# the repairs touch are routed again.
+# Cells that the repairs left faster than their paths need go back to slower
+# thresholds first. Hold at the fast corner ends a few ps over zero on the
+# extracted routes, under the flow's margin, and a few shuffle nets can take
+# more than their wire budget. Both are repaired on extracted parasitics, and
+# the nets that the repairs touch are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -32,11 +33,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# Cells before the repair, by master and place
+# Cells before the repair, by footprint and place. A cell's twin of another
+# threshold has the same outline and pins, so a swap between them keeps the
+# cell's wires.
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} name
+    list $name {*}[$inst getLocation]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [footprint $inst]
 }
 
 # -----------------------------------------------------------------------------
@@ -44,6 +51,7 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PSD_FLOW_DIR)/recover.tcl
 source $::env(PSD_FLOW_DIR)/shuffle_repair.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -51,8 +59,7 @@ detailed_placement
 # Nets of added, resized or moved cells lose their wires and are routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [footprint $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue

@@ -218,7 +218,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.sum
 eco-top: $(TOP_BUILD)/eco.done
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.done FORCE
-	$(call content_sum,$< $(TILE_SDC) $(addprefix $(TOP_FLOW)/,config.mk eco.tcl shuffle_repair.tcl flow_constraints.tcl),)
+	$(call content_sum,$< $(TILE_SDC) $(addprefix $(TOP_FLOW)/,config.mk eco.tcl recover.tcl shuffle_budgets.tcl shuffle_repair.tcl flow_constraints.tcl),)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(TOP_LAYOUT) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
