@@ -79,13 +79,17 @@ the macro.
 
 The constraints are written from a session that applies the committed ones
 to the final layout at SS, TT and FF together, and they source no file. Each
-port budget counts from the clock arrival at a reference register, the one
-nearest the mean arrival of its clock at all three corners with the
-parasitics above. On the layout of run 91 these are ``spare_target_flop1``
-for ``clk`` and ``u_apb.target_taps[1]`` for ``pclk``. The reference register
-of ``clk`` is a spare flip-flop on the tree of ``clk``, so a metal-only change
-that uses it must leave its clock pin on the tree, or the constraints must be
-written again. Every exception keeps its reason as a comment.
+port budget counts from the clock arrival at a reference register, the
+functional register nearest the mean arrival of its clock's functional
+registers at all three corners with the parasitics above. The clock is
+stopped at the spare flip-flops while the constraints are applied, so that
+no spare cell is counted or chosen, since a metal-only change may take a
+spare flip-flop off the tree. ``make handoff-check`` fails on constraints
+that name a spare cell as a reference register. Release 1.3's constraints
+were written before this rule and count ``clk`` from ``spare_target_flop1``.
+Written again from the layout of run 91, they take
+``u_target.sum_high[4][8]`` for ``clk`` and ``u_apb.target_taps[1]`` for
+``pclk``. Every exception keeps its reason as a comment.
 
 Timed one corner a session, the outputs read less slack than in sign-off,
 which picks a reference register for each corner alone. ``make
@@ -473,16 +477,19 @@ read-back refuses each: a copy of the top's GDS with an empty cell placed in
 it, a copy of its LEF without the pin ``det_valid``, a copy with
 ``adc_sample0[3]`` moved by one M4 track, a copy of the top's final DEF
 without the spare cluster ``apb``, the delivered ``psd_top_func.sdc`` with a
-``source`` of a file that its folder lacks, the committed constraints, which
-source a file of the sign-off installation, and the top's SS view as the
-writer left it, without the derate on its delay arcs. The GDS fails the cell
-tree check. The LEF without the pin fails the pin table and the router's
-read-back, which names the missing pin, and the moved pin fails the pin
-table. The DEF without the cluster fails the top's spare table. Both SDC
-files fail the scan and the router's read-back. The view without the derate
-reads more than 1 ps above sign-off at 40 port checks, by up to 14.3 ps of
-setup slack at ``apb_rdata[1]`` at SS. It passed in the release run on the
-views of run 91, and refused every bad input there.
+``source`` of a file that its folder lacks, the same file with
+``spare_target_flop1`` as the reference register of ``clk``, the committed
+constraints, which source a file of the sign-off installation, and the top's
+SS view as the writer left it, without the derate on its delay arcs. The GDS
+fails the cell tree check. The LEF without the pin fails the pin table and
+the router's read-back, which names the missing pin, and the moved pin fails
+the pin table. The DEF without the cluster fails the top's spare table. The
+SDC with a missing file and the committed one fail the scan and the router's
+read-back, and the SDC with the spare reference fails the scan. The view
+without the derate reads more than 1 ps above sign-off at 40 port checks, by
+up to 14.3 ps of setup slack at ``apb_rdata[1]`` at SS. It passed in the
+release run on the views of run 91, and refused every bad input there. The
+spare reference came later, and was refused on the views of run 106.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.

@@ -119,7 +119,8 @@ handoff-check: handoff
 # A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
 # without the pin det_valid, a copy of the top's DEF without the cluster
 # beside the APB block, the delivered function-mode SDC with a source of a
-# file that its folder lacks, the committed one, which sources the sign-off
+# file that its folder lacks, the same SDC with a spare flip-flop as the
+# reference register of clk, the committed one, which sources the sign-off
 # installation's helper, and the top's SS view as the writer left it, without
 # the derate on its delay arcs
 HANDOFF_BAD ?= $(HANDOFF_CHECK)_bad
@@ -164,6 +165,11 @@ handoff-check-bad: handoff
 	cp constraints/$(TOP)_func.sdc $(HANDOFF_BAD)/committed/
 	$(call expect_fail,sdc_missing_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/missing $(HANDOFF_BAD)/missing/$(TOP)_func.sdc)
 	$(call expect_fail,sdc_missing_read,$(call sdc_readback,$(HANDOFF_BAD)/missing/$(TOP)_func.sdc))
+	mkdir -p $(HANDOFF_BAD)/spare_reference
+	sed '/get_clocks {clk}/ s/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {spare_target_flop1\/CLK}]/' \
+	    $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_BAD)/spare_reference/$(TOP)_func.sdc
+	grep -q 'spare_target_flop1/CLK' $(HANDOFF_BAD)/spare_reference/$(TOP)_func.sdc
+	$(call expect_fail,sdc_spare_reference,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/spare_reference $(HANDOFF_BAD)/spare_reference/$(TOP)_func.sdc)
 	$(call expect_fail,sdc_committed_scan,$(HANDOFF_SDC_SCAN) $(HANDOFF_BAD)/committed $(HANDOFF_BAD)/committed/$(TOP)_func.sdc)
 	$(call expect_fail,sdc_committed_read,$(call sdc_readback,$(HANDOFF_BAD)/committed/$(TOP)_func.sdc))
 	$(call expect_fail,lef,env READ_CORNER=slow READ_LEFS='$(TECH_LEF) $(HANDOFF_BAD)/$(TOP).lef' \

@@ -15,6 +15,10 @@ foreach corner $corners {
     read_spef -corner $corner $::env(SLACK_SPEF_$corner)
 }
 
+# The clock stops at the spare flip-flops, as where the delivered constraints
+# were written, so that the committed ones take the same reference registers
+set_sense -type clock -stop_propagation [get_pins spare_*/CLK]
+
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]

@@ -59,6 +59,15 @@ foreach command {set_multicycle_path set_false_path set_max_delay set_min_delay}
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 
+# A spare flip-flop never serves as a reference register, since a metal-only
+# change may take it off the tree. The clock stops at the spares' clock pins
+# while the constraints are applied, so that the mean arrival and the choice
+# count the functional registers alone. The writer keeps these stops, and the
+# assembly takes them out again.
+set spares [get_pins -quiet spare_*/CLK]
+if {![llength $spares]} { error "no spare flip-flop in $::env(SDC_DB)" }
+set_sense -type clock -stop_propagation $spares
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
