@@ -147,12 +147,13 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # Threshold recovery on the extracted routes keeps every path through a
-# swapped cell 30 ps past setup at SS, and every shuffle connection 5 ps under
-# its bound. With 20 ps sign-off read +4.2 ps, since its extraction and its
-# reference registers give the long port and shuffle wires 7 to 16 ps less
-# slack than the flow's timing does (run record 34).
+# swapped cell 30 ps past setup at SS, and every shuffle connection 10 ps
+# under its bound. With 20 ps sign-off read +4.2 ps, since its extraction and
+# its reference registers give the long port and shuffle wires 7 to 16 ps
+# less slack than the flow's timing does, and the shuffle report reads the
+# wires some 6 ps longer (run record 34).
 export PSD_RECOVER_SETUP_MARGIN  = 30
-export PSD_RECOVER_SHUFFLE_GUARD = 5
+export PSD_RECOVER_SHUFFLE_GUARD = 10
 
 # -----------------------------------------------------------------------------
 # Routing

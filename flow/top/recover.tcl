@@ -21,9 +21,13 @@ proc flavor {inst} {
     return ""
 }
 
+# A twin that the flow bars is not taken, as repair would not take it
 proc swap {inst to} {
     regsub {_ASAP7_75t_(SL|L|R)$} [get_property $inst ref_name] _ASAP7_75t_$to master
     if {[get_lib_cells -quiet */$master] eq ""} { return 0 }
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} { return 0 }
+    }
     replace_cell $inst $master
     return 1
 }
