@@ -135,7 +135,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 # 72), and the mean insertion delay of clk at SS rose from 309.5 ps (SLVT
 # buffers, release 1.1) to 420.0 ps. The SoC balances its own tree to that
 # delay, and every 5% derate of it widens the gap between the timing views
-# and sign-off at the ports.
+# and sign-off at the ports. An LVT tree took 176 buffers against 137, doubled
+# the skew at the top's registers to 31.6 ps at SS, and slowed the edges at
+# the flip-flops, whose clock pins then drew more than the buffers saved
+# (run 107).
 export PSD_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                            BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -147,12 +150,13 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # Threshold recovery on the extracted routes keeps every path through a
-# swapped cell 30 ps past setup at SS, and every shuffle connection 10 ps
-# under its bound. With 20 ps sign-off read +4.2 ps, since its extraction and
-# its reference registers give the long port and shuffle wires 7 to 16 ps
-# less slack than the flow's timing does, and the shuffle report reads the
-# wires some 6 ps longer (run record 34).
-export PSD_RECOVER_SETUP_MARGIN  = 30
+# swapped cell 35 ps past setup at SS, and every shuffle connection 10 ps
+# under its bound. Sign-off's extraction and reference registers give the
+# long port and shuffle wires 7 to 16 ps less slack than the flow's timing
+# does, and the shuffle report reads the wires some 6 ps longer: with 20 ps
+# sign-off read +4.2 ps, with 30 ps +16.8 ps on main's later tile (run
+# record 34).
+export PSD_RECOVER_SETUP_MARGIN  = 35
 export PSD_RECOVER_SHUFFLE_GUARD = 10
 
 # -----------------------------------------------------------------------------

@@ -14,8 +14,6 @@ set setup_margin  $::env(PSD_RECOVER_SETUP_MARGIN)
 set shuffle_guard $::env(PSD_RECOVER_SHUFFLE_GUARD)
 set hold_margin   $::env(HOLD_SLACK_MARGIN)
 
-set slower [dict create SL L L R]
-
 proc flavor {inst} {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $inst ref_name] -> flavor]} { return $flavor }
     return ""
