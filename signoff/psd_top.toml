@@ -83,3 +83,9 @@ input_ns  = [0.0, 0.32]
 name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.40]
+
+# Power of the macro on the workload at TT, the top's own cells with each
+# tile counted from its own run: 10% below release 1.3's 144.5 mW
+[[goal]]
+figure = "power_mw"
+max    = 130.0
