@@ -209,4 +209,56 @@ foreach port $ports {
     puts [format "Input %-14s setup %5.1f ps, hold %5.1f ps" [get_name $port] [end_slack $end max $::slow] [end_slack $end min $::fast]]
 }
 
+# -----------------------------------------------------------------------------
+# Output registers
+# -----------------------------------------------------------------------------
+
+# The registers behind the survivor, corrected and history outputs came in
+# as SDFHx4 in SLVT, whose clock pin draws nearly twice the power of a small
+# LVT flip-flop. Each now takes the first twin in the list below, cheapest
+# first, whose worst path from D or through QN keeps the setup margin, as long
+# as the block's worst setup and hold do not fall. The ECO may still move it
+# to a slower threshold on the routed wires.
+set output_masters {x1 R  x1 L  x2 R  x2 L  x1 SL  x2 SL  x3 L  x3 SL  x4 L  x4 SL}
+
+proc register_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_name $pin] eq "CLK"} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+set output_registers {}
+foreach port [get_ports {survivor[*] corrected0[*] corrected1[*] history_tail[*]}] {
+    set path  [lindex [find_timing_paths -to $port -path_delay max -corner $::slow] 0]
+    set start [get_cells -of_objects [get_property $path startpoint]]
+    if {![string match SDFH* [get_property $start ref_name]]} { error "output [get_name $port] starts at [get_full_name $start], not a register" }
+    dict set output_registers [get_full_name $start] 1
+}
+
+set sizes {}
+foreach name [dict keys $output_registers] {
+    set register [get_cells $name]
+    set keep     [get_property $register ref_name]
+    set setup    [worst_slack -max -corner $::slow]
+    set hold     [worst_slack -min -corner $::fast]
+    foreach {size flavor} $output_masters {
+        set master SDFH${size}_ASAP7_75t_$flavor
+        replace_cell $register $master
+        if {[register_slack $register] >= $::env(SETUP_SLACK_MARGIN)
+            && [worst_slack -max -corner $::slow] >= min($setup, $::env(SETUP_SLACK_MARGIN))
+            && [worst_slack -min -corner $::fast] >= min($hold, $::env(HOLD_SLACK_MARGIN))} {
+            set keep $master
+            break
+        }
+    }
+    replace_cell $register $keep
+    dict incr sizes $keep
+}
+estimate_parasitics -placement
+puts "Output registers: [dict size $output_registers], $sizes"
+
 detailed_placement
