@@ -6,11 +6,17 @@
 # Sign-off times a port against the late clock arrival at the reference
 # register for setup and the early one for hold, with no reconvergence
 # credit, one corner at a time. This tool takes the early arrival for the
-# capture of an output, which reads the port paths some 12 ps worse. The port
-# delays are therefore set as fixed offsets from the reference arrival, the
-# slow corner's for late delays and the fast corner's for early ones, so that
-# a repair is judged as sign-off will judge it. The constraint file itself is
-# not changed. The caller names the corners in ::slow and ::fast.
+# capture of an output, which reads the port paths some 12 ps worse. The late
+# port delays and the early output delays are therefore set as fixed offsets
+# from the reference arrival, the slow corner's for late delays and the fast
+# corner's for early ones, so that a repair is judged as sign-off will judge
+# it. The constraint file itself is not changed. The caller names the corners
+# in ::slow and ::fast.
+#
+# Early input delays keep their reference pin, which the timer resolves at
+# each corner as sign-off does. A fixed offset from the fast corner's arrival
+# reads every input's hold some 50 ps short at the slow corner, where the hold
+# repair then pads input paths that meet hold at sign-off.
 
 proc clock_arrival {pin clock corner side} {
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
@@ -21,6 +27,7 @@ proc clock_arrival {pin clock corner side} {
 proc port_delay {command sign args} {
     set at [lsearch -exact $args -reference_pin]
     if {$at < 0} { return [$command {*}$args] }
+    if {$sign > 0 && [lsearch -exact $args -max] < 0} { return [$command {*}$args] }
     set pin   [lindex $args $at+1]
     set args  [lreplace $args $at $at+1]
     set clock [get_name [get_clocks [lindex $args [lsearch -exact $args -clock]+1]]]
