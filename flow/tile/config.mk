@@ -81,6 +81,13 @@ export PSD_SPARE_GRID                = 4 2
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
+# The tree is built of LVT buffers alone. With SLVT among them the tree
+# builder chose SLVT for its upper levels and small clusters for its leaves,
+# which drew some 0.1 mW more at TT, for about 11 ps less insertion at SS.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                      BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                      BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
 # Port budgets follow the tree, so the constraints are read again after it
 # and the flow's own repair after the tree is replaced by that hook.
 export SKIP_CTS_REPAIR_TIMING = 1
