@@ -15,7 +15,7 @@
 #
 # Early input delays keep their reference pin, which the timer resolves at
 # each corner as sign-off does. A fixed offset from the fast corner's arrival
-# reads every input's hold some 50 ps short at the slow corner, where the hold
+# reads every input's hold some 55 ps short at the slow corner, where the hold
 # repair then pads input paths that meet hold at sign-off.
 
 proc clock_arrival {pin clock corner side} {
