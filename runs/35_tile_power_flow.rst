@@ -1,20 +1,19 @@
-================================================
-Runs T0 to T5: tile power in the layout flow
-================================================
+==============================================
+Runs 120 to 125: tile power in the layout flow
+==============================================
 
 The state tile of commit ``54e8865`` drew 7.959 mW at TT on the workload
 ``test=basic``, with setup +7.6 ps at SS and hold +1.0 ps at TT. Its clock
 tree took 0.691 mW in 79 buffers and its 967 hold buffers 0.261 mW. Every run
 here built the tile with ``make tile THREADS=4`` and was judged by
 ``signoff run signoff/psd_tile.toml --only power,slack,clocks,electrical``,
-whose activity comes from a gate-level run of that layout. The runs table
-will give these runs their numbers.
+whose activity comes from a gate-level run of that layout.
 
-Runs T1 and T2 change only the threshold swaps on the routed database of T0,
+Runs 121 and 122 change only the threshold swaps on the routed database of run 120,
 so they compare with it exactly. Every later change alters the repairs ahead
 of routing, and the flow then lands differently each time: a 4 ps guard on
 the outputs alone (trial G4) moved power by 0.08 mW without saving anything
-by design. Changes of a few hundredths of a milliwatt after T2 are therefore
+by design. Changes of a few hundredths of a milliwatt after run 122 are therefore
 within the flow's own scatter.
 
 1 Causes
@@ -29,7 +28,7 @@ took the fast corner's arrival (about 79 ps), but the tree reaches the
 registers some 75 ps later at SS, so every input read hold some 55 ps short
 at the slow corner, which sign-off never sees. The hold repair after the tree
 padded these paths, and the repair after global routing added 208 buffers
-more. On the clocked database of T0 with the hold buffers taken out:
+more. On the clocked database of run 120 with the hold buffers taken out:
 
 ::
 
@@ -70,7 +69,7 @@ would save only 0.025 mW, so no resizing of the routed tile was tried.
 The 92 registers behind ``survivor``, ``corrected0``, ``corrected1`` and
 ``history_tail`` were SDFHx4 in SLVT, at 4.0 uW each. SDFHx2 in SLVT for
 the 74 survivor registers would save 0.10 mW, but on the sign-off timing of
-T4 their ports then fall from +9.0 to -11.0 ps at SS, and SDFHx4 in LVT to
+run 124 their ports then fall from +9.0 to -11.0 ps at SS, and SDFHx4 in LVT to
 -5.3 ps. The survivor budget of 100 ps leaves no room for a smaller register.
 
 2 Fixes
@@ -102,7 +101,7 @@ The margins are unchanged: ``SETUP_SLACK_MARGIN`` 8 ps and
 =========
 
 The table gives sign-off's figures after each commit. Hold is the worst of
-SS, TT and FF. Area is the flow's final report, for T3 and T4 the cells of
+SS, TT and FF. Area is the flow's final report, for runs 123 and 124 the cells of
 sign-off's database with the tap cells.
 
 .. table:: Tile after each change
@@ -111,40 +110,40 @@ sign-off's database with the tap cells.
    Run  Commit   Power      Clock      Hold cells   Setup SS  Hold        Cells   SLVT   Area (um2)
                  (mW)       (mW)       (mW)         (ps)      (ps)
    ===  =======  =========  =========  ===========  ========  ==========  ======  =====  ==========
-   T0   54e8865  7.959      0.706      967 (0.261)  +7.6      +1.0 (TT)   13,769  13.5%  1,818
-   T1   --       7.919      0.706      967 (0.261)  +6.4      +1.0 (TT)   13,769  13.3%  1,818
-   T2   26b6782  7.901      0.704      967 (0.261)  +7.5      +1.1 (TT)   13,769  14.9%  1,818
-   T3   a1c8762  7.882      0.704      952 (0.256)  +6.8      +0.6 (TT)   13,727  15.4%  1,814
-   T4   2360117  7.696      0.702      259 (0.076)  +6.6      +1.0 (TT)   13,089  14.0%  1,763
-   T5   60cfef6  7.601      0.622      253 (0.073)  +5.9      +2.7 (FF)   12,995  15.4%  1,751
+   120  54e8865  7.959      0.706      967 (0.261)  +7.6      +1.0 (TT)   13,769  13.5%  1,818
+   121  --       7.919      0.706      967 (0.261)  +6.4      +1.0 (TT)   13,769  13.3%  1,818
+   122  26b6782  7.901      0.704      967 (0.261)  +7.5      +1.1 (TT)   13,769  14.9%  1,818
+   123  a1c8762  7.882      0.704      952 (0.256)  +6.8      +0.6 (TT)   13,727  15.4%  1,814
+   124  2360117  7.696      0.702      259 (0.076)  +6.6      +1.0 (TT)   13,089  14.0%  1,763
+   125  60cfef6  7.601      0.622      253 (0.073)  +5.9      +2.7 (FF)   12,995  15.4%  1,751
    ===  =======  =========  =========  ===========  ========  ==========  ======  =====  ==========
 
-T1 had the LVT to RVT pass in one list with the logic and no flip-flop
-first. In T3 only 14 of the 92 output registers shrank (to SDFHx1 in SLVT),
-and in T5 only 2, since the slower clock edges of the LVT tree take the rest
+Run 121 had the LVT to RVT pass in one list with the logic and no flip-flop
+first. In run 123 only 14 of the 92 output registers shrank (to SDFHx1 in SLVT),
+and in run 125 only 2, since the slower clock edges of the LVT tree take the rest
 of the output slack. Register-to-register hold at FF stays at +8.1 ps or
-more in T5 (a scan input), against +9.9 ps in T0. The worst holds of T5 are
+more in run 125 (a scan input), against +9.9 ps in run 120. The worst holds of run 125 are
 the port inputs ``sample_first`` (+2.7 ps) and ``sample_live``, ``run`` and
 ``rst`` (+3.4 to +3.7 ps), which the flat run times on the top's own paths.
 
-The clock tree of T5 has 54 buffers from the tree builder, 49 of them
+The clock tree of run 125 has 54 buffers from the tree builder, 49 of them
 driving registers (24 BUFx10, and 17 BUFx6f behind the ring gates), and the
 sample leaf. From the tree step's log:
 
 ::
 
-   T0  [INFO CTS-0901]  Latency 149.1 - 155.9 ps, skew 6.8 ps, largest slew at a register 33.0 ps, wire 1947 um
-   T5  [INFO CTS-0901]  Latency 158.8 - 169.7 ps, skew 10.9 ps, largest slew at a register 39.5 ps, wire 1878 um
+   120  [INFO CTS-0901]  Latency 149.1 - 155.9 ps, skew 6.8 ps, largest slew at a register 33.0 ps, wire 1947 um
+   125  [INFO CTS-0901]  Latency 158.8 - 169.7 ps, skew 10.9 ps, largest slew at a register 39.5 ps, wire 1878 um
 
 Sign-off's mean arrival at SS rose from 137.3 to 147.7 ps, the skew from 9.2
 to 15.2 ps and the clock slew at TT from 24.0 to 30.8 ps (limit 60), and the
-clock power fell to 0.54 uW a sink. The table splits the power of T0 and T5
+clock power fell to 0.54 uW a sink. The table splits the power of runs 120 and 125
 by kind of cell, from sign-off's instance table.
 
 .. table:: Power by kind of cell, mW
 
    ===================  ======  ======  ======
-   Cells                T0      T5      Change
+   Cells                Run 120  Run 125  Change
    ===================  ======  ======  ======
    logic                4.191   4.134   -0.057
    flip-flops           2.368   2.340   -0.028
@@ -155,7 +154,7 @@ by kind of cell, from sign-off's instance table.
    total                7.959   7.601   -0.358
    ===================  ======  ======  ======
 
-On T5 the static drop is 0.38% on VDD and 0.32% on VSS (limit 2%), and
+On run 125 the static drop is 0.38% on VDD and 0.32% on VSS (limit 2%), and
 placement and routing pass (sign-off ``--only ir,placement,routing``).
 Global routing ends without overflow and detailed routing with no marker.
 
@@ -169,13 +168,13 @@ The table lists the trials whose settings were taken back.
    ===  =====  ==========================================  ==========  ========  ==========
    Run  Base   Setting                                     Power (mW)  Setup SS  Hold
    ===  =====  ==========================================  ==========  ========  ==========
-   G1   T2     LVT tree with ``-max_slew 50``              7.801       +3.8      +2.3
-   G2   T2     LVT tree                                    7.784       +3.6      +2.2
-   G3   T3     LVT tree, outputs aimed 4 ps further        7.851       +5.1      +3.2
-   G4   T3     outputs aimed 4 ps further                  7.802       +8.0      +0.9
-   G5   T5     outputs aimed 3 ps further                  7.613       +5.6      +3.2
-   G6   T5     ``HOLD_SLACK_MARGIN`` 8 ps                  7.586       +6.0      +2.1
-   G7   T5     ``ECO_RECOVER_GUARD`` 1 ps                  7.594       +5.9      +2.6
+   G1   122     LVT tree with ``-max_slew 50``              7.801       +3.8      +2.3
+   G2   122     LVT tree                                    7.784       +3.6      +2.2
+   G3   123     LVT tree, outputs aimed 4 ps further        7.851       +5.1      +3.2
+   G4   123     outputs aimed 4 ps further                  7.802       +8.0      +0.9
+   G5   125     outputs aimed 3 ps further                  7.613       +5.6      +3.2
+   G6   125     ``HOLD_SLACK_MARGIN`` 8 ps                  7.586       +6.0      +2.1
+   G7   125     ``ECO_RECOVER_GUARD`` 1 ps                  7.594       +5.9      +2.6
    ===  =====  ==========================================  ==========  ========  ==========
 
 Before the hold fix the LVT tree cost 4 ps on the output ports (G1, G2),
@@ -196,7 +195,7 @@ read at 0.6 to 2.6 ps, so the margin stays at 10 ps. A guard of 1 ps saved
   at SS, so the top's tree must be built again with the new views.
 - Each setting was tried in one draw of the flow.
 - The 16 spare flip-flops and the registers of ``rst`` and ``run`` hang on
-  the free clock, whose six buffers and the spares drew 64 uW in T4. On the
+  the free clock, whose six buffers and the spares drew 64 uW in 124. On the
   gated tree's leaves they would save about 0.02 mW, which the
   specification's clocking of the spares (section 10.5) does not allow as
   written.
