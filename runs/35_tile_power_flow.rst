@@ -142,17 +142,17 @@ by kind of cell, from sign-off's instance table.
 
 .. table:: Power by kind of cell, mW
 
-   ===================  ======  ======  ======
+   ===================  =======  =======  ======
    Cells                Run 120  Run 125  Change
-   ===================  ======  ======  ======
-   logic                4.191   4.134   -0.057
-   flip-flops           2.368   2.340   -0.028
-   hold buffers         0.261   0.073   -0.188
-   clock gates          0.015   0.015   0.000
-   port buffers         0.433   0.432   -0.001
-   clock tree           0.691   0.607   -0.084
-   total                7.959   7.601   -0.358
-   ===================  ======  ======  ======
+   ===================  =======  =======  ======
+   logic                4.191    4.134    -0.057
+   flip-flops           2.368    2.340    -0.028
+   hold buffers         0.261    0.073    -0.188
+   clock gates          0.015    0.015    0.000
+   port buffers         0.433    0.432    -0.001
+   clock tree           0.691    0.607    -0.084
+   total                7.959    7.601    -0.358
+   ===================  =======  =======  ======
 
 On run 125 the static drop is 0.38% on VDD and 0.32% on VSS (limit 2%), and
 placement and routing pass (sign-off ``--only ir,placement,routing``).
