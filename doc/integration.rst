@@ -580,11 +580,11 @@ of a cluster's centre, and every register of the top within 70 um (at most
    =============  =======  =======  =====
    Cluster        x (um)   y (um)   Cells
    =============  =======  =======  =====
-   ``apb``        51.246   19.170   18
-   ``equalizer``  16.470   65.340   18
-   ``output``     330.372  84.780   18
-   ``pick``       174.636  21.870   18
-   ``target``     114.426  10.260   18
+   ``apb``        78.030   25.110   18
+   ``equalizer``  8.100    71.280   18
+   ``output``     332.532  82.350   18
+   ``pick``       172.638  21.330   18
+   ``target``     120.474  7.830    18
    ``v1h1``       100.062  71.280   18
    ``v2h1``       173.448  71.550   18
    ``v2h3``       173.448  173.070  18

@@ -11,25 +11,32 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock [spare_clock_net clk]
 spare_rows
 
-# Centre of the placed cells whose names match one of the patterns
+# Centre of the box around the placed flip-flops whose names match one of
+# the patterns. The box's centre, not the mean, bounds the distance to the
+# unit's farthest register: the output stage's registers run 120 um along the
+# east strip, and their mean lay 84 um from the southern end.
 proc unit_centre {patterns} {
-    set x 0.0
-    set y 0.0
-    set count 0
+    set box {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lassign [$inst getLocation] inst_x inst_y
-                set x [expr {$x + $inst_x}]
-                set y [expr {$y + $inst_y}]
-                incr count
+                if {$box eq ""} {
+                    set box [list $inst_x $inst_y $inst_x $inst_y]
+                } else {
+                    lassign $box x0 y0 x1 y1
+                    set box [list [expr {min($x0, $inst_x)}] [expr {min($y0, $inst_y)}] \
+                                  [expr {max($x1, $inst_x)}] [expr {max($y1, $inst_y)}]]
+                }
                 break
             }
         }
     }
-    if {$count == 0} { error "spare cells: no placed cell matches $patterns" }
-    list [expr {int($x / $count)}] [expr {int($y / $count)}]
+    if {$box eq ""} { error "spare cells: no placed flip-flop matches $patterns" }
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 }
 
 # -----------------------------------------------------------------------------
