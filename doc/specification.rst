@@ -688,8 +688,8 @@ about 1% of its placed cells), one at the centre of each field of a grid of
 four columns and two rows over its core. The top holds 9 clusters (162
 cells): one beside each of the equalizer, the expected values (target), the
 first pick stage, the output stage, and the APB block with the control, each
-at the centre of that unit's placed cells, and one at each of four channel
-crossings, those of the channel between rows 0 and 1 with the three vertical
+at the centre of the box around that unit's registers, and one at each of
+four channel crossings, those of the channel between rows 0 and 1 with the three vertical
 channels between the columns and that of the channel between rows 2 and 3
 with the middle channel. These channels carry the shuffle's repeaters. The
 crossings of the channel between rows 1 and 2 are left free, since the top's
@@ -707,6 +707,55 @@ tie cells each (``u_apb.u_revision.g_bit[i].u_high`` and ``u_low``), one of
 which drives the bit. The eight cells stand in one row in the south strip
 beside the APB registers, each pair abutting, fixed and held, so that a
 change of metal alone moves a bit from one cell to the other.
+
+10.6 Power
+----------
+
+The macro's power is judged on the bench's sustained workload at TT, with
+each tile counted at the figure of its own run (the tile bench's run
+``test=basic``), and must not exceed 130.0 mW, 10% below release 1.3's
+144.5 mW. In release 1.3 the 16 tiles drew 131.7 mW and the top's own cells
+12.8 mW. The clock network took 27.5% of the macro, two thirds of it in the
+flip-flops' own clock pins, the tiles' loop errors 24.5% and the Farrow
+interpolators 12.2%. Leakage was 0.4%, so a change of threshold saves mainly
+the small difference in the cells' internal power.
+
+The levers below were each judged after the clock tree or on the routed
+layout with sign-off's power on the same activity, in the order given. The
+saving is that of the macro, from the tile's figure times 16.
+
+.. table:: Power recovery plan and results
+
+   ================================  ===============================  ==========  ==========================================
+   Lever                             Share addressed                  Saving      Cost
+   ================================  ===============================  ==========  ==========================================
+   gated ring for the 18-cycle       gain unit's delay, 0.67 mW a     4.3 mW      17 clock gates, 17 slot registers and a
+   delay (section 4.4)               tile                                         read multiplexer (+230 cells a tile)
+   B1 registers above the shifts     B1 registers, about 0.9 mW a     11.8 mW     none in slack; 120 fewer flip-flops and
+   only (section 4.5)                tile                                         7% less area, so the rows are trimmed
+   power weighed in the tile's       tile logic                       3.2 mW      2.6% more area at synthesis, and delay
+   synthesis                                                                      buffers ahead of ``rst_q`` and ``run_q``
+   tile input hold from the          tile hold buffers, 0.26 mW a     3.0 mW      none; about 700 fewer hold buffers
+   reference register at every       tile
+   corner
+   tile clock tree of LVT buffers    tile clock tree, 0.69 mW a tile  1.5 mW      10 ps more insertion and 4 ps more skew
+                                                                                  at SS in the tile
+   thresholds by slack, tile (RVT    tile flip-flops and logic        0.9 mW      keeps 7 ps of setup at SS and the hold
+   flip-flops first)                                                              margin of the routed tile
+   thresholds by slack, top          top repair cells and repeaters   0.4 mW      keeps 35 ps at SS on every path and
+                                                                                  10 ps under each shuffle bound
+   ================================  ===============================  ==========  ==========================================
+
+The levers below were weighed and left out. The top's clock tree stays SLVT,
+because an LVT tree took 176 buffers instead of 137, doubled the skew at the
+top's registers and drew more power. The spare flip-flops stay on the clock
+trees: they draw 0.025 mW in a tile and 0.034 mW at the top, and a metal-only
+change that uses one needs it balanced on the tree. The survivor registers
+(SDFHx4 in SLVT) drive the tile's outputs within their 100 ps budget, which
+SDFHx2 misses by 11 ps, and keep their drive. A hold margin of 8 ps in place
+of 10 ps in the tile saved 0.015 mW and left a scan input too thin for the
+flat run. The flow's own power recovery by slack changed no cell at the
+top.
 
 11 Timing of the control
 ========================
