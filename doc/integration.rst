@@ -489,7 +489,7 @@ read-back, and the SDC with the spare reference fails the scan. The view
 without the derate reads more than 1 ps above sign-off at 40 port checks, by
 up to 14.3 ps of setup slack at ``apb_rdata[1]`` at SS. It passed in the
 release run on the views of run 91, and refused every bad input there. The
-spare reference came later, and was refused on the views of run 106.
+spare reference came later, and was refused on the views of run 110.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
