@@ -47,6 +47,10 @@ class Refused(Exception):
 # Units of each level
 # -----------------------------------------------------------------------------
 
+# The run whose activity each level's power comes from
+RUN_NAMES = {"psd_tile": "tile bench run test=basic", "psd_top": "workload"}
+
+
 def tile_unit(name):
     if name.startswith("u_window."):
         return "window"
@@ -776,7 +780,7 @@ def breakdown(folder, work, threads, sta):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power breakdown of one level on the workload at TT")
+    parser = argparse.ArgumentParser(description="Power breakdown of one level on its sign-off run's activity at TT")
     parser.add_argument("folder", type=Path, help="sign-off folder of the level")
     parser.add_argument("--out", type=Path, required=True, help="folder of the table and the split run")
     parser.add_argument("--threads", type=int, default=4)
@@ -794,7 +798,7 @@ def main():
 
     total = sum(level_power)
     text = [
-        rst_table(f"Power of {level} by function, workload at TT", "Group", rows, total, count),
+        rst_table(f"Power of {level} by function, {RUN_NAMES.get(level, 'workload')} at TT", "Group", rows, total, count),
         rst_table(f"Power of {level} by threshold voltage", "Threshold", flavor_rows, total, count),
         rst_table(f"Power of {level} by drive strength", "Drive", drive_rows, total, count),
     ]
