@@ -23,10 +23,15 @@ SYNTH_FIGURES  ?= leak_price 1.0
 # the run that signs off the tile's power. Clock gates stay those of the RTL.
 SYNTH_POWER    ?= 1
 
+# Synthesis runs on a fixed number of threads, since its netlist changes with
+# the count (11,288 cells of the tile on 6 threads, 11,285 on 10), and a
+# release must rebuild the netlists of its record
+SYNTH_THREADS  := 6
+
 # synth_run TOP,FILE_LIST,SDC,OUT_DIR,LIBS,LEFS,RC,DONT_USE,TIE_LOW,TIE_HIGH[,ACTIVITY,SCOPE]
 synth_run = env SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
 	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_RC='$(7)' SYNTH_DONT_USE='$(8)' \
-	SYNTH_TIE_LOW='$(9)' SYNTH_TIE_HIGH='$(10)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' THREADS='$(THREADS)' \
+	SYNTH_TIE_LOW='$(9)' SYNTH_TIE_HIGH='$(10)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' THREADS='$(SYNTH_THREADS)' \
 	SYNTH_ACTIVITY='$(11)' SYNTH_ACTIVITY_SCOPE='$(12)' SYNTH_POWER='$(if $(11),$(SYNTH_POWER),0)' \
 	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 && \
 	{ grep -h 'FLOW-040' $(4)/synth.log || true; }
