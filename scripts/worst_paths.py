@@ -46,6 +46,10 @@ def stage_line(line):
     return [float(value) for value in match.group(1).split()], match.group(2), match.group(3)
 
 
+# A register's clock pin is CLK; a tile's, at the top, is its port clk
+CLOCK_PIN = re.compile(r"/(CLK|clk)$")
+
+
 def analyse(path):
     data = []
     launch = capture = None
@@ -60,13 +64,13 @@ def analyse(path):
             edges.append(float(line.split()[1]))
         parsed = stage_line(line)
         if part == "capture":
-            if parsed and parsed[1].endswith("/CLK"):
+            if parsed and CLOCK_PIN.search(parsed[1]):
                 capture = parsed[0][-1]
             continue
         if launch is None:
             if "input external delay" in line:
                 launch = previous
-            elif parsed and parsed[1] == path["start"] + "/CLK":
+            elif parsed and CLOCK_PIN.search(parsed[1]) and parsed[1].rsplit("/", 1)[0] == path["start"]:
                 launch = parsed[0][-1]
             if parsed:
                 previous = parsed[0][-1]
