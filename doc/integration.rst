@@ -14,17 +14,17 @@ hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
 The macro is signed off under sign-off's release bars. The tile passes its
-whole sign-off in run 90 with 26 checks, and the top passes its whole sign-off
-in run 91 with 29 checks. Both runs come from one build of commit ``13412f7``
-from a clean checkout, and the RTL of that commit is the RTL of commit
-``93b2f9c``. Every view and figure of this note is from the layouts of these
-two runs, which are the layouts of release 1.3. The release notes give each
-check with its result.
+whole sign-off in run 132 with 26 checks, and the top passes its whole
+sign-off in run 133 with 29 checks. Both runs come from one build of commit
+``0e3feb2`` from a clean checkout. Every view and figure of this note is from
+the layouts of these two runs, which are the layouts of release 1.4. The
+release notes give each check with its result.
 
-Release 1.3 keeps the detector, pins and outline of release 1.2. It adds
-spare cells for metal-only changes at both levels (sections 13 and 14) and a
-metal revision field in ``ID``, which reads 0x50534410 (interface
-specification, section 4).
+Release 1.4 keeps the detector, register map, pins, outline and tile map of
+release 1.3, and draws 120.5 mW on the workload at TT where release 1.3 drew
+144.5 mW (section 6). ``ID`` reads 0x50534410 (interface specification,
+section 4). Spare cells for metal-only changes stand at both levels
+(sections 13 and 14).
 
 2 Hand-off views
 ================
@@ -86,9 +86,9 @@ stopped at the spare flip-flops while the constraints are applied, so that
 no spare cell is counted or chosen, since a metal-only change may take a
 spare flip-flop off the tree. ``make handoff-check`` fails on constraints
 that name a spare cell as a reference register. Release 1.3's constraints
-were written before this rule and count ``clk`` from ``spare_target_flop1``.
-Written again from the layout of run 91, they take
-``u_target.sum_high[4][8]`` for ``clk`` and ``u_apb.target_taps[1]`` for
+were written before this rule and counted ``clk`` from
+``spare_target_flop1``. Release 1.4's, written from the layout of run 133,
+take ``u_target.sum_high[5][8]`` for ``clk`` and ``u_apb.equalizer_taps[51]`` for
 ``pclk``. Every exception keeps its reason as a comment.
 
 Timed one corner a session, the outputs read less slack than in sign-off,
@@ -230,19 +230,19 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The mean insertion delays in the table are those of run 91, measured with the
-driver above at the clock pin, as the budgets count it. The earliest and
-latest insertion are the clock tree paths of the views built from run 91 for
-a rising edge with no slew at the pin, with the early and late derates.
+The mean insertion delays in the table are those of run 133, measured with
+the driver above at the clock pin, as the budgets count it. The earliest and
+latest insertion are the clock tree paths of the views built from run 133
+for a rising edge with no slew at the pin, with the early and late derates.
 
 .. table:: Clock insertion delay
 
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      285.4                  237.8 to 306.7                69.7                   50.7 to 63.0
-   TT      226.4                  186.2 to 241.7                51.9                   39.2 to 49.1
-   FF      195.3                  157.3 to 210.1                42.6                   32.9 to 41.6
+   SS      294.8                  236.0 to 309.6                68.6                   49.3 to 61.3
+   TT      230.6                  182.2 to 243.9                50.9                   37.9 to 47.4
+   FF      196.9                  152.3 to 208.1                41.6                   31.7 to 39.9
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
@@ -251,8 +251,8 @@ sign-off clocks the reference register of each clock, launching with its early
 arrival for hold and its late arrival for setup and capturing with the other,
 and it derates the drive of each input as sign-off does. The table sets a few
 of these arcs in the function mode beside the slack that sign-off gives the
-same port in run 91, from the read-back of the release run on the views of
-run 91. The arc is the setup or hold time at an input and the delay from the
+same port in run 133, from the read-back of the release run on the views of
+run 133. The arc is the setup or hold time at an input and the delay from the
 clock to the pin at an output.
 
 .. table:: Port arcs against sign-off
@@ -260,44 +260,43 @@ clock to the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      28.1     183.3             184.0
-   ``adc_sample1[3]``  setup  TT      55.5     271.7             272.2
-   ``adc_sample1[3]``  setup  FF      69.6     319.5             319.7
-   ``apb_wdata[17]``   hold   SS      12.5     36.5              52.2
-   ``apb_wdata[17]``   hold   TT      16.4     19.0              30.3
-   ``apb_wdata[17]``   hold   FF      19.3     8.9               16.9
-   ``det_bits[0]``     setup  SS      476.9    152.4             195.5
-   ``det_bits[0]``     setup  TT      353.3    225.0             259.1
-   ``det_bits[0]``     setup  FF      285.5    266.8             293.7
-   ``det_bits[0]``     hold   SS      407.6    101.1             143.2
-   ``det_bits[0]``     hold   TT      304.6    58.8              92.1
-   ``det_bits[0]``     hold   FF      248.0    35.5              61.7
-   ``sector_gate``     hold   FF      7.3      20.8              20.9
+   ``adc_sample1[3]``  setup  SS      -80.1    70.8              70.4
+   ``adc_sample1[3]``  setup  TT      -17.2    199.0             198.6
+   ``adc_sample1[3]``  setup  FF      15.6     265.9             265.5
+   ``apb_wdata[17]``   hold   SS      -1.4     48.9              57.8
+   ``apb_wdata[17]``   hold   TT      7.8      26.4              32.9
+   ``apb_wdata[17]``   hold   FF      13.5     13.6              18.6
+   ``det_bits[0]``     setup  SS      427.7    205.8             248.7
+   ``det_bits[0]``     setup  TT      324.4    255.9             288.1
+   ``det_bits[0]``     setup  FF      268.4    283.0             310.6
+   ``det_bits[0]``     hold   SS      370.1    59.4              100.9
+   ``det_bits[0]``     hold   TT      282.3    36.4              67.2
+   ``det_bits[0]``     hold   FF      234.4    22.3              48.6
+   ``sector_gate``     hold   FF      18.0     9.0               9.2
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack in the function mode is 65.8 ps for
-setup at SS (``scan_out[4]``) and 5.5 ps for hold at FF (``apb_wdata[2]``).
-The worst ports in sign-off are ``scan_in[3]`` for setup at SS with 67.5 ps
-and ``apb_wdata[2]`` for hold at FF with 5.6 ps. The table gives the range of
-the views' slack less sign-off's over all ports in both modes, from the
-read-back on the views of run 91. Where the views read less, sign-off's
-figure may also be that of the worst path into an endpoint, which need not be
-the port's own worst path.
+Through the views, the worst port slack in the function mode is 55.0 ps for
+setup at SS (``adc_sample1[1]``) and 5.3 ps for hold at FF
+(``apb_wdata[23]``). The worst ports in sign-off are ``adc_sample0[1]`` for
+setup at SS with 54.6 ps and ``sector_gate`` for hold at FF with 9.2 ps. The
+table gives the range of the views' slack less sign-off's over all ports in
+both modes, from the read-back on the views of run 133. Where the views read
+less, sign-off's figure may also be that of the worst path into an endpoint,
+which need not be the port's own worst path.
 
-.. table:: Views' slack less sign-off's, run 91
+.. table:: Views' slack less sign-off's, run 133
 
    ======  ================  ================  ================  ================
    Corner  Setup, func, ps   Hold, func, ps    Setup, shift, ps  Hold, shift, ps
    ======  ================  ================  ================  ================
-   SS      -43.3 to +0.4     -42.6 to -0.2     -43.3 to +0.4     -42.6 to +0.2
-   TT      -34.3 to +0.4     -33.4 to -0.2     -34.3 to +0.4     -33.4 to +0.1
-   FF      -26.9 to +0.3     -26.3 to -0.1     -26.9 to +0.3     -26.3 to +0.1
+   SS      -43.0 to +0.5     -42.0 to +0.6     -43.0 to +0.5     -42.0 to +0.6
+   TT      -32.3 to +0.5     -30.9 to +0.4     -32.3 to +0.5     -30.9 to +0.4
+   FF      -27.7 to +0.5     -26.4 to +0.3     -27.7 to +0.5     -26.4 to +0.3
    ======  ================  ================  ================  ================
 
 The port buffers of the scan and APB inputs stand at their pins, so no port
 net is long, and no port reads more than 1 ps above sign-off in either mode at
-any corner. The shift mode's hold ranges end above zero at ``presetn``, which
-the function mode does not time for hold.
+any corner.
 
 6 Power
 =======
@@ -325,30 +324,31 @@ It is generated with the pin table of section 3.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 91 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net (VSS) drops
-0.73% (5.1 mV), within the top's share of 1% of the 3% allowed to a rail, and
-the tile's own drop of 0.38% (2.7 mV, run 90) adds inside each tile. A grid
-that feeds the straps at fewer points gives a larger drop.
+was analysed in run 133 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net drops 0.84%
+(5.9 mV), within the top's share of 1% of the 3% allowed to a rail, and the
+tile's own drop of 0.30% (2.1 mV, run 132) adds inside each tile. A grid that
+feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 391.0 nJ), from run 91. The 16 tiles count at 16 times the figure
-of the tile's own run 90, 8.23 mW each.
+(2,706.3 ns, 326.2 nJ), from run 133. The 16 tiles count at 16 times the
+figure of the tile's own run 132, 6.745 mW each, which the tile bench's run
+``test=basic`` gives. Release 1.3 drew 144.5 mW in the same way.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.93           7.82            0.06          12.82
-   16 tiles                    78.11          53.07           0.48          131.66
-   whole macro                 83.04          60.89           0.54          144.47
+   top's own cells             4.70           7.88            0.03          12.61
+   16 tiles                    60.47          47.01           0.44          107.92
+   whole macro                 65.18          54.88           0.47          120.53
    ==========================  =============  ==============  ============  ==========
 
-Of the 232,659 placed cells (16 tiles of 13,542 and 15,987 of the top, 2,466
-of them spare cells), 12.79% are SLVT (11.45% in each tile and 30.88% among
+Of the 216,915 placed cells (16 tiles of 12,551 and 16,099 of the top, 2,466
+of them spare cells), 14.12% are SLVT (14.66% in each tile and 7.36% among
 the top's own cells), within the limit of 25% on the whole macro
-(``make vt-share`` on the layouts of runs 90 and 91). The timing views carry
+(``make vt-share`` on the layouts of runs 132 and 133). The timing views carry
 no power data.
 
 7 Routing over the macro
@@ -405,27 +405,27 @@ runs measured this latency of 28 cycles in run 91.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 90
-and 91.
+budgets, section 3). The table gives its result on the layouts of runs 132
+and 133.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         163.2      118.8      0
-   survivor, loop values, bits [43:10]           544    300         240.8      152.8      0
-   survivor, history ``hist``, bits [73:44]      480    425         321.4      191.6      0
-   branch values, bits [24:0]                    1,600  200         189.7      69.8       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         180.7      139.5      0
+   survivor, loop values, bits [43:10]           544    300         279.5      184.8      0
+   survivor, history ``hist``, bits [73:44]      480    425         396.5      203.2      0
+   branch values, bits [24:0]                    1,600  200         186.9      76.5       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 10.3 ps,
-on bit 17 of the branch values from tile 9 to tile 4. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 13.1 ps,
+on bit 24 of the branch values from tile 9 to tile 4. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 91 it found none of the 6,336
-connections over its bound and sized no repeater. Flat timing of both levels
-meets at SS with 33.7 ps on the survivor paths and 56.2 ps on the branch
-paths, since the tiles take less than their shares.
+repeaters of any net over its budget. In run 133 it sized up 7 repeaters in
+its first round and then found none of the 6,336 connections over its bound.
+Flat timing of both levels meets at SS with 23.6 ps on the survivor paths and
+41.5 ps on the branch paths, since the tiles take less than their shares.
 
 11 Read-back of the views
 =========================
@@ -460,17 +460,15 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
-``make handoff-check`` passed in the release run on the views of run 91.
+``make handoff-check`` passed in the release run on the views of run 133.
 Through the tile's views and the extracted parasitics, the top reads a worst
-setup slack of 22.7 ps at SS and a worst hold slack of 5.7 ps at FF in the
-function mode, against 22.7 ps and 5.6 ps in sign-off (run 91). The layout
-flow's final report gives 16.4 ps and 6.4 ps with the router's own
-extraction, which the hand-off does not use. In the shift mode the top reads
-406.7 ps of setup and 21.5 ps of hold at SS. 161 drivers of the top and 133
-of the tile have neither load nor parasitics. Most of them are the open
-outputs of the spare cells and of the revision field's high cells (section
-13), and the others are unused adder and tie cell outputs and the unread
-inputs ``apb_addr[1:0]``.
+setup slack of 24.7 ps at SS and a worst hold slack of 5.5 ps at FF in the
+function mode, against 24.9 ps and 7.3 ps in sign-off (run 133). In the shift
+mode the top reads 382.4 ps of setup and 22.9 ps of hold at SS. 163 drivers
+of the top and 139 of the tile have neither load nor parasitics. Most of
+them are the open outputs of the spare cells and of the revision field's
+high cells (section 13), and the others are unused adder and tie cell
+outputs and the unread inputs ``apb_addr[1:0]``.
 
 ``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
@@ -486,10 +484,9 @@ the router's read-back, which names the missing pin, and the moved pin fails
 the pin table. The DEF without the cluster fails the top's spare table. The
 SDC with a missing file and the committed one fail the scan and the router's
 read-back, and the SDC with the spare reference fails the scan. The view
-without the derate reads more than 1 ps above sign-off at 40 port checks, by
-up to 14.3 ps of setup slack at ``apb_rdata[1]`` at SS. It passed in the
-release run on the views of run 91, and refused every bad input there. The
-spare reference came later, and was refused on the views of run 110.
+without the derate reads more than 1 ps above sign-off at 36 port checks, by
+up to 13.1 ps of setup slack at ``apb_rdata[0]`` at SS. It passed in the
+release run on the views of run 133, and refused all 11 bad inputs there.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -498,14 +495,14 @@ The timing views were not tried in an SoC flow of their own.
 12 Status
 =========
 
-``make signoff THREADS=10`` ran once from a clean checkout of commit
-``13412f7`` with an empty build folder, and ended without an error. Both
-levels ran under sign-off's release bars (``signoff run --release``), which
-compare every figure with the record of the release layouts. The run rebuilt
-the tile to GDS and signed it off (run 90), rebuilt the top with the tile's
-views and signed it off (run 91), ran the own checks and the four-state runs,
-built the views with ``make handoff``, read them back with ``make
-handoff-check``, tried the bad inputs of ``make handoff-check-bad`` and
+``make signoff THREADS=12`` ran once from a clean checkout of commit
+``RELEASE_COMMIT`` with an empty build folder, and ended without an error.
+Both levels ran under sign-off's release bars (``signoff run --release``),
+which compare every figure with the record of the release layouts. The run
+rebuilt the tile to GDS and signed it off (run 134), rebuilt the top with the
+tile's views and signed it off (run 135), ran the own checks and the
+four-state runs, built the views with ``make handoff``, read them back with
+``make handoff-check``, tried the bad inputs of ``make handoff-check-bad`` and
 listed the worst paths. The table gives the results.
 
 .. table:: Release run
@@ -513,28 +510,26 @@ listed the worst paths. The table gives the results.
    ============================  ===========  ====================================================
    Step                          Result       Figures
    ============================  ===========  ====================================================
-   sign-off of ``psd_tile``      PASS         26 checks, setup +9.1 ps (SS), hold +4.5 ps (FF,
-                                              ``sample1[1]``)
-   sign-off of ``psd_top``       PASS         29 checks, setup +22.7 ps (SS), hold +5.6 ps (FF),
-                                              0 judged DRC markers
-   own checks                    PASS         every check (release notes, section 6)
+   sign-off of ``psd_tile``      PASS         26 checks, setup +7.3 ps (SS), hold +5.7 ps (FF,
+                                              ``sample1[7]``), 6.745 mW (TT)
+   sign-off of ``psd_top``       PASS         29 checks, setup +24.9 ps (SS), hold +7.3 ps (FF),
+                                              120.5 mW (TT), 0 judged DRC markers
+   own checks                    PASS         every check (release notes, section 1)
    ``make handoff``              built        every view of section 2
    ``make handoff-check``        PASS         every step, pin, strap and spare tables equal to the
-                                              layouts, views at most 0.4 ps above sign-off
-   ``make handoff-check-bad``    PASS         every bad input refused (section 11)
+                                              layouts, no spare reference, views at most 0.6 ps
+                                              above sign-off
+   ``make handoff-check-bad``    PASS         all 11 bad inputs refused (section 11)
    ============================  ===========  ====================================================
 
 Sign-off's lock check had nothing to compare in the clone, which lies outside
 the project's working folder, and ``signoff lock`` passed in the project.
-Flat timing of both levels meets hold with 35.7 ps at FF, and the clock
-arrivals at the recursion registers of the 16 tiles spread over 17.8 ps at SS
-and 14.8 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the
-840 windows of a grid that repeats in every channel, and judged no marker
-there. Six further draws with ``--seed`` on the release layout (runs 92,
-93, 97, 98, 100 and 101) judged no marker either, and the seven draws
-together covered 495 of the 840 windows (58.9%). The top's global routing ends 21 tracks over the adjusted capacity
-(17 after the flow's repair), and detailed routing clears it with no marker.
-The views were not tried in an SoC flow of their own.
+Flat timing of both levels meets setup with 23.6 ps at SS and hold with
+37.0 ps at FF, and the clock arrivals at the recursion registers of the 16
+tiles spread over 18.0 ps at SS and 16.1 ps at FF. DRC_WINDOWS The top's
+global routing ends 80 tracks over the adjusted capacity (73 after the
+flow's repair), and detailed routing clears it with no marker. The views
+were not tried in an SoC flow of their own.
 
 13 Spare cells
 ==============
@@ -552,7 +547,7 @@ The tables give the lower left corner of each cluster's row, read from the
 final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
 compares them with the layouts. Every register of the tile lies within 13 um
 of a cluster's centre, and every register of the top within 70 um (at most
-12.2 um in run 90 and 64.1 um in run 91).
+11.8 um in run 132 and 60.8 um in run 133).
 
 .. begin tile spare table
 

@@ -641,12 +641,14 @@ stack are at least 45 nm apart on V6 and V7.
 -------------
 
 ``clk`` enters on the west edge and ``pclk`` on the south edge. Each tile
-builds its own tree (about 125 ps of insertion at SS). The top's tree for
+builds its own tree of LVT buffers (about 140 ps of mean insertion at SS,
+160 ps to the latest register). The top's tree for
 ``clk`` drives the 16 tile clock pins and the top's own registers, balanced so
 that the tiles' recursion registers stay within 120 ps of each other and the
 port registers near the mean arrival, from which the port budgets count.
 ``pclk`` has a tree of its own. Clock gates are ICG cells behind
-``psd_clock_gate``: one for each tile's datapath and one for each group of
+``psd_clock_gate``: one for each tile's datapath, one for each of the 17
+slots of each tile's delay ring (section 4.4), and one for each group of
 configuration shadows and expected values.
 
 10.5 Spare cells

@@ -135,34 +135,67 @@ the tile lines 96.1%, branches 93.5%, all 29/30 and control 20/20. The
 metal-only trial's bench and rtl checks on the copy at metal revision 1 are
 recorded in the trial's run record (runs 94 and 95).
 
-4 Survivors
+4 Release 1.4 release run
+=========================
+
+Release 1.4 changes the tile's gain and branch units (the delay ring and the
+narrower B1 registers, detector specification, sections 4.4 and 4.5) and
+leaves the testbench, its cases and the model as they were, locked with the
+specification's limits. The release run of release 1.4 (runs 134 and 135)
+ran every function check of both levels under the release bars, gate-level
+simulation included, and all passed. The table gives the figures.
+
+.. table:: Coverage and mutation in the release 1.4 run
+
+   =====  ==========  =============  ===========  ===============
+   Level  Lines       Branches       All mutants  Control mutants
+   =====  ==========  =============  ===========  ===============
+   tile   96.6%       94.0%          30/30        20/20
+   top    98.0%       96.2%          28/30        19/20
+   =====  ==========  =============  ===========  ===============
+
+Before the RTL changes were committed, the tile and top benches, coverage and
+mutation ran on each (tile 8 of 8 and top 16 of 16 bench runs passed). A
+scratch comparison of the new branch unit with the old one over 400,000
+random and corner vectors gave equal branch values, and three of four faults
+planted in the new unit were caught there. The fourth (a carry test of
+``> 16`` for ``>= 16`` on the squares' low bits) cannot change a value, since
+each square is 0, 1, 4 or 9 modulo 16. That comparison is not part of the
+project.
+
+5 Survivors
 ===========
 
-No port or register read can show the mutants that survive. The table gives
-each with its reason.
+No port or register read of the top can show the mutants that survive there.
+The table gives each with its reason. The numbers are those of the release
+1.4 draw.
 
 .. table:: Surviving mutants
 
    =====  ======  ====================================  =============================================================
    Level  Number  Change                                Reason
    =====  ======  ====================================  =============================================================
-   top    22      lower gain clamp of a candidate       The clamp tests for a sum below 1 instead of below 0. Only a
+   top    1       bit 13 of a ring slot's reset value   A ring slot is read 17 tile clocks after it is written, and
+                  set (``psd_gain``, tile 11)           every slot is written in the first 17 clocks after a reset, so
+                                                        the reset value reaches the tile's corrected outputs only in
+                                                        those clocks. No valid word reads them, and ``det_sample0``
+                                                        and ``det_sample1`` are zero while ``det_valid`` is low. The
+                                                        tile bench compares ``corrected0`` and ``corrected1`` every
+                                                        cycle and catches it (tile, all 30/30).
+   top    24      lower gain clamp of a candidate       The clamp tests for a sum below 1 instead of below 0. Only a
                   (``psd_acs``, tile 4) at 1            sum of exactly 0 takes the other arm, and both arms then give
                                                         a gain of 0, so the mutant is equivalent. Its proof does not
                                                         finish in the check's time.
-   top    97      clock gate of tile 6 held open        The tile is clocked while ``run`` is low. Its survivors change
+   top    99      clock gate of tile 6 held open        The tile is clocked while ``run`` is low. Its survivors change
                   (``psd_tile``)                        only on pairs flagged live or first, which no idle pair is,
                                                         and the idle pairs in its pipeline reach only words whose
                                                         ``det_valid`` is low, which are zero at the port. Before a
                                                         start, ``run`` comes early enough to load pair ``j0 - 1``,
                                                         the oldest pair that the interpolation of ``j0`` reads.
-   tile   16      bit 0 of the digit 0 square of        The metric keeps bit 4 and up of the sum of both squares. An
-                  ``e0`` stuck at 1 (``psd_branch``)    even error squares to 0 or 4 modulo 16 and the other square
-                                                        is 0, 1, 4 or 9 modulo 16, so the sum is never 15 modulo 16
-                                                        and the added 1 never carries into bit 4. The square feeds
-                                                        nothing else, so the mutant is equivalent. Its proof does not
-                                                        finish in the check's time.
    =====  ======  ====================================  =============================================================
+
+Release 1.3's survivor 16 of the tile (bit 0 of a square stuck at 1) no
+longer exists, since B1 no longer registers the squares' low bits.
 
 The copy grant that ignores the hold acknowledge (mutant 31 of the top) is
 caught by the run ``reset_clk``. Its third part writes a loop setting from

@@ -98,3 +98,14 @@ routed tile's threshold recovery of flip-flops and LVT to RVT (commit
 power by about 0.1 mW for the same netlist as the placement changed. The
 tile's worst hold (+3.7 ps at FF) is on the sample inputs into the window,
 as in release 1.3.
+
+5 First candidate
+=================
+
+The layouts of run 119 and the top built on them with the top's threshold
+recovery (``34_top_power``) were recorded in runs 126 and 127 at commit
+``77d6232``: SIGNOFF PASS for the tile with 26 checks, and for the top every
+check but the deck passed, with the macro at 124.3 mW against the goal of
+130.0 mW (``power_mw: 124.25 (at most 130)``), setup +24.9 ps and hold
++6.6 ps. The tile flow's changes of ``35_tile_power_flow`` came in after
+these runs, and the release layouts (runs 128 to 133) carry both.

@@ -125,4 +125,32 @@ were taken back, and whose record gives them.
    101  13412f7  psd_top        DRC seed 7    --        --        --          --        0    --          ``32_release_1_3``
    102  1e6ee71  both           release run   --        --        --          --        --   --          ``32_release_1_3``
    103  bedc203  psd_top        ECO sign-off  +22.7     0         +5.6 (FF)   --        0    2,109       ``31_metal_eco_trial``
+   104  54e8865  psd_top        sign-off      +27.1     0         +7.9 (FF)   67        0    2,087       ``34_top_power``
+   105  --       psd_top        sign-off      +4.2      0         +7.8 (FF)   67        0    2,087       ``34_top_power``
+   106  --       psd_top        sign-off      +20.9     0         +7.8 (FF)   67        0    2,087       ``34_top_power``
+   107  --       psd_top        final rep.    +25.7     0         +7.0 (FF)   76        0    2,114       ``34_top_power``
+   108  11b6ebd  psd_top        sign-off      +22.2     0         +7.8 (FF)   67        0    2,087       ``34_top_power``
+   109  --       psd_top        sign-off      +16.8     0         +7.2 (FF)   20        0    2,095       ``34_top_power``
+   110  9cbd1fc  psd_top        sign-off      +26.3     0         +7.8 (FF)   67        0    2,087       ``34_top_power``
+   111  --       psd_top        sign-off      +23.0     0         +7.2 (FF)   20        0    2,095       ``34_top_power``
+   112  --       psd_top        sign-off      +22.8     0         +7.2 (FF)   20        0    2,095       ``34_top_power``
+   113  54e8865  psd_tile       sign-off      +7.6      0         +1.0 (TT)   0         0    1,818       ``36_tile_power``
+   114  c5510cc  psd_tile       sign-off      +7.3      0         -0.6 (TT)   --        --   --          ``36_tile_power``
+   115  c5510cc  psd_tile       sign-off      -8.1      -8        +7.9 (FF)   --        --   1,665       ``36_tile_power``
+   116  c5510cc  psd_tile       sign-off      +7.6      0         +4.7 (FF)   --        --   1,663       ``36_tile_power``
+   117  703bc74  psd_tile       sign-off      +2.0      0         +4.1 (FF)   --        --   1,682       ``36_tile_power``
+   118  8b987f4  psd_tile       sign-off      +7.8      0         -2.8 (TT)   --        --   --          ``36_tile_power``
+   119  78f3833  psd_tile       sign-off      +7.9      0         +3.7 (FF)   --        0    1,683       ``36_tile_power``
+   120  54e8865  psd_tile       sign-off      +7.6      0         +1.0 (TT)   0         0    1,818       ``35_tile_power_flow``
+   121  --       psd_tile       swap ECO      +6.4      0         +1.0 (TT)   0         0    1,818       ``35_tile_power_flow``
+   122  26b6782  psd_tile       swap ECO      +7.5      0         +1.1 (TT)   0         0    1,818       ``35_tile_power_flow``
+   123  a1c8762  psd_tile       sign-off      +6.8      0         +0.6 (TT)   --        --   1,814       ``35_tile_power_flow``
+   124  2360117  psd_tile       sign-off      +6.6      0         +1.0 (TT)   --        --   1,763       ``35_tile_power_flow``
+   125  60cfef6  psd_tile       sign-off      +5.9      0         +2.7 (FF)   0         0    1,751       ``35_tile_power_flow``
+   126  77d6232  psd_tile       record        +7.9      0         +3.7 (FF)   --        0    1,683       ``36_tile_power``
+   127  77d6232  psd_top        record        +24.9     0         +6.6 (FF)   --        --   --          ``36_tile_power``
+   128  b843e4d  psd_tile       sign-off      +7.3      0         +5.7 (FF)   --        --   1,633       ``37_release_1_4``
+   129  b843e4d  psd_top        views check   --        --        --          80        --   --          ``37_release_1_4``
+   130  2066db9  psd_tile       record        +7.3      0         +5.7 (FF)   --        0    1,633       ``37_release_1_4``
+   131  2066db9  psd_top        record        +24.9     0         +7.3 (FF)   80        --   2,168       ``37_release_1_4``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
