@@ -496,7 +496,7 @@ The timing views were not tried in an SoC flow of their own.
 =========
 
 ``make signoff THREADS=12`` ran once from a clean checkout of commit
-``RELEASE_COMMIT`` with an empty build folder, and ended without an error.
+``4efddfb`` with an empty build folder, and ended without an error.
 Both levels ran under sign-off's release bars (``signoff run --release``),
 which compare every figure with the record of the release layouts. The run
 rebuilt the tile to GDS and signed it off (run 134), rebuilt the top with the
@@ -526,7 +526,8 @@ Sign-off's lock check had nothing to compare in the clone, which lies outside
 the project's working folder, and ``signoff lock`` passed in the project.
 Flat timing of both levels meets setup with 23.6 ps at SS and hold with
 37.0 ps at FF, and the clock arrivals at the recursion registers of the 16
-tiles spread over 18.0 ps at SS and 16.1 ps at FF. DRC_WINDOWS The top's
+tiles spread over 18.0 ps at SS and 16.1 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the 840 windows of a
+grid that repeats in every channel, and judged no marker there. The top's
 global routing ends 80 tracks over the adjusted capacity (73 after the
 flow's repair), and detailed routing clears it with no marker. The views
 were not tried in an SoC flow of their own.
@@ -648,11 +649,13 @@ name them. The sign-off configuration includes the top's limits, and its
 frozen check fails if any cell, fill cell or pin, or the outline, differs from
 the release's routed database.
 
-At release 1.3 each bit of the metal revision (``ID[3:0]``) is read from the
-net of its low cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by
-leaving the pin ``L`` of its low cell open and joining the pin ``H`` of its
-high cell to that net. ``eco/metal_rev1`` does so for bit 0, so that ``ID``
-reads 0x50534411, and sets the metal revision to 1 in the RTL and the bench.
-Its trial on the release 1.3 layout rerouted 2 nets, moved no cell and gave
+Each bit of the metal revision (``ID[3:0]``) is read from the net of its low
+cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by leaving the
+pin ``L`` of its low cell open and joining the pin ``H`` of its high cell to
+that net. ``eco/metal_rev1`` does so for bit 0, so that ``ID`` reads
+0x50534411, and sets the metal revision to 1 in the RTL and the bench. Its
+trial on the release 1.4 layout rerouted 2 nets, moved no cell and gave
 SIGNOFF PASS under ``signoff/psd_top_metal.toml`` with 30 checks, ``frozen``
-among them (run 96, run record 31). Its layout is not part of the hand-off.
+(base layers, pins and outline against the release 1.4 database) among them
+(run 136, run record 37), as its trial on release 1.3 had (run 96). Its
+layout is not part of the hand-off.

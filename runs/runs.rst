@@ -153,4 +153,11 @@ were taken back, and whose record gives them.
    129  b843e4d  psd_top        views check   --        --        --          80        --   --          ``37_release_1_4``
    130  2066db9  psd_tile       record        +7.3      0         +5.7 (FF)   --        0    1,633       ``37_release_1_4``
    131  2066db9  psd_top        record        +24.9     0         +7.3 (FF)   80        --   2,168       ``37_release_1_4``
+   132  0e3feb2  psd_tile       sign-off      +7.3      0         +5.7 (FF)   --        0    1,633       ``37_release_1_4``
+   133  0e3feb2  psd_top        sign-off      +24.9     0         +7.3 (FF)   80        0    2,168       ``37_release_1_4``
+   134  4efddfb  psd_tile       release       +7.3      0         +5.7 (FF)   --        0    1,633       ``37_release_1_4``
+   135  4efddfb  psd_top        release       +24.9     0         +7.3 (FF)   80        0    2,168       ``37_release_1_4``
+   136  4efddfb  psd_top        ECO sign-off  +24.9     0         +7.3 (FF)   --        0    2,168       ``37_release_1_4``
+   137  c117b47  both           CI            --        --        --          --        --   --          ``37_release_1_4``
+   138  c117b47  both           release run   --        --        --          --        --   --          ``37_release_1_4``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -10,109 +10,115 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Routed top level (release 1.3, run 91): the 16 tiles in their 4 by 4 map, with the top's wires on M6 and M7 over the tiles and in the channels](doc/images/top_routed.png)
+![Routed top level (release 1.4, run 135): the 16 tiles in their 4 by 4 map, with the top's wires on M6 and M7 over the tiles and in the channels](doc/images/top_routed.png)
 
 ## Targets
 
 The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
-release 1.3 run (runs 90 and 91, `runs/32_release_1_3.rst`), one
-`make signoff` from a clean checkout of commit `13412f7` with sign-off's
-release bars. Closed: every target of the specification below is met.
-Open: the top's global routing still ends a small remainder over its
-adjusted capacity before detailed routing (last row), the one row of
+release 1.4 run (runs 134 and 135, `runs/37_release_1_4.rst`), one
+`make signoff` from a clean checkout of commit `4efddfb` with sign-off's
+release bars. Closed: every target of the specification below is met,
+among them the power of release 1.4 (120.5 mW against at most 130.0 mW).
+Open: the top's global routing still ends a remainder over its adjusted
+capacity before detailed routing (last row), the one row of
 `signoff/pending`, and the known weaknesses under Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +9.1 ps, top +22.7 ps, flat +33.7 ps | sign-off runs 90, 91; `make flat-timing` | `13412f7` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +4.5 ps, top +5.6 ps, flat +35.7 ps | sign-off runs 90, 91; `make flat-timing` | `13412f7` |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.42 ns setup | sign-off runs 90, 91 | `13412f7` |
-| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 91 | `13412f7` |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 91) | `13412f7` |
-| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 91) | `13412f7` |
-| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `13412f7` |
-| Skew across tiles at the recursion registers | <= 120 ps | 17.8 ps (SS), 14.8 ps (FF) | `make tile-skew` | `13412f7` |
-| Tile utilization at start | 68% | 67.5% at floorplan, 75.6% routed | run 90 | `13412f7` |
-| Top channels | <= 12 um | 11.33 to 11.46 um | floorplan, run 91 | `13412f7` |
-| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 91 | `13412f7` |
-| Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 90, 91 | `13412f7` |
-| SLVT share | <= 25% of cells | 12.79% | `make vt-share` | `13412f7` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.38%, top 0.73% | sign-off runs 90, 91 | `13412f7` |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 90, 91 | `13412f7` |
-| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 10.3 ps | `make shuffle-report` | `13412f7` |
-| Size | about 300,000 cells | 232,659 placed (16 x 13,542 + 15,987) | runs 90, 91 | `13412f7` |
-| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 91 | `13412f7` |
-| Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.06%), within 13 um; top 162 (1.01%), within 70 um | `make handoff-check`, runs 90, 91 | `13412f7` |
-| Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.4 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 91 | `13412f7` |
-| Global route without overflow (own rule) | 0 tracks | **open**: 21 tracks (17 after repair); listed in `signoff/pending` | run 91, `runs/32_release_1_3.rst` | `13412f7` |
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +7.3 ps, top +24.9 ps, flat +23.6 ps | sign-off runs 134, 135; `make flat-timing` | `4efddfb` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.7 ps, top +7.3 ps, flat +37.0 ps | sign-off runs 134, 135 | `4efddfb` |
+| Power, workload at TT, each tile from its own run | <= 130.0 mW | 120.5 mW (top's own cells 12.6 mW, 16 tiles of 6.745 mW) | sign-off run 135, goal `power_mw` | `4efddfb` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.40 ns setup | sign-off runs 134, 135 | `4efddfb` |
+| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 135 | `4efddfb` |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 135) | `4efddfb` |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 135) | `4efddfb` |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `4efddfb` |
+| Skew across tiles at the recursion registers | <= 120 ps | 18.0 ps (SS), 16.1 ps (FF) | `make tile-skew` | `4efddfb` |
+| Tile utilization at start | 68% | 67.5% of the rows at floorplan (136 of 142 rows), 73.7% placed | run 134, `make check-tile` | `4efddfb` |
+| Top channels | <= 12 um | 11.33 to 11.46 um | floorplan, run 135 | `4efddfb` |
+| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 135 | `4efddfb` |
+| Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 134, 135 | `4efddfb` |
+| SLVT share | <= 25% of cells | 14.12% | `make vt-share` | `4efddfb` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.30%, top 0.84% | sign-off runs 134, 135 | `4efddfb` |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 134, 135 | `4efddfb` |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 13.1 ps | `make shuffle-report` | `4efddfb` |
+| Size | about 300,000 cells | 216,915 placed (16 x 12,551 + 16,099) | runs 134, 135 | `4efddfb` |
+| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 135 | `4efddfb` |
+| Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.15%), within 11.8 um; top 162 (1.01%), within 60.8 um | `make handoff-check`, runs 134, 135 | `4efddfb` |
+| Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.6 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 135 | `4efddfb` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 80 tracks (73 after repair); listed in `signoff/pending` | run 135, `runs/37_release_1_4.rst` | `4efddfb` |
 
 ## Status
 
-Release 1.3 is commit `13412f7`: its layouts and sign-off come from one
+Release 1.4 is commit `4efddfb`: its layouts and sign-off come from one
 `make signoff` run from a clean checkout of that commit with an empty build
 folder, with sign-off's release bars (`--release`), which ended without an
-error (runs 90 and 91, `runs/32_release_1_3.rst`). The commits after it
-add the metal-only ECO stage with its trial, which is not part of the
-hand-off, and the count of DRC windows, and change documents, records and
-pictures; none of them changes a stage of the release's layouts or views. Releases are named by their commit; release 1.2 is
-the layouts of `341b223`, release 1.1 those of `1f62805` and release 1.0
-those of `f114e1c`. The RTL changed twice after its freeze: in commit
-`2b119c7`, because the loop-delay check failed, and in commit `93b2f9c`,
-which gives `ID` a metal revision field so that software can tell metal
-revisions apart. The release notes (`doc/release_notes.rst`) list what
-changed and what an integrator must update.
+error (runs 134 and 135, `runs/37_release_1_4.rst`). It recovers power at
+unchanged function, clock, pins, outline and tile map: 120.5 mW on the
+workload at TT, 16.6% below release 1.3's 144.5 mW. The commits after it
+change documents, records and pictures and record the metal-only trial on
+the 1.4 layout, which is not part of the hand-off. Releases are named by their
+commit; release 1.3 is the layouts of `13412f7`, release 1.2 those of
+`341b223`, release 1.1 those of `1f62805` and release 1.0 those of
+`f114e1c`. The RTL changed after its freeze in commits `2b119c7` (the
+loop-delay check failed), `93b2f9c` (a metal revision field in `ID`),
+`54e8865` and `c5510cc` (the power breakdown of release 1.3: the gain unit's
+delay shifted 288 flip-flops every cycle, and the branch unit's B1 registers
+held bits that the sums after them shift away). The release notes
+(`doc/release_notes.rst`) list what changed and what an integrator must
+update.
 
 - **`psd_tile` is signed off**: SIGNOFF PASS under the release bars, 26
-  checks passed (run 90), setup +9.1 ps at SS and hold +4.5 ps at FF.
+  checks passed (run 134), setup +7.3 ps at SS, hold +5.7 ps at FF,
+  6.745 mW on the tile bench's run at TT.
 - **`psd_top` is signed off**: SIGNOFF PASS under the release bars, 29
-  checks passed (run 91), setup +22.7 ps at SS, hold +5.6 ps at FF, static
-  drop 0.73%, no judged DRC marker, LVS and the levels check against the
-  tile's run. The release runs compared every figure with `runs/signoff.csv`,
-  which runs 88 and 89 wrote, since sign-off refuses to record in a release
-  run. The lock check has nothing to compare in a clone outside the
-  project's working folder; `signoff lock` passed in the project.
+  checks passed (run 135), setup +24.9 ps at SS, hold +7.3 ps at FF, static
+  drop 0.84%, 120.5 mW for the macro against the goal of 130.0 mW, no
+  judged DRC marker, LVS and the levels check against the tile's run. The
+  release runs compared every figure with `runs/signoff.csv`, which runs
+  130 and 131 wrote, since sign-off refuses to record in a release run.
+- **Power**: the breakdown of release 1.3 (`runs/33_power_breakdown.rst`,
+  `make power-breakdown`) and the plan in the specification (section 10.6)
+  led to two RTL changes in the tile, power weighed in the tile's synthesis,
+  input hold timed from the reference register at every corner, an LVT clock
+  tree in the tile and threshold recovery by slack at both levels
+  (`runs/34_top_power.rst`, `runs/35_tile_power_flow.rst`,
+  `runs/36_tile_power.rst`).
 - **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
   runs, flat timing across the tiles, skew across tiles, SLVT share, the
   shuffle report and the loop delay.
 - **Hand-off views** (`make handoff`) are read back by `make handoff-check`,
   which also compares the pin, strap and spare tables of the integration
   notes with the layout, reads the delivered SDC where the sign-off
-  installation cannot be reached, and fails if the views read more than
-  1 ps above sign-off's slack at any port in either mode at SS, TT or FF.
-  In the release run they read at most 0.4 ps above. `make handoff-check-bad`
-  refused all 10 of its bad inputs in the same run.
+  installation cannot be reached, fails where its reference register is a
+  spare cell, and fails if the views read more than 1 ps above sign-off's
+  slack at any port in either mode at SS, TT or FF. `make handoff-check-bad`
+  refused all 11 of its bad inputs in the release run.
 - **Metal-only ECO**: `make eco-metal-top ECO=eco/metal_rev1` moved the
-  metal revision to 1 on the release layout by rewiring its tie cells alone,
-  rerouting 2 nets and moving no cell. Its own configuration
-  (`signoff/psd_top_metal.toml`, with `[frozen]` keeping the base layers,
-  pins and outline) gave SIGNOFF PASS psd_top_metal with 30 checks (run 96,
-  `runs/31_metal_eco_trial.rst`); the trial's layout is not part of the
-  hand-off.
-- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `7674fe2` with an
-  empty HOME (run 99); the commits after it change documents and records only.
+  metal revision to 1 on the release 1.4 layout by rewiring its tie cells
+  alone, rerouting 2 nets and moving no cell. Its own configuration
+  (`signoff/psd_top_metal.toml`, with `[frozen]` keeping the release 1.4
+  base layers, pins and outline) gave SIGNOFF PASS psd_top_metal with 30
+  checks (run 136, `runs/37_release_1_4.rst`); the trial's layout is not
+  part of the hand-off.
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `c117b47` with an
+  empty HOME (run 137); the commits after it change the synthesis threads,
+  the worst-path script, documents and records.
 
 Open and known weaknesses:
 
-- The top's global routing ends 21 tracks over the adjusted capacity on 21
-  gcell edges (17 after the flow's repair, each one track over), and
-  detailed routing clears it with no marker. Three attempts in release 1.2
-  took it from 10,607: the supply grid and soft blockages, the tile map and
-  mirroring, and the tiles' M6 opened to the top's routing.
-- The tile's hold at FF is +4.5 ps on `sample1[1]`, below the 6 ps that
-  release 1.2 kept for flat timing (flat hold is +35.7 ps). The path is some
-  5 ps shorter than its neighbours' after routing, and the threshold swaps on
-  the routed tile add no delay.
-- The delivered SDC's reference register for `clk` is a spare flip-flop
-  (`spare_target_flop1`), which a metal-only change must leave on the clock
-  tree. Its single reference register a clock makes one-corner output slacks
-  read below sign-off's, though every port meets its budget.
+- The top's global routing ends 80 tracks over the adjusted capacity on 80
+  gcell edges (73 after the flow's repair), against 21 (17) in release 1.3,
+  and detailed routing clears it with no marker. The tiles' pins, which the
+  pin placer sets in each tile build, moved with the new tile netlist.
+- The tile's hold at FF is +5.7 ps at the sample inputs into the window,
+  below the 6 ps that release 1.2 kept for flat timing.
 - Sign-off's DRC judged its draw of 168 of the top's 840 windows in the
-  release run. Six further draws with `--seed` (runs 92, 93, 97, 98, 100
-  and 101) found no marker, and the seven together judged 495 of the 840
-  windows (58.9%, `runs/32_release_1_3.rst`); the other 345 were not judged.
-- The metal-only ECO stage was tried on the revision cells, not yet on spare
-  cells.
+  release run, with no marker; further draws with `--seed` are recorded in
+  `runs/37_release_1_4.rst`.
+- Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
+  the top), so that a metal-only change finds them balanced.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
 ## Layout of the repository
