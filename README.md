@@ -160,8 +160,11 @@ them and names every one that is missing, and `make signoff` runs it first.
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level, from the sign-off reports |
+| `make power-breakdown`, `make power-breakdown-bad` | each level's power from its sign-off run by clock network, unit, threshold and drive, and the bad inputs it must refuse |
 | `make handoff-sdc-equiv` | the delivered SDC against the committed constraints and sign-off's port slacks (needs the sign-off installation) |
 | `signoff run signoff/psd_tile.toml` | the tile's sign-off; likewise `psd_top` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
-committed files.
+committed files. Synthesis runs on six threads whatever `THREADS` says, and
+the release and its record were built with `THREADS=12`, which rebuilds the
+same layouts.
