@@ -250,9 +250,9 @@ are those of this run.
 ====
 
 ``.ci/run`` passed 14 of 14 from a fresh clone of ``c117b47`` with an empty
-HOME and ``THREADS=5`` (run 137, ``ci: 14 passed, 0 failed``). The commits
-after it pin synthesis to six threads, which leaves the netlists as they were
-built, fix the worst-path script, and change documents and records.
+HOME and ``THREADS=5`` (run 137, ``ci: 14 passed, 0 failed``), and again from
+a fresh clone of ``c8e214a``, the release commit with its documents (run 139,
+``ci: 14 passed, 0 failed``).
 
 8 What was not run
 ==================

@@ -160,4 +160,5 @@ were taken back, and whose record gives them.
    136  4efddfb  psd_top        ECO sign-off  +24.9     0         +7.3 (FF)   --        0    2,168       ``37_release_1_4``
    137  c117b47  both           CI            --        --        --          --        --   --          ``37_release_1_4``
    138  c117b47  both           release run   --        --        --          --        --   --          ``37_release_1_4``
+   139  c8e214a  both           CI            --        --        --          --        --   --          ``37_release_1_4``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

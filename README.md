@@ -102,9 +102,8 @@ update.
   base layers, pins and outline) gave SIGNOFF PASS psd_top_metal with 30
   checks (run 136, `runs/37_release_1_4.rst`); the trial's layout is not
   part of the hand-off.
-- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `c117b47` with an
-  empty HOME (run 137); the commits after it change the synthesis threads,
-  the worst-path script, documents and records.
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `c8e214a` with an
+  empty HOME (run 139); the commits after it change documents and records.
 
 Open and known weaknesses:
 
