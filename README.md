@@ -113,6 +113,10 @@ Open and known weaknesses:
   pin placer sets in each tile build, moved with the new tile netlist.
 - The tile's hold at FF is +5.7 ps at the sample inputs into the window,
   below the 6 ps that release 1.2 kept for flat timing.
+- The smaller tile netlist fills 62.9% of the frozen outline's full core.
+  The tile's rows are sized for it (136 of 142 rows, taken off the north and
+  south edges after the supply grid), so that it starts at 68% of its rows;
+  the area it no longer needs stays inside the frozen outline.
 - Sign-off's DRC judged its draw of 168 of the top's 840 windows in the
   release run, with no marker; further draws with `--seed` are recorded in
   `runs/37_release_1_4.rst`.
