@@ -527,7 +527,10 @@ the project's working folder, and ``signoff lock`` passed in the project.
 Flat timing of both levels meets setup with 23.6 ps at SS and hold with
 37.0 ps at FF, and the clock arrivals at the recursion registers of the 16
 tiles spread over 18.0 ps at SS and 16.1 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the 840 windows of a
-grid that repeats in every channel, and judged no marker there. The top's
+grid that repeats in every channel, and judged no marker there. Six further
+draws with ``--seed`` on the release layout (runs 140 to 145) judged no
+marker either, and the seven together covered 494 of the 840 windows
+(58.8%). The top's
 global routing ends 80 tracks over the adjusted capacity (73 after the
 flow's repair), and detailed routing clears it with no marker. The views
 were not tried in an SoC flow of their own.

@@ -178,8 +178,9 @@ items and known weaknesses:
   the three corners together, so its output slacks timed one corner at a time
   read below sign-off's, though every port meets its budget.
 - Sign-off's DRC deck ran on its draw of 168 of the top's 840 windows in the
-  release run and judged no marker. Further draws with ``--seed`` are in the
-  release record (section 5).
+  release run and judged no marker. Six further draws found no marker, and
+  the seven together judged 494 of the 840 windows (58.8%); the other 346
+  were not judged.
 - The metal-only stage was tried on the revision cells, not yet on spare
   cells.
 - Surviving mutants are listed with their reasons in the verification notes

@@ -1,5 +1,5 @@
 ===================================================
-Runs 126 to 141: release 1.4 under the release bars
+Runs 126 to 145: release 1.4 under the release bars
 ===================================================
 
 Release 1.4 recovers power at unchanged function, clock, pins, outline and
@@ -207,15 +207,38 @@ successor.
 Sign-off's DRC of the top, release bars included, judged its draw of 168 of
 the die's 840 windows (a grid of 35 by 24, 9.88 by 9.61 um) in run 135 and
 found no marker beyond the 15 rules that stock blocks break too.
-``scripts/drc_windows.py`` counts the windows of the release run:
+Six further draws ran on the release layout with ``--seed`` 2 to 7 (runs 140
+to 145), each in its own folder with three to five cores, and each passed
+with no judged marker. ``scripts/drc_windows.py`` counts the windows that the
+draws judged together:
 
 ::
 
-   /var/cache/rel14c-build/signoff/psd_top/drc: 168 windows, 168 not judged by the runs before it
-   together: 168 of 840 windows (20.0%)
+   .../rel14c-build/signoff/psd_top/drc: 168 windows, 168 not judged by the runs before it
+   .../rel14-drc2/drc: 168 windows, 95 not judged by the runs before it
+   .../rel14-drc3/drc: 168 windows, 69 not judged by the runs before it
+   .../rel14-drc4/drc: 168 windows, 49 not judged by the runs before it
+   .../rel14-drc5/drc: 168 windows, 48 not judged by the runs before it
+   .../rel14-drc6/drc: 168 windows, 31 not judged by the runs before it
+   .../rel14-drc7/drc: 168 windows, 34 not judged by the runs before it
+   together: 494 of 840 windows (58.8%)
 
-Further draws with ``--seed`` run on the release layout in their own folders
-with three cores each.
+.. table:: DRC draws on the release layout
+
+   ===  ====  =======  ===========  ==============  ========
+   Run  Seed  Windows  New windows  Markers judged  Time (s)
+   ===  ====  =======  ===========  ==============  ========
+   135  --    168      168          0               835
+   140  2     168      95           0               2,279
+   141  3     168      69           0               2,269
+   142  4     168      49           0               2,214
+   143  5     168      48           0               1,352
+   144  6     168      31           0               2,102
+   145  7     168      34           0               2,131
+   ===  ====  =======  ===========  ==============  ========
+
+The seven draws judged 494 of the 840 windows (58.8%) together, with no
+marker; the other 346 were not judged.
 
 6 Metal-only trial
 ==================

@@ -161,4 +161,10 @@ were taken back, and whose record gives them.
    137  c117b47  both           CI            --        --        --          --        --   --          ``37_release_1_4``
    138  c117b47  both           release run   --        --        --          --        --   --          ``37_release_1_4``
    139  c8e214a  both           CI            --        --        --          --        --   --          ``37_release_1_4``
+   140  4efddfb  psd_top        DRC seed 2    --        --        --          --        0    --          ``37_release_1_4``
+   141  4efddfb  psd_top        DRC seed 3    --        --        --          --        0    --          ``37_release_1_4``
+   142  4efddfb  psd_top        DRC seed 4    --        --        --          --        0    --          ``37_release_1_4``
+   143  4efddfb  psd_top        DRC seed 5    --        --        --          --        0    --          ``37_release_1_4``
+   144  4efddfb  psd_top        DRC seed 6    --        --        --          --        0    --          ``37_release_1_4``
+   145  4efddfb  psd_top        DRC seed 7    --        --        --          --        0    --          ``37_release_1_4``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -118,8 +118,9 @@ Open and known weaknesses:
   south edges after the supply grid), so that it starts at 68% of its rows;
   the area it no longer needs stays inside the frozen outline.
 - Sign-off's DRC judged its draw of 168 of the top's 840 windows in the
-  release run, with no marker; further draws with `--seed` are recorded in
-  `runs/37_release_1_4.rst`.
+  release run. Six further draws with `--seed` (runs 140 to 145) found no
+  marker, and the seven together judged 494 of the 840 windows (58.8%,
+  `runs/37_release_1_4.rst`); the other 346 were not judged.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
   the top), so that a metal-only change finds them balanced.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
