@@ -66,7 +66,7 @@ min = 2.0
 figure = "bench_max_latency_cycles"
 max = 40
 
-# Outline, fixed at RTL freeze: 345.870 x 230.580 um (1.5:1), from the tiles' 68% start and the 12 um channels
+# Outline of release 1.5: 1.5:1, from the tiles' 68% start on the release 1.4 netlist and the 12 um channels (release 1.4: 79,751 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 79751
+max = 77500
