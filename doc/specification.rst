@@ -511,40 +511,76 @@ request is never granted while a sector runs or drains.
 10.1 Outline
 ------------
 
-The outline below was fixed at RTL freeze from the tile's first layout at
-68% utilization (counting each flip-flop at its scan twin's area). The die is
-1.5 times as wide as it is high.
+Release 1.5 is a derivative of release 1.4 with a smaller outline. The tile is
+sized for the netlist of release 1.4 and the array, strips and die follow from
+it by the rules below; the function, the tile map, the macro's pin list and its
+sides stay as they were. The figures of release 1.4 are listed beside.
+
+The tile's core is sized so that its cells and tap cells, as they stand after
+the scan swap and the tap insertion (the release 1.4 netlist: 1,495.1 um2 of
+cells and 12.5 um2 of taps on 142 rows of the old core, 1,507.6 um2), fill 68%
+of the full core. The same measure, taken by the row script after the supply
+grid, is the floorplan's check: the flow stops if it is off 68% by more than
+one point, and the release aims within half a point. Every row is kept.
+
+At 1.5:1 the die is limited by its width: a tile of the old width with fewer
+rows only deepens the south strip (a full-width tile of 135 rows gives a die of
+341.98 x 228.15 um, 78,023 um2). The tile is therefore made narrower at about
+the old core's height: 1,106 sites by 137 rows, a core of 59.724 x 36.990 um
+(2,209.2 um2, 68.2%) within the 0.54 um margin.
+
+The tile pitch is the tile plus a channel of 11.5 um, rounded down to the
+48 nm track grid of M4 and M5, so that placing the tiles on the top's tracks
+moves every column and every unmirrored row by the same amount and the
+pitches of section 10.3 divide the tile pitch exactly. The strips keep the
+widths of release 1.4's rules (west 22.0, east 13.0, south 14.0 um; see
+below), and the die is stretched to 1.5:1 as before.
 
 .. table:: Outline and array
 
-   ============================  =================================
-   Item                          Size
-   ============================  =================================
-   tile ``psd_tile``             61.884 x 39.420 um (2,439 um2)
-   tile pitch                    73.344 x 50.736 um
-   channels between tiles        11.41 to 11.46 um
-   north and south channels      11.33 and 11.42 um
-   west, east and south strips   about 24.5, 14.5 and 14.0 um
-   die ``psd_top``               345.870 x 230.580 um (79,751 um2)
-   ============================  =================================
+   ============================  =================================  ===================================
+   Item                          Release 1.5                        Release 1.4
+   ============================  =================================  ===================================
+   tile ``psd_tile``             60.804 x 38.070 um (2,314.8 um2)   61.884 x 39.420 um (2,439.5 um2)
+   tile core, rows               59.724 x 36.990 um, 137 rows       60.804 x 38.340 um, 142 rows
+                                 (all kept)                         (136 kept)
+   start utilization             68.2%                              67.5% of the kept rows
+   tile pitch                    72.288 x 49.536 um                 73.344 x 50.736 to 50.784 um
+   channels between tiles        11.484 x 11.466 um                 11.41 to 11.46 um
+   west, east and south strips   22.07, 13.04 and 14.00 um          about 24.5, 14.5 and 14.0 um
+   die ``psd_top``               337.770 x 225.180 um (76,059 um2)  345.870 x 230.580 um (79,751 um2)
+   ============================  =================================  ===================================
+
+The die figures are those of the geometry rules before the tiles are put on
+the tracks; the floorplan prints the placed pitches and channels, and no
+channel may exceed 12 um.
+
+The strips are sized by what crosses them, not by their cells: in release 1.4
+the top's own cells filled about 2% of the west and east strips and 10% of the
+south strip (136, 66 and 483 um2 of the 2,168 um2 of top cells, the rest in
+the channels). The west strip carries the 16 sample wires and the tap shadows'
+wires of the equalizer north and south to the rows' channels and the 33 pins
+of its edge; the east strip the four column results and the corrected pairs
+to the output registers and 27 pins; the south strip the APB block, the
+configuration shadows and the expected values, whose 110 static nets a column
+fan out along it to the four vertical channels, and the 85 pins of the APB
+and scan groups. Their widths stay at the rules' minimum, which the aspect
+ratio then sets: the die is 1.5:1 at 22.07 and 13.04 um with the south strip
+at its 14.0 um.
 
 The tiles stand by the map of section 7. The tiles of row 0 are mirrored north
 to south, so that their survivor pins use the south channel, and every other
-tile is placed R0. The tile's slot pins lie toward the west end of its north
-and south edges and its branch outputs toward the east end, so the tiles of
-column 1 keep their slot pins away from the middle of the array and turn their
-branch outputs toward their successors. Each vertical channel between columns
-faces the static inputs of one column. The west strip holds the input
-register, the equalizer and the reset synchronizer of ``clk``, the east strip
-the final pick and the output registers, and the south strip the APB
-registers, the synchronizers of ``pclk``, the configuration shadows and the
-expected values. The first pick stage of each column sits in the channel at
-its south end, and the P0 registers beside their tiles. The channels hold
-repeaters and these stages only. Global placement keeps the top's own logic
-out of the horizontal channels over columns 1 and 2 between rows 0 and 2, and
-out of the middle channel beside rows 1 and 2, where the shuffle fills the
-routing. Most P0 registers of the inner tiles in rows 1 and 2 therefore stand
-at the crossing between them.
+tile is placed R0. The tile's pins have the fixed places of the pin plan in
+section 10.2, from which the direction of each bus follows. The west strip
+holds the input register, the equalizer and the reset synchronizer of
+``clk``, the east strip the final pick and the output registers, and the south
+strip the APB registers, the synchronizers of ``pclk``, the configuration
+shadows and the expected values. The first pick stage of each column sits in
+the channel at its south end, and the P0 registers beside their tiles. The
+channels hold repeaters and these stages only. Global placement keeps the
+top's own logic out of the horizontal channels over columns 1 and 2 between
+rows 0 and 2, and out of the middle channel beside rows 1 and 2, where the
+shuffle fills the routing.
 
 10.2 Pins and layers
 --------------------
@@ -561,6 +597,85 @@ M8 carries the supply mesh), so every connection between tile columns would
 otherwise have to cross the array in the horizontal channels; with the tiles'
 M6 shut, those channels overflowed the top's global route.
 
+Every pin of the tile has a fixed place from the tile's floorplan on, by the
+plan below, so that the tile's abstract is the same in every build. The pins
+are 0.024 um wide and 0.084 um deep, on their layer's tracks (48 nm on M4 and
+M5), two tracks (0.096 um) apart on the north and south edges and four
+tracks (0.192 um) apart on the west and east edges. A place below is the
+centre of the pin nearest to it on a track, in um from the tile's south-west
+corner in R0; a group runs from its first to its last bit in the direction
+given. A dash keeps one slot free.
+
+The order follows the shuffle's data flow (section 7). Slot ``a`` of every
+tile receives tile ``4*a + (q >> 2)``, so slots 0 and 1 come from the column
+east of the one that sends slots 2 and 3 (columns 3 and 1 for the tiles of
+columns 2 and 3, columns 2 and 0 for those of columns 0 and 1). The same holds
+for the branch buses: ``branch_0`` and ``branch_1`` go to the successor pair's
+east column and ``branch_2`` and ``branch_3`` to its west column. Slots and
+digits 2 and 3 therefore lie toward the tile's west end and 0 and 1 toward its
+east end in every column, and since the tile is placed R0 in every column (MX
+in row 0, which keeps the east-west order) the plan holds for all 16 tiles.
+One master cannot face every tile's successors with its survivor output:
+column 0 sends to columns 0 and 1 and column 1 to columns 2 and 3, both
+eastward, while column 2 sends to columns 0 and 1 and column 3 to columns 2
+and 3, both westward. The survivor output is therefore
+centred on its edge, so that no tile sends it more than half a tile the wrong
+way; in release 1.4 every output lay toward the east end and the tiles of
+columns 2 and 3 sent theirs some 60 um the wrong way. A change of orientation
+was weighed and left: mirroring columns 2 and 3 east to west turns their
+outputs west but their slot inputs away from their senders.
+
+The top's M9 pairs cross each tile at 12.33, 30.40 and 48.47 um from its west
+edge (section 10.3), and their via stacks to the tile's M6 straps leave one to
+three M7 tracks in the global route's cells beneath. The survivor and branch
+input groups keep at least 2.5 um from the centre of each pair (outside 9.83
+to 14.83, 27.90 to 32.90 and 45.97 to 50.97 um); the survivor output, which
+leaves into the channel and needs no M7 over the tile, stands under the middle
+pair. Within each group the bits run so that the path metric, the bits that
+the compare needs first, lie toward the tile's middle.
+
+.. table:: Tile pin plan (R0; release 1.5)
+
+   =====  =====  ======================================================  ===========  ==============
+   Edge   Layer  Group, in order along the edge                          From (um)    Direction
+   =====  =====  ======================================================  ===========  ==============
+   north  M5     ``pred_survivor_3[73:0]``                               2.692        west to east
+   north  M5     ``pred_survivor_2[73:0]``                               19.492       west to east
+   north  M5     ``survivor[0:73]``, centred on the tile's middle        26.898       west to east
+   north  M5     ``pred_survivor_1[0:73]``                               34.300       west to east
+   north  M5     ``pred_survivor_0[0:73]``                               51.100       west to east
+   south  M5     ``branch_3[0:24]``, ``pred_branch_3[0:24]``             4.700,       west to east
+                                                                         7.300
+   south  M5     ``branch_2[0:24]``, ``pred_branch_2[0:24]``             22.800,      west to east
+                                                                         25.400
+   south  M5     ``pred_branch_1[0:24]``, ``branch_1[0:24]``             33.000,      west to east
+                                                                         35.600
+   south  M5     ``pred_branch_0[0:24]``, ``branch_0[0:24]``             51.100,      west to east
+                                                                         53.700
+   west   M4     ``expected[0:31]``, ``start_phase[0:12]``,              centred on   south to north
+                 ``start_freq[0:11]``, ``sample0[0:7]``,                 the edge
+                 ``sample_live``, ``sample_first``, -, ``rst``, -,       (19.035)
+                 ``clk``, -, ``run``, -, ``sample1[0:7]``,
+                 ``state_digit[0:1]``, ``start_gain[0:8]``,
+                 ``loop_shift[0:11]``, ``expected[32:63]``
+   east   M4     ``scan_in[1]``, ``scan_out[1]``, -,                     centred on   south to north
+                 ``corrected0[0:7]``, ``corrected1[0:7]``,               the edge
+                 ``history_tail[0:1]``, -,
+                 ``scan_en``, ``scan_out[0]``, ``scan_in[0]``
+   =====  =====  ======================================================  ===========  ==============
+
+The samples, flags, reset, run and ``clk`` stand in the middle of the west
+edge, where the tile's clock root and sample registers are equally far from
+every part of the tile, and the static inputs, whose share inside the tile is
+575 ps, on both sides of them. The scan chain of the north half starts and
+ends at the north end of the east group and that of the south half at its
+south end, since each chain runs in bands from and back to the east edge.
+
+The tile's abstract is compared with this plan in every build: a check of
+the project's own reads the tile's LEF and compares every signal pin's edge,
+layer and place with the pin table in the integration notes, which is written
+from the plan.
+
 Every pin of the top has a fixed place from the floorplan on, so that no
 later stage moves it and the macro's LEF stays the same from one layout to
 the next. The pins are 0.024 um wide and 0.084 um deep, on M4 on the west and
@@ -576,17 +691,17 @@ south on the west and east edges and from the west on the south edge.
    Edge    Group, in order                        Centre
    ======  =====================================  ==========================================
    west    ``adc_sample0``, ``rst_n``, ``clk``,   channel between tile rows 0 and 1
-           ``adc_sample1``                        (y = 71.6 um)
+           ``adc_sample1``                        (y = 70.3 um)
    east    ``det_valid``, ``det_bits``,           channel between tile rows 0 and 1
            ``det_sample0``, ``det_sample1``
-   south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 68.0 um)
+   south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 65.0 um)
            ``apb_slverr``, ``presetn``,
            ``pclk``, ``apb_sel``,
            ``apb_enable``, ``apb_write``,
            ``apb_addr``, ``apb_wdata``,
            ``sector_gate``
    south   ``scan_en``, ``scan_in``,              channel between tile columns 0 and 1
-           ``scan_out``                           (x = 104.6 um)
+           ``scan_out``                           (x = 101.2 um)
    ======  =====================================  ==========================================
 
 The equalizer, and with it the input register, sits at the height of the
@@ -622,20 +737,32 @@ M6 straps through via stacks from M9 on small M7 and M8 landing pads, because
 the M8 straps and the tiles' M6 straps both run east-west. Every pitch of the
 top's grid divides the tile pitch, so each channel holds the same grid: two
 M5 straps of each net in every vertical channel (0.216 um straps, 1.884 and
-2.7 um apart), an M8 pair in the middle of every horizontal channel
-(16.912 um pitch), and an M9 pair in the middle of every vertical channel and
-over the middle of every tile (18.336 um pitch). The second M5 strap of each
-net keeps every rail in a vertical channel within about 3.5 um of a strap of
-its net, since a large clock buffer 5 um from a single strap took the top's
-drop past its share. It repeats at the tile pitch and stands in the vertical
-channels alone, because its stacks to the rails cut the horizontal tracks
-that the shuffle needs. The horizontal channels and the strips hold one M5
-pair every 9.168 um. The static drop limit of 3% per
+2.7 um apart, centred in the channel), an M8 pair in the middle of every
+horizontal channel (one third of the tile pitch: 16.512 um, 16.912 um in
+release 1.4), and an M9 pair in the middle of every vertical channel and three
+over every tile, one at its middle (a quarter of the tile pitch: 18.072 um,
+18.336 um in release 1.4). The grid script takes the pitches and the channels'
+middles from the placed tiles, so that they follow the floorplan. The second
+M5 strap of each net keeps every rail in a vertical channel within about
+3.5 um of a strap of its net, since a large clock buffer 5 um from a single
+strap took the top's drop past its share. It repeats at the tile pitch and
+stands in the vertical channels alone, because its stacks to the rails cut
+the horizontal tracks that the shuffle needs. The horizontal channels and the
+strips hold one M5 pair every eighth of the tile pitch (9.036 um, 9.168 um in
+release 1.4). The static drop limit of 3% per
 rail is shared as 2% for the tile and 1% for the top.
 
 The M6 and M7 landing pads of every via stack are at most 640 nm wide across
 their layer's direction, the kit's limit for these layers, and the cuts of a
 stack are at least 45 nm apart on V6 and V7.
+
+Each stack from an M9 strap to a tile's M6 strap cuts the M7 tracks under it
+over the tile, and the global route of release 1.4 overflowed mostly on M7
+under the M9 pairs (15 of 21 edges in run 69). The number of cut columns in
+these stacks is the lever for those tracks: release 1.4 used six columns of
+square cuts (18 cuts each on V6 and V7, a 602 nm M7 pad). Fewer columns are
+taken where the global route shows the overflow there and the top's drop
+stays within its 1% share.
 
 10.4 Clocking
 -------------
@@ -698,7 +825,8 @@ crossings of the channel between rows 1 and 2 are left free, since the top's
 global route is tightest there.
 
 Every register of the tile lies within 13 um of the centre of a cluster (a
-field of 15.2 x 19.2 um has its corners 12.2 um from its centre), and every
+field of 14.9 x 18.5 um in release 1.5 has its corners 11.8 um from its
+centre; 15.2 x 19.2 um and 12.2 um in release 1.4), and every
 register of the top within 70 um, less than one tile pitch. The clusters are
 created after global placement and scan stitching, fixed in place, and held
 from resizing and removal, all but the flip-flops, which the tree builder
@@ -758,6 +886,54 @@ SDFHx2 misses by 11 ps, and keep their drive. A hold margin of 8 ps in place
 of 10 ps in the tile saved 0.015 mW and left a scan input too thin for the
 flat run. The flow's own power recovery by slack changed no cell at the
 top.
+
+10.7 Budgets that depend on distance
+------------------------------------
+
+The smaller outline and the fixed tile pins change the distances behind the
+budgets of the tile's ports and the top's shares. The table gives the longest
+pin-to-pin connection of each shuffle group (Manhattan, the channel model of
+``scripts/tile_map_model.py`` on the tile map with row 0 mirrored), for
+release 1.4's tile abstract on its own floorplan and for the pin plan of
+section 10.2 on the floorplan of section 10.1.
+
+.. table:: Longest shuffle connection by group
+
+   ==========================  ================  ================  ============================
+   Group                       Release 1.4 (um)  Release 1.5 (um)  Wire share (ps), unchanged
+   ==========================  ================  ================  ============================
+   path metric, ``pm``         239.7             231.8             200
+   loop values                 279.4             229.9             300
+   history                     250.7             224.8             425
+   branch values               244.0             192.1             200
+   ==========================  ================  ================  ============================
+
+Every longest connection is shorter, so the shuffle's wire shares and their
+tile-side split (the port budgets of the tile's constraints) stay as they
+are; the shuffle report judges every one of the 2,784 nets against them on
+the routed top. The same model's channel demand over its limits falls from
+16,863 to 9,169 (its own units), since each slot bus now enters its tile
+within 7 um of the end of the edge that faces its sender.
+
+The other budgets that depend on distance:
+
+- Samples, flags, reset and run to all 16 tiles (600 ps of wire): the
+  farthest tile pins, in tile row 3 of column 3, lie about 354 um from the
+  input register in the west strip, against about 360 um in release 1.4.
+- Static configuration (150 ps of wire): the farthest tile is 3 x 49.5 um
+  north of the south strip, against 3 x 50.7 um.
+- Clock: the top's tree reaches the 16 tile clock pins, now in the middle of
+  each tile's west edge, over an array 2.7% narrower and 2.4% lower; the
+  insertion delay of the tiles' own trees stays about 140 ps, and the skew
+  between tiles' recursion registers stays within 120 ps (release 1.4:
+  18.0 ps at SS and 16.1 ps at FF).
+- Static drop: the tile keeps its power in 5.6% less core area, so its
+  current density rises by that much (release 1.4: 0.30% of the 2% share);
+  the top carries the same current in 4.6% less area on a denser mesh
+  (M8 every 16.512 um for 16.912, M9 every 18.072 um for 18.336; release
+  1.4: 0.84% of the 1% share). Fewer cut columns in the stacks from M9 to
+  the tiles' M6 (section 10.3) raise those stacks' resistance and are taken
+  only if the drop stays within the top's share.
 
 11 Timing of the control
 ========================
