@@ -11,7 +11,11 @@ plan, its severity, the fix or the reason for none, and the test or run that
 covers it. Findings R1 to R11 come from the first review of the plan, S1
 to S4 from a second review of the plan and the requirements, and T1 to T6
 from a review of the change that took one cycle out of the path from the west
-pins to the survivor update (specification, 6). Test names are
+pins to the survivor update (specification, 6). D1 to D5 come from a review
+of the release 1.5 job plan (a tile sized for its netlist with fixed pins and
+the smaller outline that follows), and V1 to V4 from the design review of
+the floorplan of release 1.5 (specification, section 10) by one reviewer who
+was given only the requirements and the plan. Test names are
 runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
 
 2 Findings
@@ -82,4 +86,41 @@ The table lists every finding.
                    adds one or two                                         ``x(2j+1)`` (specification, 6)                              in the top's sign-off
    T6    low       A word was said to depend on pairs up to 13 after its   Text corrected to 14; the drain of 28 cycles covers it      ``gate_gap``, ``gate_short``
                    own, but pair ``L + 13`` reads a sample of ``L + 14``   (specification, 5.3)
+   D1    high      At 1.5:1 the die is limited by its width. A tile of     The tile's shape is chosen for the die: 1,106 sites by 137  floorplan's outline report; sign-off's
+                   the old width (61.884 um) with 135 rows gives a die of  rows (60.804 x 38.070 um), giving 339.012 x 225.990 um      goal on ``die_area_um2`` in the release
+                   341.98 x 228.15 um (78,023 um2), and the height saved   (76,613 um2) under the locked 77,500 um2 (specification,    run
+                   only deepens the south strip                            10.1)
+   D2    medium    The 62.9% figure came from an earlier netlist; sized    The tile is sized from the release netlist's cells and      tile floorplan's start utilization, 68%
+                   from it the tile gets 131 rows and starts at 70.1%.     taps after the scan swap (1,507.6 um2), and the row script  within half a point, in the release run
+                   The floorplan counted cells without taps and the row    checks the same measure and fails off 68% by more than a
+                   script with taps, 0.4 points apart                      point (specification, 10.1)
+   D3    medium    Fixed tile pins alone will not clear the global route:  Channels kept at about 11.5 um (11.484 and 11.466 um);      global route overflow map of the 1.5 top
+                   in run 69, 15 of 21 overflowing edges were M7 under     survivor and branch input groups 2.5 um clear of the M9     before detailed routing, with its run
+                   the M9 pairs over the tiles, whose via stacks leave 1   pairs, checked by the grid script; fewer cut columns in     record
+                   to 3 tracks a gcell                                     the M9 to M6 stacks as a further attempt (specification,
+                                                                           10.2 and 10.3)
+   D4    medium    One tile master cannot face every tile's successors:    Slot and digit groups 2 and 3 stand toward the west end     shuffle report of the 1.5 top with every
+                   columns 0 and 1 send east and columns 2 and 3 west,     and 0 and 1 toward the east end, which holds in every       net within its budget
+                   so half the tiles sent their outputs some 60 um the     column, and the survivor output is centred on its edge;
+                   wrong way against a worst shuffle margin of 13.1 ps     the longest connection of every group is shorter than in
+                                                                           release 1.4, so the budgets stand (specification, 10.2
+                                                                           and 10.7)
+   D5    low       With the new tile pitch the M9 pitch falls from 18.336  The integration and release notes carry the supply pin      ``make handoff-check`` in the release run
+                   to 18.072 um and the M8 pitch from 16.912 to 16.512     table against release 1.4's, and the hand-off check
+                   um, so an SoC grid built on release 1.4's straps        compares it with the LEF
+                   misses them after a few straps
+   V1    medium    The plan's pitches (48 nm grid) did not match the die   Geometry rule changed to the 48 nm track grid; die,         floorplan's printed die, pitches and
+                   it stated, which came from site and row rounding:       strips, pin centres and drop figures of the plan corrected  channels; sign-off's die area goal
+                   72.252 x 49.410 um and a die of 337.770 x 225.180 um    (339.012 x 225.990 um, strips 22.75 and 13.44 um, APB and
+                   where the rule gives 339.012 x 225.990 um               scan centres 65.7 and 101.9 um)
+   V2    low       The plan credited the lower channel demand to every     Reason corrected (each group in the half of its edge that   top global route overflow per channel in
+                   slot bus entering within 7 um of its edge's end, which  faces its sender); the model's remaining spans over its      the run record
+                   holds for slots 0 and 3 only; the model still puts      limit, up to 516 wires, stated as the share that the top's
+                   every channel over 420 wires somewhere                  M6 over the tiles must take
+   V3    low       The strip text counted 33 west, 27 east and 85 south    Counts corrected; the groups fit (APB 16.90 um at 57.3 to   ``make handoff-check`` pin table against
+                   pins, where the top has 14, 19 and 119                  74.2 um, scan 6.72 um at 98.5 to 105.2 um)                  the LEF
+   V4    low       The static inputs' farthest pin is about 332 um from    Distances restated; the static share holds by the           flat timing of the static pins with the
+                   the expected values, beyond one cycle's 150 ps share,   two-cycle exception of the top's constraints, not by        exception listed; flat timing of the
+                   and the samples' farthest pin about 377 um from the     distance; the samples keep their 600 ps share               samples to the tile in row 3 of column 3
+                   input register, not 354 um
    ====  ========  ======================================================  ==========================================================  ==========================================

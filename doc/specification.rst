@@ -546,9 +546,9 @@ below), and the die is stretched to 1.5:1 as before.
                                  (all kept)                         (136 kept)
    start utilization             68.2%                              67.5% of the kept rows
    tile pitch                    72.288 x 49.536 um                 73.344 x 50.736 to 50.784 um
-   channels between tiles        11.484 x 11.466 um                 11.41 to 11.46 um
-   west, east and south strips   22.07, 13.04 and 14.00 um          about 24.5, 14.5 and 14.0 um
-   die ``psd_top``               337.770 x 225.180 um (76,059 um2)  345.870 x 230.580 um (79,751 um2)
+   channels between tiles        11.484 and 11.466 um               11.41 to 11.46 um
+   west, east and south strips   22.75, 13.44 and 14.00 um          about 24.5, 14.5 and 14.0 um
+   die ``psd_top``               339.012 x 225.990 um (76,613 um2)  345.870 x 230.580 um (79,751 um2)
    ============================  =================================  ===================================
 
 The die figures are those of the geometry rules before the tiles are put on
@@ -559,14 +559,17 @@ The strips are sized by what crosses them, not by their cells: in release 1.4
 the top's own cells filled about 2% of the west and east strips and 10% of the
 south strip (136, 66 and 483 um2 of the 2,168 um2 of top cells, the rest in
 the channels). The west strip carries the 16 sample wires and the tap shadows'
-wires of the equalizer north and south to the rows' channels and the 33 pins
-of its edge; the east strip the four column results and the corrected pairs
-to the output registers and 27 pins; the south strip the APB block, the
-configuration shadows and the expected values, whose 110 static nets a column
-fan out along it to the four vertical channels, and the 85 pins of the APB
-and scan groups. Their widths stay at the rules' minimum, which the aspect
-ratio then sets: the die is 1.5:1 at 22.07 and 13.04 um with the south strip
-at its 14.0 um.
+wires of the equalizer north and south to the rows' channels and the 14 pins
+of its edge. The east strip carries the four column results and the corrected
+pairs to the output registers and 19 pins. The south strip holds the APB
+block, the configuration shadows and the expected values, whose 110 static
+nets a column fan out along it to the four vertical channels, and the 119
+pins of the APB and scan groups. Their widths stay at the rules' minimum, which the aspect
+ratio then sets: the die is 1.5:1 with the west and east strips at 22.75 and
+13.44 um and the south strip at its 14.0 um. Rounding the vertical pitch to
+the track grid rather than the row grid keeps the horizontal channels at
+11.47 um (11.34 um on the row grid), where the shuffle needs their tracks, for
+554 um2 more die (76,059 um2 on the row grid).
 
 The tiles stand by the map of section 7. The tiles of row 0 are mirrored north
 to south, so that their survivor pins use the south channel, and every other
@@ -694,14 +697,14 @@ south on the west and east edges and from the west on the south edge.
            ``adc_sample1``                        (y = 70.3 um)
    east    ``det_valid``, ``det_bits``,           channel between tile rows 0 and 1
            ``det_sample0``, ``det_sample1``
-   south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 65.0 um)
+   south   ``apb_rdata``, ``apb_ready``,          middle of tile column 0 (x = 65.7 um)
            ``apb_slverr``, ``presetn``,
            ``pclk``, ``apb_sel``,
            ``apb_enable``, ``apb_write``,
            ``apb_addr``, ``apb_wdata``,
            ``sector_gate``
    south   ``scan_en``, ``scan_in``,              channel between tile columns 0 and 1
-           ``scan_out``                           (x = 101.2 um)
+           ``scan_out``                           (x = 101.9 um)
    ======  =====================================  ==========================================
 
 The equalizer, and with it the input register, sits at the height of the
@@ -825,7 +828,7 @@ crossings of the channel between rows 1 and 2 are left free, since the top's
 global route is tightest there.
 
 Every register of the tile lies within 13 um of the centre of a cluster (a
-field of 14.9 x 18.5 um in release 1.5 has its corners 11.8 um from its
+field of 14.9 x 18.5 um in release 1.5 has its corners 11.9 um from its
 centre; 15.2 x 19.2 um and 12.2 um in release 1.4), and every
 register of the top within 70 um, less than one tile pitch. The clusters are
 created after global placement and scan stitching, fixed in place, and held
@@ -912,24 +915,35 @@ Every longest connection is shorter, so the shuffle's wire shares and their
 tile-side split (the port budgets of the tile's constraints) stay as they
 are; the shuffle report judges every one of the 2,784 nets against them on
 the routed top. The same model's channel demand over its limits falls from
-16,863 to 9,169 (its own units), since each slot bus now enters its tile
-within 7 um of the end of the edge that faces its sender.
+16,863 to 9,213 (its own units), since every slot and branch group now stands
+in the half of its edge that faces its sender and the outputs of columns 2
+and 3 no longer start at the far end. The model still puts each horizontal
+channel over its limit of 420 wires (about the M4 and M6 tracks of an
+11.47 um channel) over some span, with peaks of 516 wires in the channel
+between rows 2 and 3 over column 0, 480 and 472. The top's M6 over the tiles,
+between the tiles' straps, must take that remainder, and the top's global
+route of release 1.5 is judged against it.
 
 The other budgets that depend on distance:
 
 - Samples, flags, reset and run to all 16 tiles (600 ps of wire): the
-  farthest tile pins, in tile row 3 of column 3, lie about 354 um from the
-  input register in the west strip, against about 360 um in release 1.4.
-- Static configuration (150 ps of wire): the farthest tile is 3 x 49.5 um
-  north of the south strip, against 3 x 50.7 um.
+  farthest tile pins, in tile row 3 of column 3, lie about 377 um from the
+  input register, which stands at the west pins, against about 383 um in
+  release 1.4.
+- Static configuration (150 ps of wire in one cycle): the farthest static
+  pin, ``expected[63]`` of the tile in row 3 of column 0, lies about 332 um
+  from the expected values in the south strip (about 342 um in release 1.4),
+  more than one cycle's share can carry. The static inputs are held by the
+  two-cycle exception of the top's constraints (static inputs change only
+  while ``run`` is low, section 8), which the distance does not change.
 - Clock: the top's tree reaches the 16 tile clock pins, now in the middle of
   each tile's west edge, over an array 2.7% narrower and 2.4% lower; the
   insertion delay of the tiles' own trees stays about 140 ps, and the skew
   between tiles' recursion registers stays within 120 ps (release 1.4:
   18.0 ps at SS and 16.1 ps at FF).
-- Static drop: the tile keeps its power in 5.6% less core area, so its
+- Static drop: the tile keeps its power in 5.2% less core area, so its
   current density rises by that much (release 1.4: 0.30% of the 2% share);
-  the top carries the same current in 4.6% less area on a denser mesh
+  the top carries the same current in 3.9% less area on a denser mesh
   (M8 every 16.512 um for 16.912, M9 every 18.072 um for 18.336; release
   1.4: 0.84% of the 1% share). Fewer cut columns in the stacks from M9 to
   the tiles' M6 (section 10.3) raise those stacks' resistance and are taken
