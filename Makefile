@@ -111,7 +111,7 @@ $(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sum
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/floorplan.sum: $(TILE_BUILD)/synth.done FORCE
-	$(call content_sum,$(TILE_NETLIST) $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk floorplan.tcl scan_swap.tcl pdn.tcl rows.tcl),$(PNR_VERSION))
+	$(call content_sum,$(TILE_NETLIST) $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl rows.tcl),$(PNR_VERSION))
 
 $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
 	mkdir -p $(TILE_RESULTS)
@@ -125,7 +125,7 @@ $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sum
 # -----------------------------------------------------------------------------
 
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/floorplan.done FORCE
-	$(call content_sum,$< scripts/spare_cells.tcl $(addprefix $(TILE_FLOW)/,config.mk pins.tcl scan_stitch.tcl post_global_place.tcl port_cells.tcl spares.tcl resize.tcl place_repair.tcl report_timing.tcl),)
+	$(call content_sum,$< scripts/spare_cells.tcl $(addprefix $(TILE_FLOW)/,config.mk scan_stitch.tcl post_global_place.tcl port_cells.tcl spares.tcl resize.tcl place_repair.tcl report_timing.tcl),)
 
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sum
 	$(TILE_LAYOUT) do-place

@@ -155,6 +155,22 @@ gives every pin's own rectangle.
 The two bits of ``apb_addr[1:0]`` are not connected inside, since the register
 map is word-addressed, and keep their places in the bus.
 
+The tile ``psd_tile`` is delivered with its own abstract for the top's
+timing and its metal-only revisions. Its pins have fixed places by the tile
+pin plan (detector specification, section 10.2), so the abstract is the same
+in every build. The tables below are generated from the tile's LEF by
+``scripts/handoff_pins.py --prefix tile --write``, and the tile's views and
+``make handoff-check`` fail when the LEF differs from them, as they do for one
+survivor input moved by two tracks.
+
+.. begin tile pin table
+
+.. end tile pin table
+
+.. begin tile strap table
+
+.. end tile strap table
+
 4 Clocks and resets
 ===================
 

@@ -18,8 +18,8 @@ HANDOFF_MODES          := func shift
 
 # The macro's outline and the layers of its pins and obstructions. The tile's
 # M6 holds only its supply straps, and is left open to the top between them.
-TOP_SIZE      := 345.870 230.580
-TILE_SIZE     := 61.884 39.420
+TOP_SIZE      := 339.012 225.990
+TILE_SIZE     := 60.804 38.070
 TOP_SUPPLY    := VDD M8,M9 VSS M8,M9
 TILE_SUPPLY   := VDD M6 VSS M6
 TOP_BLOCKED   := M1,M2,M3,M4,M5,M6,M7,M8,M9
@@ -88,6 +88,7 @@ handoff-check: handoff
 	$(HANDOFF_GDS) $(HANDOFF)/$(TILE).gds --top $(TILE) --size $(TILE_SIZE)
 
 	$(HANDOFF_PINS) $(HANDOFF)/$(TOP).lef --check doc/integration.rst
+	$(HANDOFF_PINS) $(HANDOFF)/$(TILE).lef --prefix tile --check doc/integration.rst
 	$(SPARE_TABLE) tile $(TILE_DEF) --reach $(TILE_SPARE_REACH) --check doc/integration.rst
 	$(SPARE_TABLE) top $(TOP_DEF) --reach $(TOP_SPARE_REACH) --check doc/integration.rst
 
@@ -117,7 +118,8 @@ handoff-check: handoff
 # -----------------------------------------------------------------------------
 
 # A copy of the top's GDS with an empty cell placed in it, a copy of its LEF
-# without the pin det_valid, a copy of the top's DEF without the cluster
+# without the pin det_valid, a copy of the tile's LEF with one survivor input
+# two tracks off its place, a copy of the top's DEF without the cluster
 # beside the APB block, the delivered function-mode SDC with a source of a
 # file that its folder lacks, the same SDC with a spare flip-flop as the
 # reference register of clk, the committed one, which sources the sign-off
@@ -147,6 +149,9 @@ handoff-check-bad: handoff
 	awk '/^  PIN adc_sample0\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048 } { print } \
 	    /^  END adc_sample0\[3\]$$/ { pin = 0 }' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP)_moved.lef
 	! cmp -s $(HANDOFF)/$(TOP).lef $(HANDOFF_BAD)/$(TOP)_moved.lef
+	awk '/^  PIN pred_survivor_2\[5\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.096; $$4 += 0.096 } { print } \
+	    /^  END pred_survivor_2\[5\]$$/ { pin = 0 }' $(HANDOFF)/$(TILE).lef > $(HANDOFF_BAD)/$(TILE)_moved.lef
+	! cmp -s $(HANDOFF)/$(TILE).lef $(HANDOFF_BAD)/$(TILE)_moved.lef
 	$(call reference_arrivals,func,slow,$(HANDOFF_BAD))
 	python3 scripts/handoff_check.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
 	    --signoff-timing $(HANDOFF_SIGNOFF_TIMING) --arrivals $(HANDOFF_BAD) --modes func --corners slow \
@@ -156,6 +161,7 @@ handoff-check-bad: handoff
 	$(call expect_fail,gds,$(HANDOFF_GDS) $(HANDOFF_BAD)/$(TOP).gds --top $(TOP) --macro $(TILE)=16 --size $(TOP_SIZE))
 	$(call expect_fail,pins,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP).lef --check doc/integration.rst)
 	$(call expect_fail,moved_pin,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TOP)_moved.lef --check doc/integration.rst)
+	$(call expect_fail,moved_tile_pin,$(HANDOFF_PINS) $(HANDOFF_BAD)/$(TILE)_moved.lef --prefix tile --check doc/integration.rst)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_apb_/)' \
 	    $(TOP_DEF) > $(HANDOFF_BAD)/$(TOP)_spare.def
 	! grep -q '^ *- spare_apb_[a-z0-9]* [A-Z]' $(HANDOFF_BAD)/$(TOP)_spare.def

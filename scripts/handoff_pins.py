@@ -164,13 +164,14 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--check", metavar="DOC", help="compare with the tables committed in DOC")
     parser.add_argument("--write", metavar="DOC", help="replace the tables in DOC")
+    parser.add_argument("--prefix", default="", help="name of the macro's tables in DOC, such as tile")
     args = parser.parse_args()
 
     macro = read_lef(args.lef)
     if "size" not in macro or not macro["pins"]:
         print(f"FAIL: {args.lef} holds no macro with pins")
         return 1
-    generated = tables(macro)
+    generated = {f"{args.prefix} {name}".strip(): table for name, table in tables(macro).items()}
 
     if args.write:
         text = open(args.write).read()

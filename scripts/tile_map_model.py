@@ -11,15 +11,27 @@ import sys
 
 import numpy as np
 
-# Tile corners of the floorplan, in um
-COLUMN_X = [37.008, 110.364, 183.696, 256.992]
-ROW_Y = [26.46, 77.232, 128.016, 178.752]
-PITCH_X = 73.344
-PITCH_Y = 50.736
-DIE_W = 345.87
-STATIC_X = 173.0
+# Tile corners of the floorplans, in um
+FLOORPLANS = {
+    "1.4": {"column_x": [37.008, 110.364, 183.696, 256.992], "row_y": [26.46, 77.232, 128.016, 178.752],
+            "pitch": (73.344, 50.736), "die_w": 345.87},
+    "1.5": {"column_x": [35.316 + 72.288 * column for column in range(4)],
+            "row_y": [26.46 + 49.536 * row for row in range(4)], "pitch": (72.288, 49.536), "die_w": 339.012},
+}
 BIN = 1.0
-BINS = int(DIE_W / BIN) + 2
+
+
+def use_floorplan(name):
+    global COLUMN_X, ROW_Y, PITCH_X, PITCH_Y, DIE_W, STATIC_X, BINS
+    plan = FLOORPLANS[name]
+    COLUMN_X, ROW_Y = plan["column_x"], plan["row_y"]
+    PITCH_X, PITCH_Y = plan["pitch"]
+    DIE_W = plan["die_w"]
+    STATIC_X = DIE_W / 2
+    BINS = int(DIE_W / BIN) + 2
+
+
+use_floorplan("1.4")
 
 # Calibration against the global routes of runs 45, 49, 52 and 53
 H_LIMIT = 420.0
@@ -241,10 +253,12 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the tile")
     parser.add_argument("--columns", default="-", help="mirrored columns, such as 1 or 23 or -")
     parser.add_argument("--rows", default="0", help="mirrored rows")
+    parser.add_argument("--floorplan", choices=sorted(FLOORPLANS), default="1.5", help="tile corners of a release")
     parser.add_argument("--search", action="store_true", help="every column order and mirroring within the bounds")
     parser.add_argument("--top", type=int, default=10)
     args = parser.parse_args()
 
+    use_floorplan(args.floorplan)
     tile = Tile(args.lef)
     columns = {int(c) for c in args.columns if c.isdigit()}
     rows = {int(r) for r in args.rows if r.isdigit()}

@@ -35,8 +35,9 @@ override export DONT_USE_CELLS = $(TILE_DONT_USE)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline of the specification, in um
-export TILE_OUTLINE       = 61.884 39.420
+# Outline of the specification, in um: 1,106 sites by 137 rows inside the
+# margin, for the release 1.4 netlist at 68%
+export TILE_OUTLINE       = 60.804 38.070
 export CORE_UTILIZATION   = 68
 export CORE_MARGIN        = 0.54
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
@@ -49,9 +50,10 @@ export POST_PDN_TCL       = $(TILE_FLOW_DIR)/rows.tcl
 # Pins and routing layers
 # -----------------------------------------------------------------------------
 
+# Every pin has a fixed place from the floorplan on
+export IO_CONSTRAINTS        = $(TILE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
-export PRE_IO_PLACEMENT_TCL  = $(TILE_FLOW_DIR)/pins.tcl
 
 # Signals route on M2 to M5. M1 holds the cell pins and rails, and M6 only
 # the supply straps: the top routes M6 across the tile between them, as its
@@ -109,6 +111,12 @@ export HOLD_SLACK_MARGIN  = 10
 export ECO_SETUP_MARGIN  = 7
 export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2
+
+# The sample, flag, reset and run inputs trade setup for hold in their
+# thresholds. Their hold is aimed 2 ps higher, since sign-off read the
+# sample inputs up to 0.3 ps below the flow and the flat run relies on 6 ps
+# at FF (release 1.4: +5.7 ps at sample1[7] with 7 ps).
+export ECO_INPUT_HOLD_MARGIN = 9
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -252,7 +252,7 @@ proc balance_inputs {} {
         foreach choice $choices {
             foreach inst $cells flavor $choice { swap $inst $flavor }
             set setup [expr {[pin_slack $end max $::slow] - $::setup_margin}]
-            set hold  [expr {[pin_slack $end min $::fast] - $::hold_margin}]
+            set hold  [expr {[pin_slack $end min $::fast] - $::input_hold_margin}]
             set score [expr {$setup < 0 ? $setup - 1000.0 : min($setup, $hold)}]
             if {$score > $best_score + 0.05} {
                 set best_score $score
@@ -272,6 +272,7 @@ proc balance_inputs {} {
 # -----------------------------------------------------------------------------
 
 set recover_guard $::env(ECO_RECOVER_GUARD)
+set input_hold_margin $::env(ECO_INPUT_HOLD_MARGIN)
 
 summary routed
 repair_setup

@@ -32,10 +32,9 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 
 set margin      $::env(CORE_MARGIN)
 
-# The outline was fixed at RTL freeze and the top's array is built on it. A
-# netlist that needs more than a point over the target utilization inside it
-# stops the flow; one that needs less keeps the full core here, and rows.tcl
-# takes rows off after the supply grid.
+# The outline is the specification's, sized for the netlist. Its check is
+# made by rows.tcl on the cells and taps after the scan swap; the figure here
+# counts each flip-flop at its scan twin's area and no taps.
 lassign $::env(TILE_OUTLINE) die_width die_height
 set rows        [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
 set sites       [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
@@ -43,12 +42,8 @@ set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
 
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-if {$utilization - $::env(CORE_UTILIZATION) > 1.0} {
-    error [format "utilization %.1f%% in the fixed outline is over the target of %s%%" $utilization $::env(CORE_UTILIZATION)]
-}
-
-puts [format "Tile floorplan: cells %.2f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $core_width $core_height $rows $die_width $die_height $utilization]
+puts [format "Tile floorplan: cells %.2f um2, core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, utilization %.1f%% before taps" \
+    $cell_area $core_width $core_height $sites $rows $die_width $die_height $utilization]
 
 # The flow takes the die and core from these in place of its utilization
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -6,6 +6,14 @@
 set block  [ord::get_db_block]
 set chains 2
 
+# The pins are fixed in the floorplan, so the flow skips its placement without
+# pins, and the chains are stitched by location
+if {[all_pins_placed]} {
+    global_placement -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 # Scan flip-flops and their places
 set flops {}
 foreach inst [$block getInsts] {

@@ -25,9 +25,12 @@ proc top_geometry {} {
     set east    $::env(PSD_EAST_STRIP)
     set south   $::env(PSD_SOUTH_STRIP)
 
-    # tile pitches
-    set pitch_x [expr {floor(($tile_w + $channel) / $site_w) * $site_w}]
-    set pitch_y [expr {floor(($tile_h + $channel) / $row_h) * $row_h}]
+    # Tile pitches on the 48 nm grid of the M4 and M5 tracks, so that putting
+    # the tiles on the tracks moves every column, and every row placed R0,
+    # by the same amount, and the grid's pitches divide the tile pitch
+    set track   0.048
+    set pitch_x [expr {floor(($tile_w + $channel) / $track + 1e-6) * $track}]
+    set pitch_y [expr {floor(($tile_h + $channel) / $track + 1e-6) * $track}]
     set array_w [expr {3 * $pitch_x + $tile_w}]
     set array_h [expr {3 * $pitch_y + $tile_h}]
     set gap_x   [expr {$pitch_x - $tile_w}]

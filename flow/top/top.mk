@@ -52,6 +52,7 @@ $(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.sum
 	grep -v -e set_driving_cell -e set_case_analysis $(TILE_SDC) > $(TOP_VIEWS)/$(TILE)_views.sdc
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' VIEW_LEF=1 \
 	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/tile_views.tcl > $(TOP_VIEWS)/slow.log 2>&1
+	python3 scripts/handoff_pins.py $(TOP_TILE_LEF) --prefix tile --check doc/integration.rst
 	$(TOP_VIEW_RUN) VIEW_CORNER=typ VIEW_LIBS='$(TYP_LIBS)' \
 	    $(PNR_EXE) -exit -threads $(THREADS) $(TOP_FLOW)/tile_views.tcl > $(TOP_VIEWS)/typ.log 2>&1
 	$(TOP_VIEW_RUN) VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS)' \
