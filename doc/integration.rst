@@ -165,9 +165,60 @@ survivor input moved by two tracks.
 
 .. begin tile pin table
 
+.. table:: Signal pins
+
+   =========================  ====  ===  =====  =====  ==========  ==========  =========
+   Port                       Bits  Dir  Edge   Layer  First (um)  Pitch (um)  Last (um)
+   =========================  ====  ===  =====  =====  ==========  ==========  =========
+   ``expected[0:31]``         32    in   west   M4     5.964       0.192       11.916
+   ``start_phase[0:12]``      13    in   west   M4     12.108      0.192       14.412
+   ``start_freq[0:11]``       12    in   west   M4     14.604      0.192       16.716
+   ``sample0[0:7]``           8     in   west   M4     16.908      0.192       18.252
+   ``sample_live``            1     in   west   M4     18.444      -           18.444
+   ``sample_first``           1     in   west   M4     18.636      -           18.636
+   ``rst``                    1     in   west   M4     19.020      -           19.020
+   ``clk``                    1     in   west   M4     19.404      -           19.404
+   ``run``                    1     in   west   M4     19.788      -           19.788
+   ``sample1[0:7]``           8     in   west   M4     20.172      0.192       21.516
+   ``state_digit[0:1]``       2     in   west   M4     21.708      0.192       21.900
+   ``start_gain[0:8]``        9     in   west   M4     22.092      0.192       23.628
+   ``loop_shift[0:11]``       12    in   west   M4     23.820      0.192       25.932
+   ``expected[32:63]``        32    in   west   M4     26.124      0.192       32.076
+   ``branch_3[0:24]``         25    out  south  M5     4.716       0.096       7.020
+   ``pred_branch_3[0:24]``    25    in   south  M5     7.308       0.096       9.612
+   ``branch_2[0:24]``         25    out  south  M5     22.812      0.096       25.116
+   ``pred_branch_2[0:24]``    25    in   south  M5     25.404      0.096       27.708
+   ``pred_branch_1[0:24]``    25    in   south  M5     32.988      0.096       35.292
+   ``branch_1[0:24]``         25    out  south  M5     35.580      0.096       37.884
+   ``pred_branch_0[0:24]``    25    in   south  M5     51.084      0.096       53.388
+   ``branch_0[0:24]``         25    out  south  M5     53.724      0.096       56.028
+   ``scan_in[1]``             1     in   east   M4     16.716      -           16.716
+   ``scan_out[1]``            1     out  east   M4     16.908      -           16.908
+   ``corrected0[0:7]``        8     out  east   M4     17.292      0.192       18.636
+   ``corrected1[0:7]``        8     out  east   M4     18.828      0.192       20.172
+   ``history_tail[0:1]``      2     out  east   M4     20.364      0.192       20.556
+   ``scan_en``                1     in   east   M4     20.940      -           20.940
+   ``scan_out[0]``            1     out  east   M4     21.132      -           21.132
+   ``scan_in[0]``             1     in   east   M4     21.324      -           21.324
+   ``pred_survivor_3[73:0]``  74    in   north  M5     2.700       0.096       9.708
+   ``pred_survivor_2[73:0]``  74    in   north  M5     19.500      0.096       26.508
+   ``survivor[0:73]``         74    out  north  M5     26.892      0.096       33.900
+   ``pred_survivor_1[0:73]``  74    in   north  M5     34.284      0.096       41.292
+   ``pred_survivor_0[0:73]``  74    in   north  M5     51.084      0.096       58.092
+   =========================  ====  ===  =====  =====  ==========  ==========  =========
+
 .. end tile pin table
 
 .. begin tile strap table
+
+.. table:: Power pins
+
+   =======  =====  =========  ==========  =====  ==========  ==========  =========
+   Net      Layer  Run        Width (um)  Count  Pitch (um)  First (um)  Last (um)
+   =======  =====  =========  ==========  =====  ==========  ==========  =========
+   ``VDD``  M6     east-west  0.288       7      5.400       1.437       33.837
+   ``VSS``  M6     east-west  0.288       7      5.400       1.053       33.453
+   =======  =====  =========  ==========  =====  ==========  ==========  =========
 
 .. end tile strap table
 
