@@ -6,8 +6,8 @@
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set die_w [expr {double([$die xMax]) / $units}]
-set die_h [expr {double([$die yMax]) / $units}]
+set ::die_w [expr {double([$die xMax]) / $units}]
+set ::die_h [expr {double([$die yMax]) / $units}]
 
 # Ports of a bus by query, in the bit order given
 proc bus {name first last} {
@@ -76,7 +76,7 @@ proc place_centred {edge layer centre tracks slots} {
 # tracks beneath. The path metric of each slot lies toward the tile's middle.
 place_run     north M5 2.692  2 [bus pred_survivor_3 73 0]
 place_run     north M5 19.492 2 [bus pred_survivor_2 73 0]
-place_centred north M5 [expr {$die_w / 2}] 2 [bus survivor 0 73]
+place_centred north M5 [expr {$::die_w / 2}] 2 [bus survivor 0 73]
 place_run     north M5 34.300 2 [bus pred_survivor_1 0 73]
 place_run     north M5 51.100 2 [bus pred_survivor_0 0 73]
 
@@ -100,7 +100,7 @@ place_run south M5 53.700 2 [bus branch_0 0 24]
 
 # The clock root and the sample registers sit in the middle of the edge, with
 # the static inputs on both sides and a free track beside clk, rst and run
-place_centred west M4 [expr {$die_h / 2}] 4 [concat \
+place_centred west M4 [expr {$::die_h / 2}] 4 [concat \
     [bus expected 0 31] [bus start_phase 0 12] [bus start_freq 0 11] [bus sample0 0 7] \
     sample_live sample_first - rst - clk - run - [bus sample1 0 7] \
     [bus state_digit 0 1] [bus start_gain 0 8] [bus loop_shift 0 11] [bus expected 32 63]]
@@ -110,7 +110,7 @@ place_centred west M4 [expr {$die_h / 2}] 4 [concat \
 # -----------------------------------------------------------------------------
 
 # Chain 1 runs in the south half and chain 0 in the north half
-place_centred east M4 [expr {$die_h / 2}] 4 [concat \
+place_centred east M4 [expr {$::die_h / 2}] 4 [concat \
     {scan_in[1]} {scan_out[1]} - [bus corrected0 0 7] [bus corrected1 0 7] \
     [bus history_tail 0 1] - scan_en {scan_out[0]} {scan_in[0]}]
 
