@@ -97,8 +97,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
 
 # The flat run at the top reads the tile some 4 to 6 ps worse than it times
-# alone, so both repairs aim past that
-export SETUP_SLACK_MARGIN = 8
+# alone, so both repairs aim past that. Setup aims 2 ps further since the
+# fixed pins, because routing then took the survivor outputs from the
+# repair's 8 ps to 5.8 ps at sign-off (run 146).
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 
 # -----------------------------------------------------------------------------
@@ -112,11 +114,15 @@ export ECO_SETUP_MARGIN  = 7
 export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2
 
-# The sample, flag, reset and run inputs trade setup for hold in their
-# thresholds. Their hold is aimed 2 ps higher, since sign-off read the
-# sample inputs up to 0.3 ps below the flow and the flat run relies on 6 ps
-# at FF (release 1.4: +5.7 ps at sample1[7] with 7 ps).
-export ECO_INPUT_HOLD_MARGIN = 9
+# The sample, flag, reset and run inputs trade setup for hold in their sizes
+# and thresholds, and the window that the fixed pins leave them is some 13 ps
+# at the routed tile, where release 1.4 had 16.6 ps: 7 ps of setup with 9 ps
+# of hold fits no choice (run 146: 12.8 and 4.6 ps), and 4 with 9 left 4.2 ps
+# of setup (run 151). The flat run relies on 6 ps of hold at FF, which
+# sign-off reads some 0.3 ps below the flow, so hold is aimed at 7 ps and
+# setup takes the rest above 5 ps.
+export ECO_INPUT_SETUP_MARGIN = 5
+export ECO_INPUT_HOLD_MARGIN  = 7
 
 # -----------------------------------------------------------------------------
 # Reports

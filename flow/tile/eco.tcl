@@ -251,7 +251,7 @@ proc balance_inputs {} {
         set best_score -1e9
         foreach choice $choices {
             foreach inst $cells flavor $choice { swap $inst $flavor }
-            set setup [expr {[pin_slack $end max $::slow] - $::setup_margin}]
+            set setup [expr {[pin_slack $end max $::slow] - $::input_setup_margin}]
             set hold  [expr {[pin_slack $end min $::fast] - $::input_hold_margin}]
             set score [expr {$setup < 0 ? $setup - 1000.0 : min($setup, $hold)}]
             if {$score > $best_score + 0.05} {
@@ -272,7 +272,8 @@ proc balance_inputs {} {
 # -----------------------------------------------------------------------------
 
 set recover_guard $::env(ECO_RECOVER_GUARD)
-set input_hold_margin $::env(ECO_INPUT_HOLD_MARGIN)
+set input_setup_margin $::env(ECO_INPUT_SETUP_MARGIN)
+set input_hold_margin  $::env(ECO_INPUT_HOLD_MARGIN)
 
 summary routed
 repair_setup

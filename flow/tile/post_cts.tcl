@@ -128,12 +128,11 @@ proc end_slack {pin side corner} {
     get_property $path slack
 }
 
-# Hold is aimed 2 ps higher, because routing takes about that much from these
-# paths, and the threshold swaps on the routed tile can trade it back for setup
-# but add no delay of their own
+# The margins are those of the threshold swaps on the routed tile, which can
+# trade hold back for setup but add no delay of their own
 proc input_score {pin} {
-    set setup [expr {[end_slack $pin max $::slow] - $::env(SETUP_SLACK_MARGIN)}]
-    set hold  [expr {[end_slack $pin min $::fast] - $::env(ECO_HOLD_MARGIN) - 2.0}]
+    set setup [expr {[end_slack $pin max $::slow] - $::env(ECO_INPUT_SETUP_MARGIN)}]
+    set hold  [expr {[end_slack $pin min $::fast] - $::env(ECO_INPUT_HOLD_MARGIN)}]
     expr {min($setup, $hold)}
 }
 
@@ -175,7 +174,9 @@ proc swap_inputs {inst} {
 # gate, which the tree builder balances against the gated one only coarsely.
 # One layout left them 16 ps late with 45 ps of setup slack, beyond what
 # sizing mends, so an input whose hold stays short while setup has that much
-# to spare gets a delay buffer before its register and is sized again.
+# to spare gets a delay buffer before its register and is sized again. The
+# room counts from the routed setup margin, which the buffer's 30 ps at SS
+# must keep.
 set delay_buffers 0
 set ports [get_ports {sample0[*] sample1[*] sample_live sample_first rst run}]
 foreach port $ports {
@@ -208,7 +209,7 @@ foreach port $ports {
             }
         }
         set hold_short [expr {[end_slack $end min $::fast] < $::env(ECO_HOLD_MARGIN) + 2.0}]
-        set setup_room [expr {[end_slack $end max $::slow] > $::env(SETUP_SLACK_MARGIN) + 30.0}]
+        set setup_room [expr {[end_slack $end max $::slow] > $::env(ECO_SETUP_MARGIN) + 30.0}]
         if {$pass == 0 && $hold_short && $setup_room} {
             set driver [get_nets -of_objects $end]
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $driver -load_pins $end \

@@ -133,7 +133,9 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells psd_tile \
 
 # The kit's via rule for 0.288 um M6 straps cuts V6 as 288 nm bars, which
 # pdngen sets 34 nm apart, and four columns of them made a 1.25 um M7 pad.
-# Square cuts in six columns keep the M7 pad at 602 nm, under the 640 nm limit
-# on the width of M7, and give each stack 18 cuts on V6 and V7.
-add_pdn_connect -grid tiles -layers {M6 M9} -max_columns 6 -cut_pitch {0.114 0.114} \
+# Square cuts keep the M7 pad under the 640 nm limit on the width of M7. Each
+# stack's pad takes the M7 tracks beneath it over the tile, where the global
+# route overflowed: two columns (6 cuts on V6 and V7) left 9 tracks over after
+# repair, where six left 20 and four 18 (runs 147, 149 and 150).
+add_pdn_connect -grid tiles -layers {M6 M9} -max_columns 2 -cut_pitch {0.114 0.114} \
     -dont_use_vias M7_M6widePWR1p152
