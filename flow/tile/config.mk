@@ -114,6 +114,9 @@ export ECO_SETUP_MARGIN  = 7
 export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2
 
+# Register paths keep this setup slack without the common clock path's credit
+export ECO_PERIOD_MARGIN = 3
+
 # The sample, flag, reset and run inputs trade setup for hold in their sizes
 # and thresholds, and the window that the fixed pins leave them is some 13 ps
 # at the routed tile, where release 1.4 had 16.6 ps: 7 ps of setup with 9 ps

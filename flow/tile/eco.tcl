@@ -294,6 +294,17 @@ summary hold
 repair_setup
 summary final
 
+# The tile's timing view gives its minimum period without the credit for the
+# clock path that launch and capture share, and the top's sign-off holds the
+# clock's period against it. Paths that meet setup only with that credit are
+# sped up last, with the credit off (run 154: 808.7 ps in the view).
+set ::sta_crpr_enabled 0
+set ::setup_margin $::env(ECO_PERIOD_MARGIN)
+repair_setup
+set ::sta_crpr_enabled 1
+set ::setup_margin $::env(ECO_SETUP_MARGIN)
+summary period
+
 report_checks -path_delay max -corner $slow -group_path_count 10 -format end
 report_checks -path_delay min -corner $fast -group_path_count 10 -format end
 report_checks -path_delay max -corner $slow -digits 1
