@@ -114,8 +114,10 @@ export ECO_SETUP_MARGIN  = 7
 export ECO_HOLD_MARGIN   = 7
 export ECO_RECOVER_GUARD = 2
 
-# Register paths keep this setup slack without the common clock path's credit
-export ECO_PERIOD_MARGIN = 3
+# Register paths keep this setup slack without the common clock path's
+# credit, for the minimum period of the timing view (eco.tcl). It turned
+# 1,083 cells to SLVT, 21.6% of the tile's cells (run 156).
+export ECO_PERIOD_MARGIN = 18
 
 # The sample, flag, reset and run inputs trade setup for hold in their sizes
 # and thresholds, and the window that the fixed pins leave them is some 13 ps

@@ -294,10 +294,12 @@ summary hold
 repair_setup
 summary final
 
-# The tile's timing view gives its minimum period without the credit for the
-# clock path that launch and capture share, and the top's sign-off holds the
-# clock's period against it. Paths that meet setup only with that credit are
-# sped up last, with the credit off (run 154: 808.7 ps in the view).
+# The tile's timing view states a minimum period that the top's sign-off
+# holds the clock's period against, and its writer reads the paths into the
+# branch unit up to 16 ps worse than this timer without the credit for the
+# common clock path. Register paths are therefore sped up last, with the
+# credit off, to a margin that clears that (run 154: 808.7 ps in the view;
+# 3 ps left it there, 18 ps gave 790.5 ps).
 set ::sta_crpr_enabled 0
 set ::setup_margin $::env(ECO_PERIOD_MARGIN)
 repair_setup
