@@ -1,33 +1,33 @@
 name,figure,value
-psd_tile,cell_area_um2,1633.48
-psd_tile,core_area_um2,2232.72
-psd_tile,die_area_um2,2439.47
+psd_tile,cell_area_um2,1659.32
+psd_tile,core_area_um2,2209.19
+psd_tile,die_area_um2,2314.81
 psd_tile,excepted_endpoints,0
 psd_tile,exceptions,2
-psd_tile,hold_slack_ns,0.005715
+psd_tile,hold_slack_ns,0.004867
 psd_tile,period_ns,0.8
-psd_tile,power_mw,6.74521
-psd_tile,setup_slack_ns,0.007338
+psd_tile,power_mw,6.94541
+psd_tile,setup_slack_ns,0.005507
 psd_tile,synth_cells,11288
 psd_tile,timed_endpoints,4488
-psd_tile,wire_length_um,47049.2
+psd_tile,wire_length_um,51742.5
 psd_top,bench_bits_per_cycle,2
 psd_top,bench_latency_cycles,28
 psd_top,bench_offpath_pairs,41
-psd_top,cell_area_um2,2167.74
-psd_top,core_area_um2,78510.2
-psd_top,die_area_um2,79750.7
+psd_top,cell_area_um2,2115.03
+psd_top,core_area_um2,75397.6
+psd_top,die_area_um2,76613.3
 psd_top,excepted_endpoints,4208
 psd_top,exceptions,14
-psd_top,hold_slack_ns,0.007345
+psd_top,hold_slack_ns,0.007343
 psd_top,max_delays_ns,10.8
 psd_top,multicycles,3
 psd_top,period_ns,0.8
-psd_top,power_mw,120.529
-psd_top,setup_slack_ns,0.024901
-psd_top,synth_cells,9336
+psd_top,power_mw,123.677
+psd_top,setup_slack_ns,0.023743
+psd_top,synth_cells,9231
 psd_top,timed_endpoints,23240
-psd_top,wire_length_um,867320
+psd_top,wire_length_um,818884
 psd_top_metal,bench_bits_per_cycle,2
 psd_top_metal,bench_latency_cycles,28
 psd_top_metal,bench_offpath_pairs,41
