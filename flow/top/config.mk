@@ -112,8 +112,11 @@ export PSD_SOFT_BLOCKAGES = h 0 1  h 0 2  h 1 1  h 1 2  v 1 1  v 1 2
 # between rows 1 and 2 are left free, since the global route's remainder lies
 # there. These four keep every register within 64 um of a cluster, where the
 # three of that channel with the middle one of rows 0 and 1 left 80 um (run 79).
+# The APB cluster stands at the centre of the APB block's own registers: with
+# the control's registers in its box it stood in the channel north of the
+# strip and left an APB register 72.3 um away in the smaller die (run 158).
 export PSD_SPARE_UNITS     = equalizer {u_equalizer.*} target {u_target.*} pick {g_column*u_pick.*} \
-                             output {u_output.*} apb {u_apb.* u_control.*}
+                             output {u_output.*} apb {u_apb.*}
 export PSD_SPARE_CROSSINGS = 1 1  2 1  3 1  2 3
 
 # Tie cells of the metal revision, two a bit, placed beside the APB registers
