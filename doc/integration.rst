@@ -100,7 +100,8 @@ slack, every port within its budget.
 3 Outline and pins
 ==================
 
-The macro measures 345.870 x 230.580 um (79,751 um2). The samples, ``clk`` and
+The macro measures 339.012 x 225.990 um (76,613 um2; release 1.4: 345.870 x
+230.580 um). The samples, ``clk`` and
 ``rst_n`` enter on the west edge, the detector output leaves on the east edge,
 and the APB port with ``pclk``, ``presetn`` and ``sector_gate``, and the scan
 ports, sit in two groups on the south edge. The north edge carries no pin.
@@ -126,28 +127,28 @@ gives every pin's own rectangle.
    ====================  ====  ===  =====  =====  ==========  ==========  =========
    Port                  Bits  Dir  Edge   Layer  First (um)  Pitch (um)  Last (um)
    ====================  ====  ===  =====  =====  ==========  ==========  =========
-   ``adc_sample0[0:5]``  6     in   west   M4     69.996      0.192       70.956
-   ``rst_n``             1     in   west   M4     71.340      -           71.340
-   ``clk``               1     in   west   M4     71.724      -           71.724
-   ``adc_sample1[0:5]``  6     in   west   M4     72.108      0.192       73.068
-   ``apb_rdata[0:31]``   32    out  south  M5     59.484      0.192       65.436
-   ``apb_ready``         1     out  south  M5     65.628      -           65.628
-   ``apb_slverr``        1     out  south  M5     65.820      -           65.820
-   ``presetn``           1     in   south  M5     66.204      -           66.204
-   ``pclk``              1     in   south  M5     66.588      -           66.588
-   ``apb_sel``           1     in   south  M5     66.972      -           66.972
-   ``apb_enable``        1     in   south  M5     67.164      -           67.164
-   ``apb_write``         1     in   south  M5     67.356      -           67.356
-   ``apb_addr[0:11]``    12    in   south  M5     67.548      0.192       69.660
-   ``apb_wdata[0:31]``   32    in   south  M5     69.852      0.192       75.804
-   ``sector_gate``       1     in   south  M5     76.380      -           76.380
-   ``scan_en``           1     in   south  M5     101.148     -           101.148
-   ``scan_in[0:16]``     17    in   south  M5     101.532     0.192       104.604
-   ``scan_out[0:16]``    17    out  south  M5     104.988     0.192       108.060
-   ``det_valid``         1     out  east   M4     69.804      -           69.804
-   ``det_bits[0:1]``     2     out  east   M4     69.996      0.192       70.188
-   ``det_sample0[0:7]``  8     out  east   M4     70.380      0.192       71.724
-   ``det_sample1[0:7]``  8     out  east   M4     71.916      0.192       73.260
+   ``adc_sample0[0:5]``  6     in   west   M4     68.748      0.192       69.708
+   ``rst_n``             1     in   west   M4     70.092      -           70.092
+   ``clk``               1     in   west   M4     70.476      -           70.476
+   ``adc_sample1[0:5]``  6     in   west   M4     70.860      0.192       71.820
+   ``apb_rdata[0:31]``   32    out  south  M5     57.276      0.192       63.228
+   ``apb_ready``         1     out  south  M5     63.420      -           63.420
+   ``apb_slverr``        1     out  south  M5     63.612      -           63.612
+   ``presetn``           1     in   south  M5     63.996      -           63.996
+   ``pclk``              1     in   south  M5     64.380      -           64.380
+   ``apb_sel``           1     in   south  M5     64.764      -           64.764
+   ``apb_enable``        1     in   south  M5     64.956      -           64.956
+   ``apb_write``         1     in   south  M5     65.148      -           65.148
+   ``apb_addr[0:11]``    12    in   south  M5     65.340      0.192       67.452
+   ``apb_wdata[0:31]``   32    in   south  M5     67.644      0.192       73.596
+   ``sector_gate``       1     in   south  M5     74.172      -           74.172
+   ``scan_en``           1     in   south  M5     98.412      -           98.412
+   ``scan_in[0:16]``     17    in   south  M5     98.796      0.192       101.868
+   ``scan_out[0:16]``    17    out  south  M5     102.252     0.192       105.324
+   ``det_valid``         1     out  east   M4     68.556      -           68.556
+   ``det_bits[0:1]``     2     out  east   M4     68.748      0.192       68.940
+   ``det_sample0[0:7]``  8     out  east   M4     69.132      0.192       70.476
+   ``det_sample1[0:7]``  8     out  east   M4     70.668      0.192       72.012
    ====================  ====  ===  =====  =====  ==========  ==========  =========
 
 .. end pin table
@@ -380,13 +381,29 @@ It is generated with the pin table of section 3.
    =======  =====  ===========  ==========  =====  ==========  ==========  =========
    Net      Layer  Run          Width (um)  Count  Pitch (um)  First (um)  Last (um)
    =======  =====  ===========  ==========  =====  ==========  ==========  =========
+   ``VDD``  M8     east-west    1.600       14     16.512      5.551       220.207
+   ``VDD``  M9     north-south  1.600       18     18.072      12.814      320.038
+   ``VSS``  M8     east-west    1.600       14     16.512      2.951       217.607
+   ``VSS``  M9     north-south  1.600       19     18.072      10.214      335.510
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
+
+.. end strap table
+
+The straps of release 1.5 follow its smaller tile pitch. An SoC grid built on
+release 1.4's straps misses them after a few straps, so the SoC's M9 and
+above must be drawn again from the table above. Release 1.4's straps were
+the following.
+
+.. table:: Power pins of release 1.4
+
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
+   Net      Layer  Run          Width (um)  Count  Pitch (um)  First (um)  Last (um)
+   =======  =====  ===========  ==========  =====  ==========  ==========  =========
    ``VDD``  M8     east-west    1.600       14     16.912      5.226       225.082
    ``VDD``  M9     north-south  1.600       19     18.336      14.248      344.296
    ``VSS``  M8     east-west    1.600       14     16.912      2.626       222.482
    ``VSS``  M9     north-south  1.600       19     18.336      11.648      341.696
    =======  =====  ===========  ==========  =====  ==========  ==========  =========
-
-.. end strap table
 
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
@@ -627,14 +644,14 @@ of a cluster's centre, and every register of the top within 70 um (at most
    ========  ======  ======  =====
    Cluster   x (um)  y (um)  Cells
    ========  ======  ======  =====
-   ``x0y0``  3.618   9.990   18
-   ``x0y1``  3.618   29.160  18
-   ``x1y0``  18.846  9.990   18
-   ``x1y1``  18.846  28.890  18
-   ``x2y0``  34.020  9.990   18
-   ``x2y1``  34.020  29.160  18
-   ``x3y0``  49.248  9.720   18
-   ``x3y1``  49.248  29.160  18
+   ``x0y0``  3.510   9.720   18
+   ``x0y1``  3.510   28.080  18
+   ``x1y0``  18.414  9.450   18
+   ``x1y1``  18.414  28.350  18
+   ``x2y0``  33.372  9.720   18
+   ``x2y1``  33.372  28.080  18
+   ``x3y0``  48.276  9.720   18
+   ``x3y1``  48.276  28.080  18
    ========  ======  ======  =====
 
 .. end tile spare table
@@ -646,15 +663,15 @@ of a cluster's centre, and every register of the top within 70 um (at most
    =============  =======  =======  =====
    Cluster        x (um)   y (um)   Cells
    =============  =======  =======  =====
-   ``apb``        78.030   25.110   18
-   ``equalizer``  8.100    71.280   18
-   ``output``     332.532  82.350   18
-   ``pick``       172.638  21.330   18
-   ``target``     120.474  7.830    18
-   ``v1h1``       100.062  71.280   18
-   ``v2h1``       173.448  71.550   18
-   ``v2h3``       173.448  173.070  18
-   ``v3h1``       246.780  71.280   18
+   ``apb``        57.186   7.830    18
+   ``equalizer``  7.290    76.680   18
+   ``output``     326.160  84.240   18
+   ``pick``       168.696  20.790   18
+   ``target``     126.090  7.830    18
+   ``v1h1``       97.362   70.200   18
+   ``v2h1``       169.668  69.930   18
+   ``v2h3``       169.668  169.290  18
+   ``v3h1``       241.920  70.200   18
    =============  =======  =======  =====
 
 .. end top spare table

@@ -819,7 +819,7 @@ A cluster is 18 cells and 9.0 um long. The tile holds 8 clusters (144 cells,
 about 1% of its placed cells), one at the centre of each field of a grid of
 four columns and two rows over its core. The top holds 9 clusters (162
 cells): one beside each of the equalizer, the expected values (target), the
-first pick stage, the output stage, and the APB block with the control, each
+first pick stage, the output stage and the APB block, each
 at the centre of the box around that unit's registers, and one at each of
 four channel crossings, those of the channel between rows 0 and 1 with the three vertical
 channels between the columns and that of the channel between rows 2 and 3
