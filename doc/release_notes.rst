@@ -2,7 +2,144 @@
 Nooksack-PSD release notes
 ===========================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 delivers ``psd_top`` with the function, register map (``ID``
+reads 0x50534410), clock, macro pin list, pin order, sides and layers, and
+tile map of release 1.4 in a smaller outline: 339.012 x 225.990 um
+(76,613 um2), 3.9% less than release 1.4's 79,751 um2 and within the
+specification's 77,500 um2. The tile is sized for its netlist and each of its
+pins has a fixed place (detector specification, section 10).
+
+Both levels are signed off under sign-off's release bars. The layouts of the
+release are those of commit ``60c0cb7``, which ``make signoff THREADS=12``
+built and signed off in one run from a clean checkout with an empty build
+folder (run 163 for the tile, run 164 for the top,
+``runs/38_release_1_5.rst``). The commits after it change documents, records
+and pictures and add the metal-only trial on the release layout, which is
+not part of the hand-off. Release 1.4 (``4efddfb``) stays buildable from its
+commit.
+
+1.1 Changes since release 1.4
+-----------------------------
+
+- The tile measures 60.804 x 38.070 um (2,314.8 um2) in place of 61.884 x
+  39.420 um. Its core of 1,106 sites by 137 rows is sized so that the cells
+  and taps after the scan swap start at 68% (68.22%), and every row is kept.
+- Every tile pin has a fixed place by the tile pin plan (detector
+  specification, section 10.2): slot and digit groups 2 and 3 toward the
+  west end, 0 and 1 toward the east end, the survivor output centred on the
+  north edge, samples, flags and ``clk`` in the middle of the west edge. The
+  tile's abstract is the same in every build, and the integration notes
+  carry its pin table.
+- The tile pitch is 72.288 x 49.536 um, the channels 11.484 and 11.466 um,
+  and the top's grid pitches divide it: M5 every 9.036 um, M8 pairs every
+  16.512 um, M9 pairs every 18.072 um. The stacks from M9 to the tiles' M6
+  have two columns of cuts in place of six.
+- The macro's pins keep their groups, order, sides, layers and spacing, at
+  the new coordinates of the floorplan points that they are centred on.
+- The top's spare cluster of the APB block stands at the centre of the APB's
+  own registers; every top register lies within 61.3 um of a cluster.
+- The tile's threshold swaps speed its register paths to 18 ps of setup
+  without the common clock path's credit, so that its timing view's minimum
+  period stays under the clock's period (790.5 ps); the SLVT share of the
+  macro rises to 20.55%.
+
+1.2 Area, power and timing
+--------------------------
+
+The table compares the main figures of the two releases, each from its
+release run.
+
+.. table:: Release 1.4 and release 1.5
+
+   =====================================  ==================  ==================
+   Figure                                 1.4, runs 134, 135  1.5, runs 163, 164
+   =====================================  ==================  ==================
+   die (um)                               345.870 x 230.580   339.012 x 225.990
+   die area (um2)                         79,751              76,613
+   tile (um)                              61.884 x 39.420     60.804 x 38.070
+   tile start utilization                 67.5% of 136 rows   68.22% of 137 rows
+   tile pitch (um)                        73.344 x 50.736     72.288 x 49.536
+   channels between tiles (um)            11.41 to 11.46      11.386 to 11.496
+   tile setup at SS (ps)                  +7.3                +5.5
+   tile hold at FF (ps)                   +5.7                +4.9
+   top setup at SS (ps)                   +24.9               +24.9
+   top hold at FF (ps)                    +7.3                +7.3
+   flat timing, setup / hold (ps)         +23.6 / +37.0       +28.1 / +34.1
+   static drop, tile / top                0.30% / 0.84%       0.58% / 0.93%
+   power, one tile (mW)                   6.745               6.945
+   power, top's own cells (mW)            12.6                12.5
+   power, whole macro (mW)                120.5               123.7
+   placed cells, all levels               216,915             219,969
+   SLVT share                             14.12%              20.55%
+   shuffle, smallest margin (ps)          13.1                13.0
+   global route overflow (after repair)   80 (73)             23 (10)
+   =====================================  ==================  ==================
+
+1.3 What an integrator must update
+----------------------------------
+
+- The outline, the LEF and the GDS are new: the macro is 339.012 x
+  225.990 um. Every signal pin moved with the floorplan point its group is
+  centred on; groups, order, sides, layers and spacing are unchanged. The
+  pin table of the integration notes, section 3, gives the new places.
+- The supply pins moved: M8 pairs every 16.512 um and M9 pairs every
+  18.072 um (16.912 and 18.336 um in release 1.4). An SoC grid drawn on
+  release 1.4's straps misses them after a few straps; the integration notes,
+  section 6, give both tables.
+- The Liberty views at SS, TT and FF, the netlist, the SPEF and the
+  delivered SDC are new and must be read together. The clock insertion
+  delays and reference registers of the integration notes, section 5, have
+  changed.
+- The tile abstract is new, with its pins at fixed places (pin table in the
+  integration notes, section 3); the spare cluster tables of section 13 are
+  new.
+- Software sees no change.
+
+1.4 Sign-off
+------------
+
+Both levels ran with ``--release``, which compares every figure with the
+record in ``runs/signoff.csv``, written in runs of their own (runs 160 and
+161). The verdict lines of the release run are in the release record.
+
+.. table:: Sign-off verdicts of release 1.5
+
+   ============  ===  =======  =======================  ==============================================
+   Level         Run  Verdict  Checks                   Main figures
+   ============  ===  =======  =======================  ==============================================
+   ``psd_tile``  163  PASS     26 passed,               setup +5.5 ps (SS), hold +4.9 ps (FF), drop
+                               8 not applicable         0.58%, 6.945 mW (TT), 12,748 placed cells,
+                                                        DRC 0 markers
+   ``psd_top``   164  PASS     29 passed,               setup +24.9 ps (SS), hold +7.3 ps (FF), drop
+                               5 not applicable         0.93%, 123.7 mW (TT), 16,001 placed cells,
+                                                        76,613 um2, DRC 0 judged markers
+   ============  ===  =======  =======================  ==============================================
+
+1.5 Open items and known weaknesses
+-----------------------------------
+
+No check of sign-off is pending. The list of pending items holds one row, the
+global-route remainder of the first item below.
+
+- The top's global routing ends 23 tracks over the adjusted capacity (10
+  after the flow's repair), against the project's rule of none before
+  detailed routing; release 1.4 ended 80 (73). Three attempts on this
+  floorplan are recorded; detailed routing clears it with no marker.
+- The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
+  asked of this release, and its setup there +5.5 ps, since the fixed pins
+  narrowed the window between the two (run record of release 1.5,
+  section 3). Flat hold across the tile boundary is +34.1 ps.
+- The tile's timing view's minimum period is kept under the clock's period
+  by 1,083 more SLVT cells, since its writer reads the branch unit's paths
+  up to 16 ps slower than the timer.
+- The delivered SDC names one reference register for each clock, so its
+  output slacks timed one corner at a time read below sign-off's, though
+  every port meets its budget.
+
+2 Release 1.4
 =============
 
 Release 1.4 delivers ``psd_top`` with the function, register map (``ID``
@@ -18,7 +155,7 @@ folder (run 134 for the tile, run 135 for the top,
 after it change documents, records and pictures and add the metal-only trial
 on the release layout, which is not part of the hand-off.
 
-1.1 Changes since release 1.3
+2.1 Changes since release 1.3
 -----------------------------
 
 - The tile delays its corrected pair in a ring of 17 pair registers, each
@@ -47,7 +184,7 @@ on the release layout, which is not part of the hand-off.
   and gave SIGNOFF PASS under its own configuration, with ``[frozen]``
   against the 1.4 base (run 136).
 
-1.2 Power
+2.2 Power
 ---------
 
 The table gives the power of each part on the workload at TT, with each tile
@@ -64,7 +201,7 @@ at the figure of its own run, as sign-off counts it.
    whole macro         144.5              120.5
    ==================  =================  =================
 
-1.3 What an integrator must update
+2.3 What an integrator must update
 ----------------------------------
 
 - The Liberty views at SS, TT and FF, the netlist, the SPEF, the GDS and the
@@ -76,7 +213,7 @@ at the figure of its own run, as sign-off counts it.
 - The pins have not moved, and the LEF's pin and strap tables are unchanged.
   Software sees no change.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Both levels ran with ``--release``, which compares every figure with the
@@ -102,7 +239,7 @@ and ``goals`` at the tile. The top's goals include the power of at most
 130.0 mW. The five worst setup paths at SS and hold paths at FF of each
 level are in the release record (section 4).
 
-1.5 Own checks
+2.5 Own checks
 --------------
 
 The project's own checks ran on the layouts of runs 134 and 135 in the same
@@ -131,7 +268,7 @@ release run. The table gives each result.
                                           handoff-check-bad``
    =====================================  ====================  ========  ==============================================
 
-1.6 Figures against earlier releases
+2.6 Figures against earlier releases
 ------------------------------------
 
 The table compares the main figures of the last three releases.
@@ -158,7 +295,7 @@ The table compares the main figures of the last three releases.
    views above sign-off, worst (ps)       16.1            0.4             0.6
    =====================================  ==============  ==============  ==============
 
-1.7 Open items and known weaknesses
+2.7 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -186,7 +323,7 @@ items and known weaknesses:
 - Surviving mutants are listed with their reasons in the verification notes
   (section 5).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
@@ -206,7 +343,7 @@ of them changes a stage of the release's layouts or views. A release is named by
 ``341b223``, release 1.1 commit ``1f62805`` and release 1.0 commit
 ``f114e1c`` (layouts).
 
-2.1 Changes since release 1.2
+3.1 Changes since release 1.2
 -----------------------------
 
 - The ``ID`` register has fields: a part code, a logic revision and a metal
@@ -237,7 +374,7 @@ of them changes a stage of the release's layouts or views. A release is named by
   FF +5.6 ps at ``apb_wdata[2]`` (+8.2 ps). The tile's hold at FF is +4.5 ps
   at ``sample1[1]`` (+6.1 ps).
 
-2.2 What an integrator had to update
+3.2 What an integrator had to update
 ------------------------------------
 
 - Software that reads ``ID`` must expect 0x50534410, and may take bits 3:0 as
@@ -250,7 +387,7 @@ of them changes a stage of the release's layouts or views. A release is named by
 - The pins have not moved, and the LEF's pin and strap tables are unchanged.
   The spare cluster tables of the integration notes, section 13, are new.
 
-2.3 Contents
+3.3 Contents
 ------------
 
 The release contains the views that ``make handoff`` builds from the
@@ -278,7 +415,7 @@ The integration notes give each view with its corner and source.
                                             changes
    =======================================  ============================================================
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 Both levels ran with ``--release``, which compares every figure with the
@@ -306,7 +443,7 @@ outside the project's working folder, and ``signoff lock`` passed in the
 project. The five worst setup paths at SS and hold paths at FF of each level
 are in the release record (section 3).
 
-2.5 Own checks
+3.5 Own checks
 --------------
 
 The project's own checks ran on the layouts of runs 90 and 91 in the same
@@ -334,7 +471,7 @@ release run. The table gives each result.
                                           handoff-check-bad``
    =====================================  ====================  ========  ==============================================
 
-2.6 Figures against earlier releases
+3.6 Figures against earlier releases
 ------------------------------------
 
 The table compares the main figures of the four releases.
@@ -361,7 +498,7 @@ The table compares the main figures of the four releases.
    views above sign-off, worst (ps)       --              --              16.1            0.4
    =====================================  ==============  ==============  ==============  ==============
 
-2.7 Open items and known weaknesses
+3.7 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -390,7 +527,7 @@ items and known weaknesses:
 - Surviving mutants are listed with their reasons in the verification notes
   (section 4).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
@@ -407,7 +544,7 @@ run 75 for the top). The run ended without an error. The commits after
 by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 ``f114e1c`` (layouts).
 
-3.1 Changes since release 1.1
+4.1 Changes since release 1.1
 -----------------------------
 
 - The tile routes its signals on M2 to M5 and keeps only its supply straps on
@@ -425,7 +562,7 @@ by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 - The tile's hold at FF is +6.1 ps (+8.1 ps in release 1.1), on the
   ``sample_live`` input. It meets the 6 ps that flat timing needs from it.
 
-3.2 What an integrator had to update
+4.2 What an integrator had to update
 ------------------------------------
 
 - The pins of ``psd_top`` have not moved, and the pin and strap tables of the
@@ -437,7 +574,7 @@ by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 - The tile's abstract (``psd_tile.lef``) now leaves M6 open between the supply
   straps. It is delivered for reference, since the SoC sees only ``psd_top``.
 
-3.3 Open items and known weaknesses
+4.3 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -462,7 +599,7 @@ items and known weaknesses:
   reason that no port or register read can show it (Nooksack-PSD
   verification, section 4).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 was signed off from the layouts of commit ``1f62805`` (runs 64
@@ -510,7 +647,7 @@ An integrator moving from release 1.0 had to take these into account:
 - The Liberty views at SS, TT and FF, the netlist, the SPEF and the GDS are
   new, and must be read together.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 was signed off from the layouts of commit ``f114e1c`` (runs 37

@@ -167,4 +167,26 @@ were taken back, and whose record gives them.
    143  4efddfb  psd_top        DRC seed 5    --        --        --          --        0    --          ``37_release_1_4``
    144  4efddfb  psd_top        DRC seed 6    --        --        --          --        0    --          ``37_release_1_4``
    145  4efddfb  psd_top        DRC seed 7    --        --        --          --        0    --          ``37_release_1_4``
+   146  e2c91ea  psd_tile       sign-off      +5.8      0         +4.3 (FF)   --        0    1,659       ``38_release_1_5``
+   147  e2c91ea  psd_top        global route  --        --        --          25 (20)   --   --          ``38_release_1_5``
+   148  --       psd_tile       swap ECO      +7.5      0         +1.2 (FF)   --        --   --          ``38_release_1_5``
+   149  --       psd_top        global route  --        --        --          32 (18)   --   --          ``38_release_1_5``
+   150  --       psd_top        global route  --        --        --          20 (9)    --   --          ``38_release_1_5``
+   151  --       psd_tile       swap ECO      +4.2      0         +7.0 (FF)   --        --   --          ``38_release_1_5``
+   152  7427a04  psd_tile       sign-off      +5.6      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
+   153  7427a04  psd_top        global route  --        --        --          16 (13)   --   --          ``38_release_1_5``
+   154  7427a04  both           record        +25.9     0         +7.6 (FF)   --        --   --          ``38_release_1_5``
+   155  9b2f984  both           record        --        --        --          --        --   --          ``38_release_1_5``
+   156  85d409a  psd_tile       swap ECO      +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
+   157  85d409a  psd_tile       record        +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
+   158  85d409a  psd_top        record        +23.7     0         +7.3 (FF)   --        --   --          ``38_release_1_5``
+   159  9926110  psd_top        global route  --        --        --          23 (10)   --   --          ``38_release_1_5``
+   160  9926110  psd_tile       record        +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
+   161  9926110  psd_top        record        +24.9     0         +7.3 (FF)   23 (10)   --   --          ``38_release_1_5``
+   162  60c0cb7  both           own checks    +28.1     0         +34.1 (FF)  --        --   --          ``38_release_1_5``
+   163  60c0cb7  psd_tile       sign-off      +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
+   164  60c0cb7  psd_top        sign-off      +24.9     0         +7.3 (FF)   23 (10)   0    --          ``38_release_1_5``
+   165  --       psd_tile       sign-off      +5.4      0         +5.7 (FF)   --        --   --          ``38_release_1_5``
+   166  --       psd_tile       swap ECO      +0.1      0         +8.2 (FF)   --        --   --          ``38_release_1_5``
+   167  --       psd_tile       sign-off      +5.0      0         +5.3 (FF)   --        --   --          ``38_release_1_5``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

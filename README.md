@@ -10,117 +10,123 @@ forms its branch metrics and loop errors. The top carries them between tiles,
 picks the best state and outputs two decided bits a cycle with the decided
 path's two corrected samples.
 
-![Routed top level (release 1.4, run 135): the 16 tiles in their 4 by 4 map, with the top's wires on M6 and M7 over the tiles and in the channels](doc/images/top_routed.png)
+![Routed top level (release 1.5, run 164): the 16 tiles in their 4 by 4 map, with the top's wires on M6 and M7 over the tiles and in the channels](doc/images/top_routed.png)
 
 ## Targets
 
 The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
-release 1.4 run (runs 134 and 135, `runs/37_release_1_4.rst`), one
-`make signoff` from a clean checkout of commit `4efddfb` with sign-off's
-release bars. Closed: every target of the specification below is met,
-among them the power of release 1.4 (120.5 mW against at most 130.0 mW).
-Open: the top's global routing still ends a remainder over its adjusted
-capacity before detailed routing (last row), the one row of
-`signoff/pending`, and the known weaknesses under Status.
+release 1.5 run (runs 163 and 164, `runs/38_release_1_5.rst`), one
+`make signoff` from a clean checkout of commit `60c0cb7` with sign-off's
+release bars. Closed: every target of the specification below is met, among
+them the smaller outline of release 1.5 (76,613 um2 against at most
+77,500 um2) and the power (123.7 mW against at most 130.0 mW). Open: the
+top's global routing still ends a remainder over its adjusted capacity
+before detailed routing, the one row of `signoff/pending`, the tile's hold
+at its sample inputs below the 6 ps asked of this release, and the known
+weaknesses under Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +7.3 ps, top +24.9 ps, flat +23.6 ps | sign-off runs 134, 135; `make flat-timing` | `4efddfb` |
-| Hold at FF, 8 ps uncertainty | >= 0 | tile +5.7 ps, top +7.3 ps, flat +37.0 ps | sign-off runs 134, 135 | `4efddfb` |
-| Power, workload at TT, each tile from its own run | <= 130.0 mW | 120.5 mW (top's own cells 12.6 mW, 16 tiles of 6.745 mW) | sign-off run 135, goal `power_mw` | `4efddfb` |
-| Scan shift mode, 100 MHz | 10 ns | tile +4.91 ns, top +0.40 ns setup | sign-off runs 134, 135 | `4efddfb` |
-| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 135 | `4efddfb` |
-| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 135) | `4efddfb` |
-| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 135) | `4efddfb` |
-| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `4efddfb` |
-| Skew across tiles at the recursion registers | <= 120 ps | 18.0 ps (SS), 16.1 ps (FF) | `make tile-skew` | `4efddfb` |
-| Tile utilization at start | 68% | 67.5% of the rows at floorplan (136 of 142 rows), 73.7% placed | run 134, `make check-tile` | `4efddfb` |
-| Top channels | <= 12 um | 11.33 to 11.46 um | floorplan, run 135 | `4efddfb` |
-| Outline | 1.5:1, 79,751 um2 | 345.870 x 230.580 um (1.500) | sign-off goals, run 135 | `4efddfb` |
-| Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 134, 135 | `4efddfb` |
-| SLVT share | <= 25% of cells | 14.12% | `make vt-share` | `4efddfb` |
-| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.30%, top 0.84% | sign-off runs 134, 135 | `4efddfb` |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 134, 135 | `4efddfb` |
-| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 13.1 ps | `make shuffle-report` | `4efddfb` |
-| Size | about 300,000 cells | 216,915 placed (16 x 12,551 + 16,099) | runs 134, 135 | `4efddfb` |
-| Pins at fixed places | every pin | 152 of 152, the same in every layout since run 39 | `make handoff-check`, runs 39, 135 | `4efddfb` |
-| Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.15%), within 11.8 um; top 162 (1.01%), within 60.8 um | `make handoff-check`, runs 134, 135 | `4efddfb` |
-| Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.6 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 135 | `4efddfb` |
-| Global route without overflow (own rule) | 0 tracks | **open**: 80 tracks (73 after repair); listed in `signoff/pending` | run 135, `runs/37_release_1_4.rst` | `4efddfb` |
+| Clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 800 ps | tile +5.5 ps, top +24.9 ps, flat +28.1 ps | sign-off runs 163, 164; `make flat-timing` | `60c0cb7` |
+| Hold at FF, 8 ps uncertainty | >= 0 | tile +4.9 ps, top +7.3 ps, flat +34.1 ps | sign-off runs 163, 164 | `60c0cb7` |
+| Tile hold at its inputs (this release's aim) | >= 6 ps | **open**: +4.9 ps at `sample1[7]` (release 1.4: +5.7 ps) | sign-off run 163 | `60c0cb7` |
+| Power, workload at TT, each tile from its own run | <= 130.0 mW | 123.7 mW (16 tiles of 6.945 mW, top's own cells 12.5 mW) | sign-off run 164, goal `power_mw` | `60c0cb7` |
+| Scan shift mode, 100 MHz | 10 ns | tile +4.92 ns, top +0.37 ns setup | sign-off runs 163, 164 | `60c0cb7` |
+| Port budgets, west 320 ps, east 400 ps, south 4.5 ns | met | every port, at fixed pins | sign-off `constrained`, run 164 | `60c0cb7` |
+| Throughput | 2 bits a cycle | 2.00 | bench, workload (run 164) | `60c0cb7` |
+| Latency, west pins to east pins | <= 40 cycles | 28 | bench, every run (run 164) | `60c0cb7` |
+| Correction delay after its samples | <= 12 cycles | 12, from the oldest sample read | `make loop-delay` | `60c0cb7` |
+| Skew across tiles at the recursion registers | <= 120 ps | 20.1 ps (SS), 14.9 ps (FF) | `make tile-skew` | `60c0cb7` |
+| Outline | 1.5:1, at most 77,500 um2 | 339.012 x 225.990 um (1.500), 76,613 um2 (release 1.4: 79,751 um2) | sign-off goal `die_area_um2`, run 164 | `60c0cb7` |
+| Tile outline and area | from its netlist at 68% | 60.804 x 38.070 um, 2,314.8 um2 (release 1.4: 2,439.5 um2) | floorplan, run 163 | `60c0cb7` |
+| Tile utilization at start | 68% within half a point | 68.22% of all 137 rows at floorplan (cells and taps), 75.7% placed | floorplan, run 163 | `60c0cb7` |
+| Top channels | <= 12 um | 11.386 to 11.496 um (north 11.736 um, outside the array) | floorplan, run 164 | `60c0cb7` |
+| Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 163, 164 | `60c0cb7` |
+| SLVT share | <= 25% of cells | 20.55% | `make vt-share` | `60c0cb7` |
+| Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.58%, top 0.93% | sign-off runs 163, 164 | `60c0cb7` |
+| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 163, 164 | `60c0cb7` |
+| Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 13.0 ps (release 1.4: 13.1 ps) | `make shuffle-report` | `60c0cb7` |
+| Size | about 300,000 cells | 219,969 placed (16 x 12,748 + 16,001) | runs 163, 164 | `60c0cb7` |
+| Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
+| Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.13%), within 11.7 um; top 162 (1.01%), within 61.3 um | `make handoff-check`, runs 163, 164 | `60c0cb7` |
+| Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.4 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 164 | `60c0cb7` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks (10 after repair), against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
 
 ## Status
 
-Release 1.4 is commit `4efddfb`: its layouts and sign-off come from one
+Release 1.5 is commit `60c0cb7`: its layouts and sign-off come from one
 `make signoff` run from a clean checkout of that commit with an empty build
-folder, with sign-off's release bars (`--release`), which ended without an
-error (runs 134 and 135, `runs/37_release_1_4.rst`). It recovers power at
-unchanged function, clock, pins, outline and tile map: 120.5 mW on the
-workload at TT, 16.6% below release 1.3's 144.5 mW. The commits after it
-change documents, records and pictures and record the metal-only trial on
-the 1.4 layout, which is not part of the hand-off. Releases are named by their
-commit; release 1.3 is the layouts of `13412f7`, release 1.2 those of
-`341b223`, release 1.1 those of `1f62805` and release 1.0 those of
-`f114e1c`. The RTL changed after its freeze in commits `2b119c7` (the
-loop-delay check failed), `93b2f9c` (a metal revision field in `ID`),
-`54e8865` and `c5510cc` (the power breakdown of release 1.3: the gain unit's
-delay shifted 288 flip-flops every cycle, and the branch unit's B1 registers
-held bits that the sums after them shift away). The release notes
+folder, with sign-off's release bars (`--release`) (runs 163 and 164,
+`runs/38_release_1_5.rst`). It is a derivative of release 1.4 with a smaller
+outline, at unchanged function, register map, clock, macro pin list, pin
+order, sides and layers, and tile map: the tile is sized for its netlist and
+every tile pin has a fixed place by a pin plan drawn from the shuffle's data
+flow (specification, section 10), so that the die is 4.0% smaller. The plan
+was reviewed before any layout (design review notes, D1 to D5 and V1 to V4).
+The commits after it change documents, records and pictures and record the
+metal-only trial on the 1.5 layout, which is not part of the hand-off.
+Releases are named by their commit; release 1.4 is the layouts of `4efddfb`,
+release 1.3 those of `13412f7`, release 1.2 those of `341b223`, release 1.1
+those of `1f62805` and release 1.0 those of `f114e1c`. The RTL changed after
+its freeze in commits `2b119c7` (the loop-delay check failed), `93b2f9c` (a
+metal revision field in `ID`), `54e8865` and `c5510cc` (the power breakdown
+of release 1.3); release 1.5 changes no RTL. The release notes
 (`doc/release_notes.rst`) list what changed and what an integrator must
 update.
 
 - **`psd_tile` is signed off**: SIGNOFF PASS under the release bars, 26
-  checks passed (run 134), setup +7.3 ps at SS, hold +5.7 ps at FF,
-  6.745 mW on the tile bench's run at TT.
+  checks passed (run 163), setup +5.5 ps at SS, hold +4.9 ps at FF,
+  6.945 mW on the tile bench's run at TT, drop 0.58%.
 - **`psd_top` is signed off**: SIGNOFF PASS under the release bars, 29
-  checks passed (run 135), setup +24.9 ps at SS, hold +7.3 ps at FF, static
-  drop 0.84%, 120.5 mW for the macro against the goal of 130.0 mW, no
-  judged DRC marker, LVS and the levels check against the tile's run. The
-  release runs compared every figure with `runs/signoff.csv`, which runs
-  130 and 131 wrote, since sign-off refuses to record in a release run.
-- **Power**: the breakdown of release 1.3 (`runs/33_power_breakdown.rst`,
-  `make power-breakdown`) and the plan in the specification (section 10.6)
-  led to two RTL changes in the tile, power weighed in the tile's synthesis,
-  input hold timed from the reference register at every corner, an LVT clock
-  tree in the tile and threshold recovery by slack at both levels
-  (`runs/34_top_power.rst`, `runs/35_tile_power_flow.rst`,
-  `runs/36_tile_power.rst`).
+  checks passed (run 164), setup +24.9 ps at SS, hold +7.3 ps at FF, static
+  drop 0.93%, 123.7 mW for the macro against the goal of 130.0 mW, die area
+  76,613 um2 against the goal of at most 77,500 um2, no judged DRC marker,
+  LVS and the levels check against the tile's run. The release runs compared
+  every figure with `runs/signoff.csv`, which runs 160 and 161 wrote.
+- **Floorplan**: the tile's core is 1,106 sites by 137 rows, every row kept,
+  and starts at 68.22% (cells and taps after the scan swap, the measure that
+  sized it); its 726 pins stand where `flow/tile/pins.tcl` puts them, and the
+  views and `make handoff-check` compare the tile's LEF with the pin table of
+  the integration notes. The top's pitch, grid and pins follow from the tile
+  (`flow/top/geometry.tcl`, `flow/top/pdn.tcl`).
 - **Own checks pass**: scan shift through all 2 + 17 chains, the four-state
   runs, flat timing across the tiles, skew across tiles, SLVT share, the
   shuffle report and the loop delay.
 - **Hand-off views** (`make handoff`) are read back by `make handoff-check`,
-  which also compares the pin, strap and spare tables of the integration
-  notes with the layout, reads the delivered SDC where the sign-off
-  installation cannot be reached, fails where its reference register is a
-  spare cell, and fails if the views read more than 1 ps above sign-off's
-  slack at any port in either mode at SS, TT or FF. `make handoff-check-bad`
-  refused all 11 of its bad inputs in the release run.
-- **Metal-only ECO**: `make eco-metal-top ECO=eco/metal_rev1` moved the
-  metal revision to 1 on the release 1.4 layout by rewiring its tie cells
-  alone, rerouting 2 nets and moving no cell. Its own configuration
-  (`signoff/psd_top_metal.toml`, with `[frozen]` keeping the release 1.4
-  base layers, pins and outline) gave SIGNOFF PASS psd_top_metal with 30
-  checks (run 136, `runs/37_release_1_4.rst`); the trial's layout is not
-  part of the hand-off.
-- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `c8e214a` with an
-  empty HOME (run 139); the commits after it change documents and records.
+  which also compares the top's pin and strap tables, the tile's pin and
+  strap tables and the spare tables of the integration notes with the
+  layout, reads the delivered SDC where the sign-off installation cannot be
+  reached, fails where its reference register is a spare cell, and fails if
+  the views read more than 1 ps above sign-off's slack at any port in either
+  mode at SS, TT or FF. `make handoff-check-bad` refused all 12 of its bad
+  inputs, a tile pin moved by two tracks among them.
 
 Open and known weaknesses:
 
-- The top's global routing ends 80 tracks over the adjusted capacity on 80
-  gcell edges (73 after the flow's repair), against 21 (17) in release 1.3,
-  and detailed routing clears it with no marker. The tiles' pins, which the
-  pin placer sets in each tile build, moved with the new tile netlist.
-- The tile's hold at FF is +5.7 ps at the sample inputs into the window,
-  below the 6 ps that release 1.2 kept for flat timing.
-- The smaller tile netlist fills 62.9% of the frozen outline's full core.
-  The tile's rows are sized for it (136 of 142 rows, taken off the north and
-  south edges after the supply grid), so that it starts at 68% of its rows;
-  the area it no longer needs stays inside the frozen outline.
-- Sign-off's DRC judged its draw of 168 of the top's 840 windows in the
-  release run. Six further draws with `--seed` (runs 140 to 145) found no
-  marker, and the seven together judged 494 of the 840 windows (58.8%,
-  `runs/37_release_1_4.rst`); the other 346 were not judged.
+- The top's global routing ends 23 tracks over the adjusted capacity on 21
+  gcell edges (10 after the flow's repair), against 80 (73) in release 1.4,
+  and detailed routing clears it with no marker. Three attempts on this
+  floorplan (fixed tile pins, four and two cut columns in the stacks to the
+  tiles' M6) took it from 25 to 9 to 13 after repair; the remainder is M7
+  over the tile in row 2 of column 2.
+- The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
+  asked of this release (release 1.4: +5.7 ps), and its setup +5.5 ps at the
+  same inputs (release 1.4: +7.3 ps). The fixed pins put the sample
+  registers beside the clock pin, where their clock arrives before the
+  reference register at SS and after it at FF, and the window between the
+  two fell from 13.0 to 10.5 ps. Flat hold across the tile boundary is
+  +34.1 ps.
+- The tile's timing view states a minimum period that its writer reads up to
+  16 ps above this timer's; the tile's register paths are sped up to 18 ps
+  without the common clock path's credit to keep it at 790.5 ps, which turned
+  1,083 cells to SLVT (20.55% of all cells, 14.12% in release 1.4) and added
+  1.6 mW to the macro (0.10 mW a tile).
+- Sign-off's DRC judged its draw of 157 of the top's 782 windows in the
+  release run and found no judged marker; further draws with `--seed` on the
+  release layout are recorded in `runs/38_release_1_5.rst`.
+- The metal-only stage was tried on the revision cells, not yet on spare
+  cells.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
   the top), so that a metal-only change finds them balanced.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
