@@ -898,24 +898,27 @@ budgets of the tile's ports and the top's shares. The table gives the longest
 pin-to-pin connection of each shuffle group (Manhattan, the channel model of
 ``scripts/tile_map_model.py`` on the tile map with row 0 mirrored), for
 release 1.4's tile abstract on its own floorplan and for the pin plan of
-section 10.2 on the floorplan of section 10.1.
+section 10.2 on the floorplan of section 10.1 (release 1.5's tile abstract,
+run 163).
 
 .. table:: Longest shuffle connection by group
 
    ==========================  ================  ================  ============================
    Group                       Release 1.4 (um)  Release 1.5 (um)  Wire share (ps), unchanged
    ==========================  ================  ================  ============================
-   path metric, ``pm``         239.7             231.8             200
-   loop values                 279.4             229.9             300
-   history                     250.7             224.8             425
+   path metric, ``pm``         239.7             231.7             200
+   loop values                 279.4             229.8             300
+   history                     250.7             224.7             425
    branch values               244.0             192.1             200
    ==========================  ================  ================  ============================
 
 Every longest connection is shorter, so the shuffle's wire shares and their
 tile-side split (the port budgets of the tile's constraints) stay as they
 are; the shuffle report judges every one of the 2,784 nets against them on
-the routed top. The same model's channel demand over its limits falls from
-16,863 to 9,213 (its own units), since every slot and branch group now stands
+the routed top. On release 1.5's routed top (run 164) the worst wires took
+183.3, 280.6, 356.1 and 187.0 ps of the four groups' 200, 300, 425 and
+200 ps, and none was over. The same model's channel demand over its limits falls from
+16,863 to 9,216 (its own units), since every slot and branch group now stands
 in the half of its edge that faces its sender and the outputs of columns 2
 and 3 no longer start at the far end. The model still puts each horizontal
 channel over its limit of 420 wires (about the M4 and M6 tracks of an
