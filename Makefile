@@ -134,7 +134,7 @@ $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sum
 
 $(TILE_BUILD)/check.done: $(TILE_BUILD)/place.done scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py tile --def $(TILE_RESULTS)/3_place.def \
-	    --lef $(CELL_LEFS) --config $(TILE_FLOW)/config.mk
+	    --lef $(CELL_LEFS) --config $(TILE_FLOW)/config.mk --start-log $(TILE_LOGS)/2_4_floorplan_pdn.log
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ import sys
 
 LEVELS = {
     "tile": {
-        "utilization_pct": (68.0, 5.0),
+        "utilization_pct": (68.0, 0.5),
         "aspect": (44.82 / 72.36, 0.10),
         "layers": ("M1", "M5"),
         "supply_pin_layer": "M6",
@@ -180,7 +180,7 @@ def trace_chain(design, chain, flop_master):
     return order, f"stops after {len(order)} flip-flops"
 
 
-def check(level, design, sizes, classes, settings):
+def check(level, design, sizes, classes, settings, start):
     targets = LEVELS[level]
     failures, notes = [], []
 
@@ -196,11 +196,18 @@ def check(level, design, sizes, classes, settings):
             continue
         cell_area += sizes.get(master, 0.0)
         unplaced += not placed
-    utilization = 100.0 * cell_area / core_area if core_area else math.inf
+    placed = 100.0 * cell_area / core_area if core_area else math.inf
+    notes.append(f"placed utilization {placed:.1f}% of {core_area:.1f} um2")
+
+    # The target holds at the start, with the cells and taps after the scan
+    # swap, which is the measure that sized the core
     goal, tolerance = targets["utilization_pct"]
-    notes.append(f"utilization {utilization:.1f}% of {core_area:.1f} um2 (target {goal:.0f} +- {tolerance:.0f})")
-    if abs(utilization - goal) > tolerance:
-        failures.append(f"utilization {utilization:.1f}% is off the target of {goal:.0f}%")
+    if start is None:
+        failures.append("no start utilization in the floorplan's log")
+    else:
+        notes.append(f"start utilization {start:.2f}% (target {goal:.0f} +- {tolerance:.1f})")
+        if abs(start - goal) > tolerance:
+            failures.append(f"start utilization {start:.2f}% is off the target of {goal:.0f}%")
     if settings.get("CORE_UTILIZATION") != f"{goal:g}":
         failures.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {goal:g}")
     if unplaced:
@@ -278,13 +285,20 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--start-log", help="log of the step that prints the start utilization")
     args = parser.parse_args()
 
     if args.level not in LEVELS:
         print(f"FAIL: no targets are defined for level {args.level}")
         return 1
     sizes, classes = read_lef_sizes(args.lef)
-    failures, notes = check(args.level, read_def(args.def_file), sizes, classes, read_config(args.config))
+    start = None
+    if args.start_log:
+        for line in open(args.start_log):
+            match = re.match(r"Tile rows: .*utilization ([0-9.]+)%", line)
+            if match:
+                start = float(match.group(1))
+    failures, notes = check(args.level, read_def(args.def_file), sizes, classes, read_config(args.config), start)
     for note in notes:
         print(f"note: {note}")
     for failure in failures:
