@@ -14,15 +14,17 @@ hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
 The macro is signed off under sign-off's release bars. The tile passes its
-whole sign-off in run 132 with 26 checks, and the top passes its whole
-sign-off in run 133 with 29 checks. Both runs come from one build of commit
-``0e3feb2`` from a clean checkout. Every view and figure of this note is from
-the layouts of these two runs, which are the layouts of release 1.4. The
-release notes give each check with its result.
+whole sign-off in run 163 with 26 checks, and the top passes its whole
+sign-off in run 164 with 29 checks. Both runs come from one build of commit
+``60c0cb7`` from a clean checkout with an empty build folder. Every view and
+figure of this note is from the layouts of these two runs, which are the
+layouts of release 1.5, unless a section names another run. The release
+notes give each check with its result.
 
-Release 1.4 keeps the detector, register map, pins, outline and tile map of
-release 1.3, and draws 120.5 mW on the workload at TT where release 1.3 drew
-144.5 mW (section 6). ``ID`` reads 0x50534410 (interface specification,
+Release 1.5 keeps the function, register map, clock, macro pin list, pin
+order, sides, layers and tile map of release 1.4 in a smaller outline
+(section 3), and draws 123.7 mW on the workload at TT against 120.5 mW in
+release 1.4 (section 6). ``ID`` reads 0x50534410 (interface specification,
 section 4). Spare cells for metal-only changes stand at both levels
 (sections 13 and 14).
 
@@ -87,15 +89,18 @@ no spare cell is counted or chosen, since a metal-only change may take a
 spare flip-flop off the tree. ``make handoff-check`` fails on constraints
 that name a spare cell as a reference register. Release 1.3's constraints
 were written before this rule and counted ``clk`` from
-``spare_target_flop1``. Release 1.4's, written from the layout of run 133,
-take ``u_target.sum_high[5][8]`` for ``clk`` and ``u_apb.equalizer_taps[51]`` for
-``pclk``. Every exception keeps its reason as a comment.
+``spare_target_flop1``. Release 1.5's, written from the layout of run 164,
+take ``u_equalizer.pair_history[20]`` for ``clk`` and
+``u_apb.equalizer_taps[70]`` for ``pclk``, where release 1.4's took
+``u_target.sum_high[5][8]`` and ``u_apb.equalizer_taps[51]``. Every exception
+keeps its reason as a comment.
 
 Timed one corner a session, the outputs read less slack than in sign-off,
 which picks a reference register for each corner alone. ``make
-handoff-sdc-equiv`` measures the difference. Run on the release build after
-the release run, it passed and gave outputs 0.7 to 32.2 ps below sign-off's
-slack, every port within its budget.
+handoff-sdc-equiv`` measures the difference. Run on the release 1.4 build
+after its release run, it passed and gave outputs 0.7 to 32.2 ps below
+sign-off's slack, every port within its budget. It has not been run on
+release 1.5.
 
 3 Outline and pins
 ==================
@@ -298,9 +303,9 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The mean insertion delays in the table are those of run 133, measured with
+The mean insertion delays in the table are those of run 164, measured with
 the driver above at the clock pin, as the budgets count it. The earliest and
-latest insertion are the clock tree paths of the views built from run 133
+latest insertion are the clock tree paths of the views built from run 164
 for a rising edge with no slew at the pin, with the early and late derates.
 
 .. table:: Clock insertion delay
@@ -308,9 +313,9 @@ for a rising edge with no slew at the pin, with the early and late derates.
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      294.8                  236.0 to 309.6                68.6                   49.3 to 61.3
-   TT      230.6                  182.2 to 243.9                50.9                   37.9 to 47.4
-   FF      196.9                  152.3 to 208.1                41.6                   31.7 to 39.9
+   SS      300.0                  251.4 to 320.2                61.0                   43.6 to 54.4
+   TT      231.5                  193.3 to 248.6                45.3                   33.7 to 42.0
+   FF      195.2                  160.0 to 212.6                36.9                   28.2 to 35.1
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
@@ -319,8 +324,8 @@ sign-off clocks the reference register of each clock, launching with its early
 arrival for hold and its late arrival for setup and capturing with the other,
 and it derates the drive of each input as sign-off does. The table sets a few
 of these arcs in the function mode beside the slack that sign-off gives the
-same port in run 133, from the read-back of the release run on the views of
-run 133. The arc is the setup or hold time at an input and the delay from the
+same port in run 164, from the read-back of the release run on the views of
+run 164. The arc is the setup or hold time at an input and the delay from the
 clock to the pin at an output.
 
 .. table:: Port arcs against sign-off
@@ -328,43 +333,43 @@ clock to the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      -80.1    70.8              70.4
-   ``adc_sample1[3]``  setup  TT      -17.2    199.0             198.6
-   ``adc_sample1[3]``  setup  FF      15.6     265.9             265.5
-   ``apb_wdata[17]``   hold   SS      -1.4     48.9              57.8
-   ``apb_wdata[17]``   hold   TT      7.8      26.4              32.9
-   ``apb_wdata[17]``   hold   FF      13.5     13.6              18.6
-   ``det_bits[0]``     setup  SS      427.7    205.8             248.7
-   ``det_bits[0]``     setup  TT      324.4    255.9             288.1
-   ``det_bits[0]``     setup  FF      268.4    283.0             310.6
-   ``det_bits[0]``     hold   SS      370.1    59.4              100.9
-   ``det_bits[0]``     hold   TT      282.3    36.4              67.2
-   ``det_bits[0]``     hold   FF      234.4    22.3              48.6
-   ``sector_gate``     hold   FF      18.0     9.0               9.2
+   ``adc_sample1[3]``  setup  SS      -17.3    122.7             122.5
+   ``adc_sample1[3]``  setup  TT      18.2     229.4             229.3
+   ``adc_sample1[3]``  setup  FF      37.4     286.7             286.5
+   ``apb_wdata[17]``   hold   SS      11.8     29.0              37.6
+   ``apb_wdata[17]``   hold   TT      15.7     13.5              19.9
+   ``apb_wdata[17]``   hold   FF      17.4     5.4               9.9
+   ``det_bits[0]``     setup  SS      456.8    189.3             231.1
+   ``det_bits[0]``     setup  TT      340.0    245.4             277.5
+   ``det_bits[0]``     setup  FF      276.6    276.7             303.4
+   ``det_bits[0]``     hold   SS      394.2    72.6              113.7
+   ``det_bits[0]``     hold   TT      295.2    44.4              75.9
+   ``det_bits[0]``     hold   FF      241.4    28.4              54.4
+   ``sector_gate``     hold   FF      9.7      13.1              13.3
    ==================  =====  ======  =======  ================  ===================
 
 Through the views, the worst port slack in the function mode is 55.0 ps for
-setup at SS (``adc_sample1[1]``) and 5.3 ps for hold at FF
-(``apb_wdata[23]``). The worst ports in sign-off are ``adc_sample0[1]`` for
-setup at SS with 54.6 ps and ``sector_gate`` for hold at FF with 9.2 ps. The
-table gives the range of the views' slack less sign-off's over all ports in
-both modes, from the read-back on the views of run 133. Where the views read
-less, sign-off's figure may also be that of the worst path into an endpoint,
-which need not be the port's own worst path.
+setup at SS (``scan_out[4]``) and 5.4 ps for hold at FF
+(``apb_wdata[17]``). The worst ports in sign-off are ``scan_in[5]`` for
+setup at SS with 78.6 ps and ``apb_wdata[17]`` for hold at FF with 9.9 ps.
+The table gives the range of the views' slack less sign-off's over all ports
+in both modes, from the read-back on the views of run 164. Where the views
+read less, sign-off's figure may also be that of the worst path into an
+endpoint, which need not be the port's own worst path.
 
-.. table:: Views' slack less sign-off's, run 133
+.. table:: Views' slack less sign-off's, run 164
 
    ======  ================  ================  ================  ================
    Corner  Setup, func, ps   Hold, func, ps    Setup, shift, ps  Hold, shift, ps
    ======  ================  ================  ================  ================
-   SS      -43.0 to +0.5     -42.0 to +0.6     -43.0 to +0.5     -42.0 to +0.6
-   TT      -32.3 to +0.5     -30.9 to +0.4     -32.3 to +0.5     -30.9 to +0.4
-   FF      -27.7 to +0.5     -26.4 to +0.3     -27.7 to +0.5     -26.4 to +0.3
+   SS      -42.1 to +0.4     -41.2 to -0.1     -42.1 to +0.4     -41.2 to +0.2
+   TT      -32.3 to +0.2     -31.8 to 0.0      -32.3 to +0.2     -31.8 to +0.2
+   FF      -40.6 to +0.2     -26.4 to 0.0      -40.6 to +0.2     -26.4 to +0.2
    ======  ================  ================  ================  ================
 
 The port buffers of the scan and APB inputs stand at their pins, so no port
-net is long, and no port reads more than 1 ps above sign-off in either mode at
-any corner.
+net is long, and no port reads more than 0.4 ps above sign-off in either mode
+at any corner.
 
 6 Power
 =======
@@ -408,31 +413,31 @@ the following.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 133 with every M9 strap fed over its whole length at
-0.70 V and with the power of the workload below. The worst net drops 0.84%
-(5.9 mV), within the top's share of 1% of the 3% allowed to a rail, and the
-tile's own drop of 0.30% (2.1 mV, run 132) adds inside each tile. A grid that
+was analysed in run 164 with every M9 strap fed over its whole length at
+0.70 V and with the power of the workload below. The worst net drops 0.93%
+(6.5 mV), within the top's share of 1% of the 3% allowed to a rail, and the
+tile's own drop of 0.58% (4.1 mV, run 163) adds inside each tile. A grid that
 feeds the straps at fewer points gives a larger drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 326.2 nJ), from run 133. The 16 tiles count at 16 times the
-figure of the tile's own run 132, 6.745 mW each, which the tile bench's run
-``test=basic`` gives. Release 1.3 drew 144.5 mW in the same way.
+(2,706.3 ns, 334.7 nJ), from run 164. The 16 tiles count at 16 times the
+figure of the tile's own run 163, 6.945 mW each, which the tile bench's run
+``test=basic`` gives. Release 1.4 drew 120.5 mW in the same way.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.70           7.88            0.03          12.61
-   16 tiles                    60.47          47.01           0.44          107.92
-   whole macro                 65.18          54.88           0.47          120.53
+   top's own cells             4.60           7.92            0.03          12.55
+   16 tiles                    62.41          48.11           0.61          111.13
+   whole macro                 67.01          56.02           0.64          123.67
    ==========================  =============  ==============  ============  ==========
 
-Of the 216,915 placed cells (16 tiles of 12,551 and 16,099 of the top, 2,466
-of them spare cells), 14.12% are SLVT (14.66% in each tile and 7.36% among
+Of the 219,969 placed cells (16 tiles of 12,748 and 16,001 of the top, 2,466
+of them spare cells), 20.55% are SLVT (21.56% in each tile and 7.67% among
 the top's own cells), within the limit of 25% on the whole macro
-(``make vt-share`` on the layouts of runs 132 and 133). The timing views carry
+(``make vt-share`` on the layouts of runs 163 and 164). The timing views carry
 no power data.
 
 7 Routing over the macro
@@ -451,25 +456,26 @@ whole macro.
 ``scan_en`` selects shift in every scan flip-flop and opens every clock gate,
 and it must be held low in operation. Both clocks shift at 10 ns, and every
 port has 4.5 ns each way in the ``shift`` mode. The table lists the chains.
-Chains 7 and 16 invert, so a bit shifted into them leaves inverted, and the
-other chains do not invert.
+Every chain except chain 7 inverts, so a bit shifted into it leaves
+inverted. Chain 7 does not invert.
 
 .. table:: Scan chains
 
    =======  =====  ================  ================  ========================================================
    Chain    Clock  Input             Output            Flip-flops
    =======  =====  ================  ================  ========================================================
-   0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,206 each: both chains of tile ``i`` (1,119) and 87 of
+   0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,103 each: both chains of tile ``i`` (1,016) and 87 of
                                                        the top's ``clk`` flip-flops near it
-   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,193: both chains of tile 7 and 74 of the top's
+   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,090: both chains of tile 7 and 74 of the top's
                                                        ``clk`` flip-flops near it
-   8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,206 each, as chain 0
+   8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,103 each, as chain 0
    16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 91,
-and a gate-level run shifted 64 bits through each chain without error
-(``make scan-top``). No chain ends on the first stage of a synchronizer.
+The lengths and the inversion were traced in the routed netlists of run 164,
+and a gate-level run in the release run shifted 64 bits through each chain
+without error, each at the expected cycle and polarity (``make scan-top``).
+No chain ends on the first stage of a synchronizer.
 
 9 Start-up and operation
 ========================
@@ -481,7 +487,7 @@ each sector. A write while a sector runs takes effect at the next sector, and
 the detector has drained. The first word of a sector reaches the east pins 28
 cycles after its first pair was on the west pins (detector specification,
 section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
-runs measured this latency of 28 cycles in run 91.
+runs measured this latency of 28 cycles in run 91 and again in run 164.
 
 10 Shuffle wires
 ================
@@ -489,27 +495,27 @@ runs measured this latency of 28 cycles in run 91.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 132
-and 133.
+budgets, section 3). The table gives its result on the layouts of runs 163
+and 164.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         180.7      139.5      0
-   survivor, loop values, bits [43:10]           544    300         279.5      184.8      0
-   survivor, history ``hist``, bits [73:44]      480    425         396.5      203.2      0
-   branch values, bits [24:0]                    1,600  200         186.9      76.5       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         183.3      149.1      0
+   survivor, loop values, bits [43:10]           544    300         280.6      180.8      0
+   survivor, history ``hist``, bits [73:44]      480    425         356.1      202.5      0
+   branch values, bits [24:0]                    1,600  200         187.0      67.6       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 13.1 ps,
-on bit 24 of the branch values from tile 9 to tile 4. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 13.0 ps,
+on bit 21 of the branch values from tile 7 to tile 14. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 133 it sized up 7 repeaters in
+repeaters of any net over its budget. In run 164 it sized up 3 repeaters in
 its first round and then found none of the 6,336 connections over its bound.
-Flat timing of both levels meets at SS with 23.6 ps on the survivor paths and
-41.5 ps on the branch paths, since the tiles take less than their shares.
+Flat timing of both levels meets at SS with 28.1 ps on the survivor paths and
+42.9 ps on the branch paths, since the tiles take less than their shares.
 
 11 Read-back of the views
 =========================
@@ -538,18 +544,19 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_top_shift.sdc``
    ``psd_tile.v``,               router      linked with the cells, every loaded driver annotated
    ``psd_tile_CORNER.spef``
-   pin and strap tables          --          equal to those generated from ``psd_top.lef``
+   pin and strap tables          --          equal to those generated from ``psd_top.lef`` and
+                                             ``psd_tile.lef``
    spare tables                  --          equal to those read from the final DEF of each level
    ``psd_top_func.sdc``,         --          no ``source`` or ``read_sdc`` of another file, no path
    ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
-``make handoff-check`` passed in the release run on the views of run 133.
+``make handoff-check`` passed in the release run on the views of run 164.
 Through the tile's views and the extracted parasitics, the top reads a worst
-setup slack of 24.7 ps at SS and a worst hold slack of 5.5 ps at FF in the
-function mode, against 24.9 ps and 7.3 ps in sign-off (run 133). In the shift
-mode the top reads 382.4 ps of setup and 22.9 ps of hold at SS. 163 drivers
-of the top and 139 of the tile have neither load nor parasitics. Most of
+setup slack of 24.8 ps at SS and a worst hold slack of 5.7 ps at FF in the
+function mode, against 24.9 ps and 7.3 ps in sign-off (run 164). In the shift
+mode the top reads 350.0 ps of setup and 22.2 ps of hold at SS. 163 drivers
+of the top and 138 of the tile have neither load nor parasitics. Most of
 them are the open outputs of the spare cells and of the revision field's
 high cells (section 13), and the others are unused adder and tie cell
 outputs and the unread inputs ``apb_addr[1:0]``.
@@ -557,20 +564,22 @@ outputs and the unread inputs ``apb_addr[1:0]``.
 ``make handoff-check-bad`` makes bad inputs and passes only when the
 read-back refuses each: a copy of the top's GDS with an empty cell placed in
 it, a copy of its LEF without the pin ``det_valid``, a copy with
-``adc_sample0[3]`` moved by one M4 track, a copy of the top's final DEF
-without the spare cluster ``apb``, the delivered ``psd_top_func.sdc`` with a
-``source`` of a file that its folder lacks, the same file with
-``spare_target_flop1`` as the reference register of ``clk``, the committed
-constraints, which source a file of the sign-off installation, and the top's
-SS view as the writer left it, without the derate on its delay arcs. The GDS
-fails the cell tree check. The LEF without the pin fails the pin table and
-the router's read-back, which names the missing pin, and the moved pin fails
-the pin table. The DEF without the cluster fails the top's spare table. The
-SDC with a missing file and the committed one fail the scan and the router's
+``adc_sample0[3]`` moved by one M4 track, a copy of the tile's LEF with the
+survivor input ``pred_survivor_2[5]`` moved by two M5 tracks, a copy of the
+top's final DEF without the spare cluster ``apb``, the delivered
+``psd_top_func.sdc`` with a ``source`` of a file that its folder lacks, the
+same file with ``spare_target_flop1`` as the reference register of ``clk``,
+the committed constraints, which source a file of the sign-off installation,
+and the top's SS view as the writer left it, without the derate on its delay
+arcs. The GDS fails the cell tree check. The LEF without the pin fails the
+pin table and the router's read-back, which names the missing pin. The moved
+pin fails the pin table, and the moved tile pin fails the tile's pin table.
+The DEF without the cluster fails the top's spare table. The SDC with a
+missing file and the committed one fail the scan and the router's
 read-back, and the SDC with the spare reference fails the scan. The view
-without the derate reads more than 1 ps above sign-off at 36 port checks, by
-up to 13.1 ps of setup slack at ``apb_rdata[0]`` at SS. It passed in the
-release run on the views of run 133, and refused all 11 bad inputs there.
+without the derate reads more than 1 ps above sign-off at 45 port checks, by
+up to 16.0 ps of setup slack at ``apb_rdata[2]`` at SS. It passed in the
+release run on the views of run 164, and refused all 12 bad inputs there.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -580,44 +589,50 @@ The timing views were not tried in an SoC flow of their own.
 =========
 
 ``make signoff THREADS=12`` ran once from a clean checkout of commit
-``4efddfb`` with an empty build folder, and ended without an error.
+``60c0cb7`` with an empty build folder, and ended without an error.
 Both levels ran under sign-off's release bars (``signoff run --release``),
-which compare every figure with the record of the release layouts. The run
-rebuilt the tile to GDS and signed it off (run 134), rebuilt the top with the
-tile's views and signed it off (run 135), ran the own checks and the
-four-state runs, built the views with ``make handoff``, read them back with
-``make handoff-check``, tried the bad inputs of ``make handoff-check-bad`` and
-listed the worst paths. The table gives the results.
+which compare every figure with the record of the release layouts (runs 160
+and 161). The run rebuilt the tile to GDS and signed it off (run 163),
+rebuilt the top with the tile's views and signed it off (run 164), ran the
+own checks and the four-state runs, built the views with ``make handoff``,
+read them back with ``make handoff-check``, tried the bad inputs of ``make
+handoff-check-bad`` and listed the worst paths. Sign-off printed these
+verdicts:
+
+::
+
+   SIGNOFF PASS psd_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS psd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The table gives the results.
 
 .. table:: Release run
 
    ============================  ===========  ====================================================
    Step                          Result       Figures
    ============================  ===========  ====================================================
-   sign-off of ``psd_tile``      PASS         26 checks, setup +7.3 ps (SS), hold +5.7 ps (FF,
-                                              ``sample1[7]``), 6.745 mW (TT)
+   sign-off of ``psd_tile``      PASS         26 checks, setup +5.5 ps (SS), hold +4.9 ps (FF,
+                                              ``sample1[7]``), 6.945 mW (TT)
    sign-off of ``psd_top``       PASS         29 checks, setup +24.9 ps (SS), hold +7.3 ps (FF),
-                                              120.5 mW (TT), 0 judged DRC markers
-   own checks                    PASS         every check (release notes, section 1)
+                                              123.7 mW (TT), die area 76,613 um2 within
+                                              77,500 um2, 0 judged DRC markers
+   own checks                    PASS         every check (run record 38, section 4)
    ``make handoff``              built        every view of section 2
    ``make handoff-check``        PASS         every step, pin, strap and spare tables equal to the
-                                              layouts, no spare reference, views at most 0.6 ps
+                                              layouts, no spare reference, views at most 0.4 ps
                                               above sign-off
-   ``make handoff-check-bad``    PASS         all 11 bad inputs refused (section 11)
+   ``make handoff-check-bad``    PASS         all 12 bad inputs refused (section 11)
    ============================  ===========  ====================================================
 
 Sign-off's lock check had nothing to compare in the clone, which lies outside
-the project's working folder, and ``signoff lock`` passed in the project.
-Flat timing of both levels meets setup with 23.6 ps at SS and hold with
-37.0 ps at FF, and the clock arrivals at the recursion registers of the 16
-tiles spread over 18.0 ps at SS and 16.1 ps at FF. Sign-off's DRC of the top ran on its draw of 168 of the 840 windows of a
-grid that repeats in every channel, and judged no marker there. Six further
-draws with ``--seed`` on the release layout (runs 140 to 145) judged no
-marker either, and the seven together covered 494 of the 840 windows
-(58.8%). The top's
-global routing ends 80 tracks over the adjusted capacity (73 after the
-flow's repair), and detailed routing clears it with no marker. The views
-were not tried in an SoC flow of their own.
+the project's working folder. Flat timing of both levels meets setup with
+28.1 ps at SS and hold with 34.1 ps at FF, and the clock arrivals at the
+recursion registers of the 16 tiles spread over 20.1 ps at SS and 14.9 ps
+at FF. Sign-off's DRC of the top ran its deck on 157 of the die's 782
+windows in the release run and judged no marker there. The top's global
+routing ends 23 tracks over the adjusted capacity (16 after the flow's
+repair), and detailed routing clears it with no marker. The views were not
+tried in an SoC flow of their own.
 
 13 Spare cells
 ==============
@@ -635,7 +650,8 @@ The tables give the lower left corner of each cluster's row, read from the
 final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
 compares them with the layouts. Every register of the tile lies within 13 um
 of a cluster's centre, and every register of the top within 70 um (at most
-11.8 um in run 132 and 60.8 um in run 133).
+11.7 um in run 163 and 61.3 um in run 164). The top's APB cluster stands at
+the centre of the APB block's own registers.
 
 .. begin tile spare table
 
@@ -677,7 +693,7 @@ of a cluster's centre, and every register of the top within 70 um (at most
 .. end top spare table
 
 The revision cells ``u_apb.u_revision.g_bit[i].u_high`` and ``u_low`` stand
-in one row at (54.972, 9.720) um, in bit order from the west, each bit's
+in one row at (61.074, 8.100) um, in bit order from the west, each bit's
 pair abutting with the high cell to the west. The low cells drive the bits of
 revision 0, and the high cells' outputs are open.
 

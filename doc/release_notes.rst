@@ -75,7 +75,8 @@ release run.
    placed cells, all levels               216,915             219,969
    SLVT share                             14.12%              20.55%
    shuffle, smallest margin (ps)          13.1                13.0
-   global route overflow (after repair)   80 (73)             23 (10)
+   global route overflow (tracks)         80                  23 (16 on 10 edges
+                                                              after repair)
    =====================================  ==================  ==================
 
 1.3 What an integrator must update

@@ -50,12 +50,14 @@ integration notes. Every later build wrote the same pins.
 =========================
 
 The project's rule is no overflow before detailed routing. Three attempts on
-this floorplan, each judged at global route:
+this floorplan, each judged at global route, with the tracks over the
+adjusted capacity at the end of global routing and the gcell edges still over
+after the flow's repair (16 tracks on the release's 10 edges):
 
 .. table:: Global route overflow of the top
 
    ===  ==========================================  ===============  =============
-   Run  Change                                      Overflow         After repair
+   Run  Change                                      Overflow         Edges after repair
    ===  ==========================================  ===============  =============
    135  release 1.4 (pin placer's tile pins)        80 tracks        73
    147  fixed tile pin plan, 6 cut columns          25 tracks        20

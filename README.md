@@ -51,7 +51,7 @@ weaknesses under Status.
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
 | Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.13%), within 11.7 um; top 162 (1.01%), within 61.3 um | `make handoff-check`, runs 163, 164 | `60c0cb7` |
 | Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.4 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 164 | `60c0cb7` |
-| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks (10 after repair), against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks on 21 gcell edges, 16 tracks on 10 edges after the flow's repair, against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
 
 ## Status
 
@@ -105,10 +105,12 @@ update.
 Open and known weaknesses:
 
 - The top's global routing ends 23 tracks over the adjusted capacity on 21
-  gcell edges (10 after the flow's repair), against 80 (73) in release 1.4,
+  gcell edges (16 tracks on 10 edges after the flow's repair), against 80
+  (73) in release 1.4,
   and detailed routing clears it with no marker. Three attempts on this
   floorplan (fixed tile pins, four and two cut columns in the stacks to the
-  tiles' M6) took it from 25 to 9 to 13 after repair; the remainder is M7
+  tiles' M6) took the edges left over after repair from 20 to 18 to 9 (10 to
+  13 in later builds); the remainder is M7
   over the tile in row 2 of column 2.
 - The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
   asked of this release (release 1.4: +5.7 ps), and its setup +5.5 ps at the
