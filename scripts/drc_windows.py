@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--map", action="store_true", help="print the grid, north row first, # for a judged window")
     args = parser.parse_args()
 
     columns, rows = args.grid
@@ -65,6 +66,9 @@ def main():
         print(f"FAIL: {error}")
         return 1
     print(f"together: {len(union)} of {columns * rows} windows ({100.0 * len(union) / (columns * rows):.1f}%)")
+    if args.map:
+        for row in reversed(range(rows)):
+            print("".join("#" if (column, row) in union else "." for column in range(columns)))
     return 0
 
 
