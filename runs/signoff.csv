@@ -31,17 +31,17 @@ psd_top,wire_length_um,822562
 psd_top_metal,bench_bits_per_cycle,2
 psd_top_metal,bench_latency_cycles,28
 psd_top_metal,bench_offpath_pairs,41
-psd_top_metal,cell_area_um2,2167.74
-psd_top_metal,core_area_um2,78510.2
-psd_top_metal,die_area_um2,79750.7
+psd_top_metal,cell_area_um2,2129.15
+psd_top_metal,core_area_um2,75397.6
+psd_top_metal,die_area_um2,76613.3
 psd_top_metal,excepted_endpoints,4208
 psd_top_metal,exceptions,14
-psd_top_metal,hold_slack_ns,0.007345
+psd_top_metal,hold_slack_ns,0.007258
 psd_top_metal,max_delays_ns,10.8
 psd_top_metal,multicycles,3
 psd_top_metal,period_ns,0.8
-psd_top_metal,power_mw,120.529
-psd_top_metal,setup_slack_ns,0.024901
-psd_top_metal,synth_cells,16098
+psd_top_metal,power_mw,123.673
+psd_top_metal,setup_slack_ns,0.024923
+psd_top_metal,synth_cells,16000
 psd_top_metal,timed_endpoints,23240
-psd_top_metal,wire_length_um,867320
+psd_top_metal,wire_length_um,822562
