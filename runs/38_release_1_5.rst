@@ -247,3 +247,116 @@ are the equalizer's tap shadows on their scan order.
 routed tile with its fixed pins), ``38_top_place_congestion.png`` (the
 placed top's congestion) and ``38_top_grt_congestion.png`` (the global
 route's overflow after repair) come from the release run's layouts.
+
+7 Metal-only trial on the release layout
+========================================
+
+``make eco-sources eco-metal-top ECO=eco/metal_rev1 THREADS=3`` in the
+release clone moved the metal revision to 1 on the release 1.5 layout by
+rewiring the revision tie cells of bit 0 alone:
+
+::
+
+   metal_eco: 2 nets lose their wires
+   metal_eco: 2 nets rerouted (2 changed, 0 pushed by the router)
+   metal_eco: 0 cells moved
+
+Its own configuration (``signoff/psd_top_metal.toml``, with ``[frozen]``
+keeping the base layers, pins and outline of the release 1.5 database) first
+ran with release 1.4's figures in the record and failed only that check
+(run 171):
+
+::
+
+   SIGNOFF FAIL psd_top_metal (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+since the die, core, wire length and power of the trial are those of the new
+layout. The trial's figures were recorded in a run of their own (run 177,
+``--record``, the deck left out), and the whole configuration ran again
+(run 178).
+
+8 CI
+====
+
+``.ci/run`` ran from fresh clones with an empty HOME and ``THREADS=3``. At
+``3bb0618`` it passed 13 of 14 (run 172): ``make check-tile`` failed on the
+placed tile's utilization, 74.8% against its test of 68% within 5 points on
+the placed DEF. Release 1.5 sizes the core so that its cells and taps start
+at 68%, the measure that design review finding D2 asks the sizing rule and
+its check to share, and the placed figure adds the repair's buffers. The
+test now compares the start utilization from the row script's line with 68%
+within half a point (``fd5317c``), was seen to fail on a start of 69.0% and
+on a log without the line, and reports the placed figure as a note. At
+``f114b59`` ``.ci/run`` passed 14 of 14 (run 173).
+
+9 DRC windows
+=============
+
+Sign-off's DRC of the top judged its draw of 157 of the die's 782 windows (a
+grid of 34 by 23, 9.97 by 9.83 um) in the release run (run 164) and found no
+marker beyond the 14 rules that stock blocks break too. Six further draws ran
+on the release layout with ``--seed`` 2 to 7, each in its own folder with
+three cores beside the other work, and each passed with no judged marker.
+``scripts/drc_windows.py`` counts the windows that the draws judged together:
+
+::
+
+   .../rel15-build/signoff/psd_top/drc: 157 windows, 157 not judged by the runs before it
+   .../rel15-drc2/drc: 157 windows, 85 not judged by the runs before it
+   .../rel15-drc3/drc: 157 windows, 73 not judged by the runs before it
+   .../rel15-drc4/drc: 157 windows, 46 not judged by the runs before it
+   .../rel15-drc5/drc: 157 windows, 43 not judged by the runs before it
+   .../rel15-drc6/drc: 157 windows, 30 not judged by the runs before it
+   .../rel15-drc7/drc: 157 windows, 29 not judged by the runs before it
+   together: 463 of 782 windows (59.2%)
+
+.. table:: DRC draws on the release layout
+
+   ===  ====  =======  ===========  ==============  ========
+   Run  Seed  Windows  New windows  Markers judged  Time (s)
+   ===  ====  =======  ===========  ==============  ========
+   164  --    157      157          0               796
+   168  2     157      85           0               2,595
+   169  3     157      73           0               2,574
+   170  4     157      46           0               2,507
+   174  5     157      43           0               2,258
+   175  6     157      30           0               2,110
+   176  7     157      29           0               2,212
+   ===  ====  =======  ===========  ==============  ========
+
+The draws stopped reaching many new windows: each of the last two added
+about 30, so that every window would take dozens more draws at some 40
+minutes each. The map below (``--map``, north row first, ``#`` for a judged
+window) shows where the 319 windows that no draw judged lie. Of the windows
+whose centre lies over a tile, 195 were judged and 189 not; of those in the
+channels and strips, 268 were judged and 130 not. The draws favour the
+channels, and a window over a tile holds the tile's own layout, which the
+tile's sign-off judged whole, with no window drawn (run 163), with the top's
+M6 and M7 wires and supply mesh above it. The 319 windows stay unjudged at
+the top level.
+
+::
+
+   ....#..###.......#..##.#.##.....##
+   ....############################..
+   ##.##....####...##........#..#.##.
+   ...#..##..#.#....##.#..###..#...#.
+   ...#.....###..##.##......#.#.#....
+   #.#####.####.##########.####.#....
+   ...#.###..#####.##########.###.##.
+   ...##.#...##..#.####.##.#####.##..
+   .#.#.#...##.....#........#..#.#.##
+   ...##....##....####....###..#####.
+   #.###.###########################.
+   ..############.###################
+   ..######.##..#..####.#..##..#..##.
+   ..##.#...##...#.##.#.##.####..####
+   ..##....###.#.##.#.####.###..####.
+   #.###.######.###############.##.##
+   #.#####.##.#####.##...#.########.#
+   ####.##..###.....####...##....##..
+   .####....##.#....#.....##.........
+   ..##.....##....######..#####....#.
+   #.########################.#####..
+   .####################.#..##..#....
+   ...#############.......###.#...##.

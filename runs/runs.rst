@@ -189,4 +189,14 @@ were taken back, and whose record gives them.
    165  --       psd_tile       sign-off      +5.4      0         +5.7 (FF)   --        --   --          ``38_release_1_5``
    166  --       psd_tile       swap ECO      +0.1      0         +8.2 (FF)   --        --   --          ``38_release_1_5``
    167  --       psd_tile       sign-off      +5.0      0         +5.3 (FF)   --        --   --          ``38_release_1_5``
+   168  60c0cb7  psd_top        DRC seed 2    --        --        --          --        0    --          ``38_release_1_5``
+   169  60c0cb7  psd_top        DRC seed 3    --        --        --          --        0    --          ``38_release_1_5``
+   170  60c0cb7  psd_top        DRC seed 4    --        --        --          --        0    --          ``38_release_1_5``
+   171  60c0cb7  psd_top        metal ECO     +24.9     0         +7.3 (FF)   --        0    --          ``38_release_1_5``
+   172  3bb0618  both           CI            --        --        --          --        --   --          ``38_release_1_5``
+   173  f114b59  both           CI            --        --        --          --        --   --          ``38_release_1_5``
+   174  60c0cb7  psd_top        DRC seed 5    --        --        --          --        0    --          ``38_release_1_5``
+   175  60c0cb7  psd_top        DRC seed 6    --        --        --          --        0    --          ``38_release_1_5``
+   176  60c0cb7  psd_top        DRC seed 7    --        --        --          --        0    --          ``38_release_1_5``
+   177  60c0cb7  psd_top        metal record  +24.9     0         +7.3 (FF)   --        --   --          ``38_release_1_5``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -40,7 +40,7 @@ weaknesses under Status.
 | Skew across tiles at the recursion registers | <= 120 ps | 20.1 ps (SS), 14.9 ps (FF) | `make tile-skew` | `60c0cb7` |
 | Outline | 1.5:1, at most 77,500 um2 | 339.012 x 225.990 um (1.500), 76,613 um2 (release 1.4: 79,751 um2) | sign-off goal `die_area_um2`, run 164 | `60c0cb7` |
 | Tile outline and area | from its netlist at 68% | 60.804 x 38.070 um, 2,314.8 um2 (release 1.4: 2,439.5 um2) | floorplan, run 163 | `60c0cb7` |
-| Tile utilization at start | 68% within half a point | 68.22% of all 137 rows at floorplan (cells and taps), 75.7% placed | floorplan, run 163 | `60c0cb7` |
+| Tile utilization at start | 68% within half a point | 68.22% of all 137 rows at floorplan (cells and taps after the scan swap), 75.7% in the routed tile | floorplan, run 163 | `60c0cb7` |
 | Top channels | <= 12 um | 11.386 to 11.496 um (north 11.736 um, outside the array) | floorplan, run 164 | `60c0cb7` |
 | Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 163, 164 | `60c0cb7` |
 | SLVT share | <= 25% of cells | 20.55% | `make vt-share` | `60c0cb7` |
@@ -101,6 +101,12 @@ update.
   the views read more than 1 ps above sign-off's slack at any port in either
   mode at SS, TT or FF. `make handoff-check-bad` refused all 12 of its bad
   inputs, a tile pin moved by two tracks among them.
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `f114b59` with an
+  empty HOME (run 173). At `3bb0618` it had failed the tile floorplan's
+  check of the placed utilization (74.8% against 68% within 5 points, run
+  172); the check now holds the start utilization, the sizing rule's own
+  measure, to 68% within half a point (`fd5317c`). The commits after
+  `f114b59` change documents, records and the DRC windows script's map.
 
 Open and known weaknesses:
 
@@ -125,8 +131,11 @@ Open and known weaknesses:
   1,083 cells to SLVT (20.55% of all cells, 14.12% in release 1.4) and added
   1.6 mW to the macro (0.10 mW a tile).
 - Sign-off's DRC judged its draw of 157 of the top's 782 windows in the
-  release run and found no judged marker; further draws with `--seed` on the
-  release layout are recorded in `runs/38_release_1_5.rst`.
+  release run. Six further draws with `--seed` (runs 168 to 170 and 174 to
+  176) found no marker, and the seven together judged 463 of the 782 windows
+  (59.2%, `runs/38_release_1_5.rst`, with a map of the rest); the other 319
+  were not judged, 189 of them over tiles, whose own run judged the tile
+  whole. The last draws added about 30 new windows each.
 - The metal-only stage was tried on the revision cells, not yet on spare
   cells.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
