@@ -99,8 +99,12 @@ Timed one corner a session, the outputs read less slack than in sign-off,
 which picks a reference register for each corner alone. ``make
 handoff-sdc-equiv`` measures the difference. Run on the release 1.4 build
 after its release run, it passed and gave outputs 0.7 to 32.2 ps below
-sign-off's slack, every port within its budget. It has not been run on
-release 1.5.
+sign-off's slack, every port within its budget. Run on the release 1.5
+build of ``60c0cb7`` (run 181), it passed: the delivered constraints hold
+sign-off's clocks, port delays and exceptions, every port slack is within
+0.05 ps of the committed constraints' at the three corners, and the 420
+output checks of each mode read 0.5 to 33.5 ps below sign-off's slack, every
+port within its budget.
 
 3 Outline and pins
 ==================
@@ -760,5 +764,8 @@ that net. ``eco/metal_rev1`` does so for bit 0, so that ``ID`` reads
 trial on the release 1.4 layout rerouted 2 nets, moved no cell and gave
 SIGNOFF PASS under ``signoff/psd_top_metal.toml`` with 30 checks, ``frozen``
 (base layers, pins and outline against the release 1.4 database) among them
-(run 136, run record 37), as its trial on release 1.3 had (run 96). Its
-layout is not part of the hand-off.
+(run 136, run record 37), as its trial on release 1.3 had (run 96). On the
+release 1.5 layout it rerouted the same 2 nets, moved no cell and gave
+SIGNOFF PASS with 30 checks, ``frozen`` against the release 1.5 database
+among them (run 182, run record 38). Its layout is not part of the
+hand-off.

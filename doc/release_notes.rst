@@ -45,6 +45,9 @@ commit.
   without the common clock path's credit, so that its timing view's minimum
   period stays under the clock's period (790.5 ps); the SLVT share of the
   macro rises to 20.55%.
+- The metal-only stage's revision trial ran on the release 1.5 layout and
+  gave SIGNOFF PASS under its own configuration, with ``[frozen]`` against
+  the 1.5 base (run 182).
 
 1.2 Area, power and timing
 --------------------------
@@ -75,7 +78,7 @@ release run.
    placed cells, all levels               216,915             219,969
    SLVT share                             14.12%              20.55%
    shuffle, smallest margin (ps)          13.1                13.0
-   global route overflow (tracks)         80                  23 (16 on 10 edges
+   global route overflow (tracks)         80                  23 (16 on 13 edges
                                                               after repair)
    =====================================  ==================  ==================
 
@@ -104,7 +107,10 @@ release run.
 
 Both levels ran with ``--release``, which compares every figure with the
 record in ``runs/signoff.csv``, written in runs of their own (runs 160 and
-161). The verdict lines of the release run are in the release record.
+161). The verdict lines of the release run are in the release record. The
+same ``make signoff`` ran again from a fresh clone of ``60c0cb7`` on a
+replaced build machine, with the same verdicts and every figure equal to the
+record (runs 178 and 179).
 
 .. table:: Sign-off verdicts of release 1.5
 
@@ -137,8 +143,9 @@ global-route remainder of the first item below.
   by 1,083 more SLVT cells, since its writer reads the branch unit's paths
   up to 16 ps slower than the timer.
 - The delivered SDC names one reference register for each clock, so its
-  output slacks timed one corner at a time read below sign-off's, though
-  every port meets its budget.
+  output slacks timed one corner at a time read 0.5 to 33.5 ps below
+  sign-off's (``make handoff-sdc-equiv``, run 181), though every port meets
+  its budget.
 
 2 Release 1.4
 =============

@@ -1,5 +1,5 @@
 =====================================================
-Runs 146 to 170: release 1.5, the smaller outline
+Runs 146 to 184: release 1.5, the smaller outline
 =====================================================
 
 Release 1.5 is a derivative of release 1.4 with a tile sized for its netlist,
@@ -52,7 +52,8 @@ integration notes. Every later build wrote the same pins.
 The project's rule is no overflow before detailed routing. Three attempts on
 this floorplan, each judged at global route, with the tracks over the
 adjusted capacity at the end of global routing and the gcell edges still over
-after the flow's repair (16 tracks on the release's 10 edges):
+after the flow's repair (16 tracks on the release's 13 edges, by the router's
+count, which the congestion report lists as 10 gcells):
 
 .. table:: Global route overflow of the top
 
@@ -64,7 +65,7 @@ after the flow's repair (16 tracks on the release's 10 edges):
    149  stacks from M9 to the tiles' M6, 4 columns  32 tracks        18
    150  the same stacks, 2 columns                  20 tracks        9
    153  2 columns, on the tile of run 152           16 tracks        13
-   164  release: 2 columns, APB cluster moved       23 tracks        10
+   164  release: 2 columns, APB cluster moved       23 tracks        13
    ===  ==========================================  ===============  =============
 
 In run 147, 17 of the 20 edges left after repair were M7 over the tiles,
@@ -74,7 +75,7 @@ tile's west edge, at the heights of the tile's M6 straps (0.4, 11.3, 22.1 and
 narrow each stack's M7 pad, and two columns left 9 to 13. The remainder sits
 over the tile in row 2 of column 2 (state 3), beside the middle pair and at
 its north edge, where the survivor buses of rows 1 and 2 cross north in the
-middle of the array. In the release layout (run 164) six of the ten edges
+middle of the array. In the release layout (run 164) six of the ten gcells
 left after repair lie at the middle crossing of the channel between rows 1
 and 2 with the channel between columns 1 and 2, and four over tiles beside
 the M9 pairs (``38_top_grt_congestion.png``, the overflow map of the
@@ -198,6 +199,22 @@ levels.
    bad inputs of the read-back            PASS, all 12 refused
    =====================================  ==============================================
 
+The build machine was replaced after these runs. ``make signoff
+THREADS=12`` ran again from a fresh clone of ``60c0cb7`` with an empty build
+folder on the new machine (07:31 to 07:57 UTC, runs 178 and 179) and ended
+without an error, with the same two verdict lines. The record check passed
+at both levels (14 of 14 figures at the tile, 19 of 19 at the top, each
+equal to ``runs/signoff.csv``), and the top's global route again ended 23
+tracks over on 21 edges before the flow's repair. The later runs of this
+record (180 to 184) ran on that build.
+
+``make handoff-sdc-equiv`` ran on that build (run 181) and passed: the
+delivered constraints hold sign-off's clocks, port delays and exceptions,
+every port slack is within 0.05 ps of the committed constraints' at SS, TT
+and FF, and, timed one corner a session on sign-off's parasitics, the 420
+output checks of each mode read 0.5 to 33.5 ps below sign-off's slack
+(release 1.4: 0.7 to 32.2 ps), every port within its budget.
+
 5 Worst paths
 =============
 
@@ -272,8 +289,20 @@ ran with release 1.4's figures in the record and failed only that check
 
 since the die, core, wire length and power of the trial are those of the new
 layout. The trial's figures were recorded in a run of their own (run 177,
-``--record``, the deck left out), and the whole configuration ran again
-(run 178).
+``--record``, the deck left out). That build was lost with its machine before
+the whole configuration had run again. On the new machine's build of the
+release (runs 178 and 179), ``make eco-sources eco-metal-top
+ECO=eco/metal_rev1 THREADS=4`` gave the same three lines above, and
+``signoff run signoff/psd_top_metal.toml -D eco=metal_rev1 -j 6``, with run
+177's figures in the record, passed (run 182, 07:58 to 08:24 UTC):
+
+::
+
+   SIGNOFF PASS psd_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``frozen`` passed 3 of 3 (base layers, pins and outline against the release
+1.5 database) and the record 19 of 19; the deck judged its draw of 157
+windows with no marker beyond the 14 rules that stock blocks break too.
 
 8 CI
 ====
@@ -287,7 +316,8 @@ its check to share, and the placed figure adds the repair's buffers. The
 test now compares the start utilization from the row script's line with 68%
 within half a point (``fd5317c``), was seen to fail on a start of 69.0% and
 on a log without the line, and reports the placed figure as a note. At
-``f114b59`` ``.ci/run`` passed 14 of 14 (run 173).
+``f114b59`` ``.ci/run`` passed 14 of 14 (run 173), and at ``cc57c81``, on
+the new machine, 14 of 14 again (run 180, 07:31 to 07:52 UTC).
 
 9 DRC windows
 =============

@@ -180,12 +180,12 @@ were taken back, and whose record gives them.
    156  85d409a  psd_tile       swap ECO      +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
    157  85d409a  psd_tile       record        +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
    158  85d409a  psd_top        record        +23.7     0         +7.3 (FF)   --        --   --          ``38_release_1_5``
-   159  9926110  psd_top        global route  --        --        --          23 (10)   --   --          ``38_release_1_5``
+   159  9926110  psd_top        global route  --        --        --          23 (13)   --   --          ``38_release_1_5``
    160  9926110  psd_tile       record        +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
-   161  9926110  psd_top        record        +24.9     0         +7.3 (FF)   23 (10)   --   --          ``38_release_1_5``
+   161  9926110  psd_top        record        +24.9     0         +7.3 (FF)   23 (13)   --   --          ``38_release_1_5``
    162  60c0cb7  both           own checks    +28.1     0         +34.1 (FF)  --        --   --          ``38_release_1_5``
    163  60c0cb7  psd_tile       sign-off      +5.5      0         +4.9 (FF)   --        0    1,659       ``38_release_1_5``
-   164  60c0cb7  psd_top        sign-off      +24.9     0         +7.3 (FF)   23 (10)   0    --          ``38_release_1_5``
+   164  60c0cb7  psd_top        sign-off      +24.9     0         +7.3 (FF)   23 (13)   0    --          ``38_release_1_5``
    165  --       psd_tile       sign-off      +5.4      0         +5.7 (FF)   --        --   --          ``38_release_1_5``
    166  --       psd_tile       swap ECO      +0.1      0         +8.2 (FF)   --        --   --          ``38_release_1_5``
    167  --       psd_tile       sign-off      +5.0      0         +5.3 (FF)   --        --   --          ``38_release_1_5``
@@ -199,4 +199,9 @@ were taken back, and whose record gives them.
    175  60c0cb7  psd_top        DRC seed 6    --        --        --          --        0    --          ``38_release_1_5``
    176  60c0cb7  psd_top        DRC seed 7    --        --        --          --        0    --          ``38_release_1_5``
    177  60c0cb7  psd_top        metal record  +24.9     0         +7.3 (FF)   --        --   --          ``38_release_1_5``
+   178  60c0cb7  psd_tile       sign-off      +5.5      0         +4.9 (FF)   --        0    --          ``38_release_1_5``
+   179  60c0cb7  psd_top        sign-off      +24.9     0         +7.3 (FF)   23 (13)   0    --          ``38_release_1_5``
+   180  cc57c81  both           CI            --        --        --          --        --   --          ``38_release_1_5``
+   181  60c0cb7  psd_top        SDC compare   --        --        --          --        --   --          ``38_release_1_5``
+   182  60c0cb7  psd_top        metal ECO     +24.9     0         +7.3 (FF)   --        0    --          ``38_release_1_5``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

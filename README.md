@@ -51,7 +51,7 @@ weaknesses under Status.
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
 | Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.13%), within 11.7 um; top 162 (1.01%), within 61.3 um | `make handoff-check`, runs 163, 164 | `60c0cb7` |
 | Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.4 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 164 | `60c0cb7` |
-| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks on 21 gcell edges, 16 tracks on 10 edges after the flow's repair, against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
+| Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks on 21 gcell edges, 16 tracks on 13 edges after the flow's repair (in 10 gcells of the congestion report), against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
 
 ## Status
 
@@ -101,22 +101,32 @@ update.
   the views read more than 1 ps above sign-off's slack at any port in either
   mode at SS, TT or FF. `make handoff-check-bad` refused all 12 of its bad
   inputs, a tile pin moved by two tracks among them.
-- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `f114b59` with an
-  empty HOME (run 173). At `3bb0618` it had failed the tile floorplan's
-  check of the placed utilization (74.8% against 68% within 5 points, run
-  172); the check now holds the start utilization, the sizing rule's own
-  measure, to 68% within half a point (`fd5317c`). The commits after
-  `f114b59` change documents, records and the DRC windows script's map.
+- **Rebuilt on a new machine**: `make signoff THREADS=12` from a fresh clone
+  of `60c0cb7` with an empty build folder ran again after the build machine
+  was replaced, with the same verdict lines and every figure equal to the
+  record (runs 178 and 179).
+- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `cc57c81` with an
+  empty HOME (run 180), as at `f114b59` (run 173). At `3bb0618` it had failed
+  the tile floorplan's check of the placed utilization (74.8% against 68%
+  within 5 points, run 172); the check now holds the start utilization, the
+  sizing rule's own measure, to 68% within half a point (`fd5317c`).
+- **Delivered SDC**: `make handoff-sdc-equiv` passed on the release build
+  (run 181): outputs timed one corner a session read 0.5 to 33.5 ps below
+  sign-off's slack, every port within its budget.
+- **Metal-only trial**: `eco/metal_rev1` on the routed 1.5 top (2 nets
+  rerouted, no cell moved) gave SIGNOFF PASS under
+  `signoff/psd_top_metal.toml`, 30 checks with `frozen` against the 1.5 base
+  (run 182). Its layout is not part of the hand-off.
 
 Open and known weaknesses:
 
 - The top's global routing ends 23 tracks over the adjusted capacity on 21
-  gcell edges (16 tracks on 10 edges after the flow's repair), against 80
+  gcell edges (16 tracks on 13 edges after the flow's repair), against 80
   (73) in release 1.4,
   and detailed routing clears it with no marker. Three attempts on this
   floorplan (fixed tile pins, four and two cut columns in the stacks to the
-  tiles' M6) took the edges left over after repair from 20 to 18 to 9 (10 to
-  13 in later builds); the remainder is M7
+  tiles' M6) took the edges left over after repair from 20 to 18 to 9 (13 in
+  later builds); the remainder is M7
   over the tile in row 2 of column 2.
 - The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
   asked of this release (release 1.4: +5.7 ps), and its setup +5.5 ps at the
@@ -136,8 +146,8 @@ Open and known weaknesses:
   (59.2%, `runs/38_release_1_5.rst`, with a map of the rest); the other 319
   were not judged, 189 of them over tiles, whose own run judged the tile
   whole. The last draws added about 30 new windows each.
-- The metal-only stage was tried on the revision cells, not yet on spare
-  cells.
+- The metal-only stage was tried on the revision cells (run 182 on release
+  1.5), not yet on spare cells.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
   the top), so that a metal-only change finds them balanced.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
