@@ -39,12 +39,30 @@ def window_index(path, pitch_x, pitch_y, columns, rows):
     return column, row
 
 
+def read_map(path, columns, rows):
+    # North row first, as --map prints it
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("--")]
+    if len(lines) != rows:
+        raise ValueError(f"{path}: {len(lines)} rows, the grid has {rows}")
+    judged = set()
+    for number, line in enumerate(lines):
+        if len(line) != columns or set(line) - {"#", "."}:
+            raise ValueError(f"{path}: row {number + 1} is not {columns} characters of # and .: {line!r}")
+        row = rows - 1 - number
+        judged |= {(column, row) for column, mark in enumerate(line) if mark == "#"}
+    return judged
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--map", action="store_true", help="print the grid, north row first, # for a judged window")
+    parser.add_argument("--prior", metavar="MAP",
+                        help="a map that --map printed for earlier runs, whose # windows count as judged; "
+                             "lines that start with -- are comments")
     args = parser.parse_args()
 
     columns, rows = args.grid
@@ -52,6 +70,9 @@ def main():
     pitch_y = args.die[1] / rows
     union = set()
     try:
+        if args.prior:
+            union = read_map(args.prior, columns, rows)
+            print(f"{args.prior}: {len(union)} windows judged by earlier runs")
         for run in args.runs:
             paths = sorted(glob.glob(os.path.join(run, "window*.gds")))
             if not paths:
