@@ -633,7 +633,9 @@ the project's working folder. Flat timing of both levels meets setup with
 28.1 ps at SS and hold with 34.1 ps at FF, and the clock arrivals at the
 recursion registers of the 16 tiles spread over 20.1 ps at SS and 14.9 ps
 at FF. Sign-off's DRC of the top ran its deck on 157 of the die's 782
-windows in the release run and judged no marker there. The top's global
+windows in the release run and judged no marker there; with 39 further
+draws on the release layout, 735 of the 782 windows were judged, with no
+marker (runs 168 to 170, 174 to 176 and 183). The top's global
 routing ends 23 tracks over the adjusted capacity (16 after the flow's
 repair), and detailed routing clears it with no marker. The views were not
 tried in an SoC flow of their own.

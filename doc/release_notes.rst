@@ -131,8 +131,8 @@ record (runs 178 and 179).
 No check of sign-off is pending. The list of pending items holds one row, the
 global-route remainder of the first item below.
 
-- The top's global routing ends 23 tracks over the adjusted capacity (10
-  after the flow's repair), against the project's rule of none before
+- The top's global routing ends 23 tracks over the adjusted capacity (16
+  tracks on 13 edges after the flow's repair), against the project's rule of none before
   detailed routing; release 1.4 ended 80 (73). Three attempts on this
   floorplan are recorded; detailed routing clears it with no marker.
 - The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
@@ -146,6 +146,12 @@ global-route remainder of the first item below.
   output slacks timed one corner at a time read 0.5 to 33.5 ps below
   sign-off's (``make handoff-sdc-equiv``, run 181), though every port meets
   its budget.
+- Sign-off's DRC of the top judges a draw of 157 of its 782 windows a run.
+  40 draws on the release layout judged 735 windows (94.0%) with no marker
+  (runs 164, 168 to 170, 174 to 176 and 183); 47 were not judged, 27 of them over tiles, whose own
+  run judged the tile whole.
+- The metal-only stage has been tried on the revision cells, not yet on
+  spare cells.
 
 2 Release 1.4
 =============

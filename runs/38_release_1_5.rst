@@ -1,5 +1,5 @@
 =====================================================
-Runs 146 to 184: release 1.5, the smaller outline
+Runs 146 to 183: release 1.5, the smaller outline
 =====================================================
 
 Release 1.5 is a derivative of release 1.4 with a tile sized for its netlist,
@@ -206,7 +206,7 @@ without an error, with the same two verdict lines. The record check passed
 at both levels (14 of 14 figures at the tile, 19 of 19 at the top, each
 equal to ``runs/signoff.csv``), and the top's global route again ended 23
 tracks over on 21 edges before the flow's repair. The later runs of this
-record (180 to 184) ran on that build.
+record (180 to 183) ran on that build.
 
 ``make handoff-sdc-equiv`` ran on that build (run 181) and passed: the
 delivered constraints hold sign-off's clocks, port delays and exceptions,
@@ -362,8 +362,8 @@ whose centre lies over a tile, 195 were judged and 189 not; of those in the
 channels and strips, 268 were judged and 130 not. The draws favour the
 channels, and a window over a tile holds the tile's own layout, which the
 tile's sign-off judged whole, with no window drawn (run 163), with the top's
-M6 and M7 wires and supply mesh above it. The 319 windows stay unjudged at
-the top level.
+M6 and M7 wires and supply mesh above it. After these seven draws 319
+windows were unjudged at the top level; the further draws below left 47.
 
 ::
 
@@ -390,3 +390,51 @@ the top level.
    #.########################.#####..
    .####################.#..##..#....
    ...#############.......###.#...##.
+
+Runs 164 to 176 were lost with their build machine. Their map is committed as
+``runs/38_drc_windows_164_176.map``, and ``scripts/drc_windows.py --prior``
+counts new draws against it. On the new machine's build of the release (run
+179), whose own draw and the metal trial's (run 182) fall wholly inside that
+map, 33 further draws ran with ``--seed`` 8 to 40, five at a time with three
+cores each, from 07:59 to 12:25 UTC (run 183). Each passed with no judged
+marker, in 1,799 to 2,261 s. The new windows that each seed added, in
+seed order:
+
+::
+
+   8: 28, 9: 18, 10: 17, 11: 13, 12: 14, 13: 14, 14: 18, 15: 11
+   16: 15, 17: 10, 18: 14, 19: 9, 20: 3, 21: 5, 22: 10, 23: 8
+   24: 6, 25: 3, 26: 1, 27: 6, 28: 3, 29: 4, 30: 6, 31: 3
+   32: 4, 33: 2, 34: 3, 35: 7, 36: 3, 37: 4, 38: 2, 39: 4
+   40: 4
+
+Together the 40 draws judged 735 of the 782 windows (94.0%); the map is
+committed as ``runs/38_drc_windows_164_183.map``. The last ten draws added
+2 to 7 windows each, so that the remaining 47 would take dozens more. Of the 47 windows that no draw judged, 27 lie over
+tiles and 20 in the channels and strips:
+
+::
+
+   .###############.############.####
+   ##.#############################..
+   ######.#######..######.###########
+   #.######.##################.######
+   .#####.#.#######################.#
+   #################################.
+   ##################################
+   ##################################
+   ###########.##############.#######
+   .################################.
+   ##################################
+   #.################################
+   .###################.#########.###
+   #.##########..#########.##########
+   #######.##########################
+   ##################################
+   ##################################
+   #############..######.#######.####
+   ######.########.####.#############
+   .###..###############.######.#####
+   ##################################
+   #################################.
+   ####################.#######.#.###

@@ -141,11 +141,11 @@ Open and known weaknesses:
   1,083 cells to SLVT (20.55% of all cells, 14.12% in release 1.4) and added
   1.6 mW to the macro (0.10 mW a tile).
 - Sign-off's DRC judged its draw of 157 of the top's 782 windows in the
-  release run. Six further draws with `--seed` (runs 168 to 170 and 174 to
-  176) found no marker, and the seven together judged 463 of the 782 windows
-  (59.2%, `runs/38_release_1_5.rst`, with a map of the rest); the other 319
-  were not judged, 189 of them over tiles, whose own run judged the tile
-  whole. The last draws added about 30 new windows each.
+  release run. 39 further draws with `--seed` 2 to 40 (runs 168 to 170, 174
+  to 176 and 183) found no marker, and the 40 together judged 735 of the 782
+  windows (94.0%, `runs/38_release_1_5.rst`, with a map of the rest); the
+  other 47 were not judged, 27 of them over tiles, whose own run judged the
+  tile whole. The last ten draws added 2 to 7 new windows each.
 - The metal-only stage was tried on the revision cells (run 182 on release
   1.5), not yet on spare cells.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
