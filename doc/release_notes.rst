@@ -148,8 +148,8 @@ global-route remainder of the first item below.
   its budget.
 - Sign-off's DRC of the top judges a draw of 157 of its 782 windows a run.
   40 draws on the release layout judged 735 windows (94.0%) with no marker
-  (runs 164, 168 to 170, 174 to 176 and 183); 47 were not judged, 27 of them over tiles, whose own
-  run judged the tile whole.
+  (runs 164, 168 to 170, 174 to 176 and 183); 47 were not judged, 27 of
+  them over tiles, whose own run judged the tile whole.
 - The metal-only stage has been tried on the revision cells, not yet on
   spare cells.
 
