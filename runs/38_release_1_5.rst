@@ -1,5 +1,5 @@
 =====================================================
-Runs 146 to 183: release 1.5, the smaller outline
+Runs 146 to 184: release 1.5, the smaller outline
 =====================================================
 
 Release 1.5 is a derivative of release 1.4 with a tile sized for its netlist,
@@ -317,7 +317,8 @@ test now compares the start utilization from the row script's line with 68%
 within half a point (``fd5317c``), was seen to fail on a start of 69.0% and
 on a log without the line, and reports the placed figure as a note. At
 ``f114b59`` ``.ci/run`` passed 14 of 14 (run 173), and at ``cc57c81``, on
-the new machine, 14 of 14 again (run 180, 07:31 to 07:52 UTC).
+the new machine, 14 of 14 again (run 180, 07:31 to 07:52 UTC), and at
+``9e029c8`` 14 of 14 (run 184, 12:41 to 12:55 UTC).
 
 9 DRC windows
 =============

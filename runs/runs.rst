@@ -205,4 +205,5 @@ were taken back, and whose record gives them.
    181  60c0cb7  psd_top        SDC compare   --        --        --          --        --   --          ``38_release_1_5``
    182  60c0cb7  psd_top        metal ECO     +24.9     0         +7.3 (FF)   --        0    --          ``38_release_1_5``
    183  60c0cb7  psd_top        DRC 33 seeds  --        --        --          --        0    --          ``38_release_1_5``
+   184  9e029c8  both           CI            --        --        --          --        --   --          ``38_release_1_5``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
