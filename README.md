@@ -45,7 +45,7 @@ weaknesses under Status.
 | Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 163, 164 | `60c0cb7` |
 | SLVT share | <= 25% of cells | 20.55% | `make vt-share` | `60c0cb7` |
 | Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.58%, top 0.93% | sign-off runs 163, 164 | `60c0cb7` |
-| DRC | no marker beyond a stock block's | 0 at both levels | sign-off runs 163, 164 | `60c0cb7` |
+| DRC | no marker beyond a stock block's | 0 at both levels; 40 draws at the top judged 735 of 782 windows, 47 never drawn | sign-off runs 163, 164; DRC draws 168 to 183 | `60c0cb7` |
 | Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 13.0 ps (release 1.4: 13.1 ps) | `make shuffle-report` | `60c0cb7` |
 | Size | about 300,000 cells | 219,969 placed (16 x 12,748 + 16,001) | runs 163, 164 | `60c0cb7` |
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
