@@ -3,9 +3,10 @@
 # Metal-only ECO stage of both levels
 # =============================================================================
 
-# ECO names a folder with the change list changes.tsv, and any RTL or bench
-# change as *.patch for patch -p1. The stage writes its layout as a flow
-# variant beside the base one, and leaves the base layout as it is.
+# ECO names a folder with a change list for each level that it changes
+# (top.tsv, tile.tsv), and any RTL, model or bench change as *.patch for
+# patch -p1. The stage writes its layout as a flow variant beside the base
+# one, and leaves the base layout as it is.
 ECO           ?=
 ECO_NAME       = $(notdir $(patsubst %/,%,$(ECO)))
 METAL_VARIANT  = metal_$(patsubst metal_%,%,$(ECO_NAME))
@@ -18,9 +19,15 @@ METAL_CELLS   ?= spare_* u_apb.u_revision.*
 METAL_TOP_BASE  := $(TOP_RESULTS)
 METAL_TILE_BASE := $(TILE_RESULTS)
 
-# $(call metal_run,BASE_RESULTS,LAYOUT,RESULTS,LOGS)
+# The change list is checked against the base netlist first, with the pin
+# directions of every cell and of the tile
+METAL_LEFS = $(CELL_LEFS) $(TOP_TILE_LEF)
+metal_list = python3 scripts/metal_changes.py $(1) --netlist $(2)/6_final.v --lef $(METAL_LEFS) --cells $(METAL_CELLS)
+
+# $(call metal_run,BASE_RESULTS,LAYOUT,RESULTS,LOGS,LIST)
 metal_run = test -s $(1)/6_final.odb || { echo "FAIL: no routed base $(1)/6_final.odb"; exit 1; }; \
-	env METAL_BASE_DB=$(1)/6_final.odb METAL_CHANGES=$(abspath $(ECO))/changes.tsv METAL_CELLS='$(METAL_CELLS)' \
+	$(call metal_list,$(5),$(1)) | tee $(3)/6_0_metal_changes.txt; \
+	env METAL_BASE_DB=$(1)/6_final.odb METAL_CHANGES=$(abspath $(5)) METAL_CELLS='$(METAL_CELLS)' \
 	    $(2) FLOW_VARIANT=$(METAL_VARIANT) run RUN_SCRIPT=$(METAL_SCRIPT) RUN_LOG_NAME_STEM=6_0_metal_eco \
 	    > /dev/null 2>&1 || { tail -20 $(4)/6_0_metal_eco.log; echo "FAIL: metal ECO, see $(4)/6_0_metal_eco.log"; exit 1; }; \
 	grep -h '^metal_eco:' $(4)/6_0_metal_eco.log; \
@@ -29,7 +36,21 @@ metal_run = test -s $(1)/6_final.odb || { echo "FAIL: no routed base $(1)/6_fina
 	cp $(1)/6_final.sdc $(3)/6_final.sdc; \
 	$(2) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
 
-metal_check = test -n "$(ECO)" -a -s "$(ECO)/changes.tsv" || { echo "FAIL: ECO=$(ECO) has no changes.tsv"; exit 1; }
+# $(call metal_check,LEVEL)
+# Worst setup path at SS and hold path at FF through every changed signal net,
+# timed with the level's own constraints on the variant's extraction
+# $(call metal_paths,RESULTS,REPORTS,SDC,SLOW_LIBS,FAST_LIBS)
+metal_paths = for check in setup hold; do \
+	  if [ $$check = setup ]; then corner=SS; libs='$(4)'; else corner=FF; libs='$(5)'; fi; \
+	  env REPORT_CHECK=$$check REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_SDC=$(3) \
+	      REPORT_OUT=$(2)/6_0_metal_paths_$$check METAL_CHANGED=$(2)/6_0_metal_eco_changed.txt \
+	      RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	      $(PNR_EXE) -exit -threads $(THREADS) $(ROOT)/flow/metal_paths.tcl > $(2)/6_0_metal_paths_$$check.log 2>&1 \
+	    || { tail -5 $(2)/6_0_metal_paths_$$check.log; echo "FAIL: paths of the metal ECO, $$check"; exit 1; }; \
+	  grep -h '^metal_paths:' $(2)/6_0_metal_paths_$$check.log; \
+	done
+
+metal_check = test -n "$(ECO)" -a -s "$(ECO)/$(1).tsv" || { echo "FAIL: ECO=$(ECO) has no $(1).tsv"; exit 1; }
 
 .PHONY: eco-metal-top eco-metal-tile eco-sources
 
@@ -43,12 +64,13 @@ eco-metal-top: TOP_REPORTS = $(TOP_WORK)/reports/asap7/$(TOP)/$(METAL_VARIANT)
 METAL_TOP_LOGS = $(TOP_WORK)/logs/asap7/$(TOP)/$(METAL_VARIANT)
 
 eco-metal-top:
-	$(metal_check)
+	$(call metal_check,top)
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(METAL_TOP_LOGS)
 	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS)
-	$(call metal_run,$(METAL_TOP_BASE),$(TOP_LAYOUT),$(TOP_RESULTS),$(METAL_TOP_LOGS))
+	$(call metal_run,$(METAL_TOP_BASE),$(TOP_LAYOUT),$(TOP_RESULTS),$(METAL_TOP_LOGS),$(ECO)/top.tsv)
 	mkdir -p $(TOP_REPORTS)/6_final
 	{ $(call top_reports,6_final); } | tee $(TOP_REPORTS)/6_final/summary.txt
+	$(call metal_paths,$(TOP_RESULTS),$(TOP_REPORTS),$(ROOT)/$(TOP_SDC),$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),$(FAST_LIBS) $(TOP_TILE_LIB_FAST))
 
 # -----------------------------------------------------------------------------
 # Tile
@@ -58,32 +80,78 @@ METAL_TILE_RESULTS = $(TILE_WORK)/results/asap7/$(TILE)/$(METAL_VARIANT)
 METAL_TILE_LOGS    = $(TILE_WORK)/logs/asap7/$(TILE)/$(METAL_VARIANT)
 
 eco-metal-tile:
-	$(metal_check)
+	$(call metal_check,tile)
 	rm -rf $(METAL_TILE_RESULTS) $(TILE_WORK)/reports/asap7/$(TILE)/$(METAL_VARIANT) $(METAL_TILE_LOGS)
 	mkdir -p $(METAL_TILE_RESULTS)
-	$(call metal_run,$(METAL_TILE_BASE),$(TILE_LAYOUT),$(METAL_TILE_RESULTS),$(METAL_TILE_LOGS))
+	$(call metal_run,$(METAL_TILE_BASE),$(TILE_LAYOUT),$(METAL_TILE_RESULTS),$(METAL_TILE_LOGS),$(ECO)/tile.tsv)
 	$(TILE_LAYOUT) FLOW_VARIANT=$(METAL_VARIANT) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/report_timing.tcl \
 	    RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final
+	$(call metal_paths,$(METAL_TILE_RESULTS),$(TILE_WORK)/reports/asap7/$(TILE)/$(METAL_VARIANT),$(ROOT)/$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS))
+
+# -----------------------------------------------------------------------------
+# Refusals of the change list check
+# -----------------------------------------------------------------------------
+
+# Each bad list under tests/metal_eco names the refusal that it must meet in a
+# line "# refused: TEXT". The ECOs' own lists must pass the same check.
+METAL_TESTS = $(sort $(wildcard tests/metal_eco/*/*.tsv))
+METAL_LISTS = $(sort $(wildcard eco/*/*.tsv))
+
+.PHONY: metal-eco-tests
+metal-eco-tests:
+	@status=0; \
+	for list in $(METAL_TESTS); do \
+	  expected=$$(sed -n 's/^# refused: //p' $$list); \
+	  if [ -z "$$expected" ]; then echo "FAIL: $$list names no refusal"; status=1; continue; fi; \
+	  base=$$(case $$(basename $$list) in tile.tsv) echo $(TILE_RESULTS);; *) echo $(TOP_RESULTS);; esac); \
+	  if output=$$($(call metal_list,$$list,$$base) 2>&1); then \
+	    echo "FAIL: $$list was accepted"; status=1; \
+	  elif ! grep -q "^FAIL: .*$$expected" <<< "$$output"; then \
+	    echo "FAIL: $$list refused for another reason: $$(tail -1 <<< "$$output")"; status=1; \
+	  else \
+	    echo "refused as expected: $$list: $$(grep '^FAIL' <<< "$$output")"; \
+	  fi; \
+	done; \
+	for list in $(METAL_LISTS); do \
+	  base=$$(case $$(basename $$list) in tile.tsv) echo $(TILE_RESULTS);; *) echo $(TOP_RESULTS);; esac); \
+	  if output=$$($(call metal_list,$$list,$$base) 2>&1); then \
+	    echo "accepted: $$list: $$(tail -1 <<< "$$output")"; \
+	  else \
+	    echo "FAIL: $$list: $$(tail -1 <<< "$$output")"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # RTL and bench of the ECO
 # -----------------------------------------------------------------------------
 
-# The committed RTL and bench stay as they are. The ECO's patches go into a
-# copy, with design files of both levels that name the copy.
+# The committed RTL, model, bench and cases stay as they are. The ECO's
+# patches go into a copy, with design files of both levels that name the
+# copy. When a patch changes the model or the case generator, the copy's
+# cases are written again by the copy's generator. The benches open their
+# cases by a path from the project's root, which is pointed at the copy.
 ECO_SOURCES     = $(BUILD)/eco/$(METAL_VARIANT)
 ECO_SOURCES_REL = $(patsubst $(ROOT)/%,%,$(ECO_SOURCES))
+ECO_COPIED     := rtl tb model tests/gen_cases.py tests/cases
 
 eco-sources:
 	test -n "$(ECO)" -a -d "$(ECO)" || { echo "FAIL: ECO=$(ECO) is no folder"; exit 1; }
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -a rtl tb $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
+	for path in $(ECO_COPIED); do cp -a $$path $(ECO_SOURCES)/$$path; done
 	for patch in $(sort $(wildcard $(ECO)/*.patch)); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $$(realpath $$patch) || exit 1; \
 	done
+	if ! diff -rq model $(ECO_SOURCES)/model > /dev/null || ! cmp -s tests/gen_cases.py $(ECO_SOURCES)/tests/gen_cases.py; then \
+	  rm -rf $(ECO_SOURCES)/tests/cases; \
+	  python3 $(ECO_SOURCES)/tests/gen_cases.py --jobs $(THREADS) > $(ECO_SOURCES)/gen_cases.log 2>&1 \
+	    || { tail -5 $(ECO_SOURCES)/gen_cases.log; echo "FAIL: cases of the ECO"; exit 1; }; \
+	fi
+	sed -i -e 's#"tests/cases/#"$(ECO_SOURCES_REL)/tests/cases/#' $(ECO_SOURCES)/tb/*.sv
 	for level in $(TOP) $(TILE); do \
 	  sed -e 's#"rtl/#"$(ECO_SOURCES_REL)/rtl/#' -e 's#"tb/#"$(ECO_SOURCES_REL)/tb/#' \
+	      -e 's#"model/#"$(ECO_SOURCES_REL)/model/#' -e 's#"tests/cases"#"$(ECO_SOURCES_REL)/tests/cases"#' \
 	      designs/$$level.json > $(ECO_SOURCES)/$$level.json; \
 	done
-	diff -r rtl $(ECO_SOURCES)/rtl || true
-	diff -r tb $(ECO_SOURCES)/tb || true
+	for path in rtl tb model tests/cases; do diff -r $$path $(ECO_SOURCES)/$$path | grep -v '^Only in' | head -40 || true; done
+	diff -rq tests/cases $(ECO_SOURCES)/tests/cases | sed 's#^#cases: #' || true

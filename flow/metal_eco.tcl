@@ -13,8 +13,11 @@ file mkdir $report_dir
 # Change list
 # -----------------------------------------------------------------------------
 
-# Rows: INSTANCE PIN NET, INSTANCE PIN - (disconnect), INSTANCE location X Y
+# Rows: INSTANCE PIN NET, INSTANCE PIN +NET (a new net), INSTANCE PIN - (open).
+# The list was checked against the netlist before this step, which refuses
+# anything else again here.
 set rows {}
+set created {}
 set changes [open $::env(METAL_CHANGES)]
 set number 0
 while {[gets $changes line] >= 0} {
@@ -22,32 +25,32 @@ while {[gets $changes line] >= 0} {
     set fields [regexp -all -inline {\S+} [regsub {(^|\s)#.*$} $line ""]]
     if {![llength $fields]} continue
     set where "$::env(METAL_CHANGES):$number"
+    if {[llength $fields] != 3} { error "$where: expected INSTANCE PIN NET, +NET or -" }
     lassign $fields name pin target
 
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "$where: no instance $name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "$where: $name has no pin $pin" }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { error "$where: $name/$pin is a supply pin" }
     set allowed 0
     foreach pattern $::env(METAL_CELLS) {
         if {[string match $pattern $name]} { set allowed 1 }
     }
-    if {!$allowed} { error "$where: $name is neither a spare nor a revision cell ($::env(METAL_CELLS))" }
+    if {[$iterm isOutputSignal] && !$allowed} { error "$where: $name is neither a spare nor a revision cell" }
 
-    if {$pin eq "location"} {
-        if {[llength $fields] != 4 || ![string is double -strict $target]
-            || ![string is double -strict [lindex $fields 3]]} {
-            error "$where: a location row gives X and Y in um"
-        }
-        lappend rows [list location $inst [expr {round($target * $units)}] [expr {round([lindex $fields 3] * $units)}]]
-        continue
-    }
-    if {[llength $fields] != 3} { error "$where: expected INSTANCE PIN NET, or - as NET to disconnect" }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "$where: $name has no pin $pin" }
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { error "$where: $name/$pin is a supply pin" }
     if {$target eq "-"} {
+        if {!$allowed} { error "$where: only spare and revision pins may be left open" }
         if {[$iterm getNet] eq "NULL"} { error "$where: $name/$pin is open already" }
         lappend rows [list disconnect $iterm]
         continue
+    }
+    if {[string index $target 0] eq "+"} {
+        set target [string range $target 1 end]
+        if {[$block findNet $target] ne "NULL"} { error "$where: net $target exists already" }
+        set net [odb::dbNet_create $block $target]
+        $net setSigType SIGNAL
+        lappend created $target
     }
     set net [$block findNet $target]
     if {$net eq "NULL"} { error "$where: no net $target" }
@@ -92,8 +95,7 @@ proc touch {net} {
 
 # Cells and nets under dont_touch, as the revision cells may be, cannot be
 # rewired (ODB-0369, ODB-0370). The mark is lifted for the edit and set again
-# before the database is written. A FIRM or FIXED cell cannot be moved either
-# (ODB-0359), so a location row lifts its status for the move alone.
+# before the database is written.
 set held {}
 proc lift {object} {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -106,12 +108,11 @@ foreach row $rows {
     switch $action {
         connect    { lift [$object getInst]; lift [$object getNet]; lift $target }
         disconnect { lift [$object getInst]; lift [$object getNet] }
-        location   { lift $object }
     }
 }
 
 foreach row $rows {
-    lassign $row action object target y
+    lassign $row action object target
     switch $action {
         connect {
             touch [$object getNet]
@@ -124,14 +125,6 @@ foreach row $rows {
             touch [$object getNet]
             puts "metal_eco: [[$object getInst] getName]/[[$object getMTerm] getName] open, from [[$object getNet] getName]"
             $object disconnect
-        }
-        location {
-            foreach iterm [$object getITerms] { touch [$iterm getNet] }
-            set status [$object getPlacementStatus]
-            $object setPlacementStatus PLACED
-            $object setLocation $target $y
-            $object setPlacementStatus $status
-            puts "metal_eco: [$object getName] placed at [$object getLocation]"
         }
     }
 }
@@ -200,6 +193,30 @@ foreach net [$block getNets] {
         lappend rerouted [format "%-8s %s" [expr {[dict exists $touched $name] ? "changed" : "pushed"}] $name]
     }
 }
+
+# Each changed net with its routed length and the clusters of the spare and
+# revision cells on it
+set changed_lines {}
+dict for {name net} $touched {
+    set clusters {}
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {[regexp {^spare_(.+)_[a-z]+[0-9]*$} $cell -> cluster]} {
+            lappend clusters $cluster
+        } elseif {[string match u_apb.u_revision.* $cell]} {
+            lappend clusters revision
+        }
+    }
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $units}]
+    lappend changed_lines [format "%-7s %-44s %8.3f um  %2d pins  cluster %s" \
+        [expr {$name in $created ? "new" : "changed"}] $name $length [llength [$net getITerms]] \
+        [expr {[llength $clusters] ? [join [lsort -unique $clusters] ,] : "-"}]]
+}
+set out [open $report_dir/6_0_metal_eco_changed.txt w]
+puts $out [join $changed_lines \n]
+close $out
+foreach line $changed_lines { puts "metal_eco: $line" }
 
 set out [open $report_dir/6_0_metal_eco_nets.txt w]
 puts $out [join $rerouted \n]

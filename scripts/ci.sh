@@ -53,6 +53,9 @@ check top-early       signoff run signoff/psd_top.toml --early "${TOP_PLACED}" -
 check top-layout      signoff run signoff/psd_top.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/top_layout"
 check top-equivalent  make equiv-top THREADS="${THREADS}"
 
+# Metal-only change lists: each bad list refused, the ECOs' lists accepted
+check metal-lists     make metal-eco-tests
+
 if [ "${failed}" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -8,12 +8,15 @@ design   = "build/eco/$eco/psd_top.json"
 patience = 3
 
 # The ECO's layout is a flow variant beside the base layout, and its RTL and
-# bench are the patched copy that make eco-sources writes
+# bench are the patched copy that make eco-sources writes. An ECO of the tile
+# brings the tile's views, layout and sign-off report of its own variant.
 [vars]
-eco    = "metal_rev1"
-base   = "build/top/layout/results/asap7/psd_top/base"
-layout = "build/top/layout/results/asap7/psd_top/$eco"
-views  = "build/top/views"
+eco         = "metal_rev1"
+base        = "build/top/layout/results/asap7/psd_top/base"
+layout      = "build/top/layout/results/asap7/psd_top/$eco"
+views       = "build/top/views"
+tile_layout = "build/tile/layout/results/asap7/psd_tile/base"
+tile_report = "build/signoff/psd_tile/report.json"
 
 [files]
 synth = "$layout/6_final.v"
@@ -30,9 +33,9 @@ reason = "a metal-only ECO rewires spare and revision cells on the routed releas
 [[macro]]
 name   = "psd_tile"
 lef    = "$views/psd_tile.lef"
-gds    = "build/tile/layout/results/asap7/psd_tile/base/6_final.gds"
+gds    = "$tile_layout/6_final.gds"
 lib    = { slow = "$views/psd_tile_slow.lib", typical = "$views/psd_tile_typ.lib", fast = "$views/psd_tile_fast.lib" }
-report = "build/signoff/psd_tile/report.json"
+report = "$tile_report"
 
 # Modes
 [[mode]]
