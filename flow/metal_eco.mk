@@ -88,6 +88,15 @@ eco-metal-tile:
 	    RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final
 	$(call metal_paths,$(METAL_TILE_RESULTS),$(TILE_WORK)/reports/asap7/$(TILE)/$(METAL_VARIANT),$(ROOT)/$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS))
 
+# Views of the changed tile for the top, each corner in a session of its own
+# as for the release, with the tile's pins compared with the pin table
+METAL_TILE_VIEWS = $(TOP_BUILD)/views_$(METAL_VARIANT)
+
+.PHONY: eco-views-tile
+eco-views-tile:
+	test -s $(METAL_TILE_RESULTS)/6_final.odb || { echo "FAIL: no $(METAL_TILE_RESULTS)/6_final.odb, run make eco-metal-tile"; exit 1; }
+	$(MAKE) --no-print-directory views-top TOP_TILE_DB=$(METAL_TILE_RESULTS)/6_final.odb TOP_VIEWS=$(METAL_TILE_VIEWS)
+
 # -----------------------------------------------------------------------------
 # Refusals of the change list check
 # -----------------------------------------------------------------------------
@@ -155,3 +164,21 @@ eco-sources:
 	done
 	for path in rtl tb model tests/cases; do diff -r $$path $(ECO_SOURCES)/$$path | grep -v '^Only in' | head -40 || true; done
 	diff -rq tests/cases $(ECO_SOURCES)/tests/cases | sed 's#^#cases: #' || true
+
+# -----------------------------------------------------------------------------
+# Equivalence of the ECO's netlists with the patched RTL
+# -----------------------------------------------------------------------------
+
+# The release synthesis gives the file order and the checker's hints, and
+# the file list names the patched copy
+.PHONY: eco-equiv-top eco-equiv-tile
+
+eco-equiv-top:
+	test -d $(ECO_SOURCES)/rtl || { echo "FAIL: no ECO sources, run make eco-sources"; exit 1; }
+	sed 's#^.*/rtl/#$(ECO_SOURCES)/rtl/#' $(TOP_SYNTH)/files.f > $(ECO_SOURCES)/$(TOP)_files.f
+	$(call equiv_run,$(TOP),$(TOP_WORK)/results/asap7/$(TOP)/$(METAL_VARIANT)/6_final.v,$(ECO_SOURCES)/$(TOP)_files.f,$(TOP_SYNTH)/stages,$(ECO_SOURCES)/equiv_top,$(SLOW_LIBS) $(TOP_TILE_LIB_SLOW),clk pclk,scan_out,scan_en=0,$(EQUIV_TWO_CLOCKS))
+
+eco-equiv-tile:
+	test -d $(ECO_SOURCES)/rtl || { echo "FAIL: no ECO sources, run make eco-sources"; exit 1; }
+	sed 's#^.*/rtl/#$(ECO_SOURCES)/rtl/#' $(TILE_SYNTH)/files.f > $(ECO_SOURCES)/$(TILE)_files.f
+	$(call equiv_run,$(TILE),$(METAL_TILE_RESULTS)/6_final.v,$(ECO_SOURCES)/$(TILE)_files.f,$(TILE_SYNTH)/stages,$(ECO_SOURCES)/equiv_tile,$(SLOW_LIBS),clk,scan_out,scan_en=0)

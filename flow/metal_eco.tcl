@@ -208,10 +208,16 @@ dict for {name net} $touched {
         }
     }
     set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $units}]
-    lappend changed_lines [format "%-7s %-44s %8.3f um  %2d pins  cluster %s" \
+    set length 0.0
+    set box {- - - -}
+    if {$wire ne "NULL"} {
+        set length [expr {double([$wire getLength]) / $units}]
+        set bbox [$wire getBBox]
+        set box [lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] { format %.3f [expr {double($value) / $units}] }]
+    }
+    lappend changed_lines [format "%-7s %-44s %8.3f um  %2d pins  cluster %-9s box %s" \
         [expr {$name in $created ? "new" : "changed"}] $name $length [llength [$net getITerms]] \
-        [expr {[llength $clusters] ? [join [lsort -unique $clusters] ,] : "-"}]]
+        [expr {[llength $clusters] ? [join [lsort -unique $clusters] ,] : "-"}] $box]
 }
 set out [open $report_dir/6_0_metal_eco_changed.txt w]
 puts $out [join $changed_lines \n]

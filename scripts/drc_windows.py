@@ -7,6 +7,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -54,6 +55,29 @@ def read_map(path, columns, rows):
     return judged
 
 
+def wire_windows(path, pitch_x, pitch_y, columns, rows):
+    """Windows that the boxes of an ECO's changed nets touch."""
+    windows = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            found = re.search(r"\bbox (\S+) (\S+) (\S+) (\S+)\s*$", line)
+            if not found:
+                raise ValueError(f"{path}:{number}: no box in {line.strip()!r}")
+            if found.group(1) == "-":
+                continue
+            x0, y0, x1, y1 = (float(value) for value in found.groups())
+            for column in range(int(x0 // pitch_x), int(x1 // pitch_x) + 1):
+                for row in range(int(y0 // pitch_y), int(y1 // pitch_y) + 1):
+                    if not (0 <= column < columns and 0 <= row < rows):
+                        raise ValueError(f"{path}:{number}: box outside the die")
+                    windows.add((column, row))
+    if not windows:
+        raise ValueError(f"{path}: no routed box")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -63,6 +87,9 @@ def main():
     parser.add_argument("--prior", metavar="MAP",
                         help="a map that --map printed for earlier runs, whose # windows count as judged; "
                              "lines that start with -- are comments")
+    parser.add_argument("--wires", metavar="FILE",
+                        help="changed nets of a metal ECO with their boxes (\"box X0 Y0 X1 Y1\" in um); "
+                             "lists the windows that they touch and whether a run judged each")
     args = parser.parse_args()
 
     columns, rows = args.grid
@@ -90,6 +117,15 @@ def main():
     if args.map:
         for row in reversed(range(rows)):
             print("".join("#" if (column, row) in union else "." for column in range(columns)))
+    if args.wires:
+        try:
+            touched = wire_windows(args.wires, pitch_x, pitch_y, columns, rows)
+        except (ValueError, OSError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        left = sorted(touched - union)
+        print(f"changed wires: {len(touched)} windows, {len(touched) - len(left)} judged, {len(left)} not judged"
+              + (": " + " ".join(f"({column},{row})" for column, row in left) if left else ""))
     return 0
 
 

@@ -4,15 +4,16 @@
 # ============================================================================
 
 include  = "signoff/psd_tile.limits.toml"
-design   = "build/eco/$eco/psd_tile.json"
+design   = "$sources/psd_tile.json"
 patience = 3
 
 # The ECO's layout is a flow variant beside the base layout, and its RTL and
 # bench are the patched copy that make eco-sources writes
 [vars]
-eco    = "metal_rev1"
-base   = "build/tile/layout/results/asap7/psd_tile/base"
-layout = "build/tile/layout/results/asap7/psd_tile/$eco"
+eco     = "metal_rev1"
+sources = "build/eco/$eco"
+base    = "build/tile/layout/results/asap7/psd_tile/base"
+layout  = "build/tile/layout/results/asap7/psd_tile/$eco"
 
 [files]
 synth = "$layout/6_final.v"

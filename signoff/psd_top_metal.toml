@@ -4,7 +4,7 @@
 # ============================================================================
 
 include  = "signoff/psd_top.limits.toml"
-design   = "build/eco/$eco/psd_top.json"
+design   = "$sources/psd_top.json"
 patience = 3
 
 # The ECO's layout is a flow variant beside the base layout, and its RTL and
@@ -12,6 +12,7 @@ patience = 3
 # brings the tile's views, layout and sign-off report of its own variant.
 [vars]
 eco         = "metal_rev1"
+sources     = "build/eco/$eco"
 base        = "build/top/layout/results/asap7/psd_top/base"
 layout      = "build/top/layout/results/asap7/psd_top/$eco"
 views       = "build/top/views"
