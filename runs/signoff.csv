@@ -11,6 +11,18 @@ psd_tile,setup_slack_ns,0.005507
 psd_tile,synth_cells,11288
 psd_tile,timed_endpoints,4488
 psd_tile,wire_length_um,51742.5
+psd_tile_metal,cell_area_um2,1659.32
+psd_tile_metal,core_area_um2,2209.19
+psd_tile_metal,die_area_um2,2314.81
+psd_tile_metal,excepted_endpoints,0
+psd_tile_metal,exceptions,2
+psd_tile_metal,hold_slack_ns,0.00491
+psd_tile_metal,period_ns,0.8
+psd_tile_metal,power_mw,6.95504
+psd_tile_metal,setup_slack_ns,0.005477
+psd_tile_metal,synth_cells,12748
+psd_tile_metal,timed_endpoints,4488
+psd_tile_metal,wire_length_um,52053.8
 psd_top,bench_bits_per_cycle,2
 psd_top,bench_latency_cycles,28
 psd_top,bench_offpath_pairs,41
