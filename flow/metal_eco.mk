@@ -97,6 +97,42 @@ eco-views-tile:
 	test -s $(METAL_TILE_RESULTS)/6_final.odb || { echo "FAIL: no $(METAL_TILE_RESULTS)/6_final.odb, run make eco-metal-tile"; exit 1; }
 	$(MAKE) --no-print-directory views-top TOP_TILE_DB=$(METAL_TILE_RESULTS)/6_final.odb TOP_VIEWS=$(METAL_TILE_VIEWS)
 
+# The top with 16 tiles of a changed master: the top's own change list (its
+# revision cells) on the release top, with the changed tile's views and GDS,
+# then the equivalence of its netlist and the flat checks across the boundary
+METAL_TILE_TOP_VARS = TOP_VIEWS=$(METAL_TILE_VIEWS) TILE_GDS=$(METAL_TILE_RESULTS)/6_final.gds
+
+.PHONY: eco-tile-top eco-checks-tile-top
+eco-tile-top:
+	$(MAKE) --no-print-directory eco-metal-top $(METAL_TILE_TOP_VARS)
+	$(MAKE) --no-print-directory eco-equiv-top $(METAL_TILE_TOP_VARS)
+
+eco-checks-tile-top:
+	$(MAKE) --no-print-directory -k flat-timing tile-skew shuffle-report TILE_RESULTS=$(METAL_TILE_RESULTS) \
+	    TOP_RESULTS=$(TOP_WORK)/results/asap7/$(TOP)/$(METAL_VARIANT) CHECKS_BUILD=$(BUILD)/checks_$(METAL_VARIANT)
+
+# Pictures of the changed region of each level, the changed nets highlighted.
+# Highlighting needs the router's graphical mode, which runs off screen here.
+# $(call metal_picture,LEFS,RESULTS,REPORTS,PNG)
+metal_picture = test -s $(3)/6_0_metal_eco_changed.txt || { echo "FAIL: no $(3)/6_0_metal_eco_changed.txt"; exit 1; }; \
+	area=$$(python3 scripts/metal_region.py $(3)/6_0_metal_eco_changed.txt --print area) && \
+	nets=$$(python3 scripts/metal_region.py $(3)/6_0_metal_eco_changed.txt --print nets) && \
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(1)' IMAGE_DEF=$(2)/6_final.def IMAGE_PNG=$(4) \
+	    IMAGE_RESOLUTION=0.08 IMAGE_AREA="$$area" IMAGE_NETS="$$nets" \
+	    openroad -gui -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(4:.png=.log) 2>&1 \
+	    && test -s $(4) || { echo "FAIL: picture $(4)"; exit 1; }; \
+	echo "picture $(4): area $$area um"
+
+.PHONY: eco-pictures
+eco-pictures:
+	mkdir -p $(BUILD)/pictures
+	if [ -s $(ECO)/top.tsv ]; then \
+	  $(call metal_picture,$(CELL_LEFS) $(TOP_TILE_LEF),$(TOP_WORK)/results/asap7/$(TOP)/$(METAL_VARIANT),$(TOP_WORK)/reports/asap7/$(TOP)/$(METAL_VARIANT),$(BUILD)/pictures/$(METAL_VARIANT)_top.png); \
+	fi
+	if [ -s $(ECO)/tile.tsv ]; then \
+	  $(call metal_picture,$(CELL_LEFS),$(METAL_TILE_RESULTS),$(TILE_WORK)/reports/asap7/$(TILE)/$(METAL_VARIANT),$(BUILD)/pictures/$(METAL_VARIANT)_tile.png); \
+	fi
+
 # -----------------------------------------------------------------------------
 # Refusals of the change list check
 # -----------------------------------------------------------------------------
