@@ -713,9 +713,9 @@ of the base layers, of M1 and of the supply grid are kept. Such a change may
 use the spare cells, whose names begin with ``spare_`` (spare tables, section
 13), and the tie cells of the metal revision in ``u_apb.u_revision``.
 
-A change is asked for as a change list, committed as
-``eco/metal_NAME/changes.tsv`` with one row for each pin. The table gives the
-rows.
+A change is asked for as a change list of each level that it changes,
+committed as ``eco/metal_NAME/top.tsv`` or ``eco/metal_NAME/tile.tsv`` with
+one row for each pin. The table gives the rows.
 
 .. table:: Rows of a change list
 
@@ -723,22 +723,31 @@ rows.
    Row                         Change
    ==========================  =======================================================
    ``INSTANCE PIN NET``        the pin leaves its net and joins ``NET``, which exists
-   ``INSTANCE PIN -``          the pin is left open
+                               or which an earlier row created
+   ``INSTANCE PIN +NET``       the open output of a spare or revision cell gets the
+                               new net ``NET``
+   ``INSTANCE PIN -``          the pin of a spare or revision cell is left open
    ==========================  =======================================================
 
 Names are those of the routed database, with brackets escaped, as in
-``u_apb.u_revision.g_bit\[0\].u_high``. A row that names any other cell, a
-missing pin or net, or a supply pin or net stops the change, as does a line
-that cannot be read. An RTL or bench change that goes with the list is a
-patch beside it (``rtl.patch``, ``bench.patch``), which make applies to a copy
-of the sources, so that the committed RTL and the release database stay as
-they are.
+``u_apb.u_revision.g_bit\[0\].u_high``. A new function is built by giving a
+spare gate's inputs existing nets (or, by a row of their own, the cluster's
+tie nets), giving its output a new net, and moving the loads that must see
+the new function onto that net. ``scripts/metal_changes.py`` reads the list
+against the base netlist before the layout is opened and stops at the first
+row that cannot be carried by metal alone, with its reason. It refuses a row
+that places, moves or sizes a cell, an output pin of a cell other than a
+spare or revision cell, a new net started at an input, an input of another
+cell left open, a net left with two drivers or with loads and no driver, and
+a used spare cell whose input was left on its tie net without a row that
+names it. Each of these refusals has a bad list in ``tests/metal_eco``, and
+CI runs them. An RTL, model or bench change that goes with the list is a
+patch beside it (``rtl.patch``, ``model.patch``, ``bench.patch``), which make
+applies to a copy of the sources, so that the committed sources and the
+release database stay as they are. When the model or the case generator
+changes, the copy's cases are written again by the copy's generator.
 
-A row ``INSTANCE location X Y`` (in um) moves the cell. That is no metal-only
-change, and the sign-off below refuses its layout, which is how its frozen
-check was seen to fail (run record 31).
-
-The change is made on the release's routed database and signed off with
+A change of the top is made on the release's routed top and signed off with
 these commands:
 
 ::
@@ -746,17 +755,69 @@ these commands:
    make eco-metal-top ECO=eco/metal_NAME THREADS=4
    make eco-sources ECO=eco/metal_NAME
    signoff run signoff/psd_top_metal.toml -D eco=metal_NAME
+   make eco-equiv-top ECO=eco/metal_NAME
 
-``make eco-metal-tile`` does the same for the tile. The first command rewires
-the pins, takes the wires off each net that a row joins or leaves, routes those
-nets again around the wiring already in place, and writes the database, DEF,
-netlist, parasitics, GDS and final reports as the flow variant ``metal_NAME``
-beside the release layout. It lists the nets rerouted and the cells moved in
-``6_0_metal_eco_nets.txt`` and ``6_0_metal_eco_cells.txt`` among the variant's
-reports. The second writes the patched RTL and bench with design files that
-name them. The sign-off configuration includes the top's limits, and its
+The first command checks the list, rewires the pins, takes the wires off each
+net that a row joins or leaves, routes those nets again around the wiring
+already in place, and writes the database, DEF, netlist, parasitics, GDS and
+final reports as the flow variant ``metal_NAME`` beside the release layout.
+It prints each changed net with its routed length, the cluster of its spare
+cells and its box (``6_0_metal_eco_changed.txt``), the nets rerouted and the
+cells moved (``6_0_metal_eco_nets.txt``, ``6_0_metal_eco_cells.txt``), and
+the worst setup path at SS and hold path at FF through each changed net
+(``6_0_metal_paths_setup.txt``, ``6_0_metal_paths_hold.txt``), timed with the
+level's constraints and the specification's derates and uncertainty. A path
+that misses is mended with spare buffers or inverters in the same list, never
+by moving a cell. The second command writes the patched sources with design
+files that name them. The sign-off configuration includes the top's limits,
+runs the patched bench on the patched RTL and on the ECO's netlists, and its
 frozen check fails if any cell, fill cell or pin, or the outline, differs from
-the release's routed database.
+the release's routed database. The last command proves the ECO's netlist
+equivalent to the patched RTL.
+
+A change of the tile is made on the release's routed tile, and then the top
+is built with 16 tiles of the changed master, changing the top's own layers
+only at the revision cells of its own list:
+
+::
+
+   make eco-metal-tile eco-sources ECO=eco/metal_NAME THREADS=4
+   signoff run signoff/psd_tile_metal.toml -D eco=metal_NAME --out build/signoff/psd_tile_metal_NAME
+   make eco-equiv-tile eco-views-tile eco-tile-top eco-checks-tile-top ECO=eco/metal_NAME THREADS=4
+   signoff run signoff/psd_top_metal.toml -D eco=metal_NAME -D views=build/top/views_metal_NAME \
+       -D tile_layout=build/tile/layout/results/asap7/psd_tile/metal_NAME \
+       -D tile_report=build/signoff/psd_tile_metal_NAME/report.json
+
+``eco-views-tile`` writes the changed tile's abstract and timing views one
+corner a session, as for the release, and compares the tile's pins with the
+pin table (section 3). ``eco-tile-top`` runs the top's list with those views
+and the changed tile's GDS and proves the top's netlist equivalent, and
+``eco-checks-tile-top`` runs the flat timing across the boundary, the skew
+across tiles and the shuffle report on the result. The top's gate simulation
+runs the tiles from their RTL, so the tile's own sign-off is the one that
+simulates the changed tile's netlist. A sign-off configuration whose figures
+are not yet in ``runs/signoff.csv`` fails its record check until a run with
+``--record`` has written them.
+
+The table gives the hand-off views that a metal-only change replaces. The
+abstracts and the pins are never among them.
+
+.. table:: Views replaced by a metal-only change
+
+   ===========================================  =================  ===================
+   View                                         Change of the top  Change of the tile
+   ===========================================  =================  ===================
+   ``psd_top.gds``                              new                new (tile merged)
+   ``psd_top.v``, ``psd_top_CORNER.spef``       new                new
+   ``psd_top_CORNER.lib``                       new                new
+   ``psd_tile.gds``, ``psd_tile.v``             --                 new
+   ``psd_tile_CORNER.lib``, ``_CORNER.spef``    --                 new
+   ``psd_top.lef``, ``psd_tile.lef``, pins      unchanged          unchanged
+   ===========================================  =================  ===================
+
+A row ``INSTANCE location X Y`` once moved a cell, and the frozen check
+refused that layout (run record 31). The list check now refuses the row
+before the layout is opened.
 
 Each bit of the metal revision (``ID[3:0]``) is read from the net of its low
 cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by leaving the
@@ -771,3 +832,27 @@ release 1.5 layout it rerouted the same 2 nets, moved no cell and gave
 SIGNOFF PASS with 30 checks, ``frozen`` against the release 1.5 database
 among them (run 182, run record 38). Its layout is not part of the
 hand-off.
+
+Two functional changes were built from spare cells on the release 1.5
+layouts (run record 39). ``eco/metal_dibit`` maps the decided dibit at
+``det_bits`` (bit 0 the XOR of both bits) with an XOR2 and an INVx3 of the
+top's output cluster and sets the metal revision to 2. ``eco/metal_clip``
+clips each lane of the tile's delayed corrected pair to -127 with five gates
+a lane of the tile's clusters ``x3y0`` and ``x3y1`` and sets the metal
+revision to 3. Both passed their sign-off with ``frozen`` against the
+release, and neither layout is part of the hand-off. The table gives the
+spare cells that each trial uses. Every other spare cell of both levels stays
+on its tie nets, so the spare tables of section 13 still hold for the cells
+that remain.
+
+.. table:: Spare cells used by the trials
+
+   ===================  =====  ==========  ==================================================
+   Trial                Level  Cluster     Cells used (left in the cluster)
+   ===================  =====  ==========  ==================================================
+   ``eco/metal_dibit``  top    ``output``  ``xor2``, ``inv3`` (12 logic cells, 2 flip-flops)
+   ``eco/metal_clip``   tile   ``x3y0``    ``and3``, ``nand3``, ``nor2``, ``nand2``, ``and2``
+                                           (9 logic cells, 2 flip-flops)
+   ``eco/metal_clip``   tile   ``x3y1``    ``and3``, ``nand3``, ``nor2``, ``nand2``, ``and2``
+                                           (9 logic cells, 2 flip-flops)
+   ===================  =====  ==========  ==================================================

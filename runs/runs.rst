@@ -206,4 +206,17 @@ were taken back, and whose record gives them.
    182  60c0cb7  psd_top        metal ECO     +24.9     0         +7.3 (FF)   --        0    --          ``38_release_1_5``
    183  60c0cb7  psd_top        DRC 33 seeds  --        --        --          --        0    --          ``38_release_1_5``
    184  9e029c8  both           CI            --        --        --          --        --   --          ``38_release_1_5``
+   185  5f749ec  both           list tests    --        --        --          --        --   --          ``39_metal_spares``
+   186  a502d75  psd_top        metal ECO     +28.2     0         +5.6 (FF)   --        0    --          ``39_metal_spares``
+   187  a502d75  psd_top        ECO sign-off  +24.9     0         +7.3 (FF)   --        0    --          ``39_metal_spares``
+   188  a502d75  psd_top        equivalence   --        --        --          --        --   --          ``39_metal_spares``
+   189  a502d75  psd_top        seen to fail  --        --        --          --        --   --          ``39_metal_spares``
+   190  a502d75  psd_top        DRC 7 seeds   --        --        --          --        0    --          ``39_metal_spares``
+   191  a502d75  psd_tile       metal ECO     --        --        --          --        0    --          ``39_metal_spares``
+   192  1e24436  psd_tile       ECO sign-off  +5.5      0         +4.9 (FF)   --        0    1,659       ``39_metal_spares``
+   193  1e24436  psd_top        ECO sign-off  +24.9     0         +7.3 (FF)   --        0    --          ``39_metal_spares``
+   194  1e24436  both           equivalence   --        --        --          --        --   --          ``39_metal_spares``
+   195  1e24436  both           own checks    +28.1     0         +34.4 (FF)  --        --   --          ``39_metal_spares``
+   196  1e24436  psd_tile       seen to fail  --        --        --          --        --   --          ``39_metal_spares``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
+

@@ -88,3 +88,42 @@ Both testbenches compare the samples only with the expected values of the
 cases, so they need no change for the clip. The model's tests and the figures
 that the case generator prints do not depend on a delivered sample of -128, so
 they are unchanged as well.
+
+4 Cells and nets
+================
+
+Lane 0 is built from cluster ``x3y0`` and lane 1 from ``x3y1``, the clusters
+nearest to the reset gate of each lane's bit 0, since a cluster holds one
+gate of each kind. The inverted ring reads m0 to m7 of a lane are the
+outputs of the AND5 gates in front of the reset gates of ``delayed``, and
+each lane's gates form the new input of pin ``B`` of its bit 0 reset gate
+(``_16828_``, ``_16894_``), which was m0.
+
+.. table:: Spare cells used in each lane
+
+   =========  ==========  ===============================  =============
+   Cell       Inputs      Output                           Distance (um)
+   =========  ==========  ===============================  =============
+   ``and3``   m1, m2, m3  low (m1 m2 m3)                   1.2 to 31.0
+   ``nand3``  m4, m5, m6  high_n                           6.5 to 28.8
+   ``nor2``   high_n, m7  high (m4 m5 m6, not m7)          6.0 to 23.7
+   ``nand2``  low, high   n (not -128 above bit 0)         0.3 to 7.1
+   ``and2``   m0, n       bit, to pin B of the reset gate  0.3 to 20.5
+   =========  ==========  ===============================  =============
+
+The distances run from each spare cell to the cells that it connects, in
+the routed tile. Every input of each used cell is a signal, and the other
+cells of both clusters stay on their tie nets. The new nets are named
+``eco_clip0_*`` and ``eco_clip1_*``.
+
+5 Results
+=========
+
+The stage changed 30 nets, 10 of them new, the router pushed 5 more, and no
+cell moved. Setup through every changed net is at least +228.7 ps at SS and
+hold at least +77.3 ps at FF. The tile's sign-off under
+``signoff/psd_tile_metal.toml`` passed with ``frozen`` against the release
+tile, its LEF is the release's, and the top with 16 changed tiles passed
+under ``signoff/psd_top_metal.toml``. Runs 191 to 196 of the run record give
+the verdict lines, the slacks, the equivalence, the flat checks and the
+runs seen to fail.

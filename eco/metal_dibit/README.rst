@@ -78,3 +78,37 @@ copy. These are the tests ``test_ideal_target_samples_decode_exactly`` and
 ``test_loops_converge_on_noiseless_waveform`` of the model, and the bit-error
 figure that the case generator prints for each sector. These differences are
 expected and are not failures of the trial.
+
+4 Cells and nets
+================
+
+The trial uses two spare cells of the output cluster, whose row starts at
+(326.160, 84.240) um and which is the cluster nearest to the output
+registers. The payload registers give their inverted outputs, so the XOR of
+those is the new bit, and the inverter gives the low level that the gate in
+front of ``det_bits[0]`` (``_20469_``, pin ``A``) takes.
+
+.. table:: Spare cells and nets of the trial
+
+   =====================  ======================================  =====================  =============
+   Cell                   Inputs                                  Output                 Distance (um)
+   =====================  ======================================  =====================  =============
+   ``spare_output_xor2``  ``_00163_``, ``_00162_`` (inverted      ``eco_dibit_gray``     3.3 to 63.5
+                          ``best_payload[1:0]``)
+   ``spare_output_inv3``  ``eco_dibit_gray``                      ``eco_dibit_gray_n``   3.3 to 23.9
+   =====================  ======================================  =====================  =============
+
+The payload registers stand 59 um south of the cluster, which sets the
+lengths of ``_00163_`` (64.6 um) and ``_00162_`` (69.3 um). Bit 1 of the
+metal revision moves to its high tie cell as in ``eco/metal_rev1``.
+
+5 Results
+=========
+
+The stage rerouted 8 nets and moved no cell. Setup through the changed nets
+is +549.5 ps at SS and hold +28.5 ps at FF (the scan input of
+``det_bits[0]``; +59.7 ps on the new nets). The trial passed under
+``signoff/psd_top_metal.toml`` with ``frozen`` against the release top, and
+its final netlist is equivalent to the patched RTL. Runs 186 to 190 of the
+run record give the verdict lines, the DRC windows and the runs seen to
+fail.

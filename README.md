@@ -51,6 +51,7 @@ weaknesses under Status.
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
 | Spare cells | about 1% of each level, every register near a cluster | tile 144 (1.13%), within 11.7 um; top 162 (1.01%), within 61.3 um | `make handoff-check`, runs 163, 164 | `60c0cb7` |
 | Timing views against sign-off | at most sign-off's slack + 1 ps | at most +0.4 ps, every port, both modes, SS, TT, FF | `make handoff-check`, run 164 | `60c0cb7` |
+| Metal-only changes on spare cells | a change at each level through the release's sign-off | top: `eco/metal_dibit` (XOR2 and INVx3 of the output cluster), SIGNOFF PASS with 31 checks, `frozen` against 1.5; tile: `eco/metal_clip` (10 cells of clusters `x3y0`, `x3y1`), SIGNOFF PASS with 28 checks at the tile and 31 at the top with 16 changed tiles; each equivalent to its patched RTL, changed paths at least +228.7 ps setup (SS) and +28.5 ps hold (FF), LEF and pins unchanged | runs 185 to 196, `runs/39_metal_spares.rst` | `a502d75`, `1e24436` on the layouts of `60c0cb7` |
 | Global route without overflow (own rule) | 0 tracks | **open**: 23 tracks on 21 gcell edges, 16 tracks on 13 edges after the flow's repair (in 10 gcells of the congestion report), against 80 (73) in release 1.4; listed in `signoff/pending` | run 164, `runs/38_release_1_5.rst` | `60c0cb7` |
 
 ## Status
@@ -64,8 +65,11 @@ order, sides and layers, and tile map: the tile is sized for its netlist and
 every tile pin has a fixed place by a pin plan drawn from the shuffle's data
 flow (specification, section 10), so that the die is 4.0% smaller. The plan
 was reviewed before any layout (design review notes, D1 to D5 and V1 to V4).
-The commits after it change documents, records and pictures and record the
-metal-only trial on the 1.5 layout, which is not part of the hand-off.
+The commits after it change documents, records and pictures, the CI script,
+the picture script and the metal-only stage with its trials on the 1.5
+layouts, which are not part of the hand-off. None of them changes the RTL,
+model, bench, constraints, flow settings or layouts of the release, so
+`make signoff` still rebuilds it unchanged.
 Releases are named by their commit; release 1.4 is the layouts of `4efddfb`,
 release 1.3 those of `13412f7`, release 1.2 those of `341b223`, release 1.1
 those of `1f62805` and release 1.0 those of `f114e1c`. The RTL changed after
@@ -113,10 +117,22 @@ update.
 - **Delivered SDC**: `make handoff-sdc-equiv` passed on the release build
   (run 181): outputs timed one corner a session read 0.5 to 33.5 ps below
   sign-off's slack, every port within its budget.
-- **Metal-only trial**: `eco/metal_rev1` on the routed 1.5 top (2 nets
-  rerouted, no cell moved) gave SIGNOFF PASS under
-  `signoff/psd_top_metal.toml`, 30 checks with `frozen` against the 1.5 base
-  (run 182). Its layout is not part of the hand-off.
+- **Metal-only changes on spare cells**: two functional trials on the routed
+  1.5 layouts, kept in `eco/` with their change lists, patches and notes
+  (`runs/39_metal_spares.rst`). `eco/metal_dibit` Gray-maps the dibit at
+  `det_bits` with an XOR2 and an INVx3 of the top's output cluster (8 nets
+  rerouted, no cell moved) and gave SIGNOFF PASS under
+  `signoff/psd_top_metal.toml` with 31 checks, `frozen` against the 1.5 top
+  (run 187). `eco/metal_clip` clips the tile's delayed corrected pair to
+  -127 with five gates a lane of two tile clusters (30 nets changed, no cell
+  moved) and gave SIGNOFF PASS under `signoff/psd_tile_metal.toml` with 28
+  checks (run 192), then at the top with 16 changed tiles with 31 checks
+  (run 193), flat timing +28.1 ps and the shuffle report 0 of 2,784 nets
+  over budget. Each final netlist is equivalent to its patched RTL, the
+  changed paths' slacks are listed, each bench failed on the other
+  netlist, and the change lists' refusals are tested in CI. The revision
+  trial `eco/metal_rev1` passed on 1.5 as before (run 182). None of these
+  layouts is part of the hand-off.
 
 Open and known weaknesses:
 
@@ -146,8 +162,12 @@ Open and known weaknesses:
   windows (94.0%, `runs/38_release_1_5.rst`, with a map of the rest); the
   other 47 were not judged, 27 of them over tiles, whose own run judged the
   tile whole. The last ten draws added 2 to 7 new windows each.
-- The metal-only stage was tried on the revision cells (run 182 on release
-  1.5), not yet on spare cells.
+- The clip trial's gates run the tile's inverted ring reads to the spare
+  rows 12 to 22 um away, since each cluster holds one gate of each kind, and
+  the tile bench run `cleared` has no sample of -128, so it passes on either
+  tile netlist. The dibit trial's first failure on the other netlist is the
+  `ID` read, and a third run with the bench patch alone shows the mapped
+  bits at the gates.
 - Spare flip-flops stay on the clock trees (0.025 mW in a tile, 0.034 mW at
   the top), so that a metal-only change finds them balanced.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
@@ -179,14 +199,16 @@ them and names every one that is missing, and `make signoff` runs it first.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, and both levels at full size through detailed routing with their early, floorplan, layout and equivalence checks |
+| `.ci/run` | the test command: model tests, four-state runs, sign-off's function checks of both levels, both levels at full size through detailed routing with their early, floorplan, layout and equivalence checks, and the metal-only change list tests |
 | `make tile` | the tile from RTL to GDS |
 | `make final-top` | the top from RTL to GDS with the tile's views |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, tile abstracts, shuffle report) and their read-back |
 | `make pictures` | pictures of both routed levels and the top's congestion map |
 | `make signoff` | both levels rebuilt, their whole sign-off under the release bars, the own checks, the hand-off views with their read-back and bad inputs, the worst paths and the pictures |
 | `make signoff-record` | both levels rebuilt and their figures written to `runs/signoff.csv`, for a layout that moves them |
-| `make eco-metal-top ECO=eco/metal_NAME`, `make eco-sources ECO=eco/metal_NAME` | a metal-only change of spare and revision cells on the routed top as the flow variant `metal_NAME` (`eco-metal-tile` for the tile), and its patched RTL and bench, signed off by `signoff/psd_top_metal.toml -D eco=metal_NAME` (integration notes, section 14) |
+| `make eco-metal-top ECO=eco/metal_NAME`, `make eco-sources ECO=eco/metal_NAME` | a metal-only change of spare and revision cells on the routed top as the flow variant `metal_NAME` (`eco-metal-tile` for the tile), with its changed nets' lengths and paths' slacks, and its patched RTL, model, cases and bench, signed off by `signoff/psd_top_metal.toml -D eco=metal_NAME` (integration notes, section 14) |
+| `make eco-equiv-top`, `eco-views-tile`, `eco-tile-top`, `eco-checks-tile-top`, `eco-pictures` (each with `ECO=`) | an ECO's equivalence with its patched RTL, the changed tile's views, the top with 16 changed tiles, the flat checks on it, and pictures of the changed regions |
+| `make metal-eco-tests` | the change list check on the bad lists of `tests/metal_eco` (each must be refused) and on the trials' lists |
 | `make fourstate`, `make model-test` | four-state runs of every bench run; the model's unit tests |
 | `make checks` | the own checks: scan shift, flat timing, skew across tiles, shuffle report, loop delay |
 | `make vt-share` | the SLVT share of both levels |
