@@ -17,9 +17,9 @@ release are those of commit ``60c0cb7``, which ``make signoff THREADS=12``
 built and signed off in one run from a clean checkout with an empty build
 folder (run 163 for the tile, run 164 for the top,
 ``runs/38_release_1_5.rst``). The commits after it change documents, records
-and pictures and add the metal-only trial on the release layout, which is
-not part of the hand-off. Release 1.4 (``4efddfb``) stays buildable from its
-commit.
+and pictures and add the metal-only stage on spare cells with its trials on
+the release layouts (section 1.6), which are not part of the hand-off.
+Release 1.4 (``4efddfb``) stays buildable from its commit.
 
 1.1 Changes since release 1.4
 -----------------------------
@@ -150,8 +150,32 @@ global-route remainder of the first item below.
   40 draws on the release layout judged 735 windows (94.0%) with no marker
   (runs 164, 168 to 170, 174 to 176 and 183); 47 were not judged, 27 of
   them over tiles, whose own run judged the tile whole.
-- The metal-only stage has been tried on the revision cells, not yet on
-  spare cells.
+- The metal-only stage had been tried on the revision cells alone when the
+  release was made. Section 1.6 gives the trials on spare cells that
+  followed.
+
+1.6 Metal-only changes on the release layouts
+---------------------------------------------
+
+A metal-only change can now be built from the spare cells of either level
+(integration notes, section 14). Two trials show one at each level on the
+release 1.5 layouts, with no cell, fill cell, pin or outline moved
+(``runs/39_metal_spares.rst``). Neither is a release, and the hand-off
+views of release 1.5 are unchanged.
+
+.. table:: Trials on spare cells
+
+   ===================  =====  =================================  =============================================
+   Trial                Level  Change                             Sign-off
+   ===================  =====  =================================  =============================================
+   ``eco/metal_dibit``  top    dibit Gray-mapped at ``det_bits``  SIGNOFF PASS, 31 checks (run 187)
+   ``eco/metal_clip``   tile   delivered samples clipped to -127  tile 28 checks, top 31 checks (runs 192, 193)
+   ===================  =====  =================================  =============================================
+
+An integrator who takes a revision built this way replaces the GDS,
+netlist, parasitics and Liberty views of each level that it changes, and
+keeps the LEF and pins. ``ID`` names the metal revision (2 and 3 in the
+trials).
 
 2 Release 1.4
 =============
