@@ -1,5 +1,5 @@
 ===========================================================
-Runs 185 to 199: metal-only changes built from spare cells
+Runs 185 to 198: metal-only changes built from spare cells
 ===========================================================
 
 Two functional changes were built from the spare cells of release 1.5 by
@@ -223,3 +223,10 @@ trial's sign-off draw judged 2 of them, and the draws of the release layout
 same windows on both layouts (the draws of runs 179 and 182 were the same
 157). Seeds 30, 14, 13, 21, 35, 26 and 41 ran on the trial's layout (run
 190).
+
+6 CI
+====
+
+``.ci/run`` from a fresh clone of ``ffecbc5`` with an empty HOME and
+``THREADS=4`` passed 15 of 15 (run 197, 18:19 to 18:43 UTC), the change
+list tests among them (``== metal-lists: pass``, nine bad lists refused).

@@ -218,5 +218,5 @@ were taken back, and whose record gives them.
    194  1e24436  both           equivalence   --        --        --          --        --   --          ``39_metal_spares``
    195  1e24436  both           own checks    +28.1     0         +34.4 (FF)  --        --   --          ``39_metal_spares``
    196  1e24436  psd_tile       seen to fail  --        --        --          --        --   --          ``39_metal_spares``
+   197  ffecbc5  both           CI            --        --        --          --        --   --          ``39_metal_spares``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
-

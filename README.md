@@ -109,8 +109,10 @@ update.
   of `60c0cb7` with an empty build folder ran again after the build machine
   was replaced, with the same verdict lines and every figure equal to the
   record (runs 178 and 179).
-- **CI** (`.ci/run`) passed 14 of 14 from a fresh clone of `9e029c8` with an
-  empty HOME (run 184), as at `cc57c81` (run 180) and `f114b59` (run 173). At `3bb0618` it had failed
+- **CI** (`.ci/run`) passed 15 of 15 from a fresh clone of `ffecbc5` with an
+  empty HOME (run 197), the change list tests of the metal-only stage among
+  them; before them it passed 14 of 14 at `9e029c8` (run 184), `cc57c81`
+  (run 180) and `f114b59` (run 173). At `3bb0618` it had failed
   the tile floorplan's check of the placed utilization (74.8% against 68%
   within 5 points, run 172); the check now holds the start utilization, the
   sizing rule's own measure, to 68% within half a point (`fd5317c`).
