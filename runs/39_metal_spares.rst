@@ -222,7 +222,27 @@ trial's sign-off draw judged 2 of them, and the draws of the release layout
 (runs 168 to 183) showed which seeds reach the others, since a seed draws the
 same windows on both layouts (the draws of runs 179 and 182 were the same
 157). Seeds 30, 14, 13, 21, 35, 26 and 41 ran on the trial's layout (run
-190).
+190), three at a time with three cores each, from 17:06 to 19:52 UTC, and
+each passed with no judged marker in 2,265 to 2,617 s:
+
+::
+
+   /var/cache/dibit-so/drc: 157 windows, 157 not judged by the runs before it
+   .../metal_dibit-drc30/drc: 157 windows, 93 not judged by the runs before it
+   .../metal_dibit-drc14/drc: 157 windows, 62 not judged by the runs before it
+   .../metal_dibit-drc13/drc: 157 windows, 48 not judged by the runs before it
+   .../metal_dibit-drc21/drc: 157 windows, 33 not judged by the runs before it
+   .../metal_dibit-drc35/drc: 157 windows, 30 not judged by the runs before it
+   .../metal_dibit-drc26/drc: 157 windows, 26 not judged by the runs before it
+   .../metal_dibit-drc41/drc: 157 windows, 19 not judged by the runs before it
+   together: 468 of 782 windows (59.8%)
+   changed wires: 15 windows, 15 judged, 0 not judged
+
+Every window that holds a changed wire of the top trial was judged on the
+trial's own layout with no marker beyond the 14 rules that stock blocks
+break too. The changed wire of the tile trial's top lies in window (6, 0),
+which that top's own sign-off draw judged (run 193). The tile's DRC judges
+the whole tile.
 
 6 CI
 ====
@@ -230,3 +250,16 @@ same windows on both layouts (the draws of runs 179 and 182 were the same
 ``.ci/run`` from a fresh clone of ``ffecbc5`` with an empty HOME and
 ``THREADS=4`` passed 15 of 15 (run 197, 18:19 to 18:43 UTC), the change
 list tests among them (``== metal-lists: pass``, nine bad lists refused).
+
+7 Failed draws
+==============
+
+At 18:52 UTC the disk filled, since each DRC draw keeps about 1.9 GB of
+window layouts and 43 draws were kept. The release draws 51 to 53 and the
+trial's draws 35, 26 and 41 stopped with ``OSError: [Errno 28] No space left
+on device``. The release queue could then not count its running draws and
+started seeds 53 to 70 within six minutes, each of which failed at once. None
+of these gave a verdict, and none is counted below. The windows of the draws
+that had passed were taken into a map, their window layouts were deleted,
+the queue now waits while the count cannot be read or less than 15 GB is
+free, and the failed draws were run again.
