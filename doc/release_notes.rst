@@ -147,9 +147,9 @@ global-route remainder of the first item below.
   sign-off's (``make handoff-sdc-equiv``, run 181), though every port meets
   its budget.
 - Sign-off's DRC of the top judges a draw of 157 of its 782 windows a run.
-  40 draws on the release layout judged 735 windows (94.0%) with no marker
-  (runs 164, 168 to 170, 174 to 176 and 183); 47 were not judged, 27 of
-  them over tiles, whose own run judged the tile whole.
+  62 draws on the release layout judged 767 windows (98.1%) with no
+  marker (runs 164, 168 to 170, 174 to 176, 183 and 198); 15 were not
+  judged, 7 of them over tiles, whose own run judged the tile whole.
 - The metal-only stage had been tried on the revision cells alone when the
   release was made. Section 1.6 gives the trials on spare cells that
   followed.

@@ -263,3 +263,54 @@ of these gave a verdict, and none is counted below. The windows of the draws
 that had passed were taken into a map, their window layouts were deleted,
 the queue now waits while the count cannot be read or less than 15 GB is
 free, and the failed draws were run again.
+
+8 DRC windows of the release top
+================================
+
+Further draws with ``--seed`` 41 to 62 ran on the release 1.5 top (run
+198), two to five at a time with three cores each, between 15:28 and
+21:15 UTC, beside the trials. Each passed with no judged marker, in 2,129
+to 2,503 s. Counted with ``scripts/drc_windows.py --prior`` against the map
+of runs 164 to 183, the new windows of each seed were, in seed order:
+
+::
+
+   41: 0, 42: 4, 43: 2, 44: 2, 45: 2, 46: 2, 47: 2, 48: 2
+   49: 2, 50: 1, 51: 0, 52: 3, 53: 2, 54: 0, 55: 1, 56: 2
+   57: 1, 58: 1, 59: 1, 60: 0, 61: 1, 62: 1
+
+The 62 draws on the release layout together judged 767 of the 782
+windows (98.1%). The 22 draws of this run stay short of the 30 that were
+asked, since each takes about 37 minutes on three cores and the last ten
+added 0 to 2 windows each. The map is committed as
+``runs/39_drc_windows_164_198.map`` (printed by ``--map``). Of the 15 windows
+that no draw judged, 7 lie over tiles, whose own sign-off judged the tile
+whole, with the top's M6 and M7 wires and the supply mesh above them, and
+8 in the channels and strips. The draws do not choose windows evenly,
+and these were not reached by any seed tried.
+
+::
+
+   #############################.####
+   ################################.#
+   ######.###############.###########
+   ##################################
+   ################################.#
+   ##################################
+   ##################################
+   ##################################
+   ##################################
+   ##################################
+   ##################################
+   #.################################
+   .#################################
+   ############..####################
+   ##################################
+   ##################################
+   ##################################
+   #############################.####
+   ######.###########################
+   #####################.############
+   ##################################
+   ##################################
+   ####################.#######.#.###

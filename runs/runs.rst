@@ -219,4 +219,5 @@ were taken back, and whose record gives them.
    195  1e24436  both           own checks    +28.1     0         +34.4 (FF)  --        --   --          ``39_metal_spares``
    196  1e24436  psd_tile       seen to fail  --        --        --          --        --   --          ``39_metal_spares``
    197  ffecbc5  both           CI            --        --        --          --        --   --          ``39_metal_spares``
+   198  60c0cb7  psd_top        DRC 22 seeds  --        --        --          --        0    --          ``39_metal_spares``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -45,7 +45,7 @@ weaknesses under Status.
 | Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 163, 164 | `60c0cb7` |
 | SLVT share | <= 25% of cells | 20.55% | `make vt-share` | `60c0cb7` |
 | Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.58%, top 0.93% | sign-off runs 163, 164 | `60c0cb7` |
-| DRC | no marker beyond a stock block's | 0 at both levels; 40 draws at the top judged 735 of 782 windows, 47 never drawn | sign-off runs 163, 164; DRC draws 168 to 183 | `60c0cb7` |
+| DRC | no marker beyond a stock block's | 0 at both levels; 62 draws at the top judged 767 of 782 windows, 15 never drawn (7 over tiles) | sign-off runs 163, 164; DRC draws 168 to 183 and 198 | `60c0cb7` |
 | Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 13.0 ps (release 1.4: 13.1 ps) | `make shuffle-report` | `60c0cb7` |
 | Size | about 300,000 cells | 219,969 placed (16 x 12,748 + 16,001) | runs 163, 164 | `60c0cb7` |
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 164 | `60c0cb7` |
@@ -159,11 +159,12 @@ Open and known weaknesses:
   1,083 cells to SLVT (20.55% of all cells, 14.12% in release 1.4) and added
   1.6 mW to the macro (0.10 mW a tile).
 - Sign-off's DRC judged its draw of 157 of the top's 782 windows in the
-  release run. 39 further draws with `--seed` 2 to 40 (runs 168 to 170, 174
-  to 176 and 183) found no marker, and the 40 together judged 735 of the 782
-  windows (94.0%, `runs/38_release_1_5.rst`, with a map of the rest); the
-  other 47 were not judged, 27 of them over tiles, whose own run judged the
-  tile whole. The last ten draws added 2 to 7 new windows each.
+  release run. 61 further draws with `--seed` 2 to 62 (runs 168 to 170, 174
+  to 176, 183 and 198) found no marker, and the 62 together judged 767 of
+  the 782 windows (98.1%, `runs/39_metal_spares.rst`, with a map of the
+  rest); the other 15 were not judged, 7 of them over tiles, whose own
+  run judged the tile whole. The draws of run 198 are 22, short of the 30
+  asked, and its last ten added 0 to 2 windows each.
 - The clip trial's gates run the tile's inverted ring reads to the spare
   rows 12 to 22 um away, since each cluster holds one gate of each kind, and
   the tile bench run `cleared` has no sample of -128, so it passes on either
