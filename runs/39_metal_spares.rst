@@ -1,5 +1,5 @@
 ===========================================================
-Runs 185 to 198: metal-only changes built from spare cells
+Runs 185 to 199: metal-only changes built from spare cells
 ===========================================================
 
 Two functional changes were built from the spare cells of release 1.5 by
@@ -254,7 +254,7 @@ list tests among them (``== metal-lists: pass``, nine bad lists refused).
 7 Failed draws
 ==============
 
-At 18:52 UTC the disk filled, since each DRC draw keeps about 1.9 GB of
+At 18:52 UTC (run 199) the disk filled, since each DRC draw keeps about 1.9 GB of
 window layouts and 43 draws were kept. The release draws 51 to 53 and the
 trial's draws 35, 26 and 41 stopped with ``OSError: [Errno 28] No space left
 on device``. The release queue could then not count its running draws and
@@ -314,3 +314,9 @@ and these were not reached by any seed tried.
    ##################################
    ##################################
    ####################.#######.#.###
+
+The first picture of the tile trial's top stopped at ``picture: no net
+u_apb.u_revision.g_bit[0].low``: the names were read as a Tcl list, which
+dropped the escapes of their brackets, and the graphical session stayed open
+after the error. The script now splits the names and ends the session on a
+missing net.

@@ -220,4 +220,5 @@ were taken back, and whose record gives them.
    196  1e24436  psd_tile       seen to fail  --        --        --          --        --   --          ``39_metal_spares``
    197  ffecbc5  both           CI            --        --        --          --        --   --          ``39_metal_spares``
    198  60c0cb7  psd_top        DRC 22 seeds  --        --        --          --        0    --          ``39_metal_spares``
+   199  60c0cb7  psd_top        DRC failed    --        --        --          --        --   --          ``39_metal_spares``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

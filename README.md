@@ -18,13 +18,18 @@ The table compares each target with its measured figure, with the run or
 check and the commit of the layout that gave it. The figures come from the
 release 1.5 run (runs 163 and 164, `runs/38_release_1_5.rst`), one
 `make signoff` from a clean checkout of commit `60c0cb7` with sign-off's
-release bars. Closed: every target of the specification below is met, among
-them the smaller outline of release 1.5 (76,613 um2 against at most
-77,500 um2) and the power (123.7 mW against at most 130.0 mW). Open: the
-top's global routing still ends a remainder over its adjusted capacity
-before detailed routing, the one row of `signoff/pending`, the tile's hold
-at its sample inputs below the 6 ps asked of this release, and the known
-weaknesses under Status.
+release bars. The metal-only rows come from the trials on those layouts
+(runs 185 to 198, `runs/39_metal_spares.rst`, commits `a502d75` and
+`1e24436`), and the DRC row adds the draws of run 198. Closed: every target
+of the specification below is met, among them the smaller outline of release
+1.5 (76,613 um2 against at most 77,500 um2) and the power (123.7 mW against
+at most 130.0 mW), and a metal-only change built from spare cells passed the
+release's sign-off at each level. Open: the top's global routing still ends
+a remainder over its adjusted capacity before detailed routing, the one row
+of `signoff/pending`, the tile's hold at its sample inputs below the 6 ps
+asked of this release, 15 of the top's 782 DRC windows that no draw has
+judged (22 of the 30 further draws asked were run), and the known weaknesses
+under Status.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
