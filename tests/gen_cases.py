@@ -31,6 +31,8 @@ LATENCY = 28
 # its first synchronized cycle, two cycles before a start would begin one.
 START_DELAY = (9, 17)
 END_DELAY = (START_DELAY[0] - 2, START_DELAY[1] - 2)
+# Cycles from the grant of a configuration copy to idle
+COPY_CYCLES = (55, 108)
 SETTLE_TIME = 700.0
 RESET_CYCLES = 6
 
@@ -420,7 +422,84 @@ def reset_clk():
     fall_edge = events.fall_after(CLK_PERIOD * (release_cycle + 160))
     fall = events.pin("gate", fall_edge, 0)
     case.sector(held_setting, None, fall, first=(release_cycle + 35, release_cycle + 140))
-    events.end(events.pclk_fall(fall_edge) + 150)
+
+    # rst_n pulse at any time, from its fall and length in cycles
+    def clk_reset(time, cycles):
+        release = cycle_of(time + CLK_PERIOD * cycles)
+        events.add(time, "rst_n 0")
+        events.add(time + CLK_PERIOD * cycles, "rst_n 1")
+        case.zero_pairs.append((cycle_of(time), release + 3))
+        return release
+
+    # The loop write's copy is granted about 2 ns after the write completes,
+    # so the request is in the first synchronizer stage when rst_n falls just
+    # after the next pclk edge. The reset lasts 11 cycles, so the request made
+    # after it comes in after the next edge has seen the request low. The
+    # start gain write is then held by the hold of the abandoned request and
+    # completes four edges after the reset edge, and the next sector must
+    # start from the written gain.
+    gain_setting = dataclasses.replace(held_setting, start_gain=170)
+    loop_edge = fall_edge + 6
+    events.write(events.pclk_rise(loop_edge) - 0.5, 0x010, held_setting.registers()[0x010])
+    reset_edge = loop_edge + 3
+    clk_reset(events.pclk_rise(reset_edge) + 0.6, 11)
+    events.write(events.pclk_rise(reset_edge + 1) - 0.5, 0x01C,
+                 gain_setting.registers()[0x01C], wait=1, held=True)
+    case.registers[0x01C] = gain_setting.registers()[0x01C]
+
+    # status with the gain not yet copied, then once the copy is over
+    events.read(events.apb_free, 0x004, 3)
+    events.read_id(events.apb_free)
+    events.read(events.pclk_rise(reset_edge + 15), 0x004, 0)
+
+    # start phase written in the sector, so that its copy is granted as the
+    # drain ends, with the gate raised again during the drain
+    rise_edge = reset_edge + 19
+    phase_setting = dataclasses.replace(gain_setting, start_phase=600)
+    rise = events.pin("gate", rise_edge, 1)
+    events.write(events.pclk_rise(rise_edge + 3), 0x014, phase_setting.registers()[0x014])
+    case.registers[0x014] = phase_setting.registers()[0x014]
+    fall_edge = rise_edge + 8
+    fall = events.pin("gate", fall_edge, 0)
+    case.sector(gain_setting, rise, fall)
+    events.pin("gate", fall_edge + 2, 1)
+
+    # The copy is granted about 3 ns after the third pclk edge that follows
+    # the one registering the gate fall. A reset of 6 cycles falls after the
+    # next edge has taken the request into the synchronizer and ends after
+    # the edge that follows. The sector must start no sooner than a whole copy
+    # after the reset, and at the latest four pclk cycles, the crossing of
+    # their count, the longest copy and the start decision later.
+    release = clk_reset(events.pclk_rise(fall_edge + 4) + 4.5, 6)
+    events.read_id(CLK_PERIOD * (release + 3))
+    reset_end = release + 2
+    first = (reset_end + COPY_CYCLES[0],
+             reset_end + math.ceil(4 * PCLK_PERIOD / CLK_PERIOD) + 4 + COPY_CYCLES[1] + 2)
+    fall_edge = events.fall_after(CLK_PERIOD * (first[1] + 30))
+    fall = events.pin("gate", fall_edge, 0)
+    case.sector(phase_setting, None, fall, first=first)
+
+    # A loop write from idle, and a reset of 9 cycles 2 ns after the edge that
+    # raises its hold, long enough to span the next pclk edge. STATUS is read
+    # back to back from the end of the reset. The first four reads fall within
+    # the shortest copy, so they must show the detector active. Reads that can
+    # fall on either side of the end of the copy are not compared, and the
+    # last two, after the longest copy and the flags' lag, must show it idle.
+    copy_edge = fall_edge + 8
+    events.write(events.pclk_rise(copy_edge) - 0.5, 0x010, held_setting.registers()[0x010])
+    reset_time = events.pclk_rise(copy_edge + 5) + 2.0
+    clk_reset(reset_time, 9)
+    awake = reset_time + CLK_PERIOD * 9
+    for _ in range(4):
+        events.read(awake, 0x004, 1)
+    idle_time = awake + CLK_PERIOD * (2 + math.ceil(4 * PCLK_PERIOD / CLK_PERIOD) + 4
+                                      + COPY_CYCLES[1]) + 3 * PCLK_PERIOD
+    while events.pclk_rise(events.rise_at(events.apb_free) + 1) < idle_time:
+        events.read(events.apb_free, 0x004, None)
+    for _ in range(2):
+        events.read(events.apb_free, 0x004, 0)
+    events.read_id(events.apb_free)
+    events.end(events.apb_free)
     return case
 
 
@@ -1123,7 +1202,14 @@ The runs are listed in the table below.
                    short ``rst_n`` pulse while a copy holds a write, with
                    every register, ``STATUS`` and ``ID`` read back, then two
                    ``rst_n`` pulses of two cycles in sectors, each followed
-                   by a restart from the gate held high
+                   by a restart from the gate held high, and three
+                   ``rst_n`` pulses timed against the ``pclk`` edges of a
+                   copy: one with the request in the synchronizer and a
+                   start gain write held, whose value the next sector must
+                   use, one just after a grant at the end of a drain, with
+                   the restart no sooner than a whole copy after it, and
+                   one just after the hold rises, with ``STATUS`` read back
+                   to back
    ``reset_pclk``  ``presetn`` pulse in a sector and in a copy, ``STATUS``,
                    ``ID`` and every register read back from the first
                    ``pclk`` cycle after each
