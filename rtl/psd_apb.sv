@@ -20,6 +20,7 @@ module psd_apb (
   output logic            gate,
   output logic            pending,
   output logic            copy_hold,
+  output logic            pclk_tick,
   output logic [11:0]     loop_shift,
   output logic [12:0]     start_phase,
   output logic [11:0]     start_freq,
@@ -186,24 +187,38 @@ module psd_apb (
   // Copy handshake and pending flag
   // --------------------------------------------------------------------------
 
-  // A reset marks the configuration as changed, so the reset values are
-  // copied before the next sector. A write that completes on the edge that
-  // raises the hold is inside the copy, so the clear wins.
+  // The hold acknowledge follows the synchronized request one edge later, in
+  // reset too, so that a pclk reset never cuts a handshake: each rise of the
+  // request is taken once and answered by one hold. A take clears pending
+  // only outside the reset; the reset marks the configuration as changed, so
+  // the reset values are copied before the next sector. A write that
+  // completes on the edge that raises the hold is inside the copy, so the
+  // clear wins.
   logic take;
 
   assign take = request_sync & ~copy_hold;
 
   always_ff @(posedge pclk) begin
+    copy_hold <= request_sync;
+  end
+
+  always_ff @(posedge pclk) begin
     if (rst) begin
-      copy_hold <= 1'b0;
-      pending   <= 1'b1;
+      pending <= 1'b1;
+    end else if (take) begin
+      pending <= 1'b0;
+    end else if (write_strobe) begin
+      pending <= 1'b1;
+    end
+  end
+
+  // pclk_tick changes at every pclk edge outside the reset, so that the clk
+  // domain can count pclk edges after a clk reset.
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      pclk_tick <= 1'b0;
     end else begin
-      copy_hold <= request_sync;
-      if (take) begin
-        pending <= 1'b0;
-      end else if (write_strobe) begin
-        pending <= 1'b1;
-      end
+      pclk_tick <= ~pclk_tick;
     end
   end
 

@@ -10,6 +10,7 @@ module psd_control (
   input  logic            gate,
   input  logic            pending,
   input  logic            copy_hold,
+  input  logic            pclk_tick,
   output logic            copy_request,
   output logic            detector_active,
   input  logic [11:0]     config_loop_shift,
@@ -57,6 +58,47 @@ module psd_control (
     .sync_out (hold_sync)
   );
 
+  logic tick_sync;
+  logic tick_seen;
+
+  psd_sync u_tick_sync (
+    .clk      (clk),
+    .async_in (pclk_tick),
+    .sync_out (tick_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    tick_seen <= tick_sync;
+  end
+
+  // --------------------------------------------------------------------------
+  // pclk edges after a reset
+  // --------------------------------------------------------------------------
+
+  // A reset drops copy_request without waiting for the hold acknowledge, so
+  // the pclk side may still hold a request from before the reset in its
+  // synchronizer and answer it with a hold after the reset. The first copy
+  // after a reset is granted only once the clk domain has seen four pclk
+  // edges: the first may have come before the request fell, and the next
+  // three carry the low request through both synchronizer stages and the
+  // hold register. The flag is registered, so that the hold acknowledge of
+  // the fourth edge has passed its own synchronizer when the grant looks at
+  // it.
+  logic [2:0] pclk_edges;
+  logic       flushed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pclk_edges <= '0;
+      flushed    <= 1'b0;
+    end else begin
+      if ((pclk_edges != 3'd4) && (tick_sync != tick_seen)) begin
+        pclk_edges <= pclk_edges + 3'd1;
+      end
+      flushed <= (pclk_edges == 3'd4);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
@@ -91,7 +133,7 @@ module psd_control (
   logic capture;
 
   assign copy_wanted = copy_needed | pending_sync;
-  assign grant       = (state == IDLE) & copy_wanted & ~hold_sync;
+  assign grant       = (state == IDLE) & copy_wanted & ~hold_sync & flushed;
   assign start       = (state == IDLE) & ~copy_wanted & gate_sync & gate_seen;
   assign capture     = (state == COPY_REQUEST) & hold_sync;
 
@@ -139,7 +181,7 @@ module psd_control (
       first_pair      <= 1'b0;
       drain_count     <= '0;
       copy_request    <= 1'b0;
-      detector_active <= 1'b0;
+      detector_active <= 1'b1;
       tile_run        <= 1'b0;
       target_load     <= 1'b0;
     end else begin
@@ -147,7 +189,7 @@ module psd_control (
       gate_seen       <= gate_sync;
       first_pair      <= start;
       copy_request    <= (state_next == COPY_REQUEST);
-      detector_active <= (state_next != IDLE);
+      detector_active <= (state_next != IDLE) | copy_needed;
       tile_run        <= (state_next == RUN) | (state_next == DRAIN);
       target_load     <= capture;
       if (capture) begin

@@ -54,6 +54,7 @@ module psd_top (
   logic            gate;
   logic            pending;
   logic            copy_hold;
+  logic            pclk_tick;
   logic            copy_request;
   logic            detector_active;
   logic [11:0]     config_loop_shift;
@@ -80,6 +81,7 @@ module psd_top (
     .gate            (gate),
     .pending         (pending),
     .copy_hold       (copy_hold),
+    .pclk_tick       (pclk_tick),
     .loop_shift      (config_loop_shift),
     .start_phase     (config_start_phase),
     .start_freq      (config_start_freq),
@@ -111,6 +113,7 @@ module psd_top (
     .gate                  (gate),
     .pending               (pending),
     .copy_hold             (copy_hold),
+    .pclk_tick             (pclk_tick),
     .copy_request          (copy_request),
     .detector_active       (detector_active),
     .config_loop_shift     (config_loop_shift),

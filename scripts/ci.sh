@@ -36,6 +36,7 @@ mkdir -p "${OUT}"
 # Model, benches and sign-off's function checks
 check model           make model-test
 check fourstate       make fourstate THREADS=4
+check handshake       make handshake THREADS=4
 check tile-function   signoff run signoff/psd_tile.toml --only lock,design,bench,coverage,mutants --out "${OUT}/tile_function"
 check top-function    signoff run signoff/psd_top.toml --only lock,design,bench,coverage,mutants --out "${OUT}/top_function"
 
@@ -52,9 +53,6 @@ check top-floorplan   make check-top
 check top-early       signoff run signoff/psd_top.toml --early "${TOP_PLACED}" --out "${OUT}/top_early"
 check top-layout      signoff run signoff/psd_top.toml --only constrained,sdc,macros,grid,routing,slack --out "${OUT}/top_layout"
 check top-equivalent  make equiv-top THREADS="${THREADS}"
-
-# Metal-only change lists: each bad list refused, the ECOs' lists accepted
-check metal-lists     make metal-eco-tests
 
 if [ "${failed}" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -58,8 +58,8 @@ reason = "the APB reset pin is asynchronous and is synchronized by two stages in
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.copy_hold", "u_apb.gate", "u_apb.pending", "u_control.copy_request", "u_control.detector_active"]
-reason = "the copy handshake, the registered sector gate, the pending flag and the idle state, each a level through two stages"
+from   = ["u_apb.copy_hold", "u_apb.gate", "u_apb.pending", "u_apb.pclk_tick", "u_control.copy_request", "u_control.detector_active"]
+reason = "the copy handshake, the pclk edge toggle, the registered sector gate, the pending flag and the idle state, each a level through two stages"
 
 [[crossing]]
 scheme = "qualified"

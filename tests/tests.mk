@@ -1,6 +1,6 @@
 # =============================================================================
 # tests.mk
-# Model tests and the four-state reset simulation
+# Model tests, the four-state reset simulation and the handshake sweep
 # =============================================================================
 
 TEST_BUILD     := $(BUILD)/tests
@@ -37,3 +37,27 @@ fourstate:
 	@for run in $(FOURSTATE_TILE); do \
 	  $(call fourstate_run,psd_tile_tb,$(TILE_RTL_FILES),$$run,$(TEST_BUILD)/fourstate/tile_$$run.log); \
 	done
+
+# -----------------------------------------------------------------------------
+# Configuration copy handshake under resets
+# -----------------------------------------------------------------------------
+
+# The APB registers and the control alone, swept with rst_n and presetn pulses
+# across the copy handshake. The log must end in the bench's PASS line.
+HANDSHAKE_BUILD  := $(TEST_BUILD)/handshake
+HANDSHAKE_FILES  := rtl/psd_sync.sv rtl/psd_clock_gate.sv rtl/psd_revision.sv rtl/psd_apb.sv rtl/psd_control.sv
+HANDSHAKE_RANDOM ?= 100
+HANDSHAKE_LOG    := $(HANDSHAKE_BUILD)/handshake.log
+
+.PHONY: handshake
+
+handshake:
+	@mkdir -p $(HANDSHAKE_BUILD)
+	@status=0; $(SIM_FOUR_STATE) $(HANDSHAKE_FILES) $(SIM_CELL_MODELS) tb/psd_handshake_tb.sv --top psd_handshake_tb \
+	  +random=$(HANDSHAKE_RANDOM) > $(HANDSHAKE_LOG) 2>&1 || status=$$?; \
+	{ grep '^psd_handshake_tb: FAIL' $(HANDSHAKE_LOG) | head -5; grep -E '^psd_handshake_tb: (sweep|check|[0-9]+ cases)' $(HANDSHAKE_LOG); } || true; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDSHAKE_LOG))" = "HANDSHAKE PASS" ] && ! grep -q '^HANDSHAKE FAIL' $(HANDSHAKE_LOG); then \
+	  echo "handshake: pass"; \
+	else \
+	  echo "handshake: FAIL (exit $$status), see $(HANDSHAKE_LOG)"; exit 1; \
+	fi
