@@ -269,9 +269,15 @@ order:
 
 Either reset can be asserted alone at any time. A ``clk`` reset stops a
 running sector at once and clears the outputs, and the ``clk`` domain then
-copies the configuration again before it accepts a sector. A ``pclk`` reset
+copies the configuration again before it accepts a sector. That copy is
+granted once the ``clk`` domain has seen four ``pclk`` edges after the reset,
+so ``pclk`` must run and its domain be out of reset for it. A ``pclk`` reset
 returns the APB registers to their reset values and lowers the registered gate,
-so a running sector drains.
+so a running sector drains. A copy under way completes, and a copy of the
+reset values follows before the next sector. The interface specification,
+section 5, gives the edges at which each domain enters and leaves reset, and
+the detector specification, section 11, the times to the copy after a
+``clk`` reset.
 
 5 Port timing
 =============
@@ -487,10 +493,13 @@ No chain ends on the first stage of a synchronizer.
 After both resets, software writes the configuration (equalizer taps, target,
 start values and loop shifts, in any order) and then raises ``sector_gate`` for
 each sector. A write while a sector runs takes effect at the next sector, and
-``STATUS.pending`` shows that a copy is still due. ``STATUS.active`` shows when
-the detector has drained. The first word of a sector reaches the east pins 28
-cycles after its first pair was on the west pins (detector specification,
-section 11), and ``det_valid`` marks every word of a sector. Sign-off's bench
+``STATUS.pending`` shows that a copy is still due. ``STATUS.active`` reads 0
+once the detector is idle, that is when a sector has drained, no copy is
+under way and, after a ``clk`` reset, the copy that the reset calls for is
+over. A gate raised after ``STATUS`` reads 0 starts a sector from idle. The
+first word of a sector reaches the east pins 28 cycles after its first pair
+was on the west pins (detector specification, section 11), and ``det_valid``
+marks every word of a sector. Sign-off's bench
 runs measured this latency of 28 cycles in run 91 and again in run 164.
 
 10 Shuffle wires

@@ -75,9 +75,13 @@ read as zero and ignore writes.
    ======  ===============  ======  ===========  =================================================
    0x000   ``ID``           RO      0x50534410   [3:0] metal revision, [7:4] logic revision,
                                                  [31:8] part code
-   0x004   ``STATUS``       RO      --           [0] ``active``: detector not idle;
+   0x004   ``STATUS``       RO      --           [0] ``active``: a sector runs or drains, or a
+                                                 configuration copy is under way (from its
+                                                 grant, or from a ``clk`` reset, until the
+                                                 detector is idle again);
                                                  [1] ``pending``: a write is not yet copied
-   0x010   ``LOOP``         RW      0x00000403   [3:0] ``ka``, [7:4] ``kb``, [11:8] ``kg``
+   0x010   ``LOOP``         RW      0x00000403   [3:0] ``ka``, [7:4] ``kb``, [11:8] ``kg``, each
+                                                 within its range (specification, section 4.7)
    0x014   ``START_PHASE``  RW      0x00000000   [12:0] ``tau0``
    0x018   ``START_FREQ``   RW      0x00000000   [11:0] ``theta0``
    0x01C   ``START_GAIN``   RW      0x00000080   [8:0] ``g0``
@@ -93,8 +97,10 @@ read as zero and ignore writes.
 ``LOOP`` to ``TARGET1`` are the configuration registers. ``STATUS.active`` and
 ``STATUS.pending`` are synchronized from the ``clk`` domain and the write path,
 and lag them by up to three ``pclk`` cycles. ``pending`` is set by the
-completion of any configuration write and cleared when a copy takes the
-registers.
+completion of any configuration write and during a ``pclk`` reset, and
+cleared when a copy takes the registers outside a ``pclk`` reset. The reset
+value of ``LOOP`` lies outside the ranges in which the loops track, so
+``LOOP`` must be written before the first sector.
 
 ``ID`` tells the part and its revision. Its fields are given in the table,
 with their values at release 1.3.
@@ -122,15 +128,24 @@ The ``pclk`` domain is in reset from the second ``pclk`` edge after ``presetn``
 falls to the second edge after it rises. During that time the APB port accepts
 no transfer. ``apb_ready`` stays low, so an access that is started then waits
 and completes once the reset has ended. The same holds for an access in the
-first cycle after ``presetn`` rises. The ``sector_gate`` register reads low
-during the reset.
+first cycle after ``presetn`` rises. The registered ``sector_gate``, the
+configuration registers and ``STATUS.pending`` take their reset values at the
+third edge after the fall and keep them until the reset ends. A gate that is
+high at the second edge is therefore registered for one more cycle, and it can
+start a sector of about 11 words on the configuration from before the reset,
+which then drains. The hold acknowledge keeps following the copy request
+during the reset, so a copy under way completes. ``pending`` stays set, so a
+copy of the reset values follows before the next sector.
 
 The ``clk`` domain is in reset from the second ``clk`` edge after ``rst_n``
 falls to the second edge after it rises. From the third edge after the fall
 until the reset ends, the detector outputs are zero, and samples on the pins
-during the reset are ignored. A sector gate that is
-high when the ``clk`` reset ends starts a sector once the configuration copy
-that follows the reset is done.
+during the reset are ignored. After the reset the configuration copy is
+granted once the ``clk`` domain has seen four ``pclk`` edges after the reset
+ended, outside a ``pclk`` reset, and the hold acknowledge low, so that no
+request or acknowledge from before the reset is still in flight. The times
+to the grant and to the end of the copy are given in the specification,
+section 11. A sector gate that is high when the copy ends starts a sector.
 
 A configuration write that a copy holds with ``apb_ready`` low when
 ``rst_n`` falls is not lost. The reset clears the copy request within three
@@ -139,12 +154,12 @@ two synchronizer stages and drops the hold acknowledge on the next edge, so
 ``apb_ready`` is high again and the write completes at the latest in the
 fourth ``pclk`` cycle after the one in which ``rst_n`` falls. The wait stays
 within the 4 ``pclk`` cycles of any write during a copy (specification,
-section 11). The write sets ``STATUS.pending`` as usual. The copy that follows
-the reset is granted only once the ``clk`` domain has seen the hold
-acknowledge drop, and its own hold starts two ``pclk`` edges after the held
-write has completed at the earliest. That copy therefore takes the written
-value, and the next sector uses it. ``STATUS.pending`` reads zero once the
-copy has taken the registers.
+section 11). A ``pclk`` reset in that time adds its own cycles, in which the
+port accepts no transfer. The write sets ``STATUS.pending`` as usual. The copy that follows
+the reset is granted only as given above, and its own hold starts two
+``pclk`` edges after the held write has completed at the earliest. That copy
+therefore takes the written value, and the next sector uses it.
+``STATUS.pending`` reads zero once the copy has taken the registers.
 
 6 Requests that meet
 ====================
@@ -167,12 +182,13 @@ resource.
    gate low for less than the drain                 the next sector starts when the drain ends; no
                                                     word of either sector is lost or repeated
    read of ``STATUS`` during a copy                 completes at once with the current flags
-   ``clk`` reset during a copy                      the copy is abandoned; a new copy follows the reset
+   ``clk`` reset during a copy                      the copy is abandoned; a whole new copy follows
+                                                    the reset (section 5)
    ``clk`` reset while a copy holds a write         the write completes by the fourth ``pclk`` cycle
                                                     after the ``rst_n`` fall, and the copy after the
                                                     reset takes its value for the next sector
-   ``pclk`` reset during a copy                     the copy completes or is abandoned; a copy of the
-                                                    reset values follows before the next sector
+   ``pclk`` reset during a copy                     the copy completes; a copy of the reset values
+                                                    follows before the next sector
    ``clk`` reset during a sector                    the sector ends at once, without drain
    ``pclk`` reset during a sector                   the gate falls; the sector drains normally
    ===============================================  ====================================================

@@ -130,11 +130,39 @@ cubic Farrow structure on the Keys (Catmull-Rom) kernel:
 | ``y(n) = sat_8( (2*p(0) + v0 + 1) >>> 1 )``
 
 The last step rounds half up and saturates. It is the only rounding in the
-design. The phase saturates at the ends of its range and never slips a sample,
-because the read channel's own timing loop outside the detector keeps the
-residual offset well inside one sample. With ``u = 0`` the interpolant is ``p(0)``. Both samples of a pair are
+design. With ``u = 0`` the interpolant is ``p(0)``. Both samples of a pair are
 interpolated with the same phase, so pair ``j`` reads ``x(2j-2)`` to
 ``x(2j+3)``.
+
+The phase saturates at the ends of its range and never slips a sample, so the
+read channel's own timing loop outside the detector must keep the residual
+offset within the range that the detector acquires. The figures of the loops
+in this section and in section 4.7 come from the reference model on these
+signals, with start values 0 and ``START_GAIN`` = 128:
+
+* the test signal, which is random bits through the target (12, 8, -4, -2,
+  0), band-limited, sampled at the bit rate and quantized to 6 bits, with the
+  identity equalizer (``EQ0`` = 0x10, the other taps 0) and ``TARGET0`` =
+  0xfefc080c;
+* the reference channel, which is the reference's perpendicular channel at
+  ND 2.5 with its media and clock jitter and an SNR of 24 dB, with its 5-tap
+  target scaled by 26 (26, 37, 29, 12, 3) and a least-squares equalizer.
+
+The table gives the phase offsets that the detector acquired from
+``tau0`` = 0 and ``theta0`` = 0, each without a bit error after acquisition.
+
+.. table:: Acquisition range
+
+   =============================================  ===========  ====  ====================================
+   Signal                                         ``LOOP``     Runs  Phase offsets acquired
+   =============================================  ===========  ====  ====================================
+   test signal, 1 LSB of noise, input gain 0.85   0x020        16    every offset drawn, from -0.42 to
+   to 1.15, frequency offset within 2e-5 sample                      +0.40 sample
+   a sample
+   the reference's Lorentzian channel, ND 2.5,    0x031        16    -0.3 and +0.3 sample
+   its 5-tap target scaled by 12, 0.5 LSB of
+   noise
+   =============================================  ===========  ====  ====================================
 
 4.4 Gain
 --------
@@ -209,10 +237,56 @@ with digit ``q & 3``, the update is
 | ``hist'  = mod_32(hist(p) * 4 + (q & 3))``
 
 The frequency is added to the phase with its own old value, which keeps the
-phase update to one three-input sum. The shifts truncate, so each loop settles
-with a small bias (in noiseless model runs the gain settled about 18% above its
-ideal value); the decisions are not affected, and the loop gains allow for it. Word ``k`` of a history (``k = 0`` the
+phase update to one three-input sum. Word ``k`` of a history (``k = 0`` the
 newest) is the digit ``(hist >> 2k) & 3``.
+
+The timing and gain errors grow with the square of the signal's level, so the
+shifts that suit a channel depend on its level. The table gives the range of
+each shift over which the loops track, with the other two shifts at the
+values of its last row. Other values are not supported. The ranges were found
+with the reference model on the signals of section 4.3, sampled 0.2 sample
+late, at input gains of 0.8 and 1.25 with 1 LSB of noise (test signal) and of
+0.9 and 1.1 (reference channel). Within them neither the phase nor the
+frequency reached an end of its range after acquisition, no bit of the
+10,000 of a run was wrong on the test signal, and at most 15 of 4,000 were
+wrong on the reference channel. Above a range the loop steps are mostly -1 or
+0, so the frequency runs to an end of its range or the gain can only rise,
+and below it the steps are too large for the signal's level. With ``kg`` of 7
+or more, the 8-bit ``eg`` gives steps of -1 or 0 alone.
+
+.. table:: Loop shifts that track
+
+   ===================  ==============================  ==============================
+   Shift                Test signal                     Reference channel
+   ===================  ==============================  ==============================
+   ``ka``               0 to 2                          1 to 5
+   ``kb``               0 to 5                          4 to 7
+   ``kg``               0 to 3                          3 to 5
+   other two shifts at  ``ka`` 0, ``kb`` 2, ``kg`` 0    ``ka`` 4, ``kb`` 5, ``kg`` 4
+                        (``LOOP`` = 0x020)              (``LOOP`` = 0x454)
+   ===================  ==============================  ==============================
+
+The shifts floor, so the gain rises for every negative ``eg`` but falls only
+for an ``eg`` of ``2^kg`` or more, and it settles above its ideal value by a
+factor that grows with ``kg``. The floors of ``et >>> ka`` and ``et >>> kb``
+bias the phase and frequency in the same way. The table gives the corrected
+samples of the decided path over the target's values, as they settle with
+``ka`` and ``kb`` of the table above and each ``kg`` in its range. The
+noiseless runs were sampled at the ideal phase with input gains of 0.8, 1.0
+and 1.25, and the others as above.
+
+.. table:: Settled gain against the target, by kg
+
+   ======  =======================  =========================  =========================
+   ``kg``  Test signal, noiseless   Test signal, 1 LSB noise   Reference channel
+   ======  =======================  =========================  =========================
+   0       1.06                     1.06                       --
+   1       1.10 to 1.13             1.13                       --
+   2       1.21 to 1.25             1.24                       --
+   3       1.25 to 1.41             1.48                       1.04
+   4       --                       --                         1.08 to 1.09
+   5       --                       --                         1.14 to 1.15
+   ======  =======================  =========================  =========================
 
 4.8 Read points
 ---------------
@@ -464,14 +538,20 @@ domain's reset, so that the reset reaches every register.
 A reset of the ``clk`` domain alone stops any sector at once. The outputs go
 to zero and ``det_valid`` low, the tiles and the pipeline clear, and the
 configuration copies take their reset values. After the reset the ``clk``
-domain requests a configuration copy before it accepts a sector, so the copies
-again equal the APB registers. A sector gate that is high when this copy ends
-starts a sector.
+domain copies the configuration before it accepts a sector, so the copies
+again equal the APB registers. A request and acknowledge from before the reset
+can still be in flight in ``pclk``, so this copy is granted only once the
+``clk`` domain has seen four ``pclk`` edges after the reset ended and the hold
+acknowledge low. Only edges outside a ``pclk`` reset count. The detector is
+active from the reset until this copy is over, and a sector gate that is high
+when it ends starts a sector (section 11).
 
 A reset of the ``pclk`` domain alone returns the APB registers to their reset
-values, lowers the registered ``sector_gate``, and marks the configuration as
-changed. A running sector therefore ends and drains as after a gate fall, and
-the reset values are copied at the next idle time.
+values, lowers the registered ``sector_gate``, and holds the pending flag set
+until it ends. A running sector therefore ends and drains as after a gate
+fall, and the reset values are copied at the next idle time. The hold
+acknowledge follows the copy request during the reset as at any other time,
+so a copy under way completes, and the copy of the reset values follows it.
 
 9.3 Sector gate
 ---------------
@@ -503,7 +583,11 @@ handshake:
 
 A configuration write therefore waits only between steps 2 and 4. A write
 while a sector runs completes at once and takes effect at the next sector. A
-request is never granted while a sector runs or drains.
+request is never granted while a sector runs or drains. Each rise of the
+request is answered by one hold and one clear of the pending flag, so a
+write that completes after the capture leaves the flag set for the next copy.
+The detector counts as active from the grant until ``clk`` has seen the
+acknowledge drop, and after a ``clk`` reset from the reset on (section 9.2).
 
 10 Floorplan, power and clocking
 ================================
@@ -957,7 +1041,12 @@ The other budgets that depend on distance:
 
 The figures below follow from the RTL, and the testbench checks the ones that
 are seen at the ports. A cycle ``t`` is the first cycle in which the
-synchronized gate is high while the detector is idle with no copy pending.
+synchronized gate is high while the detector is idle with no copy pending. For
+a gate that is already high when a drain or a copy ends, that is the first
+idle cycle. The figures after a ``clk`` reset count from the cycle in which
+``rst_n`` rises, with ``clk`` at 800 ps, ``pclk`` at 10 ns and its domain out
+of reset, over the phases of the rise against ``pclk`` and of ``pclk``
+against ``clk``.
 
 .. table:: Control timing
 
@@ -966,16 +1055,27 @@ synchronized gate is high while the detector is idle with no copy pending.
    ==========================================================  =====================================
    pins to word latency of a pair                              28 cycles
    pins to survivor update of a pair                           11 cycles
-   start decision                                              cycle ``t + 1``
-   ``run`` high at every tile's port                           from cycle ``t + 2``
-   first sector pair ``j0`` on the pins                        cycle ``t + 2``
-   ``sector_gate`` pin edge to ``j0``, from idle               9 to 17 cycles
+   start decision, gate first seen high in cycle ``t``         cycle ``t + 1``
+   start decision, gate already high when a drain or copy      cycle ``t``
+   ends
+   ``run`` high at every tile's port                           from the cycle after the start
+                                                               decision
+   first sector pair ``j0`` on the pins                        the cycle after the start decision
+   ``sector_gate`` pin rise, driven within its input budget    9 to 17 cycles (96 starts: 10.2 to
+   after a ``pclk`` edge, to the start of the cycle in which   16.3 cycles)
+   ``j0`` is on the west pins, from idle
    last sector pair on the pins to idle (``DRAIN_CYCLES``)     28 cycles
    configuration copy, grant to idle                           55 to 108 cycles
+   ``rst_n`` rise to the grant of the copy after a ``clk``     42 to 54 cycles
+   reset
+   ``rst_n`` rise to idle after that copy                      the grant and the copy, 97 to 162
+                                                               cycles
+   ``rst_n`` rise to ``j0`` on the pins, gate held high        the cycle after that idle
    APB write wait during a copy                                at most 4 ``pclk`` cycles
    shortest gate-low time without a delayed start              3 ``pclk`` cycles
    ==========================================================  =====================================
 
 A gate that is low for a shorter time delays the next start until the drain
-has ended, by up to 3 cycles for a gap of two ``pclk`` cycles. A configuration
-write during a sector adds the copy to the next start.
+has ended, by up to 3 cycles for a gap of two ``pclk`` cycles, and the last
+sector pair ``L`` is then followed by ``j0 = L + 29``. A configuration write
+during a sector adds the copy to the next start.
