@@ -665,7 +665,7 @@ The tables give the lower left corner of each cluster's row, read from the
 final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
 compares them with the layouts. Every register of the tile lies within 13 um
 of a cluster's centre, and every register of the top within 70 um (at most
-11.7 um in run 163 and 61.3 um in run 164). The top's APB cluster stands at
+11.7 um in the tile of run 163 and 59.2 um in the top of run 205). The top's APB cluster stands at
 the centre of the APB block's own registers.
 
 .. begin tile spare table
@@ -694,21 +694,22 @@ the centre of the APB block's own registers.
    =============  =======  =======  =====
    Cluster        x (um)   y (um)   Cells
    =============  =======  =======  =====
-   ``apb``        57.186   7.830    18
-   ``equalizer``  7.290    76.680   18
-   ``output``     326.160  84.240   18
-   ``pick``       168.696  20.790   18
-   ``target``     126.090  7.830    18
+   ``apb``        57.024   7.560    18
+   ``equalizer``  7.290    72.360   18
+   ``output``     326.160  83.970   18
+   ``pick``       168.588  21.330   18
+   ``target``     118.152  7.830    18
    ``v1h1``       97.362   70.200   18
    ``v2h1``       169.668  69.930   18
    ``v2h3``       169.668  169.290  18
    ``v3h1``       241.920  70.200   18
+   ``v3h3``       241.920  169.020  18
    =============  =======  =======  =====
 
 .. end top spare table
 
 The revision cells ``u_apb.u_revision.g_bit[i].u_high`` and ``u_low`` stand
-in one row at (61.074, 8.100) um, in bit order from the west, each bit's
+in one row at (60.912, 7.830) um, in bit order from the west, each bit's
 pair abutting with the high cell to the west. The low cells drive the bits of
 revision 0, and the high cells' outputs are open.
 

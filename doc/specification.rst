@@ -901,13 +901,13 @@ clocked by ``clk``, so that the tree balances them, and join no scan chain.
 
 A cluster is 18 cells and 9.0 um long. The tile holds 8 clusters (144 cells,
 about 1% of its placed cells), one at the centre of each field of a grid of
-four columns and two rows over its core. The top holds 9 clusters (162
+four columns and two rows over its core. The top holds 10 clusters (180
 cells): one beside each of the equalizer, the expected values (target), the
 first pick stage, the output stage and the APB block, each
 at the centre of the box around that unit's registers, and one at each of
-four channel crossings, those of the channel between rows 0 and 1 with the three vertical
-channels between the columns and that of the channel between rows 2 and 3
-with the middle channel. These channels carry the shuffle's repeaters. The
+five channel crossings, those of the channel between rows 0 and 1 with the three vertical
+channels between the columns and those of the channel between rows 2 and 3
+with the middle and the east channel. These channels carry the shuffle's repeaters. The
 crossings of the channel between rows 1 and 2 are left free, since the top's
 global route is tightest there.
 

@@ -26,20 +26,20 @@ psd_tile_metal,wire_length_um,52053.8
 psd_top,bench_bits_per_cycle,2
 psd_top,bench_latency_cycles,28
 psd_top,bench_offpath_pairs,41
-psd_top,cell_area_um2,2109.35
+psd_top,cell_area_um2,2201.38
 psd_top,core_area_um2,75397.6
 psd_top,die_area_um2,76613.3
 psd_top,excepted_endpoints,4212
 psd_top,exceptions,14
-psd_top,hold_slack_ns,0.006366
+psd_top,hold_slack_ns,0.007181
 psd_top,max_delays_ns,10.8
 psd_top,multicycles,3
 psd_top,period_ns,0.8
-psd_top,power_mw,123.746
-psd_top,setup_slack_ns,0.029151
+psd_top,power_mw,123.974
+psd_top,setup_slack_ns,0.028012
 psd_top,synth_cells,9358
 psd_top,timed_endpoints,23272
-psd_top,wire_length_um,822128
+psd_top,wire_length_um,821836
 psd_top_metal,bench_bits_per_cycle,2
 psd_top_metal,bench_latency_cycles,28
 psd_top_metal,bench_offpath_pairs,41

@@ -110,14 +110,17 @@ export PSD_SOFT_BLOCKAGES = h 0 1  h 0 2  h 1 1  h 1 2  v 1 1  v 1 2
 # crossings of the channels that hold the shuffle repeaters (vertical,
 # horizontal, counted from 1 between the tiles). The crossings of the channel
 # between rows 1 and 2 are left free, since the global route's remainder lies
-# there. These four keep every register within 64 um of a cluster, where the
-# three of that channel with the middle one of rows 0 and 1 left 80 um (run 79).
+# there. The three of the channel between rows 0 and 1 and two of the channel
+# between rows 2 and 3 keep every register within 60 um of a cluster. With the
+# middle crossing of rows 2 and 3 alone, a survivor register of column 2 lay
+# 72.2 um from a cluster (run 203), and with the three of the channel between
+# rows 1 and 2 and the middle one of rows 0 and 1 left 80 um (run 79).
 # The APB cluster stands at the centre of the APB block's own registers: with
 # the control's registers in its box it stood in the channel north of the
 # strip and left an APB register 72.3 um away in the smaller die (run 158).
 export PSD_SPARE_UNITS     = equalizer {u_equalizer.*} target {u_target.*} pick {g_column*u_pick.*} \
                              output {u_output.*} apb {u_apb.*}
-export PSD_SPARE_CROSSINGS = 1 1  2 1  3 1  2 3
+export PSD_SPARE_CROSSINGS = 1 1  2 1  3 1  2 3  3 3
 
 # Tie cells of the metal revision, two a bit, placed beside the APB registers
 export PSD_REVISION_CELLS  = u_apb.u_revision.g_bit*.u_*
