@@ -27,6 +27,19 @@ Sign-off runs both testbenches in a two-state simulator. The same runs pass in
 the four-state simulator with the RTL's assertions (``make fourstate``), where
 no output may be unknown once its domain has left reset.
 
+A third testbench, ``tb/psd_handshake_tb.sv`` (``make handshake``, run in CI),
+holds the APB block and the control alone and sweeps resets of either domain
+across the configuration copy. It places an ``rst_n`` pulse of 2.4 to 16 ns
+over the first ``pclk`` cycles after a grant and across a held write (666
+cases), one- and two-edge ``pclk`` resets around the take of a request (72
+cases) and 100 seeded random cases. In each case it checks that the shadows
+hold every completed write at the next sector and at idle, that ``STATUS``
+reads nothing pending with the detector idle only when they do, one capture
+for each hold, 55 to 108 cycles from a grant to idle, ``STATUS.active`` from
+the end of a ``clk`` reset until its copy is over, and the release of a held
+write by the fourth ``pclk`` cycle after the ``rst_n`` fall (interface
+specification, sections 4 to 6). The log must end in its pass line.
+
 2 Checks and their failing inputs
 =================================
 
@@ -54,6 +67,19 @@ below was seen to fail on the input in the table.
    data of every read in a case parses          read of ``ID`` with the data ``qq``               events.txt: cannot read '11.30 read 000 qq 0'
    words after a two-cycle ``clk`` reset and    live flags of tile 12 not cleared by a reset      sector 4 word 9 is bits 3 sample0 52 sample1 59,
    a restart                                    (mutant 101 of the top)                           expected [j0 2231: bits 3 sample0 51 sample1 58]
+   held write after a ``clk`` reset with the    RTL before the copy handshake was mended          read of 004 returns 00000000, expected 00000003;
+   request in the synchronizer: ``STATUS``      (commit b73e8ae)                                  sector 6 word 0 is bits 1 sample0 0f sample1 13,
+   and the next sector's words                                                                    expected [j0 2954: ...]
+   restart after a ``clk`` reset just after a   RTL before the copy handshake was mended          sector 7 has 185 words, expected 48 to 165
+   grant, at least a whole copy later           (commit b73e8ae)
+   ``STATUS.active`` read back to back after a  RTL before the copy handshake was mended          read of 004 returns 00000000, expected 00000001
+   ``clk`` reset inside a copy                  (commit b73e8ae)
+   words after fourteen two-cycle ``clk``       live flags of one tile kept through a reset, in   each of the 16 runs fails, such as sector 17 word 0
+   resets, each followed by a restart           each tile in turn (16 runs)                       is bits 1 sample0 af sample1 d2, expected [j0 5786:
+                                                                                                  bits 1 sample0 f6 sample1 03] (tile 13)
+   handshake sweep, every case                  RTL before the copy handshake was mended          656 of 838 cases fail, such as "copy after a clk
+                                                (commit b73e8ae), the bench without its           reset lasts 53 cycles from grant to idle,
+                                                ``pclk_tick`` connections                         expected 55 to 108"
    ===========================================  ================================================  ====================================================
 
 With the cases of commit a36ac22 on the RTL of release 1.2 (commit 997e006),

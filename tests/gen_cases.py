@@ -33,6 +33,8 @@ START_DELAY = (9, 17)
 END_DELAY = (START_DELAY[0] - 2, START_DELAY[1] - 2)
 # Cycles from the grant of a configuration copy to idle
 COPY_CYCLES = (55, 108)
+# Cycles from the rst_n rise to the grant of the copy that follows a clk reset
+RESET_GRANT = (42, 54)
 SETTLE_TIME = 700.0
 RESET_CYCLES = 6
 
@@ -345,8 +347,14 @@ def workload():
     return case
 
 
+def restart(release_cycle):
+    """First pair of a sector whose gate is high when a clk reset ends."""
+    return (release_cycle + RESET_GRANT[0] + COPY_CYCLES[0] + 1,
+            release_cycle + RESET_GRANT[1] + COPY_CYCLES[1] + 1)
+
+
 def reset_clk():
-    case = Case("reset_clk", 2.1, seed=21)
+    case = Case("reset_clk", 2.1, seed=21, cycles=9000)
     setting = config()
     edge = case.start(setting)
     events = case.events
@@ -369,7 +377,7 @@ def reset_clk():
     # sector restarted after the copy that follows the reset
     fall_edge = events.fall_after(CLK_PERIOD * (release_cycle + 160))
     fall = events.pin("gate", fall_edge, 0)
-    case.sector(setting, None, fall, first=(release_cycle + 35, release_cycle + 140))
+    case.sector(setting, None, fall, first=restart(release_cycle))
 
     # loop setting written from idle, so that a copy starts, and the gate
     # raised while it runs
@@ -400,12 +408,14 @@ def reset_clk():
     events.read(events.pclk_rise(fall_edge - 4), 0x004, 1)
     events.read_id(events.apb_free)
     fall = events.pin("gate", fall_edge, 0)
-    case.sector(held_setting, rise, fall, first=(release_cycle + 35, release_cycle + 140))
+    case.sector(held_setting, rise, fall, first=restart(release_cycle))
 
     # A two-cycle clk reset shifts fewer zeros into the tiles' eight live flag
     # stages than they hold, so only the reset itself clears the flags, or the
-    # restart updates survivors after their start load. Whether such an update
-    # reaches a word depends on the samples, so two are applied.
+    # restart updates survivors and loops after their start load. Such an
+    # update reaches a word only where the decided path passes the tile's
+    # state just after the start, so fourteen are applied, enough for the
+    # flags of every tile to be seen in a word.
     def short_reset(reset_cycle, first):
         release_cycle = reset_cycle + 2
         events.rst_n(reset_cycle, 0)
@@ -418,10 +428,11 @@ def reset_clk():
 
     rise = events.pin("gate", fall_edge + 8, 1)
     release_cycle = short_reset(rise + 130, (rise + START_DELAY[0], rise + START_DELAY[1]))
-    release_cycle = short_reset(release_cycle + 270, (release_cycle + 35, release_cycle + 140))
+    for _ in range(13):
+        release_cycle = short_reset(release_cycle + 270, restart(release_cycle))
     fall_edge = events.fall_after(CLK_PERIOD * (release_cycle + 160))
     fall = events.pin("gate", fall_edge, 0)
-    case.sector(held_setting, None, fall, first=(release_cycle + 35, release_cycle + 140))
+    case.sector(held_setting, None, fall, first=restart(release_cycle))
 
     # rst_n pulse at any time, from its fall and length in cycles
     def clk_reset(time, cycles):
