@@ -14,19 +14,22 @@ hardened tile ``psd_tile``, which is delivered with its own views for
 reference.
 
 The macro is signed off under sign-off's release bars. The tile passes its
-whole sign-off in run 163 with 26 checks, and the top passes its whole
-sign-off in run 164 with 29 checks. Both runs come from one build of commit
-``60c0cb7`` from a clean checkout with an empty build folder. Every view and
+whole sign-off in run 209 with 26 checks, and the top passes its whole
+sign-off in run 210 with 29 checks. Both runs come from one build of commit
+``625b588`` from a clean checkout with an empty build folder. Every view and
 figure of this note is from the layouts of these two runs, which are the
-layouts of release 1.5, unless a section names another run. The release
+layouts of release 1.6, unless a section names another run. The release
 notes give each check with its result.
 
-Release 1.5 keeps the function, register map, clock, macro pin list, pin
-order, sides, layers and tile map of release 1.4 in a smaller outline
-(section 3), and draws 123.7 mW on the workload at TT against 120.5 mW in
-release 1.4 (section 6). ``ID`` reads 0x50534410 (interface specification,
-section 4). Spare cells for metal-only changes stand at both levels
-(sections 13 and 14).
+Release 1.6 mends the configuration copy after a reset of either domain
+(sections 4 and 9), and keeps the function, register map, clock, macro pin
+list, pin order, sides, layers, outline, supply straps and tile map of
+release 1.5. The tile is that of release 1.5, with the same netlist, layout
+and views, and its figures in run 209 are those of release 1.5. The top was
+laid out again and draws 124.0 mW on the workload at TT against 123.7 mW in
+release 1.5 (section 6). ``ID`` reads 0x50534410, as in release 1.5
+(interface specification, section 4). Spare cells for metal-only changes
+stand at both levels (sections 13 and 14).
 
 2 Hand-off views
 ================
@@ -89,11 +92,10 @@ no spare cell is counted or chosen, since a metal-only change may take a
 spare flip-flop off the tree. ``make handoff-check`` fails on constraints
 that name a spare cell as a reference register. Release 1.3's constraints
 were written before this rule and counted ``clk`` from
-``spare_target_flop1``. Release 1.5's, written from the layout of run 164,
-take ``u_equalizer.pair_history[20]`` for ``clk`` and
-``u_apb.equalizer_taps[70]`` for ``pclk``, where release 1.4's took
-``u_target.sum_high[5][8]`` and ``u_apb.equalizer_taps[51]``. Every exception
-keeps its reason as a comment.
+``spare_target_flop1``. Release 1.6's, written from the layout of run 210,
+take ``g_column[0].words[4]`` for ``clk`` and ``u_apb.equalizer_taps[2]``
+for ``pclk``, where release 1.5's took ``u_equalizer.pair_history[20]`` and
+``u_apb.equalizer_taps[70]``. Every exception keeps its reason as a comment.
 
 Timed one corner a session, the outputs read less slack than in sign-off,
 which picks a reference register for each corner alone. ``make
@@ -104,7 +106,9 @@ build of ``60c0cb7`` (run 181), it passed: the delivered constraints hold
 sign-off's clocks, port delays and exceptions, every port slack is within
 0.05 ps of the committed constraints' at the three corners, and the 420
 output checks of each mode read 0.5 to 33.5 ps below sign-off's slack, every
-port within its budget.
+port within its budget. Run on the release 1.6 build of ``625b588`` (run
+211), it passed with the same three results, and the 420 output checks of
+each mode read from 35.4 ps below to 0.4 ps above sign-off's slack.
 
 3 Outline and pins
 ==================
@@ -313,9 +317,9 @@ at 10 ns and every port has 4.5 ns each way. The APB read data, ``apb_ready``
 and ``apb_slverr`` also depend combinationally on the APB inputs in the access
 phase, and the views carry these arcs.
 
-The mean insertion delays in the table are those of run 164, measured with
+The mean insertion delays in the table are those of run 210, measured with
 the driver above at the clock pin, as the budgets count it. The earliest and
-latest insertion are the clock tree paths of the views built from run 164
+latest insertion are the clock tree paths of the views built from run 210
 for a rising edge with no slew at the pin, with the early and late derates.
 
 .. table:: Clock insertion delay
@@ -323,9 +327,9 @@ for a rising edge with no slew at the pin, with the early and late derates.
    ======  =====================  ============================  =====================  ============================
    Corner  ``clk`` mean, ps       ``clk`` earliest to latest    ``pclk`` mean, ps      ``pclk`` earliest to latest
    ======  =====================  ============================  =====================  ============================
-   SS      300.0                  251.4 to 320.2                61.0                   43.6 to 54.4
-   TT      231.5                  193.3 to 248.6                45.3                   33.7 to 42.0
-   FF      195.2                  160.0 to 212.6                36.9                   28.2 to 35.1
+   SS      278.1                  228.3 to 293.2                64.3                   42.6 to 52.9
+   TT      218.8                  179.6 to 231.1                48.8                   34.0 to 42.7
+   FF      187.7                  149.9 to 202.9                41.0                   29.7 to 37.6
    ======  =====================  ============================  =====================  ============================
 
 The read-back of section 11 times every port through the timing views of each
@@ -334,8 +338,8 @@ sign-off clocks the reference register of each clock, launching with its early
 arrival for hold and its late arrival for setup and capturing with the other,
 and it derates the drive of each input as sign-off does. The table sets a few
 of these arcs in the function mode beside the slack that sign-off gives the
-same port in run 164, from the read-back of the release run on the views of
-run 164. The arc is the setup or hold time at an input and the delay from the
+same port in run 210, from the read-back of the release run on the views of
+run 210. The arc is the setup or hold time at an input and the delay from the
 clock to the pin at an output.
 
 .. table:: Port arcs against sign-off
@@ -343,42 +347,42 @@ clock to the pin at an output.
    ==================  =====  ======  =======  ================  ===================
    Port                Check  Corner  Arc, ps  Slack, views, ps  Slack, sign-off, ps
    ==================  =====  ======  =======  ================  ===================
-   ``adc_sample1[3]``  setup  SS      -17.3    122.7             122.5
-   ``adc_sample1[3]``  setup  TT      18.2     229.4             229.3
-   ``adc_sample1[3]``  setup  FF      37.4     286.7             286.5
-   ``apb_wdata[17]``   hold   SS      11.8     29.0              37.6
-   ``apb_wdata[17]``   hold   TT      15.7     13.5              19.9
-   ``apb_wdata[17]``   hold   FF      17.4     5.4               9.9
-   ``det_bits[0]``     setup  SS      456.8    189.3             231.1
-   ``det_bits[0]``     setup  TT      340.0    245.4             277.5
-   ``det_bits[0]``     setup  FF      276.6    276.7             303.4
-   ``det_bits[0]``     hold   SS      394.2    72.6              113.7
-   ``det_bits[0]``     hold   TT      295.2    44.4              75.9
-   ``det_bits[0]``     hold   FF      241.4    28.4              54.4
-   ``sector_gate``     hold   FF      9.7      13.1              13.3
+   ``adc_sample1[3]``  setup  SS      5.9      171.0             170.8
+   ``adc_sample1[3]``  setup  TT      39.0     264.9             264.7
+   ``adc_sample1[3]``  setup  FF      57.4     316.3             315.9
+   ``apb_wdata[17]``   hold   SS      4.8      35.6              50.8
+   ``apb_wdata[17]``   hold   TT      10.8     19.4              30.3
+   ``apb_wdata[17]``   hold   FF      13.3     11.5              19.4
+   ``det_bits[0]``     setup  SS      420.2    200.2             241.9
+   ``det_bits[0]``     setup  TT      319.9    250.3             282.4
+   ``det_bits[0]``     setup  FF      265.8    278.4             304.5
+   ``det_bits[0]``     hold   SS      361.2    64.8              105.3
+   ``det_bits[0]``     hold   TT      277.1    41.1              72.7
+   ``det_bits[0]``     hold   FF      231.1    27.7              52.9
+   ``sector_gate``     hold   FF      14.9     9.9               10.2
    ==================  =====  ======  =======  ================  ===================
 
-Through the views, the worst port slack in the function mode is 55.0 ps for
-setup at SS (``scan_out[4]``) and 5.4 ps for hold at FF
-(``apb_wdata[17]``). The worst ports in sign-off are ``scan_in[5]`` for
-setup at SS with 78.6 ps and ``apb_wdata[17]`` for hold at FF with 9.9 ps.
+Through the views, the worst port slack in the function mode is 105.5 ps
+for setup at SS (``scan_out[6]``) and 6.9 ps for hold at FF
+(``apb_wdata[2]``). The worst ports in sign-off are ``scan_in[13]`` for
+setup at SS with 114.6 ps and ``apb_wdata[2]`` for hold at FF with 7.2 ps.
 The table gives the range of the views' slack less sign-off's over all ports
-in both modes, from the read-back on the views of run 164. Where the views
+in both modes, from the read-back on the views of run 210. Where the views
 read less, sign-off's figure may also be that of the worst path into an
 endpoint, which need not be the port's own worst path.
 
-.. table:: Views' slack less sign-off's, run 164
+.. table:: Views' slack less sign-off's, run 210
 
    ======  ================  ================  ================  ================
    Corner  Setup, func, ps   Hold, func, ps    Setup, shift, ps  Hold, shift, ps
    ======  ================  ================  ================  ================
-   SS      -42.1 to +0.4     -41.2 to -0.1     -42.1 to +0.4     -41.2 to +0.2
-   TT      -32.3 to +0.2     -31.8 to 0.0      -32.3 to +0.2     -31.8 to +0.2
-   FF      -40.6 to +0.2     -26.4 to 0.0      -40.6 to +0.2     -26.4 to +0.2
+   SS      -64.1 to +0.3     -40.9 to +0.7     -64.1 to +0.3     -40.9 to +0.7
+   TT      -88.1 to +0.3     -31.6 to +0.8     -88.1 to +0.3     -31.6 to +0.8
+   FF      -28.3 to +0.4     -25.3 to +0.7     -28.3 to +0.4     -25.3 to +0.7
    ======  ================  ================  ================  ================
 
 The port buffers of the scan and APB inputs stand at their pins, so no port
-net is long, and no port reads more than 0.4 ps above sign-off in either mode
+net is long, and no port reads more than 0.8 ps above sign-off in either mode
 at any corner.
 
 6 Power
@@ -404,10 +408,10 @@ It is generated with the pin table of section 3.
 
 .. end strap table
 
-The straps of release 1.5 follow its smaller tile pitch. An SoC grid built on
-release 1.4's straps misses them after a few straps, so the SoC's M9 and
-above must be drawn again from the table above. Release 1.4's straps were
-the following.
+The straps, unchanged since release 1.5, follow that release's smaller tile
+pitch. An SoC grid built on release 1.4's straps misses them after a few
+straps, so the SoC's M9 and above must be drawn again from the table above.
+Release 1.4's straps were the following.
 
 .. table:: Power pins of release 1.4
 
@@ -423,31 +427,33 @@ the following.
 The SoC's grid connects to every M9 strap from above. Inside, the grid has two
 M5 straps of each net in every vertical channel and via stacks down to the
 tiles' M6 (detector specification, section 10.3). The static drop of the top
-was analysed in run 164 with every M9 strap fed over its whole length at
+was analysed in run 210 with every M9 strap fed over its whole length at
 0.70 V and with the power of the workload below. The worst net drops 0.93%
 (6.5 mV), within the top's share of 1% of the 3% allowed to a rail, and the
-tile's own drop of 0.58% (4.1 mV, run 163) adds inside each tile. A grid that
-feeds the straps at fewer points gives a larger drop.
+tile's own drop of 0.58% (4.1 mV, run 209, unchanged from release 1.5) adds
+inside each tile. A grid that feeds the straps at fewer points gives a larger
+drop.
 
 The power in the table is that of the bench's sustained workload at TT
-(2,706.3 ns, 334.7 nJ), from run 164. The 16 tiles count at 16 times the
-figure of the tile's own run 163, 6.945 mW each, which the tile bench's run
-``test=basic`` gives. Release 1.4 drew 120.5 mW in the same way.
+(2,706.3 ns, 335.5 nJ), from run 210. The 16 tiles count at 16 times the
+figure of the tile's own run 209, 6.945 mW each as in release 1.5, which the
+tile bench's run ``test=basic`` gives. Release 1.5 drew 123.7 mW in the same
+way.
 
 .. table:: Power at TT
 
    ==========================  =============  ==============  ============  ==========
    Part                        Internal, mW   Switching, mW   Leakage, mW   Total, mW
    ==========================  =============  ==============  ============  ==========
-   top's own cells             4.60           7.92            0.03          12.55
+   top's own cells             4.82           8.00            0.03          12.85
    16 tiles                    62.41          48.11           0.61          111.13
-   whole macro                 67.01          56.02           0.64          123.67
+   whole macro                 67.23          56.11           0.64          123.97
    ==========================  =============  ==============  ============  ==========
 
-Of the 219,969 placed cells (16 tiles of 12,748 and 16,001 of the top, 2,466
-of them spare cells), 20.55% are SLVT (21.56% in each tile and 7.67% among
+Of the 220,238 placed cells (16 tiles of 12,748 and 16,270 of the top, 2,484
+of them spare cells), 20.45% are SLVT (21.56% in each tile and 6.53% among
 the top's own cells), within the limit of 25% on the whole macro
-(``make vt-share`` on the layouts of runs 163 and 164). The timing views carry
+(``make vt-share`` on the layouts of runs 209 and 210). The timing views carry
 no power data.
 
 7 Routing over the macro
@@ -466,8 +472,8 @@ whole macro.
 ``scan_en`` selects shift in every scan flip-flop and opens every clock gate,
 and it must be held low in operation. Both clocks shift at 10 ns, and every
 port has 4.5 ns each way in the ``shift`` mode. The table lists the chains.
-Every chain except chain 7 inverts, so a bit shifted into it leaves
-inverted. Chain 7 does not invert.
+Chains 0 to 15 invert, so a bit shifted into one of them leaves inverted.
+Chain 16 does not invert.
 
 .. table:: Scan chains
 
@@ -476,13 +482,13 @@ inverted. Chain 7 does not invert.
    =======  =====  ================  ================  ========================================================
    0 to 6   clk    ``scan_in[i]``    ``scan_out[i]``   1,103 each: both chains of tile ``i`` (1,016) and 87 of
                                                        the top's ``clk`` flip-flops near it
-   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,090: both chains of tile 7 and 74 of the top's
+   7        clk    ``scan_in[7]``    ``scan_out[7]``   1,097: both chains of tile 7 and 81 of the top's
                                                        ``clk`` flip-flops near it
    8 to 15  clk    ``scan_in[i]``    ``scan_out[i]``   1,103 each, as chain 0
-   16       pclk   ``scan_in[16]``   ``scan_out[16]``  175: every ``pclk`` flip-flop
+   16       pclk   ``scan_in[16]``   ``scan_out[16]``  176: every ``pclk`` flip-flop
    =======  =====  ================  ================  ========================================================
 
-The lengths and the inversion were traced in the routed netlists of run 164,
+The lengths and the inversion were traced in the routed netlists of run 210,
 and a gate-level run in the release run shifted 64 bits through each chain
 without error, each at the expected cycle and polarity (``make scan-top``).
 No chain ends on the first stage of a synchronizer.
@@ -500,7 +506,7 @@ over. A gate raised after ``STATUS`` reads 0 starts a sector from idle. The
 first word of a sector reaches the east pins 28 cycles after its first pair
 was on the west pins (detector specification, section 11), and ``det_valid``
 marks every word of a sector. Sign-off's bench
-runs measured this latency of 28 cycles in run 91 and again in run 164.
+runs measured this latency of 28 cycles in run 91 and again in run 210.
 
 10 Shuffle wires
 ================
@@ -508,27 +514,27 @@ runs measured this latency of 28 cycles in run 91 and again in run 164.
 The shuffle report times every wire between the tiles in the flat netlist of
 both routed levels at SS, and takes each net's worst sink. Its budgets are
 those of the tile's constraints, by bus and bit group (State tile port
-budgets, section 3). The table gives its result on the layouts of runs 163
-and 164.
+budgets, section 3). The table gives its result on the layouts of runs 209
+and 210.
 
 .. table:: Shuffle wires at SS
 
    ============================================  =====  ==========  =========  =========  ===========
    Nets                                          Count  Budget, ps  Worst, ps  Mean, ps   Over budget
    ============================================  =====  ==========  =========  =========  ===========
-   survivor, path metric ``pm``, bits [9:0]      160    200         183.3      149.1      0
-   survivor, loop values, bits [43:10]           544    300         280.6      180.8      0
-   survivor, history ``hist``, bits [73:44]      480    425         356.1      202.5      0
-   branch values, bits [24:0]                    1,600  200         187.0      67.6       0
+   survivor, path metric ``pm``, bits [9:0]      160    200         182.2      147.5      0
+   survivor, loop values, bits [43:10]           544    300         276.3      178.3      0
+   survivor, history ``hist``, bits [73:44]      480    425         348.3      200.9      0
+   branch values, bits [24:0]                    1,600  200         180.2      63.6       0
    ============================================  =====  ==========  =========  =========  ===========
 
-Every one of the 2,784 nets meets its budget. The smallest margin is 13.0 ps,
-on bit 21 of the branch values from tile 7 to tile 14. The top's ECO stage
+Every one of the 2,784 nets meets its budget. The smallest margin is 17.8 ps,
+on bit 4 of the path metric from tile 14 to tile 10. The top's ECO stage
 times the same connections on the extracted routes and sizes up the
-repeaters of any net over its budget. In run 164 it sized up 3 repeaters in
+repeaters of any net over its budget. In run 210 it sized up 5 repeaters in
 its first round and then found none of the 6,336 connections over its bound.
-Flat timing of both levels meets at SS with 28.1 ps on the survivor paths and
-42.9 ps on the branch paths, since the tiles take less than their shares.
+Flat timing of both levels meets at SS with 23.3 ps on the survivor paths and
+70.0 ps on the branch paths, since the tiles take less than their shares.
 
 11 Read-back of the views
 =========================
@@ -564,11 +570,11 @@ stops at the first step that finds a fault. The table lists what is read and wha
    ``psd_top_shift.sdc``                     outside the hand-off folder, no environment variable
    ============================  ==========  =============================================================
 
-``make handoff-check`` passed in the release run on the views of run 164.
+``make handoff-check`` passed in the release run on the views of run 210.
 Through the tile's views and the extracted parasitics, the top reads a worst
-setup slack of 24.8 ps at SS and a worst hold slack of 5.7 ps at FF in the
-function mode, against 24.9 ps and 7.3 ps in sign-off (run 164). In the shift
-mode the top reads 350.0 ps of setup and 22.2 ps of hold at SS. 163 drivers
+setup slack of 27.8 ps at SS and a worst hold slack of 7.2 ps at FF in the
+function mode, against 28.0 ps and 7.2 ps in sign-off (run 210). In the shift
+mode the top reads 392.2 ps of setup and 23.8 ps of hold at SS. 176 drivers
 of the top and 138 of the tile have neither load nor parasitics. Most of
 them are the open outputs of the spare cells and of the revision field's
 high cells (section 13), and the others are unused adder and tie cell
@@ -590,9 +596,9 @@ pin fails the pin table, and the moved tile pin fails the tile's pin table.
 The DEF without the cluster fails the top's spare table. The SDC with a
 missing file and the committed one fail the scan and the router's
 read-back, and the SDC with the spare reference fails the scan. The view
-without the derate reads more than 1 ps above sign-off at 45 port checks, by
-up to 16.0 ps of setup slack at ``apb_rdata[2]`` at SS. It passed in the
-release run on the views of run 164, and refused all 12 bad inputs there.
+without the derate reads more than 1 ps above sign-off at 39 port checks, by
+up to 14.9 ps of setup slack at ``apb_rdata[0]`` at SS. It passed in the
+release run on the views of run 210, and refused all 12 bad inputs there.
 
 The read-back does not compare the LEF's pin shapes with the GDS, does not run
 DRC or LVS on the GDS (sign-off does), and does not read the shuffle report.
@@ -602,15 +608,15 @@ The timing views were not tried in an SoC flow of their own.
 =========
 
 ``make signoff THREADS=12`` ran once from a clean checkout of commit
-``60c0cb7`` with an empty build folder, and ended without an error.
+``625b588`` with an empty build folder, and ended without an error.
 Both levels ran under sign-off's release bars (``signoff run --release``),
-which compare every figure with the record of the release layouts (runs 160
-and 161). The run rebuilt the tile to GDS and signed it off (run 163),
-rebuilt the top with the tile's views and signed it off (run 164), ran the
-own checks and the four-state runs, built the views with ``make handoff``,
-read them back with ``make handoff-check``, tried the bad inputs of ``make
-handoff-check-bad`` and listed the worst paths. Sign-off printed these
-verdicts:
+which compare every figure with the record of the release layouts (run 160
+for the tile, run 205 for the top). The run rebuilt the tile to GDS and
+signed it off (run 209), rebuilt the top with the tile's views and signed
+it off (run 210), ran the own checks and the four-state runs, built the
+views with ``make handoff``, read them back with ``make handoff-check``,
+tried the bad inputs of ``make handoff-check-bad`` and listed the worst
+paths. Sign-off printed these verdicts:
 
 ::
 
@@ -626,28 +632,30 @@ The table gives the results.
    ============================  ===========  ====================================================
    sign-off of ``psd_tile``      PASS         26 checks, setup +5.5 ps (SS), hold +4.9 ps (FF,
                                               ``sample1[7]``), 6.945 mW (TT)
-   sign-off of ``psd_top``       PASS         29 checks, setup +24.9 ps (SS), hold +7.3 ps (FF),
-                                              123.7 mW (TT), die area 76,613 um2 within
+   sign-off of ``psd_top``       PASS         29 checks, setup +28.0 ps (SS), hold +7.2 ps (FF),
+                                              124.0 mW (TT), die area 76,613 um2 within
                                               77,500 um2, 0 judged DRC markers
-   own checks                    PASS         every check (run record 38, section 4)
+   own checks                    PASS         scan, flat timing, skew, shuffle wires, loop delay,
+                                              SLVT share and the four-state runs
    ``make handoff``              built        every view of section 2
    ``make handoff-check``        PASS         every step, pin, strap and spare tables equal to the
-                                              layouts, no spare reference, views at most 0.4 ps
+                                              layouts, no spare reference, views at most 0.8 ps
                                               above sign-off
    ``make handoff-check-bad``    PASS         all 12 bad inputs refused (section 11)
    ============================  ===========  ====================================================
 
 Sign-off's lock check had nothing to compare in the clone, which lies outside
 the project's working folder. Flat timing of both levels meets setup with
-28.1 ps at SS and hold with 34.1 ps at FF, and the clock arrivals at the
-recursion registers of the 16 tiles spread over 20.1 ps at SS and 14.9 ps
+23.3 ps at SS and hold with 35.6 ps at FF, and the clock arrivals at the
+recursion registers of the 16 tiles spread over 15.3 ps at SS and 15.7 ps
 at FF. Sign-off's DRC of the top ran its deck on 157 of the die's 782
-windows in the release run and judged no marker there; with 39 further
-draws on the release layout, 735 of the 782 windows were judged, with no
-marker (runs 168 to 170, 174 to 176 and 183). The top's global
-routing ends 23 tracks over the adjusted capacity (16 after the flow's
-repair), and detailed routing clears it with no marker. The views were not
-tried in an SoC flow of their own.
+windows in the release run and judged no marker there. The 39 further
+draws, with which 735 of the 782 windows were judged with no marker (runs
+168 to 170, 174 to 176 and 183), ran on the release 1.5 layout, and none has
+run on the release 1.6 layout. The top's global routing ends 16 tracks over
+the adjusted capacity (10 after the flow's repair), and detailed routing
+clears it with no marker. The views were not tried in an SoC flow of their
+own.
 
 13 Spare cells
 ==============
@@ -665,8 +673,8 @@ The tables give the lower left corner of each cluster's row, read from the
 final layouts by ``scripts/spare_table.py``, and ``make handoff-check``
 compares them with the layouts. Every register of the tile lies within 13 um
 of a cluster's centre, and every register of the top within 70 um (at most
-11.7 um in the tile of run 163 and 59.2 um in the top of run 205). The top's APB cluster stands at
-the centre of the APB block's own registers.
+11.7 um in the tile of run 209 and 59.2 um in the top of run 210). The top's
+APB cluster stands at the centre of the APB block's own registers.
 
 .. begin tile spare table
 
@@ -829,6 +837,9 @@ A row ``INSTANCE location X Y`` once moved a cell, and the frozen check
 refused that layout (run record 31). The list check now refuses the row
 before the layout is opened.
 
+The trials below ran this flow, as it stands at commit ``01742d1``, on the
+release 1.5 layouts, and no metal-only trial has run on release 1.6.
+
 Each bit of the metal revision (``ID[3:0]``) is read from the net of its low
 cell, ``u_apb.u_revision.g_bit\[i\].low``. A bit is set to 1 by leaving the
 pin ``L`` of its low cell open and joining the pin ``H`` of its high cell to
@@ -851,9 +862,9 @@ clips each lane of the tile's delayed corrected pair to -127 with five gates
 a lane of the tile's clusters ``x3y0`` and ``x3y1`` and sets the metal
 revision to 3. Both passed their sign-off with ``frozen`` against the
 release, and neither layout is part of the hand-off. The table gives the
-spare cells that each trial uses. Every other spare cell of both levels stays
-on its tie nets, so the spare tables of section 13 still hold for the cells
-that remain.
+spare cells that each trial uses. Every other spare cell of both levels
+stayed on its tie nets, so the spare tables of release 1.5 still held for
+the cells that remained.
 
 .. table:: Spare cells used by the trials
 
