@@ -2,7 +2,125 @@
 Nooksack-PSD release notes
 ===========================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 delivers ``psd_top`` with a mended configuration copy after a
+reset of either domain, at the function, register map (``ID`` reads
+0x50534410), clock, macro pin list, pin order, sides, layers, outline and
+tile map of release 1.5. The tile is that of release 1.5, and the top was
+laid out again on the changed RTL.
+
+Both levels are signed off under sign-off's release bars. The layouts of the
+release are those of commit ``625b588``, which ``make signoff THREADS=12``
+built and signed off in one run from a clean checkout with an empty build
+folder (run 209 for the tile, run 210 for the top,
+``runs/40_copy_handshake.rst``). Release 1.5 (``60c0cb7``) stays buildable
+from its commit.
+
+1.1 Changes since release 1.5
+-----------------------------
+
+- After a ``clk`` reset, the configuration copy is granted only once the
+  ``clk`` domain has seen four ``pclk`` edges after the reset and the hold
+  acknowledge low, so that no request or acknowledge from before the reset
+  is still in flight. In release 1.5 a write held by a copy when a short
+  ``clk`` reset fell could be marked as copied and never reach the shadows,
+  and the copy after such a reset could be cut short.
+- The hold acknowledge follows the copy request through a ``pclk`` reset,
+  and ``STATUS.pending`` stays set during it, so a ``pclk`` reset of one
+  edge no longer causes a second take that loses a write.
+- ``STATUS.active`` reads 1 from a ``clk`` reset until the copy that the
+  reset calls for is over.
+- The top's spare cells stand in 10 clusters (180 cells), with a fifth
+  channel crossing, so that every register lies within 59.2 um of a
+  cluster.
+
+1.2 Area, power and timing
+--------------------------
+
+The table compares the main figures of the two releases, each from its
+release run.
+
+.. table:: Release 1.5 and release 1.6
+
+   =====================================  ==================  ==================
+   Figure                                 1.5, runs 163, 164  1.6, runs 209, 210
+   =====================================  ==================  ==================
+   die (um)                               339.012 x 225.990   339.012 x 225.990
+   tile setup / hold (ps)                 +5.5 / +4.9         +5.5 / +4.9
+   top setup at SS (ps)                   +24.9               +28.0
+   top hold at FF (ps)                    +7.3                +7.2
+   flat timing, setup / hold (ps)         +28.1 / +34.1       +23.3 / +35.6
+   static drop, tile / top                0.58% / 0.93%       0.58% / 0.93%
+   power, whole macro (mW)                123.7               124.0
+   placed cells, all levels               219,969             220,238
+   top's spare cells                      162                 180
+   SLVT share                             20.55%              20.45%
+   shuffle, smallest margin (ps)          13.0                17.8
+   global route overflow (tracks)         23 (16 on 13 edges  16 (10 on 10 edges
+                                          after repair)       after repair)
+   =====================================  ==================  ==================
+
+1.3 What an integrator must update
+----------------------------------
+
+- The top's GDS, netlist, SPEF, Liberty views and delivered SDC are new and
+  must be read together; the LEF, pins, straps and outline are unchanged.
+  The tile's views are those of release 1.5.
+- Software that raises the gate after a ``clk`` reset waits for
+  ``STATUS.active`` to read 0, or expects the first sector to start after
+  the copy (detector specification, section 11: the grant comes 42 to 54
+  cycles after the ``rst_n`` rise). ``pclk`` must run, out of its own
+  reset, for that copy to be granted.
+- ``LOOP`` must be written before the first sector, since its reset value
+  lies outside the shifts over which the loops track (detector
+  specification, section 4.7).
+- ``ID`` is unchanged, so software cannot tell release 1.6 from release 1.5
+  by it.
+
+1.4 Sign-off
+------------
+
+Both levels ran with ``--release``, which compares every figure with the
+record in ``runs/signoff.csv``, whose top rows a run of their own wrote
+(run 205).
+
+.. table:: Sign-off verdicts of release 1.6
+
+   ============  ===  =======  =======================  ==============================================
+   Level         Run  Verdict  Checks                   Main figures
+   ============  ===  =======  =======================  ==============================================
+   ``psd_tile``  209  PASS     26 passed,               setup +5.5 ps (SS), hold +4.9 ps (FF), drop
+                               8 not applicable         0.58%, 6.945 mW (TT), 12,748 placed cells,
+                                                        DRC 0 markers
+   ``psd_top``   210  PASS     29 passed,               setup +28.0 ps (SS), hold +7.2 ps (FF), drop
+                               5 not applicable         0.93%, 124.0 mW (TT), 16,270 placed cells,
+                                                        76,613 um2, DRC 0 judged markers
+   ============  ===  =======  =======================  ==============================================
+
+1.5 Open items and known weaknesses
+-----------------------------------
+
+No check of sign-off is pending. The list of pending items holds one row,
+the global-route remainder of the first item below.
+
+- The top's global routing ends 16 tracks over the adjusted capacity (10
+  tracks on 10 edges after the flow's repair), against the project's rule of
+  none before detailed routing; detailed routing clears it with no marker.
+- The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
+  asked of release 1.5, as in that release.
+- Sign-off's DRC of the top judges a draw of 157 of its 782 windows a run.
+  13 draws on the release layout judged 553 windows (70.7%) with no marker
+  (runs 210 and 212); 229 were not judged.
+- The delivered SDC names one reference register for each clock, so its
+  output slacks timed one corner at a time read from 35.4 ps below to 0.4 ps
+  above sign-off's (``make handoff-sdc-equiv``, run 211), though every port
+  meets its budget.
+- No metal-only trial has run on the release 1.6 layouts; the trials of
+  section 2.6 ran on release 1.5.
+
+2 Release 1.5
 =============
 
 Release 1.5 delivers ``psd_top`` with the function, register map (``ID``
@@ -18,10 +136,10 @@ built and signed off in one run from a clean checkout with an empty build
 folder (run 163 for the tile, run 164 for the top,
 ``runs/38_release_1_5.rst``). The commits after it change documents, records
 and pictures and add the metal-only stage on spare cells with its trials on
-the release layouts (section 1.6), which are not part of the hand-off.
+the release layouts (section 2.6), which are not part of the hand-off.
 Release 1.4 (``4efddfb``) stays buildable from its commit.
 
-1.1 Changes since release 1.4
+2.1 Changes since release 1.4
 -----------------------------
 
 - The tile measures 60.804 x 38.070 um (2,314.8 um2) in place of 61.884 x
@@ -49,7 +167,7 @@ Release 1.4 (``4efddfb``) stays buildable from its commit.
   gave SIGNOFF PASS under its own configuration, with ``[frozen]`` against
   the 1.5 base (run 182).
 
-1.2 Area, power and timing
+2.2 Area, power and timing
 --------------------------
 
 The table compares the main figures of the two releases, each from its
@@ -82,7 +200,7 @@ release run.
                                                               after repair)
    =====================================  ==================  ==================
 
-1.3 What an integrator must update
+2.3 What an integrator must update
 ----------------------------------
 
 - The outline, the LEF and the GDS are new: the macro is 339.012 x
@@ -102,7 +220,7 @@ release run.
   new.
 - Software sees no change.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Both levels ran with ``--release``, which compares every figure with the
@@ -125,7 +243,7 @@ record (runs 178 and 179).
                                                         76,613 um2, DRC 0 judged markers
    ============  ===  =======  =======================  ==============================================
 
-1.5 Open items and known weaknesses
+2.5 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -151,10 +269,10 @@ global-route remainder of the first item below.
   marker (runs 164, 168 to 170, 174 to 176, 183 and 198); 15 were not
   judged, 7 of them over tiles, whose own run judged the tile whole.
 - The metal-only stage had been tried on the revision cells alone when the
-  release was made. Section 1.6 gives the trials on spare cells that
+  release was made. Section 2.6 gives the trials on spare cells that
   followed.
 
-1.6 Metal-only changes on the release layouts
+2.6 Metal-only changes on the release layouts
 ---------------------------------------------
 
 A metal-only change can now be built from the spare cells of either level
@@ -177,7 +295,7 @@ netlist, parasitics and Liberty views of each level that it changes, and
 keeps the LEF and pins. ``ID`` names the metal revision (2 and 3 in the
 trials).
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 delivers ``psd_top`` with the function, register map (``ID``
@@ -193,7 +311,7 @@ folder (run 134 for the tile, run 135 for the top,
 after it change documents, records and pictures and add the metal-only trial
 on the release layout, which is not part of the hand-off.
 
-2.1 Changes since release 1.3
+3.1 Changes since release 1.3
 -----------------------------
 
 - The tile delays its corrected pair in a ring of 17 pair registers, each
@@ -222,7 +340,7 @@ on the release layout, which is not part of the hand-off.
   and gave SIGNOFF PASS under its own configuration, with ``[frozen]``
   against the 1.4 base (run 136).
 
-2.2 Power
+3.2 Power
 ---------
 
 The table gives the power of each part on the workload at TT, with each tile
@@ -239,7 +357,7 @@ at the figure of its own run, as sign-off counts it.
    whole macro         144.5              120.5
    ==================  =================  =================
 
-2.3 What an integrator must update
+3.3 What an integrator must update
 ----------------------------------
 
 - The Liberty views at SS, TT and FF, the netlist, the SPEF, the GDS and the
@@ -251,7 +369,7 @@ at the figure of its own run, as sign-off counts it.
 - The pins have not moved, and the LEF's pin and strap tables are unchanged.
   Software sees no change.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 Both levels ran with ``--release``, which compares every figure with the
@@ -277,7 +395,7 @@ and ``goals`` at the tile. The top's goals include the power of at most
 130.0 mW. The five worst setup paths at SS and hold paths at FF of each
 level are in the release record (section 4).
 
-2.5 Own checks
+3.5 Own checks
 --------------
 
 The project's own checks ran on the layouts of runs 134 and 135 in the same
@@ -306,7 +424,7 @@ release run. The table gives each result.
                                           handoff-check-bad``
    =====================================  ====================  ========  ==============================================
 
-2.6 Figures against earlier releases
+3.6 Figures against earlier releases
 ------------------------------------
 
 The table compares the main figures of the last three releases.
@@ -333,7 +451,7 @@ The table compares the main figures of the last three releases.
    views above sign-off, worst (ps)       16.1            0.4             0.6
    =====================================  ==============  ==============  ==============
 
-2.7 Open items and known weaknesses
+3.7 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -361,7 +479,7 @@ items and known weaknesses:
 - Surviving mutants are listed with their reasons in the verification notes
   (section 5).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
@@ -381,7 +499,7 @@ of them changes a stage of the release's layouts or views. A release is named by
 ``341b223``, release 1.1 commit ``1f62805`` and release 1.0 commit
 ``f114e1c`` (layouts).
 
-3.1 Changes since release 1.2
+4.1 Changes since release 1.2
 -----------------------------
 
 - The ``ID`` register has fields: a part code, a logic revision and a metal
@@ -412,7 +530,7 @@ of them changes a stage of the release's layouts or views. A release is named by
   FF +5.6 ps at ``apb_wdata[2]`` (+8.2 ps). The tile's hold at FF is +4.5 ps
   at ``sample1[1]`` (+6.1 ps).
 
-3.2 What an integrator had to update
+4.2 What an integrator had to update
 ------------------------------------
 
 - Software that reads ``ID`` must expect 0x50534410, and may take bits 3:0 as
@@ -425,7 +543,7 @@ of them changes a stage of the release's layouts or views. A release is named by
 - The pins have not moved, and the LEF's pin and strap tables are unchanged.
   The spare cluster tables of the integration notes, section 13, are new.
 
-3.3 Contents
+4.3 Contents
 ------------
 
 The release contains the views that ``make handoff`` builds from the
@@ -453,7 +571,7 @@ The integration notes give each view with its corner and source.
                                             changes
    =======================================  ============================================================
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 Both levels ran with ``--release``, which compares every figure with the
@@ -481,7 +599,7 @@ outside the project's working folder, and ``signoff lock`` passed in the
 project. The five worst setup paths at SS and hold paths at FF of each level
 are in the release record (section 3).
 
-3.5 Own checks
+4.5 Own checks
 --------------
 
 The project's own checks ran on the layouts of runs 90 and 91 in the same
@@ -509,7 +627,7 @@ release run. The table gives each result.
                                           handoff-check-bad``
    =====================================  ====================  ========  ==============================================
 
-3.6 Figures against earlier releases
+4.6 Figures against earlier releases
 ------------------------------------
 
 The table compares the main figures of the four releases.
@@ -536,7 +654,7 @@ The table compares the main figures of the four releases.
    views above sign-off, worst (ps)       --              --              16.1            0.4
    =====================================  ==============  ==============  ==============  ==============
 
-3.7 Open items and known weaknesses
+4.7 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -565,7 +683,7 @@ items and known weaknesses:
 - Surviving mutants are listed with their reasons in the verification notes
   (section 4).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 delivers ``psd_top``, the Nooksack-PSD per-survivor timing and
@@ -582,7 +700,7 @@ run 75 for the top). The run ended without an error. The commits after
 by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 ``f114e1c`` (layouts).
 
-4.1 Changes since release 1.1
+5.1 Changes since release 1.1
 -----------------------------
 
 - The tile routes its signals on M2 to M5 and keeps only its supply straps on
@@ -600,7 +718,7 @@ by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 - The tile's hold at FF is +6.1 ps (+8.1 ps in release 1.1), on the
   ``sample_live`` input. It meets the 6 ps that flat timing needs from it.
 
-4.2 What an integrator had to update
+5.2 What an integrator had to update
 ------------------------------------
 
 - The pins of ``psd_top`` have not moved, and the pin and strap tables of the
@@ -612,7 +730,7 @@ by its commit. Release 1.1 is commit ``1f62805`` and release 1.0 commit
 - The tile's abstract (``psd_tile.lef``) now leaves M6 open between the supply
   straps. It is delivered for reference, since the SoC sees only ``psd_top``.
 
-4.3 Open items and known weaknesses
+5.3 Open items and known weaknesses
 -----------------------------------
 
 No check of sign-off is pending. The list of pending items holds one row, the
@@ -637,7 +755,7 @@ items and known weaknesses:
   reason that no port or register read can show it (Nooksack-PSD
   verification, section 4).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 was signed off from the layouts of commit ``1f62805`` (runs 64
@@ -685,7 +803,7 @@ An integrator moving from release 1.0 had to take these into account:
 - The Liberty views at SS, TT and FF, the netlist, the SPEF and the GDS are
   new, and must be read together.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 was signed off from the layouts of commit ``f114e1c`` (runs 37

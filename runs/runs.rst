@@ -221,4 +221,18 @@ were taken back, and whose record gives them.
    197  ffecbc5  both           CI            --        --        --          --        --   --          ``39_metal_spares``
    198  60c0cb7  psd_top        DRC 22 seeds  --        --        --          --        0    --          ``39_metal_spares``
    199  60c0cb7  psd_top        DRC failed    --        --        --          --        --   --          ``39_metal_spares``
+   200  b73e8ae  psd_top        bench         --        --        --          --        --   --          ``40_copy_handshake``
+   201  e14cbd7  psd_top        sweep         --        --        --          --        --   --          ``40_copy_handshake``
+   202  e14cbd7  psd_top        record        +29.2     0         +6.4 (FF)   21 (16)   --   --          ``40_copy_handshake``
+   203  e14cbd7  both           own checks    +32.7     0         --          --        --   --          ``40_copy_handshake``
+   204  e14cbd7  psd_top        DRC stopped   --        --        --          --        --   --          ``40_copy_handshake``
+   205  2c4cbd2  psd_top        record        +28.0     0         +7.2 (FF)   16 (10)   --   --          ``40_copy_handshake``
+   206  --       psd_top        mutant trial  --        --        --          --        --   --          ``40_copy_handshake``
+   207  2c4cbd2  psd_tile       sign-off      +5.5      0         +4.9 (FF)   --        0    --          ``40_copy_handshake``
+   208  2c4cbd2  psd_top        sign-off      +28.0     0         +7.2 (FF)   16 (10)   0    --          ``40_copy_handshake``
+   209  625b588  psd_tile       sign-off      +5.5      0         +4.9 (FF)   --        0    --          ``40_copy_handshake``
+   210  625b588  psd_top        sign-off      +28.0     0         +7.2 (FF)   16 (10)   0    --          ``40_copy_handshake``
+   211  625b588  psd_top        SDC equiv     --        --        --          --        --   --          ``40_copy_handshake``
+   212  625b588  psd_top        DRC 12 seeds  --        --        --          --        0    --          ``40_copy_handshake``
+   213  d457af7  both           CI            --        --        --          --        --   --          ``40_copy_handshake``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
