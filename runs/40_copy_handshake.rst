@@ -221,6 +221,23 @@ windows with no marker beyond the 14 rules that stock blocks break too.
    bad inputs of the read-back            PASS, all 12 refused
    =====================================  ==============================================
 
+The worst paths of the top in the release run (``make worst-paths``, from
+sign-off's reports):
+
+::
+
+   psd_top: setup at SS
+   slack, ps  start                                        end                                          data, ps skew, ps
+        28.0  u_tile_06                                    u_tile_08                                       491.6    -22.8
+        32.4  u_tile_08                                    u_tile_01                                       392.0    -19.8
+        33.3  g_column[0].u_pick.best_metric[0]$_SDFF_PP0_ u_output.u_pick_final.best_payload[1]$_SDFF_PP0_    666.3    -42.8
+   psd_top: hold at FF
+         7.9  u_control.equalizer_taps[46]$_SDFF_PP0_      u_control.equalizer_taps[35]$_SDFF_PP0_          25.3    +25.7
+         9.1  u_control.equalizer_taps[47]$_SDFF_PP0_      u_control.equalizer_taps[50]$_SDFF_PP0_          26.5    +25.5
+
+The placement congestion map of the release top, which the flow draws after
+placement, is ``40_top_congestion.png``.
+
 The handshake sweep is not part of ``make signoff``; it passed on the same
 RTL in run 201 and runs in CI.
 
