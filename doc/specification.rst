@@ -260,7 +260,7 @@ or more, the 8-bit ``eg`` gives steps of -1 or 0 alone.
    Shift                Test signal                     Reference channel
    ===================  ==============================  ==============================
    ``ka``               0 to 2                          1 to 5
-   ``kb``               0 to 5                          4 to 7
+   ``kb``               0 to 4                          4 to 7
    ``kg``               0 to 3                          3 to 5
    other two shifts at  ``ka`` 0, ``kb`` 2, ``kg`` 0    ``ka`` 4, ``kb`` 5, ``kg`` 4
                         (``LOOP`` = 0x020)              (``LOOP`` = 0x454)
@@ -283,7 +283,8 @@ and 1.25, and the others as above.
    0       1.06                     1.06                       --
    1       1.10 to 1.13             1.13                       --
    2       1.21 to 1.25             1.24                       --
-   3       1.25 to 1.41             1.48                       1.04
+   3       1.42 to 1.48 (settles    1.48                       1.04
+           within 15,000 pairs)
    4       --                       --                         1.08 to 1.09
    5       --                       --                         1.14 to 1.15
    ======  =======================  =========================  =========================

@@ -235,4 +235,5 @@ were taken back, and whose record gives them.
    211  625b588  psd_top        SDC equiv     --        --        --          --        --   --          ``40_copy_handshake``
    212  625b588  psd_top        DRC 12 seeds  --        --        --          --        0    --          ``40_copy_handshake``
    213  d457af7  both           CI            --        --        --          --        --   --          ``40_copy_handshake``
+   214  11f2507  model          loop figures  --        --        --          --        --   --          ``41_loop_tables``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================
