@@ -649,9 +649,9 @@ the project's working folder. Flat timing of both levels meets setup with
 23.3 ps at SS and hold with 35.6 ps at FF, and the clock arrivals at the
 recursion registers of the 16 tiles spread over 15.3 ps at SS and 15.7 ps
 at FF. Sign-off's DRC of the top ran its deck on 157 of the die's 782
-windows in the release run and judged no marker there. 12 further draws on
-the release 1.6 layout (run 212) found no marker either, and the 13 together
-judged 553 of the 782 windows. The draws of release 1.5 ran on its own
+windows in the release run and judged no marker there. 31 further draws on
+the release 1.6 layout (runs 212 and 216) found no marker either, and the 32
+together judged 698 of the 782 windows. The draws of release 1.5 ran on its own
 layout. The top's global routing ends 16 tracks over
 the adjusted capacity (10 after the flow's repair), and detailed routing
 clears it with no marker. The views were not tried in an SoC flow of their

@@ -111,8 +111,8 @@ the global-route remainder of the first item below.
 - The tile's hold at FF is +4.9 ps at its sample inputs, below the 6 ps
   asked of release 1.5, as in that release.
 - Sign-off's DRC of the top judges a draw of 157 of its 782 windows a run.
-  13 draws on the release layout judged 553 windows (70.7%) with no marker
-  (runs 210 and 212); 229 were not judged.
+  32 draws on the release layout judged 698 windows (89.3%) with no marker
+  (runs 210, 212 and 216); 84 were not judged.
 - The delivered SDC names one reference register for each clock, so its
   output slacks timed one corner at a time read from 35.4 ps below to 0.4 ps
   above sign-off's (``make handoff-sdc-equiv``, run 211), though every port

@@ -261,6 +261,14 @@ the second added 19, 15, 15, 16 and 11. The map is
 ``runs/40_drc_windows_210_212.map``; 229 windows were not judged. The
 draws' window layouts were deleted once the map was taken.
 
+Nineteen more draws with seeds 14 to 32 (run 216, after the release notes),
+in batches of five to seven side by side, each passed with no judged marker
+and took 49 to 65 minutes. Folded into that map with ``--prior``, they
+brought the windows judged to 620 after seeds 14 to 18, 666 after 19 to 25
+and 698 of 782 (89.3%) after 26 to 32, whose draws added 1 to 7 each. The
+map is ``runs/40_drc_windows_210_216.map``; 84 windows were not judged, and
+the window layouts were deleted.
+
 CI (``.ci/run``) passed 15 of 15 from a fresh clone of ``d457af7`` with an
 empty HOME (run 213), with the handshake sweep in place of the metal-only
 change list tests. Those tests and the trials of ``eco/`` name cells of the

@@ -70,3 +70,9 @@ counted.
 of the 10,000 of a run wrong on the test signal), so the range of ``kb`` on
 the test signal is now 0 to 4. The other rows and the reference channel's
 column were not run again.
+
+4 CI
+====
+
+CI (``.ci/run``) passed 15 of 15 from a fresh clone of ``22ab27c``, the
+commit of the two cells, with an empty HOME (run 215).

@@ -236,4 +236,6 @@ were taken back, and whose record gives them.
    212  625b588  psd_top        DRC 12 seeds  --        --        --          --        0    --          ``40_copy_handshake``
    213  d457af7  both           CI            --        --        --          --        --   --          ``40_copy_handshake``
    214  11f2507  model          loop figures  --        --        --          --        --   --          ``41_loop_tables``
+   215  22ab27c  both           CI            --        --        --          --        --   --          ``41_loop_tables``
+   216  625b588  psd_top        DRC 19 seeds  --        --        --          --        0    --          ``40_copy_handshake``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

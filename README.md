@@ -27,9 +27,9 @@ against at most 77,500 um2) and the power (124.0 mW against at most
 a reset of either domain. Open: the top's global routing still ends a
 remainder over its adjusted capacity before detailed routing, the one row of
 `signoff/pending`, the tile's hold at its sample inputs below the 6 ps asked
-of release 1.5, 229 of the top's 782 DRC windows that no draw has judged,
-and the known weaknesses under Status. The DRC row adds the draws of run
-212, and the figures after the table name their own runs.
+of release 1.5, 84 of the top's 782 DRC windows that no draw has judged,
+and the known weaknesses under Status. The DRC row adds the draws of runs
+212 and 216, and the figures after the table name their own runs.
 
 | Target | Limit | Measured | Source | Commit |
 |---|---|---|---|---|
@@ -51,7 +51,7 @@ and the known weaknesses under Status. The DRC row adds the draws of run
 | Layers | tile M1-M6, top M7, power M8-M9 | tile signals M2-M5 and supply on M6; top M2-M7, over the tiles M6 and M7 | sign-off `routing`, runs 209, 210 | `625b588` |
 | SLVT share | <= 25% of cells | 20.45% | `make vt-share` | `625b588` |
 | Static IR drop | 3% a rail (tile 2%, top 1%) | tile 0.58%, top 0.93% | sign-off runs 209, 210 | `625b588` |
-| DRC | no marker beyond a stock block's | 0 at both levels; 13 draws at the top judged 553 of 782 windows (70.7%) with no judged marker | sign-off runs 209, 210; DRC draws of run 212 | `625b588` |
+| DRC | no marker beyond a stock block's | 0 at both levels; 32 draws at the top judged 698 of 782 windows (89.3%) with no judged marker | sign-off runs 209, 210; DRC draws of runs 212 and 216 | `625b588` |
 | Shuffle wires against own budgets | all met | 0 of 2,784 over; worst margin 17.8 ps (release 1.5: 13.0 ps) | `make shuffle-report` | `625b588` |
 | Size | about 300,000 cells | 220,238 placed (16 x 12,748 + 16,270) | runs 209, 210 | `625b588` |
 | Pins at fixed places | every pin of both levels | 152 of 152 at the top; 726 of 726 of the tile by its pin plan, the same in every build | `make handoff-check`, run 210 | `625b588` |
@@ -168,11 +168,11 @@ Open and known weaknesses:
   1,083 cells to SLVT (20.45% of all cells, 14.12% in release 1.4) and added
   1.6 mW to the macro (0.10 mW a tile).
 - Sign-off's DRC judged its draw of 157 of the top's 782 windows in the
-  release run. 12 further draws with `--seed` 2 to 13 (run 212) found no
-  marker, and the 13 together judged 553 of the 782 windows (70.7%, map in
-  `runs/40_drc_windows_210_212.map`); the other 229 were not judged. Each
-  draw took about an hour beside the others, and the last five added 11 to
-  19 windows each. Release 1.5's 62 draws judged 767 windows of its own top.
+  release run. 31 further draws with `--seed` 2 to 32 (runs 212 and 216)
+  found no marker, and the 32 together judged 698 of the 782 windows (89.3%,
+  map in `runs/40_drc_windows_210_216.map`); the other 84 were not judged.
+  Each draw took about an hour beside the others, and the last seven added
+  1 to 7 windows each. Release 1.5's 62 draws judged 767 windows of its own top.
 - In the metal-only trials on release 1.5, the clip trial's gates run the
   tile's inverted ring reads to the spare rows 12 to 22 um away, since each
   cluster holds one gate of each kind, and the tile bench run `cleared` has
