@@ -75,7 +75,11 @@ commit `e14cbd7` for that reason, on failing bench runs (run 200) and a
 failing sweep (run 201). The tile is that of release 1.5, and the top was
 laid out again with a fifth spare cluster (`2c4cbd2`); function, register
 map, clock, pins, outline and tile map are those of release 1.5. The commits
-after it change documents, records and pictures only.
+after it change documents, records and pictures only; among them `22ab27c`
+corrects two loop-table figures of the detector specification, section 4.7
+(settled gain at `kg` 3 on the test signal 1.42 to 1.48, `kb` on the test
+signal 0 to 4), from reference model runs (run 214,
+`runs/41_loop_tables.rst`).
 
 Releases are named by their commit; release 1.5 is the layouts of
 `60c0cb7`, release 1.4 those of `4efddfb`, release 1.3 those of `13412f7`,
@@ -121,8 +125,9 @@ update.
   mode at SS, TT or FF. `make handoff-check-bad` refused all 12 of its bad
   inputs, a tile pin moved by two tracks among them.
 - **CI** (`.ci/run`) passed 15 of 15 from a fresh clone of `d457af7` with an
-  empty HOME (run 213), the handshake sweep among them; the metal-only change
-  list tests left CI with the release 1.5 top.
+  empty HOME (run 213), the handshake sweep among them, and again at
+  `22ab27c` (run 215); the metal-only change list tests left CI with the
+  release 1.5 top.
 - **Delivered SDC**: `make handoff-sdc-equiv` passed on the release build
   (run 211): outputs timed one corner a session read from 35.4 ps below to
   0.4 ps above sign-off's slack, every port within its budget.
