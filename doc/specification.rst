@@ -260,7 +260,7 @@ or more, the 8-bit ``eg`` gives steps of -1 or 0 alone.
    Shift                Test signal                     Reference channel
    ===================  ==============================  ==============================
    ``ka``               0 to 2                          1 to 5
-   ``kb``               0 to 4                          4 to 7
+   ``kb``               1 to 4                          4 to 7
    ``kg``               0 to 3                          3 to 5
    other two shifts at  ``ka`` 0, ``kb`` 2, ``kg`` 0    ``ka`` 4, ``kb`` 5, ``kg`` 4
                         (``LOOP`` = 0x020)              (``LOOP`` = 0x454)

@@ -1,6 +1,6 @@
-=========================================================
-Run 214: the loop tables of the detector specification
-=========================================================
+===================================================================
+Runs 214 to 218: the loop tables of the detector specification
+===================================================================
 
 Two figures of the loop tables in section 4.7 of the detector specification
 were wrong on the test signal: the settled gain at ``kg`` 3 (noiseless) had
@@ -67,12 +67,58 @@ counted.
    ==================  =====================  ==================================
 
 ``kb`` 5 fails the criterion of the table "Loop shifts that track" (no bit
-of the 10,000 of a run wrong on the test signal), so the range of ``kb`` on
-the test signal is now 0 to 4. The other rows and the reference channel's
-column were not run again.
+of the 10,000 of a run wrong on the test signal), so ``22ab27c`` set the
+range of ``kb`` on the test signal to 0 to 4. Its lower end was not run
+again then; run 217 (section 5) found that it fails too. The other rows and
+the reference channel's column were not run again in run 214.
 
 4 CI
 ====
 
 CI (``.ci/run``) passed 15 of 15 from a fresh clone of ``22ab27c``, the
 commit of the two cells, with an empty HOME (run 215).
+
+5 Run 217: the ends of the test signal's ranges
+===============================================
+
+Run 217 takes the lower end of ``kb`` on the test signal, and then every
+other end of the test signal's column, on the reference model at
+``b648764``. The signal and the counts are those of section 3 (0.2 sample
+late, 1 LSB of noise, sectors of 8,000 pairs from idle with the start values
+of section 1, the last 10,000 bits counted), with seeds 1 to 240 at each of
+the input gains 0.8 and 1.25, so 480 runs a setting. The seeds draw other
+bits and noise than those of run 214.
+
+.. table:: Runs with a wrong bit, by setting
+
+   ==================================  ======================  ======================
+   ``LOOP`` (``kg``, ``kb``, ``ka``)    Gain 0.8                Gain 1.25
+   ==================================  ======================  ======================
+   0x000 (0, 0, 0)                     0 of 240                3 of 240
+   0x010 (0, 1, 0)                     0 of 240                0 of 240
+   0x020 (0, 2, 0)                     0 of 240                0 of 240
+   0x021 (0, 2, 1)                     0 of 240                0 of 240
+   0x022 (0, 2, 2)                     0 of 240                0 of 240
+   0x030 (0, 3, 0)                     0 of 240                0 of 240
+   0x040 (0, 4, 0)                     0 of 240                0 of 240
+   0x120 (1, 2, 0)                     0 of 240                0 of 240
+   0x220 (2, 2, 0)                     0 of 240                0 of 240
+   0x320 (3, 2, 0)                     0 of 240                0 of 240
+   ==================================  ======================  ======================
+
+The three runs of ``LOOP`` = 0x000 that failed (seeds 10, 113 and 224) did
+not acquire: 4,936, 5,012 and 4,942 of the last 10,000 bits were wrong, and
+the corrected samples of the decided path over its last 5,000 pairs stood
+at 0.57 to 0.58 of the target's values. In each, the best survivor's phase
+reached its end, -4,096, within 94 to 114 pairs and stayed there for the
+rest of the sector, and its frequency reached its end, -2,048, within 124 to
+162 pairs. In no other run
+did the best survivor's phase or frequency stand at an end in the second
+half of the sector, and no run stopped on the candidate bound.
+
+``kb`` 0 fails the criterion of the table "Loop shifts that track", so the
+range of ``kb`` on the test signal is 1 to 4; the table's other ends on the
+test signal hold in these runs. The reference channel's column was not run.
+The README no longer repeats the table's figures and names the
+specification instead. The script of these runs is not part of the project,
+as in run 214.

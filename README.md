@@ -75,10 +75,9 @@ commit `e14cbd7` for that reason, on failing bench runs (run 200) and a
 failing sweep (run 201). The tile is that of release 1.5, and the top was
 laid out again with a fifth spare cluster (`2c4cbd2`); function, register
 map, clock, pins, outline and tile map are those of release 1.5. The commits
-after it change documents, records and pictures only; among them `22ab27c`
-corrects two loop-table figures of the detector specification, section 4.7
-(settled gain at `kg` 3 on the test signal 1.42 to 1.48, `kb` on the test
-signal 0 to 4), from reference model runs (run 214,
+after it change documents, records and pictures only; among them two
+correct figures of the loop tables in the detector specification, section
+4.7, from reference model runs (runs 214 and 217,
 `runs/41_loop_tables.rst`).
 
 Releases are named by their commit; release 1.5 is the layouts of
