@@ -122,3 +122,9 @@ test signal hold in these runs. The reference channel's column was not run.
 The README no longer repeats the table's figures and names the
 specification instead. The script of these runs is not part of the project,
 as in run 214.
+
+6 Run 218: CI
+=============
+
+CI (``.ci/run``) passed 15 of 15 from a fresh clone of ``5ae5fed``, the
+commit of the ``kb`` cell, with an empty HOME (run 218), in 1,017 s.

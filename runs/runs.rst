@@ -239,4 +239,5 @@ were taken back, and whose record gives them.
    215  22ab27c  both           CI            --        --        --          --        --   --          ``41_loop_tables``
    216  625b588  psd_top        DRC 19 seeds  --        --        --          --        0    --          ``40_copy_handshake``
    217  b648764  model          loop ends     --        --        --          --        --   --          ``41_loop_tables``
+   218  5ae5fed  both           CI            --        --        --          --        --   --          ``41_loop_tables``
    ===  =======  =============  ============  ========  ========  ==========  ========  ===  ==========  ===============================

@@ -125,7 +125,7 @@ update.
   inputs, a tile pin moved by two tracks among them.
 - **CI** (`.ci/run`) passed 15 of 15 from a fresh clone of `d457af7` with an
   empty HOME (run 213), the handshake sweep among them, and again at
-  `22ab27c` (run 215); the metal-only change list tests left CI with the
+  `22ab27c` (run 215) and `5ae5fed` (run 218); the metal-only change list tests left CI with the
   release 1.5 top.
 - **Delivered SDC**: `make handoff-sdc-equiv` passed on the release build
   (run 211): outputs timed one corner a session read from 35.4 ps below to
